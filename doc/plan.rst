@@ -1,0 +1,420 @@
+Panaca-DFE specification
+========================
+
+Panaca-DFE is the front end of a satellite capture demodulator. Two 8-way
+time-interleaved ADCs (I and Q, 1 GS/s per sub-ADC) deliver one complex
+12-bit sample per lane per clk_smp cycle. Lane k handles sub-ADC k of both
+converters, which is the full-rate sample 8n+k of row n. Each lane removes
+the sub-ADC offset, applies gain, corrects sampling skew with a fixed
+derivative filter over the full-rate stream and corrects I/Q gain and phase.
+Blind LMS estimators in each lane adapt the eight coefficients at half rate.
+The top divides the clocks, exchanges neighbor samples between lanes, runs a
+quarter-rate correlation engine and hosts the register port. The output is
+eight complex 14-bit samples per cycle, 8 GS/s with no stall.
+
+The design is built in ASAP7 at 1.0 GHz as two levels.
+
+======== ============ ========= =============================== ========================
+level    module       instances own cells (planned)             macros
+======== ============ ========= =============================== ========================
+lane     ``dfe_lane``  8        23,000                          1 x fakeram_256x64
+top      ``panaca_dfe`` 1       13,000                          4 x fakeregfile_128x64
+======== ============ ========= =============================== ========================
+
+The sizing parameter ``DERIV_TAPS`` (odd, 5 to 11) sits in the package
+``dfe_pkg``. The top instantiates the lane without a parameter override.
+The value is set after the first synthesis to the legal value whose lane
+count comes nearest 23,000 (see `Size`_).
+
+Number formats
+--------------
+
+All samples and coefficients are two's complement. ``sat_N(v)`` clamps v to
+the N-bit signed range. ``>>>`` is an arithmetic right shift (floor).
+
+=============== ====== ============================================ ===========
+coefficient     index  format                                       reset value
+=============== ====== ============================================ ===========
+OFF_I           0      16 bits, 4 fraction bits (LSB 1/16 ADC LSB)   0x0000
+OFF_Q           1      as OFF_I                                     0x0000
+GAIN_I          2      16 bits, 14 fraction bits (1.0 = 0x4000)      0x4000
+GAIN_Q          3      as GAIN_I                                    0x4000
+SKEW_I          4      16 bits, about 2^-14 sample periods per LSB   0x0000
+SKEW_Q          5      as SKEW_I                                    0x0000
+IQ_GAIN         6      16 bits, 14 fraction bits                    0x4000
+IQ_PHASE        7      16 bits, 14 fraction bits                    0x0000
+=============== ====== ============================================ ===========
+
+Lane datapath
+-------------
+
+For lane k and row n, with x the 12-bit input sample of one converter and
+the coefficients of that converter:
+
+#. Offset: ``a = sat_12(x - (OFF >>> 4))``.
+#. Gain: ``b = sat_12((a * GAIN + 2^13) >>> 14)``. The value b of both
+   converters leaves the lane on ``xo_data`` as ``{b_q, b_i}``.
+#. Derivative. Let u[m] be b of full-rate index m = 8n + k, taken from lane
+   (m mod 8) of row floor(m / 8). With H = (DERIV_TAPS - 1) / 2,
+   ``D = sum over j = 1..H of c_j * (u[m+j] - u[m-j])``.
+#. Skew: ``s = sat_14(4*b - ((D * SKEW + 2^(K-3)) >>> (K-2)))``.
+#. I/Q: ``dout_i = s_i`` and
+   ``dout_q = sat_14((IQ_GAIN * s_q + IQ_PHASE * s_i + 2^13) >>> 14)``.
+
+The outputs carry two fraction bits over the 12-bit input, so a unit gain
+and zero corrections give ``dout = 4 * x``.
+
+=========== ========================== =============== ===
+DERIV_TAPS  c_1 .. c_H                 sum 2*j*c_j      K
+=========== ========================== =============== ===
+5           8, -1                      12              18
+7           45, -9, 1                  60              20
+9           672, -168, 32, -3          840             24
+11          2100, -600, 150, -25, 2    2520            25
+=========== ========================== =============== ===
+
+These are the central-difference weights of order 2H. D approximates the
+sum column times the derivative of the full-rate signal per sample, and K
+is chosen so that one SKEW LSB is close to 2^-14 sample periods at every
+length. Because H is at most 5, the window of row n never reaches beyond
+rows n-1 and n+1.
+
+Pipeline
+--------
+
+Cycles count clk_smp edges from the edge that loads the lane input register
+(C0). The top's adc_capture register loads one edge earlier and its
+out_stage register one edge after C15, so a row sampled from ``adc_data``
+at edge E appears on ``out_data`` after edge E+17.
+
+======== ================== ==================================================
+cycles   unit               work
+======== ================== ==================================================
+C0       lane_in            input register for smp_i, smp_q, smp_valid
+C1       dp_offset_gain     subtract offset
+C2..C3   dp_offset_gain     multiply by gain, round, saturate
+C4       dp_offset_gain     xo register, to the top
+C5       top xchg           exchange register, one per source lane
+C6       dp_deriv           xi register, from the top
+C7       dp_deriv           alignment stage for rows n-1 and n+1
+C8..C9   dp_deriv           derivative filter, I and Q
+C10..C12 dp_skew            D times SKEW, subtract from the delayed sample
+C13..C14 dp_iq              I/Q correction, round to 14 bits
+C15      dp_iq              dout register, to the top
+C16      top out_stage      out_data register; also returned to the lanes
+======== ================== ==================================================
+
+A stage Cn of a row uses the coefficient register value held in the cycle
+that ends at edge Cn: OFF at C1, GAIN at C2, SKEW at C10, IQ_GAIN and
+IQ_PHASE at C13. The pipeline never stalls.
+
+Valid rule
+~~~~~~~~~~
+
+A row is valid when adc_valid is high at its capture edge and reset_done
+was already high before that edge. adc_capture forces the data of an
+invalid row to zero. ``out_valid`` for row n is the AND of the validity of
+rows n-1, n and n+1. The estimators and the correlation engine use only
+rows that are valid by this rule. out_data of a row with out_valid low
+is not specified.
+
+Exchange
+~~~~~~~~
+
+The xchg unit holds one 24-bit register per source lane (exactly one
+stage). Lane k input slot j (bits ``[24j+23:24j]`` of xi_data) carries
+lane (k + o_j) mod 8 for the offsets o_j = -H..-1, +1..+H, in that order,
+so N = 2H slots. From H = 4 on, each other lane needs one slot only, and
+the offsets are -H..-1, +1..+(7-H), so N = 7. The lane takes its own index
+from the tied input lane_id.
+
+Neighbor results
+~~~~~~~~~~~~~~~~
+
+The out_stage registers are returned to the lanes for the skew
+estimators. Lane k receives ``nb_data = {y(k+1), y(k-1)}``, each
+``{dout_q, dout_i}`` of that lane from the out_stage register (lane numbers
+mod 8), and ``nb_valid``, the out_valid register.
+
+LMS estimators
+--------------
+
+lms_est runs on clk_h. Each coefficient j has a 32-bit accumulator ACC_j,
+and the coefficient is ``ACC_j[31:16]``. A clk_smp coefficient register
+loads ``ACC_j[31:16]`` on every clk_smp edge, and the datapath reads only
+that register.
+
+Error terms. In each lane, a C16 register holds the lane's own row
+(dout_i, dout_q, s_q and the row's validity) aligned with nb_data. A
+second register holds the previous row of the own terms and of the lower
+neighbor. The set that the estimators use at row r, where r is the row in
+the C16 registers:
+
+=========== ======================== ============================ =========================
+lane        own terms                lower neighbor y(k-1)        upper neighbor y(k+1)
+=========== ======================== ============================ =========================
+1 to 6      row r                    row r                        row r
+0           row r                    lane 7, row r-1              row r
+7           row r-1                  lane 6, row r-1              lane 0, row r
+=========== ======================== ============================ =========================
+
+The set is valid when every row that it uses is valid.
+
+Update. At each rising clk_h edge the capture registers load the set
+(stage 1). At the next clk_h edge the gradients G_j are registered
+(stage 2). At the next clk_h edge, if the captured set was valid and
+coefficient j is not frozen, ``ACC_j <= sat_32(ACC_j + (G_j >>> MU_j))``
+(stage 3). With y_i = dout_i, y_q = dout_q and q_s = s_q of the own terms:
+
+===== =========== ================================================
+j     coefficient G_j (sign-extended to 32 bits)
+===== =========== ================================================
+0     OFF_I       ``y_i * 2^16``
+1     OFF_Q       ``q_s * 2^16``
+2     GAIN_I      ``PREF - y_i^2``
+3     GAIN_Q      ``PREF - q_s^2``
+4     SKEW_I      ``y_i * (y_i(k+1) - y_i(k-1))``
+5     SKEW_Q      ``y_q * (y_q(k+1) - y_q(k-1))``
+6     IQ_GAIN     ``y_i^2 - y_q^2``
+7     IQ_PHASE    ``-(y_i * y_q)``
+===== =========== ================================================
+
+The skew estimators of lane 0 never adapt: lane 0 is the timing reference
+of both converters, so the eight lanes settle on one common sampling time.
+Lane 0's SKEW_I and SKEW_Q can still be written.
+
+LMS loop. We count from the edge that loads the sample into the lane
+input register to the edge that loads the new coefficient into the clk_smp
+coefficient register. The own row r is in the C16 register after C16, the
+capture edge is C17, the gradient C19, the accumulator C21 and the
+coefficient register C22: 22 cycles. Lanes 0 and 7 use a row one cycle
+older for some terms, which gives 23. The bound is 24. The stages cannot be
+deepened, and the RTL asserts the count.
+
+Register writes. A write to COEF_j loads ``ACC_j <= {wdata[15:0], 16'h0000}``
+on each clk_h edge of the clk_q cycle that presents the write, and takes
+priority over an update in the same edge. A frozen coefficient can be
+written. Reads of COEF_j return the clk_smp coefficient register,
+sign-extended to 32 bits.
+
+Coefficient log
+---------------
+
+coef_log (clk_q) writes snapshots of the eight clk_smp coefficient
+registers into the lane's fakeram_256x64 as a circular buffer. A snapshot
+is two words at word addresses 2s and 2s+1: word 2s holds coefficients 3
+down to 0 and word 2s+1 coefficients 7 down to 4, coefficient 0 and 4 in
+bits [15:0]. While LOG_CTRL.freeze is 0, a snapshot is taken every
+4 x (LOG_CTRL.decim + 1) clk_q cycles, so log writes use at most half of
+the clk_q cycles. The write pointer wraps from 255 to 0.
+
+Port sharing. Log writes go first, except that a log-window read that has
+waited one cycle takes the next cycle. The displaced log word then waits
+in a one-word buffer and is written in the next free cycle. A read
+therefore waits at most one cycle for the port.
+
+Correlation engine
+------------------
+
+corr_engine (clk_q) keeps 512 accumulators of 64 bits in four
+fakeregfile_128x64 (SRAM r holds product r of II, QQ, IQ and QI). At each
+clk_q edge it loads a snapshot S of the eight out_stage samples with
+out_valid, and keeps the previous snapshot P. Address ``{lag, a, b}``
+(7 bits) of SRAM r adds product r of lane a of S with lane b of S (lag 0)
+or of P (lag 1): ``II += S.i[a]*X.i[b]``, ``QQ += S.q[a]*X.q[b]``,
+``IQ += S.i[a]*X.q[b]``, ``QI += S.q[a]*X.i[b]``, X being S or P. Sums wrap
+modulo 2^64.
+
+All four SRAMs update one address per issue (read, add, write over three
+clk_q cycles). The engine issues the next address of its sweep in every
+clk_q cycle in which it is enabled, both S and P are valid and no register
+read takes the read port. Otherwise it holds its address, so no address
+loses an update. A sweep ends when address 127 has issued, and CORR_SWEEPS
+counts sweeps. A register read of the address that the engine writes in
+the same cycle waits one cycle. Writing CORR_CTRL.clear zeroes all 512
+accumulators in one sweep of 128 cycles and resets CORR_SWEEPS. The SRAMs
+have no reset, so software clears them after power-up.
+
+Registers
+---------
+
+Register addresses are word addresses on cfg_addr. doc/interface.rst gives
+the port protocol and the outcome where requests meet.
+
+Top map (cfg_addr[15] = 0):
+
+========= =============== ==== ========== =================================================
+address   name            type reset      contents
+========= =============== ==== ========== =================================================
+0x0000    ID              RO   0x50444645 identification
+0x0001    TOP_INFO        RO   \-         [3:0] DERIV_TAPS
+0x0002    CORR_CTRL       RW   0          [0] enable, [1] clear (reads 1 while clearing)
+0x0003    CORR_SWEEPS     RO   0          completed sweeps since clear, saturating
+0x0004    SCRATCH         RW   0          free for software
+0x4000+i  ACC window      RO   \-         accumulator i = addr[9:1] = {r, lag, a, b}, half addr[0]
+========= =============== ==== ========== =================================================
+
+Reading the low half of an accumulator (addr[0] = 0) copies all 64 bits
+into a holding register and returns bits [31:0]. Reading a high half
+returns bits [63:32] of the holding register, whatever accumulator the
+address names, so a running engine never tears a value.
+
+Lane k map (cfg_addr = 0x8000 + 0x400*k + reg, reg on the lane bus):
+
+========= =============== ==== ========== =================================================
+reg       name            type reset      contents
+========= =============== ==== ========== =================================================
+0x000     LANE_INFO       RO   \-         [2:0] lane_id, [11:8] DERIV_TAPS
+0x001     EST_FREEZE      RW   0xFF       bit j freezes coefficient j
+0x002     MU_A            RW   0x10101010 MU_0..MU_3, 5 bits each at [4:0], [12:8], [20:16], [28:24]
+0x003     MU_B            RW   0x10101010 MU_4..MU_7, likewise
+0x004     PREF            RW   0x00400000 [26:0] reference power for GAIN_I and GAIN_Q
+0x005     LOG_CTRL        RW   0x00000001 [0] freeze, [15:8] decim
+0x006     LOG_STATUS      RO   0          [7:0] next word address, [8] wrapped
+0x010+j   COEF_j          RW   table      coefficient j, sign-extended on read
+0x200+w   LOG window      RO   \-         word addr[8:1], half addr[0]
+========= =============== ==== ========== =================================================
+
+The log window reads like the accumulator window, with its own holding
+register. Writes to RO registers and unmapped addresses are ignored, reads
+of unmapped addresses return 0, and every access is acknowledged.
+
+Clocks and modes
+----------------
+
+========= ==================== ======== ==========================================================
+clock     source               period   what it clocks
+========= ==================== ======== ==========================================================
+clk_smp   port, ADC PHY        1.000 ns datapath, exchange, output, reset sequencer, divider
+clk_h     top divider, 2:1     2.000 ns LMS estimators
+clk_q     top divider, 4:1     4.000 ns correlation engine, register bus, lane registers, log
+clk_cfg   port, SoC fabric     5.000 ns register port, clk_cfg half of the bridge
+scan_clk  port                 10.00 ns every flop, in mode shift only
+========= ==================== ======== ==========================================================
+
+- Modes func and shift. In shift, scan_mode and scan_en are 1, four clock
+  muxes at the roots of clk_smp, clk_h, clk_q and clk_cfg select scan_clk,
+  and the divider counter holds. In func both are 0.
+- The divider is a 2-bit counter on clk_smp with one register for each
+  divided clock. Each output drives its clock root through a clock buffer,
+  which carries the generated clock. clk_h and clk_q rise on the same
+  clk_smp edge. The divider holds both outputs low in reset, and reset_done
+  rises on a clk_smp edge on which both clocks rise. clk_h therefore rises
+  on edges an even number of cycles after that edge, and clk_q on
+  multiples of four.
+- Paths among clk_smp, clk_h and clk_q are synchronous with no exception.
+  Only the clk_cfg crossings in cfg_bridge carry exceptions.
+- Clock gates (kit ICG behind a wrapper, test enable on scan_en) sit at the
+  root of the estimator bank (clk_h), the coefficient log (clk_q) and the
+  correlation engine (clk_q). Each opens while its function is enabled
+  (any coefficient not frozen, LOG_CTRL.freeze low, CORR_CTRL.enable or
+  clear), while its domain reset is asserted, and while a register access
+  to its branch is pending.
+
+Resets
+------
+
+rst_n (active low) resets the clk_smp, clk_h and clk_q logic. It is
+synchronous to clk_smp and timed as a clk_smp input. rst_cfg_n resets the
+clk_cfg half of cfg_bridge and is synchronous to clk_cfg. Every flop has a
+synchronous reset or none.
+
+Sequence of rst_n, run by clk_rst on clk_smp:
+
+#. Drain. When rst_n is seen low, reset_done falls at once. The register
+   bus starts no new access, while an access under way completes. Clocks
+   and logic keep running for 64 clk_smp cycles, so that an acknowledge
+   raised before reset_done fell reaches cfg_ack, or the clk_cfg half sees
+   reset_done low first, before any register is reset.
+#. Hold. rst_smp, rst_h and rst_q are asserted, and the divider stops with
+   both clocks low (entered only where both are low already, so neither
+   clock gets a short cycle). The clk_h and clk_q logic is frozen. Hold
+   lasts while rst_n is low.
+#. Release. The divider restarts, rst_h and rst_q stay asserted for 4
+   clk_q cycles at the leaves of their trees, and rst_smp is released only
+   after the slowest leaf of every reset tree is free. reset_done then
+   rises.
+
+The lane receives rst_smp, rst_h and rst_q as synchronous resets in their
+own domains and spreads each through a register tree of fixed depth, which
+the sequencer counts in. The minimum length of rst_n is 8 clk_smp cycles.
+The sequencer stretches a shorter pulse internally, so the length matters
+only at the pin.
+
+rst_cfg_n alone resets only the clk_cfg half of the bridge. Configuration
+sits in clk_q registers and is kept. The bridge's address, write-data and
+direction registers have no reset, so a clk_cfg reset during an access
+cannot mix old and cleared payload bits. After rst_cfg_n the clk_cfg half
+accepts no request until it has seen the clk_q half idle for 8 clk_cfg
+cycles and reset_done high. The minimum length of rst_cfg_n is 4 clk_cfg
+cycles.
+
+No port accepts a transfer while the logic behind it is in reset: adc_valid
+is ignored and out_valid is low until reset_done, and cfg_ack stays low
+while rst_cfg_n is low and until reset_done is seen in clk_cfg.
+
+Ports
+-----
+
+Top ports. Port budgets count from the mean clock arrival at the port
+registers.
+
+=============================== === ========== ======== ====== =====================
+port                            dir bits       clock    edge   budget (func)
+=============================== === ========== ======== ====== =====================
+clk_smp                         in  1                   south
+adc_valid, adc_data             in  1, 192     clk_smp  south  input 450 ps
+out_valid, out_data             out 1, 224     clk_smp  north  output 500 ps
+clk_cfg                         in  1                   west
+rst_n                           in  1          clk_smp  west   input 450 ps
+rst_cfg_n                       in  1          clk_cfg  west   input 2.5 ns
+cfg_req, cfg_wr, cfg_addr,      in  1, 1, 16,  clk_cfg  west   input 2.5 ns
+cfg_wdata                           32
+cfg_ack, cfg_rdata              out 1, 32      clk_cfg  west   output 2.5 ns
+scan_clk, scan_mode, scan_en    in  1 each              west
+scan_in, scan_out               in, 16 each    scan_clk west
+                                out
+=============================== === ========== ======== ====== =====================
+
+Lane k of adc_data has I in bits [24k+11:24k] and Q in [24k+23:24k+12].
+Lane k of out_data has I in [28k+13:28k] and Q in [28k+27:28k+14].
+
+Lane ports, all on the edge that faces the spine:
+
+============== ============================================================== ==========
+group          ports                                                          clock
+============== ============================================================== ==========
+clocks         clk_smp, clk_h, clk_q
+resets         rst_smp, rst_h, rst_q (active high)                            own domain
+strap          lane_id[2:0]                                                   tied
+sample in      smp_valid, smp_i[11:0], smp_q[11:0]                            clk_smp
+exchange       xo_data[23:0] out, xi_data[24N-1:0] in                         clk_smp
+neighbors      nb_valid, nb_data[55:0] in                                     clk_smp
+result         dout_valid, dout_i[13:0], dout_q[13:0] out                     clk_smp
+register bus   reg_sel, reg_wr, reg_addr[9:0], reg_wdata[31:0] in,            clk_q
+               reg_ack, reg_rdata[31:0] out
+scan           scan_en, scan_in[3:0], scan_out[3:0]                           scan_clk
+============== ============================================================== ==========
+
+Lane register bus. reg_sel is a one-cycle pulse that starts an access,
+with reg_wr, reg_addr and reg_wdata held until the acknowledge. The lane
+answers with a one-cycle reg_ack pulse, carrying reg_rdata for a read. At
+most one access is outstanding. Plain registers acknowledge in the cycle
+after reg_sel, log-window reads within four cycles.
+
+Scan
+----
+
+Each lane has four chains on scan_in[3:0] and scan_out[3:0], and the top
+has sixteen. Top chain j runs through lane j/2's chains 2(j mod 2) and
+2(j mod 2)+1 and then a segment of top flops. Chains are declared in the
+RTL, with scan_out tied low there, and stitched by placement. A chain that
+changes clock tree gets a lockup latch, and no chain ends on a
+synchronizer's first stage. The divider counter flops are not scanned and
+hold in shift.
+
+Size
+----
+
+Recorded in runs/ after the first synthesis: lane and top cell counts with
+and without scan, the SLVT share and the DERIV_TAPS choice.
