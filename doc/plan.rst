@@ -402,6 +402,76 @@ answers with a one-cycle reg_ack pulse, carrying reg_rdata for a read. At
 most one access is outstanding. Plain registers acknowledge in the cycle
 after reg_sel, log-window reads within four cycles.
 
+Floorplan
+---------
+
+Lane. The outline is 1:2 (width to height). Its area is the first
+synthesized area (cells with scan flops, plus the SRAM) at 54% starting
+utilization, and it is fixed at RTL freeze. All pins sit on the north edge
+of the lane's own frame, on M3 and M5, grouped in the order of the lane
+port table with the clocks in the middle. The datapath lies within about
+40 um of that edge, the estimators in the middle, and the log SRAM at the
+south end against the east edge (R0, pins facing the logic). The lane
+routes M1 to M6. Its grid has M1 and M2 followpins and M5 and M6 straps,
+with the power pins on M6. Horizontal M6 routing blockages cover one third
+of the lane's M6 tracks in bands, which the top uses for its buses.
+
+Top. A horizontal spine runs between two rows of four lanes. The south row
+holds u_lane0 to u_lane3 from west to east (R0, pins facing north) and the
+north row u_lane7 to u_lane4 (MX, pins facing south). Lanes c and 7-c face
+each other across the spine at the same x, so each column's spine segment
+holds both lanes' adc_capture and out_stage registers, and every lane lies
+within three columns of its six neighbors. The spine holds clk_rst, reg_hub
+and corr_engine with its four SRAMs at its center and cfg_bridge at its
+west end. Each exchange register is placed between its source and its
+consumers.
+
+With a lane of W x H, channels of 10 um between lanes (at most 12) and a
+10 um strip of rows for port buffers along each die edge, the die is
+(4W + 3 x 10 + 2 x 10) wide and (2H + spine + 2 x 10) tall. The plan's
+60 x 120 um lane and a 45 um spine give 290 x 305 um. The final figures
+follow the frozen lane outline and are recorded in runs/.
+
+Pins. adc_data enters on the south edge with each lane's 24 bits under its
+column and clk_smp at the center, out_data leaves on the north edge in the
+same way, and the register port, resets, clk_cfg and scan sit on the west
+edge. The top routes M1 to M7. Over the lanes it has all of M7 and its
+third of M6, so the ADC and output buses cross the lane rows on M7. M8 and
+M9 carry power only. The top grid has M7, M8 and M9 straps joined to each
+lane's M6 straps, and supply enters on M9 from bumps 50 um apart.
+
+Clock distribution
+------------------
+
+clk_smp, clk_h and clk_q leave clk_rst at the spine center and run along
+the spine on three identical trunks to four column taps. Each tap serves the
+two lanes of its column and its spine segment. clk_h and clk_q leave the root
+later than clk_smp by the divider's delay (about 90 ps at SS), and no delay
+is spent on clk_smp to match it.
+
+The top brings clk_smp to the farthest lane pin in at most 300 ps at SS.
+Each lane builds its clk_smp tree to about 250 ps and its clk_h and clk_q
+trees about 50 ps shorter, which takes most of the divider's delay back out.
+That gives about 520 ps of clk_smp insertion and 560 ps for clk_h and clk_q
+at lane flops, against limits of 600 and 715 ps, and an arrival difference
+at crossing registers near 45 ps at SS against 100 ps. SRAM clock pins hang
+on the register tree of their domain.
+
+Budgets
+-------
+
+- ADC input: 1000 - 450 - 30 = 520 ps from the pin to the capture register,
+  over at most about 170 um of M7.
+- Output: 1000 - 500 - 30 = 470 ps from the output register to the pin.
+- Lane to top and top to lane: a full clk_smp cycle per hop over up to
+  about 210 um at 7 taps, which needs about 500 ps at SS with repeaters.
+- IR drop: the 3% per rail is shared as 0.5% in the lane and 2.5% at the
+  top, because the drops of the two levels add and the top carries the path
+  from the bumps to the lanes. For IR analysis each fakeram_256x64 draws
+  2 mW and each fakeregfile_128x64 1.5 mW.
+- Vt: LVT for flops and clock buffers, SLVT only where slack needs it, at
+  most 28% of cells at each level.
+
 Scan
 ----
 
