@@ -467,7 +467,8 @@ clk_q cycles free between snapshots.
   log holds whole snapshots only.
 - LOG_STATUS read during a snapshot returns the address before or after the
   word being written.
-- A write to LOG_CTRL.decim sets the spacing from the next snapshot on.
+- A write to LOG_CTRL restarts the snapshot interval, so the first snapshot
+  after it comes one full interval later, at the new spacing.
 
 Accumulator reads
 ~~~~~~~~~~~~~~~~~
