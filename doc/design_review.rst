@@ -1,14 +1,14 @@
 Panaca-DFE design review
 ========================
 
-The architecture of Panaca-DFE was reviewed before the RTL by readers who
-had only the requirements and the plan. They worked concrete cases through
-the plan, cycle by cycle for the register port, the resets and the
+The architecture of Panaca-DFE was reviewed before the RTL, first by readers
+who had only the requirements and the plan. They worked concrete cases
+through the plan, cycle by cycle for the register port, the resets and the
 estimators, and recomputed its clock, IR and wire budgets. Only faults that
-could be shown with a failing case were kept. The first review gave R1 to
-R9 and a second review of the plan S1 to S4. A1 is the review of the one
+could be shown with a failing case were kept. That review gave R1 to R9, and
+a second review of the plan gave S1 to S4. A1 is the review of the one
 architecture change made since, the return of the output samples to the
-lanes. Every finding has a fix in the design.
+lanes. Every fault found has a fix in the design.
 
 Findings
 --------
