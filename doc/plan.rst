@@ -14,12 +14,12 @@ eight complex 14-bit samples per cycle, 8 GS/s with no stall.
 
 The design is built in ASAP7 at 1.0 GHz as two levels.
 
-======== ============ ========= =============================== ========================
-level    module       instances own cells (planned)             macros
-======== ============ ========= =============================== ========================
-lane     ``dfe_lane``  8        23,000                          1 x fakeram_256x64
-top      ``panaca_dfe`` 1       13,000                          4 x fakeregfile_128x64
-======== ============ ========= =============================== ========================
+======== ================ ========= ================ ========================
+level    module           instances own cells (plan) macros
+======== ================ ========= ================ ========================
+lane     ``dfe_lane``     8         23,000           1 x fakeram_256x64
+top      ``panaca_dfe``   1         13,000           4 x fakeregfile_128x64
+======== ================ ========= ================ ========================
 
 The sizing parameter ``DERIV_TAPS`` (odd, 5 to 11) sits in the package
 ``dfe_pkg``. The top instantiates the lane without a parameter override.
@@ -188,8 +188,9 @@ input register to the edge that loads the new coefficient into the clk_smp
 coefficient register. The own row r is in the C16 register after C16, the
 capture edge is C17, the gradient C19, the accumulator C21 and the
 coefficient register C22: 22 cycles. Lanes 0 and 7 use a row one cycle
-older for some terms, which gives 23. The bound is 24. The stages cannot be
-deepened, and the RTL asserts the count.
+older for some terms, which gives 23. The bound is 24. This definition is
+binding for the bound, in the RTL assertion and in the model. The stages
+cannot be deepened.
 
 Register writes. A write to COEF_j loads ``ACC_j <= {wdata[15:0], 16'h0000}``
 on each clk_h edge of the clk_q cycle that presents the write, and takes
@@ -238,7 +239,7 @@ have no reset, so software clears them after power-up.
 Registers
 ---------
 
-Register addresses are word addresses on cfg_addr. doc/interface.rst gives
+Register addresses are word addresses on cfg_addr. The interface notes give
 the port protocol and the outcome where requests meet.
 
 Top map (cfg_addr[15] = 0):
@@ -349,9 +350,12 @@ accepts no request until it has seen the clk_q half idle for 8 clk_cfg
 cycles and reset_done high. The minimum length of rst_cfg_n is 4 clk_cfg
 cycles.
 
-No port accepts a transfer while the logic behind it is in reset: adc_valid
-is ignored and out_valid is low until reset_done, and cfg_ack stays low
-while rst_cfg_n is low and until reset_done is seen in clk_cfg.
+No port accepts a transfer while the logic behind it is in reset. adc_valid
+is ignored and out_valid is low from the edge after reset_done falls until
+reset_done rises again, so rows still in the pipeline during the drain leave
+with out_valid low. cfg_ack stays low while rst_cfg_n is low, and the clk_cfg
+half passes on no acknowledge once it has seen reset_done low, until it has
+seen reset_done high again.
 
 Ports
 -----
@@ -393,7 +397,7 @@ neighbors      nb_valid, nb_data[55:0] in                                     cl
 result         dout_valid, dout_i[13:0], dout_q[13:0] out                     clk_smp
 register bus   reg_sel, reg_wr, reg_addr[9:0], reg_wdata[31:0] in,            clk_q
                reg_ack, reg_rdata[31:0] out
-scan           scan_en, scan_in[3:0], scan_out[3:0]                           scan_clk
+scan           scan_en, scan_in[3:0], scan_out[3:0]                           lane clocks
 ============== ============================================================== ==========
 
 Lane register bus. reg_sel is a one-cycle pulse that starts an access,
@@ -438,7 +442,9 @@ same way, and the register port, resets, clk_cfg and scan sit on the west
 edge. The top routes M1 to M7. Over the lanes it has all of M7 and its
 third of M6, so the ADC and output buses cross the lane rows on M7. M8 and
 M9 carry power only. The top grid has M7, M8 and M9 straps joined to each
-lane's M6 straps, and supply enters on M9 from bumps 50 um apart.
+lane's M6 straps, and supply enters on M9 from bumps 50 um apart. For IR
+analysis the supply is fed at several points on the M9 straps under each
+bump's pad, not at one point a bump, since M9 is thin.
 
 Clock distribution
 ------------------
