@@ -1,0 +1,170 @@
+source [file join [file dirname [info script]] libraries.tcl]
+set platform $::env(PLATFORM_DIR)
+set out $::env(TOP_PNR_DIR)
+
+# DESIGN
+read_db $out/1_floorplan.odb
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Repair buffers come from LVT and RVT. SLVT is left to timing repair after
+# the clock tree, where slack shows which paths need it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# FLOORPLAN FIGURES
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dfe_lane"} {
+    regexp {(\d+)$} [$inst getName] -> lane
+    set lane_box($lane) [$inst getBBox]
+  }
+}
+set lanes [lsort -integer [array names lane_box]]
+set spine_y0 [$lane_box(0) yMax]
+set spine_y1 [$lane_box(7) yMin]
+set channel [expr {[$lane_box(1) xMin] - [$lane_box(0) xMax]}]
+
+proc registers_from {pins} {
+  set found {}
+  foreach inst [get_fanout -from $pins -endpoints_only -only_cells -flat] {
+    if {[get_full_name $inst] ne "" && [get_property $inst is_sequential]} {
+      lappend found [get_full_name $inst]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc registers_to {pins} {
+  set found {}
+  foreach inst [get_fanin -to $pins -startpoints_only -only_cells -flat] {
+    if {[get_full_name $inst] ne "" && [get_property $inst is_sequential]} {
+      lappend found [get_full_name $inst]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# EXCHANGE REGISTERS
+# Each register goes halfway between the farthest lane pins that it joins,
+# its source and its consumers, which evens the two hops of a sample. Left
+# free, it settles at the median of its pins, a column short of that. The
+# registers with one middle share a fence of two bands along the lane pin
+# edges of the spine, sized for 40% density on the rows there.
+foreach lane $lanes {
+  set registers [registers_from [get_pins "u_lane$lane/xo_data*"]]
+  if {[llength $registers] == 0} {
+    error "no exchange register follows u_lane$lane/xo_data"
+  }
+  set reach [list [$lane_box($lane) xMin] [$lane_box($lane) xMax]]
+  foreach register $registers {
+    set outputs [get_pins -of_objects [get_cells $register] -filter "direction == output"]
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      if {[regexp {^u_lane(\d+)/xi_data} [get_full_name $pin] -> consumer]} {
+        lappend reach [$lane_box($consumer) xMin] [$lane_box($consumer) xMax]
+      }
+    }
+  }
+  set reach [lsort -integer $reach]
+  set middle [expr {([lindex $reach 0] + [lindex $reach end]) / 2}]
+  lappend exchange($middle) {*}$registers
+}
+
+set band [ord::microns_to_dbu 5.4]
+set band_rows [ord::microns_to_dbu 3.5]
+set previous_x1 0
+set exchange_fences {}
+foreach middle [lsort -integer [array names exchange]] {
+  set names $exchange($middle)
+  set area 0.0
+  foreach name $names {
+    set master [[$block findInst $name] getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set half_width [expr {int($area / 0.4 / (2 * $band_rows) / 2)}]
+  set x0 [expr {$middle - $half_width}]
+  set x1 [expr {$middle + $half_width}]
+  if {$x0 < $previous_x1} {
+    error "exchange fences at [ord::dbu_to_microns $middle] um overlap"
+  }
+  set previous_x1 $x1
+  lappend exchange_fences [list $x0 $x1]
+  set name exchange_[expr {$middle / 1000}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $spine_y0 $x1 [expr {$spine_y0 + $band}]
+  odb::dbBox_create $region $x0 [expr {$spine_y1 - $band}] $x1 $spine_y1
+  set group [odb::dbGroup_create $region $name]
+  foreach register $names {
+    $group addInst [$block findInst $register]
+  }
+  puts [format "EXCHANGE: %d registers in x %.1f to %.1f um" [llength $names] \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+}
+
+# COLUMN SEGMENTS
+# The capture and output registers of lanes c and 7-c go into bands along
+# the lane pin edges of column c's spine segment, beside the exchange
+# fences. Left free, they drift into the channels, far from the column's
+# clock tap.
+foreach lane [lrange $lanes 0 3] {
+  set registers {}
+  foreach member [list $lane [expr {7 - $lane}]] {
+    for {set bit [expr {24 * $member}]} {$bit < 24 * $member + 24} {incr bit} {
+      lappend registers {*}[registers_from [get_ports "adc_data\[$bit\]"]]
+    }
+    for {set bit [expr {28 * $member}]} {$bit < 28 * $member + 28} {incr bit} {
+      lappend registers {*}[registers_to [get_ports "out_data\[$bit\]"]]
+    }
+  }
+  set pieces [list [list [$lane_box($lane) xMin] [$lane_box($lane) xMax]]]
+  foreach fence $exchange_fences {
+    lassign $fence f0 f1
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece p0 p1
+      if {$f1 <= $p0 || $f0 >= $p1} {
+        lappend cut $piece
+        continue
+      }
+      if {$f0 > $p0} {
+        lappend cut [list $p0 $f0]
+      }
+      if {$f1 < $p1} {
+        lappend cut [list $f1 $p1]
+      }
+    }
+    set pieces $cut
+  }
+  set name column$lane
+  set region [odb::dbRegion_create $block $name]
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    odb::dbBox_create $region $x0 $spine_y0 $x1 [expr {$spine_y0 + $band}]
+    odb::dbBox_create $region $x0 [expr {$spine_y1 - $band}] $x1 $spine_y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set registers [lsort -unique $registers]
+  foreach register $registers {
+    $group addInst [$block findInst $register]
+  }
+  puts "COLUMN $lane: [llength $registers] port registers in [llength $pieces] pieces"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+improve_placement
+check_placement -verbose
+
+write_db $out/2_place.odb
+write_def $out/2_place.def

@@ -1,0 +1,67 @@
+# TOP LAYOUT
+# Each stage depends on a stamp of its inputs' checksums, so it reruns when
+# their content changes and not on a date alone.
+TOP_FLOW      := flow/top
+TOP_PNR_DIR   ?= build/panaca_dfe/pnr
+TOP_NETLIST   ?= build/panaca_dfe/synth/panaca_dfe.v
+TOP_SDC_FUNC  ?= constraints/panaca_dfe.func.sdc
+TOP_SDC_SHIFT ?= constraints/panaca_dfe.shift.sdc
+LANE_LEF      ?= build/dfe_lane/pnr/dfe_lane.lef
+LANE_LIB      ?= build/dfe_lane/pnr/dfe_lane.ss.lib
+TOP_THREADS   ?= $(PNR_THREADS)
+TOP_PICTURE   ?= $(TOP_PNR_DIR)/2_place.png
+OPENROAD      ?= openroad
+
+TOP_LOGS := $(TOP_PNR_DIR)/logs
+
+export TOP_PNR_DIR TOP_NETLIST LANE_LEF LANE_LIB TOP_THREADS
+
+.PHONY: top-floorplan top-place top-place-timing top-picture top-clean
+
+top-floorplan: $(TOP_PNR_DIR)/1_floorplan.odb
+top-place: $(TOP_PNR_DIR)/2_place.odb
+top-place-timing: $(TOP_PNR_DIR)/reports/2_place_timing_func.rpt $(TOP_PNR_DIR)/reports/2_place_timing_shift.rpt
+
+# CONTENT STAMPS
+# The lane's timing view is optional until it exists, so it enters the
+# stamps only when present.
+TOP_LANE_VIEW = $(wildcard $(LANE_LIB))
+
+$(eval $(call stamp_rule,$(TOP_PNR_DIR)/1_floorplan.sum,$(TOP_NETLIST) $(LANE_LEF) \
+  $(addprefix $(TOP_FLOW)/,libraries.tcl 1_floorplan.tcl grid.tcl),$(PNR)))
+$(eval $(call stamp_rule,$(TOP_PNR_DIR)/2_place.sum,$(TOP_PNR_DIR)/1_floorplan.odb $(TOP_SDC_FUNC) \
+  $(TOP_LANE_VIEW) $(addprefix $(TOP_FLOW)/,libraries.tcl 2_place.tcl),$(PNR)))
+$(eval $(call stamp_rule,$(TOP_PNR_DIR)/place_timing.sum,$(TOP_PNR_DIR)/2_place.odb $(TOP_SDC_FUNC) \
+  $(TOP_SDC_SHIFT) $(TOP_LANE_VIEW) $(addprefix $(TOP_FLOW)/,libraries.tcl place_timing.tcl),$(PNR)))
+
+# STAGES
+$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_PNR_DIR)/1_floorplan.sum
+	@mkdir -p $(TOP_LOGS)
+	$(PNR) $(TOP_FLOW)/1_floorplan.tcl > $(TOP_LOGS)/1_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/1_floorplan.log; exit 1; }
+	@grep '^FLOORPLAN' $(TOP_LOGS)/1_floorplan.log
+
+$(TOP_PNR_DIR)/2_place.odb: $(TOP_PNR_DIR)/2_place.sum
+	@mkdir -p $(TOP_LOGS)
+	TOP_SDC=$(TOP_SDC_FUNC) $(PNR) $(TOP_FLOW)/2_place.tcl > $(TOP_LOGS)/2_place.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/2_place.log; exit 1; }
+	@grep -E '^(EXCHANGE|COLUMN)' $(TOP_LOGS)/2_place.log
+
+# PLACEMENT TIMING
+# Both modes at the slow corner, one session each.
+$(TOP_PNR_DIR)/reports/2_place_timing_%.rpt: $(TOP_PNR_DIR)/place_timing.sum
+	@mkdir -p $(TOP_LOGS)
+	TOP_MODE=$* TOP_SDC=$(TOP_SDC_$(shell echo $* | tr a-z A-Z)) \
+	  $(PNR) $(TOP_FLOW)/place_timing.tcl > $(TOP_LOGS)/2_place_timing_$*.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/2_place_timing_$*.log; exit 1; }
+	@grep '^PLACE TIMING' $(TOP_LOGS)/2_place_timing_$*.log
+
+# PICTURE
+top-picture: $(TOP_PNR_DIR)/2_place.odb
+	PICTURE_DEF=$(TOP_PNR_DIR)/2_place.def PICTURE_PNG=$(abspath $(TOP_PICTURE)) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+	@test -s $(TOP_PICTURE) || { grep -i image $(TOP_LOGS)/picture.log; exit 1; }
+
+top-clean:
+	rm -rf $(TOP_PNR_DIR)
