@@ -1,0 +1,28 @@
+source $::env(LANE_FLOW)/settings.tcl
+set out $::env(LANE_PNR_DIR)
+set_thread_count $thread_count
+
+read_db $out/1_floorplan.odb
+source $::env(LANE_FLOW)/libs.tcl
+source $::env(LANE_FLOW)/timing.tcl
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# SCAN CHAINS
+source $::env(LANE_FLOW)/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+source $::env(LANE_FLOW)/reports.tcl
+
+write_db $out/2_place.odb
+write_def $out/2_place.def
