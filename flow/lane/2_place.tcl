@@ -1,5 +1,6 @@
 source $::env(LANE_FLOW)/settings.tcl
 set out $::env(LANE_PNR_DIR)
+file mkdir $out/reports
 set_thread_count $thread_count
 
 read_db $out/1_floorplan.odb
@@ -19,10 +20,12 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
 
 # REPORTS
 estimate_parasitics -placement
 source $::env(LANE_FLOW)/reports.tcl
+source $::env(LANE_FLOW)/stage_checks.tcl
 
 write_db $out/2_place.odb
 write_def $out/2_place.def

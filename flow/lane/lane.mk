@@ -14,7 +14,7 @@ LANE_LOGS   := $(LANE_PNR_DIR)/logs
 
 export LANE_FLOW LANE_PNR_DIR LANE_NETLIST LANE_SDC_FUNC LANE_SDC_SHIFT
 
-.PHONY: lane-floorplan lane-abstract lane-place lane-picture lane-check-floorplan \
+.PHONY: lane-floorplan lane-abstract lane-place lane-views lane-picture lane-check-floorplan \
         lane-check-floorplan-bad lane-clean
 
 lane-floorplan: $(LANE_PNR_DIR)/1_floorplan.odb
@@ -27,7 +27,7 @@ $(eval $(call stamp_rule,$(LANE_PNR_DIR)/1_floorplan.sum,$(LANE_NETLIST) $(LANE_
 $(eval $(call stamp_rule,$(LANE_PNR_DIR)/abstract.sum,$(LANE_PNR_DIR)/1_floorplan.odb $(LANE_COMMON) \
   $(LANE_FLOW)/abstract.tcl,$(PNR)))
 $(eval $(call stamp_rule,$(LANE_PNR_DIR)/2_place.sum,$(LANE_PNR_DIR)/1_floorplan.odb $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) \
-  $(LANE_COMMON) $(addprefix $(LANE_FLOW)/,2_place.tcl timing.tcl scan_stitch.tcl reports.tcl),$(PNR)))
+  $(LANE_COMMON) $(addprefix $(LANE_FLOW)/,2_place.tcl timing.tcl scan_stitch.tcl reports.tcl stage_checks.tcl),$(PNR)))
 
 # STAGES
 $(LANE_PNR_DIR)/1_floorplan.odb: $(LANE_PNR_DIR)/1_floorplan.sum
@@ -43,6 +43,22 @@ $(LANE_PNR_DIR)/dfe_lane.lef: $(LANE_PNR_DIR)/abstract.sum
 $(LANE_PNR_DIR)/2_place.odb: $(LANE_PNR_DIR)/2_place.sum
 	$(PNR) $(LANE_FLOW)/2_place.tcl > $(LANE_LOGS)/2_place.log 2>&1 \
 	  || { tail -20 $(LANE_LOGS)/2_place.log; exit 1; }
+
+# TIMING VIEWS
+# A Liberty model of the placed lane for each corner, until the routed lane has its own.
+LANE_VIEWS_SDC := $(LANE_PNR_DIR)/dfe_lane.views.sdc
+
+$(LANE_VIEWS_SDC): $(LANE_SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(LANE_PNR_DIR)/dfe_lane.%.lib: $(LANE_PNR_DIR)/2_place.odb $(LANE_VIEWS_SDC) $(LANE_FLOW)/views.tcl
+	LANE_VIEWS_FROM=$< LANE_VIEWS_SDC=$(LANE_VIEWS_SDC) LANE_VIEW=$@ \
+	  LANE_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(PNR) $(LANE_FLOW)/views.tcl > $(LANE_LOGS)/views_$*.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/views_$*.log; exit 1; }
+
+lane-views: $(LANE_PNR_DIR)/dfe_lane.ss.lib $(LANE_PNR_DIR)/dfe_lane.ff.lib
 
 # PICTURE
 lane-picture: $(LANE_PNR_DIR)/2_place.odb

@@ -1,7 +1,7 @@
 # SLACK
 # The worst path of each clock's group in each scene, then the worst setup and hold of
 # each group and the totals over both scenes.
-foreach scene {ss_func ss_shift} {
+foreach scene $timing_scenes {
   puts "== $scene"
   report_checks -path_delay max -scene $scene -group_path_count 3 -fields {slew capacitance fanout}
   report_checks -path_delay min -scene $scene -group_path_count 1

@@ -1,9 +1,13 @@
 # MODES AND SCENES
-# Both modes are timed at the slow corner in one session.
+# Both modes are timed at the stage's corner in one session.
 read_sdc -mode func $::env(LANE_SDC_FUNC)
 read_sdc -mode shift $::env(LANE_SDC_SHIFT)
-define_scene ss_func -mode func -liberty $slow_libs
-define_scene ss_shift -mode shift -liberty $slow_libs
+set timing_scenes {}
+foreach mode {func shift} {
+  set scene [string tolower $lib_corner]_$mode
+  define_scene $scene -mode $mode -liberty $corner_libs
+  lappend timing_scenes $scene
+}
 
 # WIRES
 # The platform's clock wire estimate is 51 ohm/um. Clock trees run on M5, which has 19.

@@ -1,0 +1,13 @@
+source $::env(LANE_FLOW)/settings.tcl
+set_thread_count $thread_count
+read_db $::env(LANE_VIEWS_FROM)
+source $::env(LANE_FLOW)/libs.tcl
+
+# TIMING MODEL
+# One corner per session, so that no other corner's delays leak into the model, and
+# constraints without driving cells, which the model would count into every arc.
+read_sdc $::env(LANE_VIEWS_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+write_timing_model -library_name dfe_lane_[string tolower $lib_corner] $::env(LANE_VIEW)
