@@ -19,7 +19,6 @@ module clk_rst
   output logic [LANES-1:0] lane_rst_smp,
   output logic [LANES-1:0] lane_rst_h,
   output logic [LANES-1:0] lane_rst_q,
-  output logic             top_rst_smp,
   output logic             top_rst_q,
   output logic             reset_done,
   output logic             reset_done_q,
@@ -190,7 +189,6 @@ module clk_rst
   // RESET TREE
   always_ff @(posedge clk_smp) begin
     lane_rst_smp <= {LANES{rst_smp_src}};
-    top_rst_smp <= rst_smp_src;
   end
 
   always_ff @(posedge clk_h) begin
@@ -203,23 +201,24 @@ module clk_rst
   end
 
   // CHECKS
+  // The divider phase is defined from the first release on.
   clocks_rise_at_release : assert property (
     @(posedge clk_smp) disable iff (scan_mode)
     $rose(reset_done) |-> $rose(clk_h_reg) && $rose(clk_q_reg)
   );
 
   clocks_in_phase : assert property (
-    @(posedge clk_smp) disable iff (scan_mode)
+    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || releasing))
     $rose(clk_q_reg) |-> $rose(clk_h_reg)
   );
 
   clk_q_full_high : assert property (
-    @(posedge clk_smp) disable iff (scan_mode)
+    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || releasing))
     $fell(clk_q_reg) |-> $past(clk_q_reg, 2)
   );
 
   clk_q_full_low : assert property (
-    @(posedge clk_smp) disable iff (scan_mode)
+    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || releasing))
     $rose(clk_q_reg) |-> !$past(clk_q_reg, 2)
   );
 

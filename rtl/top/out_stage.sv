@@ -3,7 +3,7 @@ module out_stage
   import dfe_pkg::*;
 (
   input  logic                        clk_smp,
-  input  logic                        rst_smp,
+  input  logic                        reset_done,
   input  logic [LANES-1:0]            dout_valid,
   input  logic [LANES-1:0][OUT_W-1:0] dout_i,
   input  logic [LANES-1:0][OUT_W-1:0] dout_q,
@@ -14,12 +14,11 @@ module out_stage
 );
 
   // OUTPUT REGISTERS
+  // Gating with reset_done marks the rows that leave during the drain
+  // invalid and holds out_valid low through the reset, so the register
+  // needs no reset of its own.
   always_ff @(posedge clk_smp) begin
-    if (rst_smp) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= &dout_valid;
-    end
+    out_valid <= reset_done && (&dout_valid);
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane

@@ -38,7 +38,6 @@ module panaca_dfe
   logic [LANES-1:0]                       lane_rst_smp;
   logic [LANES-1:0]                       lane_rst_h;
   logic [LANES-1:0]                       lane_rst_q;
-  logic                                   top_rst_smp;
   logic                                   top_rst_q;
   logic                                   reset_done;
   logic                                   reset_done_q;
@@ -95,7 +94,6 @@ module panaca_dfe
     .lane_rst_smp (lane_rst_smp),
     .lane_rst_h   (lane_rst_h),
     .lane_rst_q   (lane_rst_q),
-    .top_rst_smp  (top_rst_smp),
     .top_rst_q    (top_rst_q),
     .reset_done   (reset_done),
     .reset_done_q (reset_done_q),
@@ -121,7 +119,7 @@ module panaca_dfe
 
   out_stage u_out_stage (
     .clk_smp    (clk_smp_root),
-    .rst_smp    (top_rst_smp),
+    .reset_done (reset_done),
     .dout_valid (dout_valid),
     .dout_i     (dout_i),
     .dout_q     (dout_q),
