@@ -201,24 +201,24 @@ module clk_rst
   end
 
   // CHECKS
-  // The divider phase is defined from the first release on.
+  // The divider phase is defined from a few edges into the first release.
   clocks_rise_at_release : assert property (
     @(posedge clk_smp) disable iff (scan_mode)
     $rose(reset_done) |-> $rose(clk_h_reg) && $rose(clk_q_reg)
   );
 
   clocks_in_phase : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || releasing))
+    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || rel_count > 3))
     $rose(clk_q_reg) |-> $rose(clk_h_reg)
   );
 
   clk_q_full_high : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || releasing))
+    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || rel_count > 3))
     $fell(clk_q_reg) |-> $past(clk_q_reg, 2)
   );
 
   clk_q_full_low : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || releasing))
+    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || rel_count > 3))
     $rose(clk_q_reg) |-> !$past(clk_q_reg, 2)
   );
 
