@@ -84,6 +84,21 @@ foreach inst $lanes {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
+# CHANNELS
+# Soft blockages keep the placer's logic out of the channels between lanes,
+# where the center ones would otherwise fill from the spine. Repair and
+# clock buffers may still go there.
+foreach inst $lanes {
+  set box [$inst getBBox]
+  foreach other $lanes {
+    set next [$other getBBox]
+    if {[$next yMin] == [$box yMin] && [$next xMin] > [$box xMax] && [$next xMin] - [$box xMax] < [ord::microns_to_dbu 15]} {
+      set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
+      $blockage setSoft
+    }
+  }
+}
+
 # CORRELATION SRAMS
 # Two on each side of the spine center, pins toward the center, with a gap
 # for each one's adder and hold buffers in front of its pins.
@@ -171,9 +186,10 @@ foreach term [$block getBTerms] {
 
 # TAPS AND ROW CUTS
 # The halo keeps the lane pin edges and the SRAM pin edges free of cells.
+set halo 1.08
 set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 1.08 -halo_width_y 1.08
+  -halo_width_x $halo -halo_width_y $halo
 
 # POWER GRID
 source [file join [file dirname [info script]] grid.tcl]

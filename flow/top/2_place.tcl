@@ -9,9 +9,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Repair buffers come from LVT and RVT. SLVT is left to timing repair after
-# the clock tree, where slack shows which paths need it.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+# Repairs here use LVT alone, which keeps the flops on LVT. SLVT is left to
+# timing repair after the clock tree, where slack shows which paths need it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
@@ -165,6 +165,7 @@ detailed_placement
 optimize_mirroring
 improve_placement
 check_placement -verbose
+report_design_area
 
 write_db $out/2_place.odb
 write_def $out/2_place.def

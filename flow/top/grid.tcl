@@ -35,15 +35,18 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 # The core grid's M5 and M6 would run on through the lanes' free M6 bands,
-# which belong to the top's signals. Obstructions over the lanes keep those
-# straps out while the grid is built, and are removed after it.
+# which belong to the top's signals, and M5 straps would end on the lane
+# pins. Obstructions over the lanes and their halo keep those straps out
+# while the grid is built, and are removed after it.
 set keep_out {}
+set margin [ord::microns_to_dbu $halo]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "dfe_lane"} continue
   set box [$inst getBBox]
   foreach layer {M5 M6} {
     lappend keep_out [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
 pdngen

@@ -63,5 +63,15 @@ top-picture: $(TOP_PNR_DIR)/2_place.odb
 	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@test -s $(TOP_PICTURE) || { grep -i image $(TOP_LOGS)/picture.log; exit 1; }
 
+# SUPPLY FEED POINTS
+# Points on the M9 straps under each bump's pad, for the IR analysis.
+.PHONY: top-power-sources
+top-power-sources: $(TOP_PNR_DIR)/power_sources.toml
+
+$(TOP_PNR_DIR)/power_sources.toml: $(TOP_PNR_DIR)/1_floorplan.odb $(TOP_FLOW)/power_sources.tcl
+	$(PNR) $(TOP_FLOW)/power_sources.tcl > $(TOP_LOGS)/power_sources.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/power_sources.log; exit 1; }
+	@grep '^POWER SOURCES' $(TOP_LOGS)/power_sources.log
+
 top-clean:
 	rm -rf $(TOP_PNR_DIR)
