@@ -1,0 +1,73 @@
+# CLOCKS
+create_clock -name clk_smp -period 1000 [get_ports clk_smp]
+create_clock -name clk_h -period 2000 [get_ports clk_h]
+create_clock -name clk_q -period 4000 [get_ports clk_q]
+
+# The top divides clk_h and clk_q from clk_smp and starts both on one clk_smp
+# rising edge, so all three rise together at time zero and are timed as one
+# synchronous family. The top's divider delay is left to flat timing.
+
+set_clock_uncertainty -setup 30 [get_clocks clk_smp]
+set_clock_uncertainty -setup 60 [get_clocks clk_h]
+set_clock_uncertainty -setup 120 [get_clocks clk_q]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Functional mode: every scan flop takes its D input and the clock gates
+# follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The log SRAM has a typical view only, so its cells get 10 %.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+# The top's repeaters and clock buffers drive every input. The lane's timing
+# views are written from a copy without this line, because a view would count
+# the clock driver into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# One top repeater segment of about 50 um at 0.17 fF/um plus its input pin.
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Every lane port is launched or captured by a register on the top's spine.
+# The top's clock-to-output and repeated wire take 600 ps of each hop, and
+# that part does not depend on the clock: a clk_q input can also end at a
+# clk_smp or clk_h register, which leaves it one clk_smp or clk_h period.
+source /opt/signoff/sdc.tcl
+
+# clk_smp ports
+# The scan ports are idle in this mode and are timed as clk_smp ports so that
+# no path from them is left unconstrained.
+set smp [at_mean_arrival clk_smp]
+set smp_inputs [get_ports {rst_smp smp_valid smp_i* smp_q* xi_data* nb_valid nb_data* scan_in*}]
+set smp_outputs [get_ports {xo_data* dout_valid dout_i* dout_q* scan_out*}]
+set_input_delay {*}$smp -max 600 $smp_inputs
+set_input_delay {*}$smp -min 0 $smp_inputs
+set_output_delay {*}$smp -max 600 $smp_outputs
+set_output_delay {*}$smp -min 0 $smp_outputs
+
+# lane_id is tied at the top right at the pin and never switches, so it has
+# no hop delay, only that of the tie cell. It is timed on clk_smp so that no
+# path from it is left unconstrained.
+set_input_delay {*}$smp -max 50 [get_ports lane_id*]
+set_input_delay {*}$smp -min 0 [get_ports lane_id*]
+
+# clk_h ports
+set half [at_mean_arrival clk_h]
+set_input_delay {*}$half -max 600 [get_ports rst_h]
+set_input_delay {*}$half -min 0 [get_ports rst_h]
+
+# clk_q ports
+set quarter [at_mean_arrival clk_q]
+set quarter_inputs [get_ports {rst_q reg_sel reg_wr reg_addr* reg_wdata*}]
+set quarter_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$quarter -max 600 $quarter_inputs
+set_input_delay {*}$quarter -min 0 $quarter_inputs
+set_output_delay {*}$quarter -max 600 $quarter_outputs
+set_output_delay {*}$quarter -min 0 $quarter_outputs

@@ -1,0 +1,33 @@
+# CLOCKS
+# In shift the top's root muxes put scan_clk on all three clock pins.
+create_clock -name scan_clk -period 10000 [get_ports {clk_smp clk_h clk_q}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# Shift mode: every scan flop takes its SI input and the clock gates are held
+# open by their test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The log SRAM has a typical view only, so its cells get 10 %.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+# As in func, the top drives every input.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Every port is timed on scan_clk with the 600 ps of the top's hop, as in func.
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+set data_inputs [get_ports {rst_smp rst_h rst_q lane_id* smp_valid smp_i* smp_q* xi_data* nb_valid nb_data* reg_sel reg_wr reg_addr* reg_wdata* scan_in*}]
+set_input_delay {*}$scan -max 600 $data_inputs
+set_input_delay {*}$scan -min 0 $data_inputs
+set_output_delay {*}$scan -max 600 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
