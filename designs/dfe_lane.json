@@ -1,0 +1,63 @@
+{
+  "top": "dfe_lane",
+  "files": [
+    "rtl/common/dfe_pkg.sv",
+    "rtl/lane/lane_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/log_ram.sv",
+    "rtl/lane/lane_reset.sv",
+    "rtl/lane/lane_in.sv",
+    "rtl/lane/row_valid.sv",
+    "rtl/lane/dp_offset_gain.sv",
+    "rtl/lane/dp_deriv.sv",
+    "rtl/lane/dp_skew.sv",
+    "rtl/lane/dp_iq.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/lms_est.sv",
+    "rtl/lane/coef_log.sv",
+    "rtl/lane/dfe_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_smp", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_h", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "clk_q", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_smp", "active": "high", "sync": true},
+  "more_resets": [
+    {"port": "rst_h", "active": "high", "sync": true},
+    {"port": "rst_q", "active": "high", "sync": true}
+  ],
+  "bench": {
+    "top": "panaca_dfe_tb",
+    "files": [
+      "rtl/common/clock_buf.sv",
+      "rtl/common/clock_mux.sv",
+      "rtl/common/sync_bit.sv",
+      "rtl/common/acc_ram.sv",
+      "rtl/top/clk_rst.sv",
+      "rtl/top/adc_capture.sv",
+      "rtl/top/xchg.sv",
+      "rtl/top/out_stage.sv",
+      "rtl/top/corr_engine.sv",
+      "rtl/top/cfg_bridge.sv",
+      "rtl/top/reg_hub.sv",
+      "rtl/top/panaca_dfe.sv",
+      "model/dfe_model.sv",
+      "tb/dfe_scoreboard.sv",
+      "tb/panaca_dfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dfe_model.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lane/lane.mk", "sdc": ["constraints/dfe_lane.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

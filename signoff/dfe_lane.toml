@@ -1,0 +1,44 @@
+include = "signoff/dfe_lane.limits.toml"
+design = "designs/dfe_lane.json"
+
+# The top divides clk_h and clk_q from clk_smp in a fixed phase.
+related_clocks = [["clk_smp", "clk_h", "clk_q"]]
+
+[files]
+synth = "build/dfe_lane/synth/dfe_lane.v"
+def = "build/dfe_lane/pnr/5_final.def"
+gds = "build/dfe_lane/pnr/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfe_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfe_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement; the RTL ties scan_out low"
+
+# PORTS
+# Every port is launched or captured on the top's spine, whose part of each
+# hop is 600 ps in either mode. lane_id is tied at the pin and has only the
+# tie cell's delay.
+[[timing.port]]
+name = "lane_id*"
+modes = ["func"]
+input_ns = [0.0, 0.05]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

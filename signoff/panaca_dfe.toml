@@ -1,0 +1,69 @@
+include = "signoff/panaca_dfe.limits.toml"
+design = "designs/panaca_dfe.json"
+
+[files]
+synth = "build/panaca_dfe/synth/panaca_dfe.v"
+def = "build/panaca_dfe/pnr/5_final.def"
+gds = "build/panaca_dfe/pnr/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/panaca_dfe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/panaca_dfe.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "dfe_lane"
+lef = "build/dfe_lane/pnr/dfe_lane.lef"
+gds = "build/dfe_lane/pnr/5_final.gds"
+lib = { slow = "build/dfe_lane/pnr/dfe_lane.ss.lib", typical = "build/dfe_lane/pnr/dfe_lane.tt.lib", fast = "build/dfe_lane/pnr/dfe_lane.ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement; the RTL ties scan_out low"
+
+# PORTS
+# Budgets that the specification sets for ports outside the locked prefixes,
+# then the drivers and loads that the constraints assume for every port.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rst_cfg_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
