@@ -1,0 +1,101 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+# DESIGNS
+# $(call design_list,JSON,KEYS) prints the list under those keys.
+design_list = $(shell python3 -c 'import functools, json, sys; \
+  value = functools.reduce(lambda d, k: d[k], sys.argv[2:], json.load(open(sys.argv[1]))); \
+  print(value if isinstance(value, str) else " ".join(value))' $(1) $(2))
+
+LANE_RTL := $(call design_list,designs/dfe_lane.json,files)
+TOP_RTL := $(call design_list,designs/panaca_dfe.json,files)
+BENCH_TOP := $(call design_list,designs/panaca_dfe.json,bench top)
+BENCH_FILES := $(call design_list,designs/panaca_dfe.json,bench files)
+
+LANE_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+TOP_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# SYNTHESIS
+.PHONY: synth synth-lane synth-top
+synth: synth-lane synth-top
+synth-lane: build/dfe_lane/synth/dfe_lane.v
+synth-top: build/panaca_dfe/synth/panaca_dfe.v
+
+$(eval $(call synth_rule,dfe_lane,constraints/dfe_lane.func.sdc,$(LANE_SRAM_LIB),,$(LANE_RTL)))
+$(eval $(call synth_rule,panaca_dfe,constraints/panaca_dfe.func.sdc,$(LANE_SRAM_LIB) $(TOP_SRAM_LIB),dfe_lane,$(TOP_RTL)))
+
+# LAYOUT
+include flow/lane/lane.mk
+include flow/top/top.mk
+
+# EQUIVALENCE
+# The placed lane netlist, scan chains stitched, against the lane RTL.
+EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(LANE_SRAM_LIB)
+
+build/dfe_lane/pnr/2_place.v: build/dfe_lane/pnr/2_place.odb
+	printf 'write_verilog %s\nexit\n' $@ | $(PNR_SHELL) -db $< > build/dfe_lane/pnr/logs/2_place_netlist.log 2>&1
+
+$(eval $(call equiv_rule,dfe_lane,$(LANE_RTL),build/dfe_lane/pnr/2_place.v,build/dfe_lane/synth/stages, \
+  clk_smp clk_h clk_q,scan_out,$(EQUIV_LIBS)))
+
+.PHONY: equiv-lane
+equiv-lane: build/dfe_lane/equiv/result.txt
+
+# BENCH
+# The top's bench with the RTL, one run for each of its plusargs entries. The
+# simulator gets the SRAM models and the bench's models of the kit cells that
+# the RTL places, which sign-off brings itself.
+.PHONY: bench
+bench:
+	@mkdir -p build/sim
+	printf '%s\n' $(wildcard rtl/macros/*.sv tb/cells/*.sv) $(TOP_RTL) $(BENCH_FILES) > build/sim/files.f
+	python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' \
+	  designs/panaca_dfe.json > build/sim/plusargs.txt
+	$(call bench_recipe,$(BENCH_TOP),build/sim/files.f,build/sim/plusargs.txt)
+
+# SIGN-OFF
+# Early sign-off judges constraints and taps: the lane on its placed DEF, the
+# top, which CI does not place, on its synthesized netlist.
+.PHONY: early early-lane early-top function-lane function-top signoff
+early: early-lane early-top
+early-lane: build/dfe_lane/pnr/2_place.odb
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --early build/dfe_lane/pnr/2_place.def \
+	  --out build/signoff/dfe_lane.early
+early-top: build/panaca_dfe/synth/panaca_dfe.v
+	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/panaca_dfe.early
+
+function-lane:
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/signoff/dfe_lane.function
+function-top:
+	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/signoff/panaca_dfe.function
+
+# The whole sign-off from the final layouts, lane first because the top
+# reads its views.
+signoff: build/dfe_lane/pnr/5_final.gds build/panaca_dfe/pnr/5_final.gds
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES)
+
+# CI SET
+# Each step runs alone, so one failure does not hide the others. The closing
+# line counts them.
+CHECKS := function-lane function-top lane-place lane-check-floorplan lane-check-floorplan-bad \
+  equiv-lane early-lane early-top
+
+.PHONY: check
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
