@@ -48,6 +48,22 @@ proc registers_to {pins} {
   return [lsort -unique $found]
 }
 
+# Fences are exclusive: no other cell may enter their boxes.
+proc fence {name boxes registers} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach register $registers {
+    $group addInst [$block findInst $register]
+  }
+  set x0 [ord::dbu_to_microns [lindex $boxes 0 0]]
+  set x1 [ord::dbu_to_microns [lindex $boxes end 2]]
+  puts [format "FENCE: %s holds %d registers in x %.1f to %.1f um" $name [llength $registers] $x0 $x1]
+}
+
 # EXCHANGE REGISTERS
 # Each register goes halfway between the farthest lane pins that it joins,
 # its source and its consumers, which evens the two hops of a sample. Left
@@ -92,31 +108,26 @@ foreach middle [lsort -integer [array names exchange]] {
   }
   set previous_x1 $x1
   lappend exchange_fences [list $x0 $x1]
-  set name exchange_[expr {$middle / 1000}]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x0 $spine_y0 $x1 [expr {$spine_y0 + $band}]
-  odb::dbBox_create $region $x0 [expr {$spine_y1 - $band}] $x1 $spine_y1
-  set group [odb::dbGroup_create $region $name]
-  foreach register $names {
-    $group addInst [$block findInst $register]
-  }
-  puts [format "EXCHANGE: %d registers in x %.1f to %.1f um" [llength $names] \
-    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+  fence exchange_[expr {$middle / 1000}] \
+    [list [list $x0 $spine_y0 $x1 [expr {$spine_y0 + $band}]] [list $x0 [expr {$spine_y1 - $band}] $x1 $spine_y1]] $names
 }
 
 # COLUMN SEGMENTS
-# The capture and output registers of lanes c and 7-c go into bands along
-# the lane pin edges of column c's spine segment, beside the exchange
-# fences. Left free, they drift into the channels, far from the column's
-# clock tap.
+# The capture registers of lanes c and 7-c go into a band along the south
+# edge of column c's spine segment and their output registers into one along
+# the north edge, beside the exchange fences. That puts each port path, which
+# has about half a cycle, on the short side of the spine, and the full-cycle
+# hop to the lane across it. Left free, the registers drift into the
+# channels, far from the column's clock tap.
 foreach lane [lrange $lanes 0 3] {
-  set registers {}
+  set capture {}
+  set result {}
   foreach member [list $lane [expr {7 - $lane}]] {
     for {set bit [expr {24 * $member}]} {$bit < 24 * $member + 24} {incr bit} {
-      lappend registers {*}[registers_from [get_ports "adc_data\[$bit\]"]]
+      lappend capture {*}[registers_from [get_ports "adc_data\[$bit\]"]]
     }
     for {set bit [expr {28 * $member}]} {$bit < 28 * $member + 28} {incr bit} {
-      lappend registers {*}[registers_to [get_ports "out_data\[$bit\]"]]
+      lappend result {*}[registers_to [get_ports "out_data\[$bit\]"]]
     }
   }
   set pieces [list [list [$lane_box($lane) xMin] [$lane_box($lane) xMax]]]
@@ -138,19 +149,15 @@ foreach lane [lrange $lanes 0 3] {
     }
     set pieces $cut
   }
-  set name column$lane
-  set region [odb::dbRegion_create $block $name]
+  set south {}
+  set north {}
   foreach piece $pieces {
     lassign $piece x0 x1
-    odb::dbBox_create $region $x0 $spine_y0 $x1 [expr {$spine_y0 + $band}]
-    odb::dbBox_create $region $x0 [expr {$spine_y1 - $band}] $x1 $spine_y1
+    lappend south [list $x0 $spine_y0 $x1 [expr {$spine_y0 + $band}]]
+    lappend north [list $x0 [expr {$spine_y1 - $band}] $x1 $spine_y1]
   }
-  set group [odb::dbGroup_create $region $name]
-  set registers [lsort -unique $registers]
-  foreach register $registers {
-    $group addInst [$block findInst $register]
-  }
-  puts "COLUMN $lane: [llength $registers] port registers in [llength $pieces] pieces"
+  fence capture$lane $south [lsort -unique $capture]
+  fence output$lane $north [lsort -unique $result]
 }
 
 # GLOBAL PLACEMENT
@@ -165,7 +172,17 @@ detailed_placement
 optimize_mirroring
 improve_placement
 check_placement -verbose
-report_design_area
+
+# OWN CELLS
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts [format "PLACE: %d cells of the top's own, %.0f um2" $cells $area]
 
 write_db $out/2_place.odb
 write_def $out/2_place.def

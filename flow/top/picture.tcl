@@ -13,13 +13,19 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-foreach layer {M7 M8 M9 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Highlight selected" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+
+# Exchange, capture and output registers each in their own color.
+select -name "u_xchg.*" -type Inst -highlight 0
+select -name "u_adc_capture.*" -type Inst -highlight 1
+select -name "u_out_stage.*" -type Inst -highlight 2
+
 # The whole view needs its area given, or no image is written.
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

@@ -8,15 +8,11 @@ read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# SLOW CORNER WITH OCV
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
 # REPORTS
 file mkdir $out/reports
 set report $out/reports/2_place_timing_$mode.rpt
 set file [open $report w]
-puts $file "Placement timing, mode $mode, SS 0.63 V 100 C, derates 0.95 and 1.05, ideal clocks"
+puts $file "Placement timing, mode $mode, SS 0.63 V 100 C, ideal clocks, derates and uncertainty of the mode's constraints"
 if {!$lane_timed} {
   puts $file "dfe_lane has no timing view: paths into and out of the lanes are not judged"
 }

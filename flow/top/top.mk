@@ -45,7 +45,7 @@ $(TOP_PNR_DIR)/2_place.odb: $(TOP_PNR_DIR)/2_place.sum
 	@mkdir -p $(TOP_LOGS)
 	TOP_SDC=$(TOP_SDC_FUNC) $(PNR) $(TOP_FLOW)/2_place.tcl > $(TOP_LOGS)/2_place.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/2_place.log; exit 1; }
-	@grep -E '^(EXCHANGE|COLUMN)' $(TOP_LOGS)/2_place.log
+	@grep -E '^(FENCE|PLACE)|GPL-1019' $(TOP_LOGS)/2_place.log
 
 # PLACEMENT TIMING
 # Both modes at the slow corner, one session each.
