@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something, with its record beside this
+file. Slack is the worst of the modes at the slow corner with OCV, in ps.
+Overflow is that of global placement until the design is routed, and of
+global routing after. Area is the level's own placed cell area in um2,
+without macros, lanes and tap cells. A dash marks a figure that the stage
+does not give yet.
+
+=========== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+run         level      stage     WNS     TNS     hold    overflow  DRC   area    note
+=========== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+top-place-1 panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290   lane floorplan abstract,
+                                                                                 no lane timing view
+=========== ========== ========= ======= ======= ======= ========= ===== ======= ========================
