@@ -3,10 +3,11 @@ create_clock -name clk_smp -period 1000 [get_ports clk_smp]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 
 # The divided clocks are declared on the divider's clock buffers, ahead of
-# the root muxes, so that each mux carries one clock. Both rise on the same
-# clk_smp edge, which is the phase that -divide_by gives.
-create_generated_clock -name clk_h -source [get_ports clk_smp] -divide_by 2 [get_pins u_clk_rst.u_h_buf.u_cell/Y]
-create_generated_clock -name clk_q -source [get_ports clk_smp] -divide_by 4 [get_pins u_clk_rst.u_q_buf.u_cell/Y]
+# the root muxes, so that each mux carries one clock. Each is a train of
+# clk_smp pulses passed by a clock gate, high for half a clk_smp period, and
+# both rise on the same clk_smp edge.
+create_generated_clock -name clk_h -source [get_ports clk_smp] -edges {1 2 5} [get_pins u_clk_rst.u_h_buf.u_cell/Y]
+create_generated_clock -name clk_q -source [get_ports clk_smp] -edges {1 2 9} [get_pins u_clk_rst.u_q_buf.u_cell/Y]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_smp]
 set_clock_uncertainty -setup 60 [get_clocks clk_h]

@@ -43,8 +43,10 @@ module clk_rst
 
   logic                    clk_h_div;
   logic                    clk_q_div;
-  logic                    clk_h_reg;
-  logic                    clk_q_reg;
+  logic                    clk_h_gated;
+  logic                    clk_q_gated;
+  logic                    h_enable;
+  logic                    q_enable;
   logic [1:0]              div_count;
   logic [1:0]              div_next;
   logic                    div_force;
@@ -75,12 +77,12 @@ module clk_rst
   );
 
   clock_buf u_h_buf (
-    .clk_in  (clk_h_reg),
+    .clk_in  (clk_h_gated),
     .clk_out (clk_h_div)
   );
 
   clock_buf u_q_buf (
-    .clk_in  (clk_q_reg),
+    .clk_in  (clk_q_gated),
     .clk_out (clk_q_div)
   );
 
@@ -112,23 +114,32 @@ module clk_rst
     end
   end
 
-  // Blocking assignments, so that in simulation the clk_h and clk_q
-  // processes of this edge still read the old values of clk_smp registers,
-  // as the flip-flops do.
-  // verilator lint_off BLKSEQ
-  always_ff @(posedge clk_smp) begin
-    if (!scan_mode) begin
-      clk_h_reg = !div_next[0];
-      clk_q_reg = !div_next[1];
-    end
-  end
-  // verilator lint_on BLKSEQ
+  // The divided clocks are pulses of clk_smp passed by two clock gates, not
+  // register outputs. Every clock then derives from clk_smp through gates
+  // alone, so a zero-delay simulation of RTL or netlist fires the registers
+  // of all three domains on one edge before any of them changes, as the
+  // hardware does.
+  assign h_enable = !scan_mode && !div_next[0];
+  assign q_enable = !scan_mode && (div_next == 2'd0);
+
+  clock_gate u_h_gate (
+    .clk         (clk_smp),
+    .enable      (h_enable),
+    .test_enable (1'b0),
+    .clk_gated   (clk_h_gated)
+  );
+
+  clock_gate u_q_gate (
+    .clk         (clk_smp),
+    .enable      (q_enable),
+    .test_enable (1'b0),
+    .clk_gated   (clk_q_gated)
+  );
 
   // CLK_Q PHASE
   // Registers loaded while q_phase is high change on the edge before a clk_q
-  // edge and hold across it. A zero-delay netlist simulation lets clk_q
-  // registers see the new value of a clk_smp register that changes on their
-  // own edge, so signals that clk_q logic reads are passed this way.
+  // edge and hold across it, so clk_q logic reads a value that is a full
+  // clk_q cycle old.
   assign q_phase = (div_count == 2'd2);
 
   always_ff @(posedge clk_smp) begin
@@ -201,25 +212,25 @@ module clk_rst
   end
 
   // CHECKS
-  // The divider phase is defined from a few edges into the first release.
+  // A clock pulses on an edge when its enable was high before that edge.
   clocks_rise_at_release : assert property (
     @(posedge clk_smp) disable iff (scan_mode)
-    $rose(reset_done) |-> $rose(clk_h_reg) && $rose(clk_q_reg)
+    $rose(reset_done) |-> $past(h_enable) && $past(q_enable)
   );
 
   clocks_in_phase : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || rel_count > 3))
-    $rose(clk_q_reg) |-> $rose(clk_h_reg)
+    @(posedge clk_smp) disable iff (scan_mode)
+    q_enable |-> h_enable
   );
 
-  clk_q_full_high : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || rel_count > 3))
-    $fell(clk_q_reg) |-> $past(clk_q_reg, 2)
+  clk_h_alternates : assert property (
+    @(posedge clk_smp) disable iff (scan_mode || !reset_done)
+    h_enable != $past(h_enable)
   );
 
-  clk_q_full_low : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !(reset_done || rel_count > 3))
-    $rose(clk_q_reg) |-> !$past(clk_q_reg, 2)
+  clk_q_every_fourth : assert property (
+    @(posedge clk_smp) disable iff (scan_mode || !reset_done)
+    q_enable |-> !$past(q_enable, 1) && !$past(q_enable, 2) && !$past(q_enable, 3)
   );
 
 endmodule
