@@ -84,6 +84,13 @@ foreach inst $lanes {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
+# PLACEMENT BLOCKAGES
+# No cell of the top goes over a lane, whatever its rows.
+foreach inst $lanes {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # CHANNELS
 # Soft blockages keep the placer's logic out of the channels between lanes,
 # where the center ones would otherwise fill from the spine. Repair and
