@@ -21,6 +21,8 @@ set offset(VSS) 12.5
 # point a bump overstates the drop in the thin M9.
 set m9 [[ord::get_db_tech] findLayer M9]
 set file [open $out/power_sources.toml w]
+puts $file "# Written by flow/top/power_sources.tcl from the top floorplan."
+puts $file "\[power\]"
 foreach net {VDD VSS} {
   set straps {}
   foreach wire [[$block findNet $net] getSWires] {
