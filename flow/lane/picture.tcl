@@ -3,5 +3,5 @@ source $::env(LANE_FLOW)/lefs.tcl
 read_def $::env(LANE_PICTURE_FROM)
 
 # The M1 and M2 rails would cover the cells.
-save_image -resolution 0.06 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+save_image -resolution 0.09 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   $::env(LANE_PICTURE)

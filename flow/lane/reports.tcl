@@ -19,15 +19,23 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # AREA AND THRESHOLD VOLTAGES
+# Cell area leaves out the SRAM and the tap cells.
 report_design_area
+set dbu [[ord::get_db_block] getDefUnits]
 set vt_count [dict create]
 set cells 0
+set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> tag]} {
-    dict incr vt_count $tag
-    incr cells
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
   }
+  regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag
+  dict incr vt_count $tag
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+puts [format "cells %d, cell area %.1f um2" $cells $cell_area]
 dict for {tag count} $vt_count {
   puts [format "cells %-2s %6d %5.1f%%" $tag $count [expr {100.0 * $count / $cells}]]
 }

@@ -76,7 +76,6 @@ foreach tree [lsort [dict keys $by_tree]] {
 
 # CHAINS
 set total [llength $ordered]
-set chain_length [expr {int(ceil($total / double($scan_chain_count)))}]
 set lockup [$db findMaster $lockup_master]
 set buffer [$db findMaster $scan_out_buffer]
 set lockups 0
@@ -92,7 +91,8 @@ proc output_net {block iterm} {
 }
 
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set members [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set first [expr {$chain * $total / $scan_chain_count}]
+  set members [lrange $ordered $first [expr {($chain + 1) * $total / $scan_chain_count - 1}]]
 
   # A chain never ends on the first stage of a synchronizer.
   set last [lindex $members end 0]
