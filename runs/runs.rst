@@ -8,9 +8,11 @@ global routing after. Area is the level's own placed cell area in um2,
 without macros, lanes and tap cells. A dash marks a figure that the stage
 does not give yet.
 
-=========== ========== ========= ======= ======= ======= ========= ===== ======= ========================
-run         level      stage     WNS     TNS     hold    overflow  DRC   area    note
-=========== ========== ========= ======= ======= ======= ========= ===== ======= ========================
-top-place-1 panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290   lane floorplan abstract,
-                                                                                 no lane timing view
-=========== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
+run          level      stage     WNS     TNS     hold    overflow  DRC   area    note
+============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
+top-place-1  panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290   lane floorplan abstract,
+                                                                                  no lane timing view
+lane-place-1 dfe_lane   2_place   -55.7   -156.8  -12.3   0.100     \-    1,995   nb_data pins into the
+                                                                                  lms_est capture
+============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
