@@ -1,11 +1,13 @@
 # CLOCKS
 create_clock -name clk_smp -period 1000 [get_ports clk_smp]
-create_clock -name clk_h -period 2000 [get_ports clk_h]
-create_clock -name clk_q -period 4000 [get_ports clk_q]
+create_clock -name clk_h -period 2000 -waveform {0 500} [get_ports clk_h]
+create_clock -name clk_q -period 4000 -waveform {0 500} [get_ports clk_q]
 
-# The top divides clk_h and clk_q from clk_smp and starts both on one clk_smp
-# rising edge, so all three rise together at time zero and are timed as one
-# synchronous family. The top's divider delay is left to flat timing.
+# The top makes clk_h and clk_q from clk_smp pulses that two clock gates
+# pass, so each is high for half a clk_smp period, and both rise on one
+# clk_smp rising edge. All three rise together at time zero and are timed as
+# one synchronous family. The top's gate and buffer delay is left to flat
+# timing.
 
 set_clock_uncertainty -setup 30 [get_clocks clk_smp]
 set_clock_uncertainty -setup 60 [get_clocks clk_h]
