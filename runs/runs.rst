@@ -15,4 +15,6 @@ top-place-1  panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290 
                                                                                   no lane timing view
 lane-place-1 dfe_lane   2_place   -55.7   -156.8  -12.3   0.100     \-    1,995   nb_data pins into the
                                                                                   lms_est capture
+top-place-2  panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,808   lane floorplan abstract,
+                                                                                  lane slow view
 ============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
