@@ -74,5 +74,6 @@ synthesize -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.txt
+report_estimate -path_count 4 > $out/estimate.txt
 report_wns > $out/wns.txt
 write_netlist $out/$top.v
