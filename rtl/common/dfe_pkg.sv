@@ -2,7 +2,7 @@
 package dfe_pkg;
 
   // DERIVATIVE FILTER
-  parameter int DERIV_TAPS = 7;
+  parameter int DERIV_TAPS = 11;
   parameter int DERIV_HALF = (DERIV_TAPS - 1) / 2;
   parameter int XI_SLOTS = (DERIV_TAPS - 1 < 7) ? DERIV_TAPS - 1 : 7;
 
