@@ -17,4 +17,6 @@ lane-place-1 dfe_lane   2_place   -55.7   -156.8  -12.3   0.100     \-    1,995 
                                                                                   lms_est capture
 top-place-2  panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,808   lane floorplan abstract,
                                                                                   lane slow view
+flat-place-1 flat       2_place   +69.7   0       +7.9    \-        \-    \-      ideal clocks, FF hold
+                                                                                  -24.1 at SRAM data pins
 ============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
