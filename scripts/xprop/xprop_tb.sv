@@ -111,12 +111,14 @@ module xprop_tb;
   // Each group is checked on every edge of its clock once it is armed, and
   // stays armed to the end of the run.
   int  errors;
+  int  by_rule[string];
   int  checks;
   bit  port_armed;       // out_valid and cfg_ack, from the end of the first minimum pulse
   bit  lane_armed;       // lane outputs and clock roots, from the first release
 
-  function automatic void fail(string text);
+  function automatic void fail(string rule, string text);
     errors++;
+    by_rule[rule]++;
     if (errors <= 30) begin
       $display("FAIL xprop at %.3f ns: %s", $realtime, text);
     end
@@ -126,25 +128,25 @@ module xprop_tb;
     #(SMP_PERIOD / 4.0);
     if (port_armed) begin
       checks++;
-      if ($isunknown(out_valid)) fail("out_valid is unknown");
+      if ($isunknown(out_valid)) fail("out_valid", "out_valid is unknown");
     end
     if (lane_armed) begin
       checks++;
       for (int lane = 0; lane < 8; lane++) begin
-        if ($isunknown(dout_valid[lane])) fail($sformatf("dout_valid of lane %0d is unknown", lane));
+        if ($isunknown(dout_valid[lane])) fail("dout_valid", $sformatf("dout_valid of lane %0d is unknown", lane));
       end
       if ($isunknown({smp_root, h_root, q_root, cfg_root})) begin
-        fail($sformatf("clock roots unknown (clk_smp %b, clk_h %b, clk_q %b, clk_cfg %b)",
+        fail("clock roots", $sformatf("clock roots unknown (clk_smp %b, clk_h %b, clk_q %b, clk_cfg %b)",
                        smp_root, h_root, q_root, cfg_root));
       end
-      if ($isunknown(reset_done)) fail("reset_done is unknown");
+      if ($isunknown(reset_done)) fail("reset_done", "reset_done is unknown");
     end
   end
 
   always @(posedge clk_smp) begin
     #(SMP_PERIOD * 3.0 / 4.0);
     if (lane_armed && $isunknown({h_root, q_root})) begin
-      fail($sformatf("divided clock roots unknown while clk_smp is low (clk_h %b, clk_q %b)", h_root, q_root));
+      fail("clock roots", $sformatf("divided clock roots unknown while clk_smp is low (clk_h %b, clk_q %b)", h_root, q_root));
     end
   end
 
@@ -152,11 +154,11 @@ module xprop_tb;
     #(CFG_PERIOD / 4.0);
     if (port_armed) begin
       checks++;
-      if ($isunknown(cfg_ack)) fail("cfg_ack is unknown");
+      if ($isunknown(cfg_ack)) fail("cfg_ack", "cfg_ack is unknown");
     end
     if (lane_armed) begin
       for (int lane = 0; lane < 8; lane++) begin
-        if ($isunknown(reg_ack[lane])) fail($sformatf("reg_ack of lane %0d is unknown", lane));
+        if ($isunknown(reg_ack[lane])) fail("reg_ack", $sformatf("reg_ack of lane %0d is unknown", lane));
       end
     end
   end
@@ -177,7 +179,7 @@ module xprop_tb;
     while (cfg_ack !== 1'b1) begin
       @(negedge clk_cfg);
       if (++waited > ACK_LIMIT) begin
-        fail($sformatf("no cfg_ack for %0d clk_cfg cycles, address 0x%04h", ACK_LIMIT, address));
+        fail("no cfg_ack", $sformatf("no cfg_ack for %0d clk_cfg cycles, address 0x%04h", ACK_LIMIT, address));
         cfg_req <= 1'b0;
         return;
       end
@@ -191,13 +193,13 @@ module xprop_tb;
   task automatic read_known(input logic [15:0] address, input string name);
     logic [31:0] value;
     cfg_access(1'b0, address, '0, value);
-    if ($isunknown(value)) fail($sformatf("%s reads %h", name, value));
+    if ($isunknown(value)) fail("unknown read", $sformatf("%s reads %h", name, value));
   endtask
 
   task automatic read_expect(input logic [15:0] address, input string name, input logic [31:0] expected);
     logic [31:0] value;
     cfg_access(1'b0, address, '0, value);
-    if (value !== expected) fail($sformatf("%s reads %h, not %h", name, value, expected));
+    if (value !== expected) fail("wrong read", $sformatf("%s reads %h, not %h", name, value, expected));
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
@@ -236,7 +238,7 @@ module xprop_tb;
     while (reset_done !== 1'b1) begin
       @(negedge clk_smp);
       if (++waited > RELEASE_LIMIT) begin
-        fail($sformatf("reset_done is %b %0d cycles after %s", reset_done, RELEASE_LIMIT, what));
+        fail("no release", $sformatf("reset_done is %b %0d cycles after %s", reset_done, RELEASE_LIMIT, what));
         return;
       end
     end
@@ -246,6 +248,7 @@ module xprop_tb;
   initial begin
     int power_up;
     logic [15:0] base;
+    string rules;
 
     if (!$value$plusargs("power_up=%d", power_up)) power_up = RST_MIN;
     errors = 0;
@@ -313,7 +316,12 @@ module xprop_tb;
     rst_cfg_n <= 1'b1;
     read_expect(16'h0000, "ID after rst_cfg_n", 32'h5044_4645);
 
-    $display("xprop: %0d edge checks, %0d register accesses", checks, accesses);
+    rules = "";
+    foreach (by_rule[rule]) begin
+      rules = {rules, $sformatf("%s%s %0d", rules == "" ? " (" : ", ", rule, by_rule[rule])};
+    end
+    if (rules != "") rules = {rules, ")"};
+    $display("xprop: %0d edge checks, %0d register accesses, %0d errors%s", checks, accesses, errors, rules);
     if (errors == 0 && checks > 1000 && accesses >= 180) begin
       $display("XPROP PASS");
     end else begin
