@@ -296,13 +296,20 @@ scan_clk  port                 10.00 ns every flop, in mode shift only
 - Modes func and shift. In shift, scan_mode and scan_en are 1, four clock
   muxes at the roots of clk_smp, clk_h, clk_q and clk_cfg select scan_clk,
   and the divider counter holds. In func both are 0.
-- The divider is a 2-bit counter on clk_smp with one register for each
-  divided clock. Each output drives its clock root through a clock buffer,
-  which carries the generated clock. clk_h and clk_q rise on the same
-  clk_smp edge. The divider holds both outputs low in reset, and reset_done
-  rises on a clk_smp edge on which both clocks rise. clk_h therefore rises
-  on edges an even number of cycles after that edge, and clk_q on
-  multiples of four.
+- The divider is a 2-bit counter on clk_smp. Its decoded next state drives
+  the enables of two clock gates on clk_smp, so clk_h and clk_q are trains
+  of clk_smp pulses, high for half a clk_smp period: clk_h passes every
+  second pulse and clk_q every fourth. Each gate output drives its clock
+  root through a clock buffer, which carries the generated clock. Because
+  every clock derives from clk_smp through gates alone, a zero-delay
+  simulation of the RTL or of a netlist fires the registers of all three
+  domains on one edge before any of them changes, as the hardware does. A
+  divider built from registers would let the clk_h and clk_q registers see
+  the new values of clk_smp registers in such a simulation.
+- clk_h and clk_q rise on the same clk_smp edge. The divider holds both
+  enables low in reset, and reset_done rises on a clk_smp edge on which both
+  clocks rise. clk_h therefore rises on edges an even number of cycles after
+  that edge, and clk_q on multiples of four.
 - Paths among clk_smp, clk_h and clk_q are synchronous with no exception.
   Only the clk_cfg crossings in cfg_bridge carry exceptions.
 - Clock gates (kit ICG behind a wrapper, test enable on scan_en) sit at the
@@ -338,9 +345,11 @@ Sequence of rst_n, run by clk_rst on clk_smp:
 
 The lane receives rst_smp, rst_h and rst_q as synchronous resets in their
 own domains and spreads each through a register tree of fixed depth, which
-the sequencer counts in. The minimum length of rst_n is 8 clk_smp cycles.
-The sequencer stretches a shorter pulse internally, so the length matters
-only at the pin.
+the sequencer counts in. The minimum length of rst_n is 72 clk_smp cycles:
+the sequencer's drain timer, its divider stop and its input register must
+all see the reset to leave an unknown power-up state. Once the logic has been
+reset, a shorter pulse still starts a complete sequence, because the
+sequencer stretches it internally.
 
 rst_cfg_n alone resets only the clk_cfg half of the bridge. Configuration
 sits in clk_q registers and is kept. The bridge's address, write-data and

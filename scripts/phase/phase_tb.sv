@@ -6,16 +6,16 @@ module phase_tb;
 
   localparam realtime SMP_PERIOD = 1.0;
   localparam realtime CFG_PERIOD = 5.0;
-  localparam int      RST_MIN = 8;          // the specification's minimum rst_n length, clk_smp cycles
+  localparam int      RST_MIN = 72;         // the specification's minimum rst_n length, clk_smp cycles
   localparam int      RST_CFG_MIN = 4;      // the same for rst_cfg_n, clk_cfg cycles
   localparam int      DRAIN = 64;           // clk_smp cycles that clocks run on after rst_n falls
   localparam int      RELEASE_LIMIT = 400;  // clk_smp cycles from rst_n high to reset_done high
   localparam int      ACK_LIMIT = 2000;     // clk_cfg cycles from cfg_req to cfg_ack
 
-  // Divider registers drive the roots, so each divided clock is high for
-  // half of its period (clk_smp cycles).
-  localparam real     H_HIGH = 1.0;
-  localparam real     Q_HIGH = 2.0;
+  // Clock gates pass single clk_smp pulses, so each divided clock is high
+  // for half a clk_smp cycle.
+  localparam real     H_HIGH = 0.5;
+  localparam real     Q_HIGH = 0.5;
 
   // DUT PORTS
   logic         clk_smp;
@@ -243,7 +243,7 @@ module phase_tb;
   initial begin
     // A pulse shorter than the minimum is stretched by the sequencer, so it
     // is tried as well.
-    static int lengths[] = '{1, RST_MIN, RST_MIN + 1, RST_MIN + 2, RST_MIN + 3, 40, 64, 67, 70, 90, 300};
+    static int lengths[] = '{1, 8, 9, 40, 64, 67, 70, RST_MIN, RST_MIN + 1, 90, 300};
     static int gaps[] = '{1, 2, 3, 20, 50, 62, 64, 66, 68, 70, 72, 74, 76, 80, 85, 90, 95, 100};
     int random_pulses;
     int error_count;
