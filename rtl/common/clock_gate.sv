@@ -1,0 +1,16 @@
+// Clock gate on the kit's integrated gating cell, held open in scan shift.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (clk_gated)
+  );
+
+endmodule
