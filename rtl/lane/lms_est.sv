@@ -81,10 +81,6 @@ module lms_est
   logic signed [OUT_W-1:0] lower_i;
   logic signed [OUT_W-1:0] lower_q;
   logic                    lower_valid;
-  logic signed [OUT_W-1:0] upper_i;
-  logic signed [OUT_W-1:0] upper_q;
-  logic signed [OUT_W:0]   slope_i;
-  logic signed [OUT_W:0]   slope_q;
   logic                    set_valid;
 
   assign is_lane0 = (lane_id == 3'd0);
@@ -98,11 +94,6 @@ module lms_est
   assign lower_i = (is_lane0 || is_lane7) ? lower_prior_i : nb_data[13:0];
   assign lower_q = (is_lane0 || is_lane7) ? lower_prior_q : nb_data[27:14];
   assign lower_valid = (is_lane0 || is_lane7) ? lower_prior_valid : nb_valid;
-  assign upper_i = nb_data[41:28];
-  assign upper_q = nb_data[55:42];
-
-  assign slope_i = {upper_i[OUT_W-1], upper_i} - {lower_i[OUT_W-1], lower_i};
-  assign slope_q = {upper_q[OUT_W-1], upper_q} - {lower_q[OUT_W-1], lower_q};
   assign set_valid = term_valid && lower_valid && nb_valid;
 
   // ESTIMATOR CLOCK GATE
@@ -122,19 +113,25 @@ module lms_est
   );
 
   // STAGE 1 CAPTURE
+  // nb_data arrives late from the top's output register, so it is captured
+  // with no logic but the lower neighbor choice, and differenced in stage 2.
   logic signed [OUT_W-1:0] cap_i;
   logic signed [OUT_W-1:0] cap_q;
   logic signed [OUT_W-1:0] cap_sq;
-  logic signed [OUT_W:0]   cap_slope_i;
-  logic signed [OUT_W:0]   cap_slope_q;
+  logic signed [OUT_W-1:0] cap_lower_i;
+  logic signed [OUT_W-1:0] cap_lower_q;
+  logic signed [OUT_W-1:0] cap_upper_i;
+  logic signed [OUT_W-1:0] cap_upper_q;
   logic                    cap_valid;
 
   always_ff @(posedge clk_est) begin
     cap_i <= term_i;
     cap_q <= term_q;
     cap_sq <= term_sq;
-    cap_slope_i <= slope_i;
-    cap_slope_q <= slope_q;
+    cap_lower_i <= lower_i;
+    cap_lower_q <= lower_q;
+    cap_upper_i <= nb_data[41:28];
+    cap_upper_q <= nb_data[55:42];
   end
 
   always_ff @(posedge clk_est) begin
@@ -150,12 +147,16 @@ module lms_est
   logic signed [27:0] power_sq;
   logic signed [27:0] product_iq;
   logic signed [27:0] reference;
+  logic signed [OUT_W:0] slope_i;
+  logic signed [OUT_W:0] slope_q;
 
   assign power_i = cap_i * cap_i;
   assign power_q = cap_q * cap_q;
   assign power_sq = cap_sq * cap_sq;
   assign product_iq = cap_i * cap_q;
   assign reference = $signed({1'b0, pref});
+  assign slope_i = {cap_upper_i[OUT_W-1], cap_upper_i} - {cap_lower_i[OUT_W-1], cap_lower_i};
+  assign slope_q = {cap_upper_q[OUT_W-1], cap_upper_q} - {cap_lower_q[OUT_W-1], cap_lower_q};
 
   logic signed [OUT_W-1:0] grad_off_i;
   logic signed [OUT_W-1:0] grad_off_q;
@@ -172,8 +173,8 @@ module lms_est
     grad_off_q <= cap_sq;
     grad_gain_i <= reference - power_i;
     grad_gain_q <= reference - power_sq;
-    grad_skew_i <= cap_i * cap_slope_i;
-    grad_skew_q <= cap_q * cap_slope_q;
+    grad_skew_i <= cap_i * slope_i;
+    grad_skew_q <= cap_q * slope_q;
     grad_iq_gain <= power_i - power_q;
     grad_iq_phase <= -product_iq;
   end
