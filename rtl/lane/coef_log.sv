@@ -133,6 +133,11 @@ module coef_log
     .rdata (ram_data)
   );
 
+  a_read_waits_once: assert property (
+    @(posedge clk_q) disable iff (rst_q !== 1'b0)
+    read_waited |-> read_go
+  );
+
   a_snapshot_drained: assert property (
     @(posedge clk_q) disable iff (rst_q !== 1'b0)
     snapshot |-> !word_low_pending && !word_high_pending
