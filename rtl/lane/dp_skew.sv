@@ -1,4 +1,4 @@
-// Skew correction: the derivative scaled by the skew coefficient, taken from the delayed sample.
+// Skew correction, which takes the derivative scaled by the skew coefficient from the delayed sample.
 module dp_skew
   import dfe_pkg::*;
   import lane_pkg::*;
