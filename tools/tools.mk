@@ -107,3 +107,14 @@ define bench_recipe
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 endef
+
+# PROJECT CHECK SIMULATIONS
+# $(call check_sim,TOP,FILE LIST,SEED,OPTIONS) runs one testbench of the
+# project's own checks, without the cells' timing.
+check_sim = $(SIM) -f $(2) --top $(1) --seed $(3) -nospecify $(4)
+
+# Options: registers of one RTL module from a random start state, kit cell
+# registers of a netlist from a random start state, and a define.
+sim_random_rtl = --two-state=random:$(1) --two-state-module $(2)
+sim_random_cells = -initreg random:$(1)
+sim_define = -D $(1)
