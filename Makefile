@@ -33,6 +33,9 @@ $(eval $(call synth_rule,panaca_dfe,constraints/panaca_dfe.func.sdc,$(LANE_SRAM_
 include flow/lane/lane.mk
 include flow/top/top.mk
 
+# PROJECT CHECKS
+include scripts/checks.mk
+
 # EQUIVALENCE
 # The placed lane netlist, scan chains stitched, against the lane RTL.
 EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
