@@ -6,6 +6,19 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
+# $(call count_steps,TARGETS) makes each target in turn and ends with the
+# count of those that passed and failed.
+define count_steps
+passed=0; failed=0; \
+for step in $(1); do \
+  echo "=== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
 # DESIGNS
 # $(call design_list,JSON,KEYS) prints the list under those keys.
 design_list = $(shell python3 -c 'import functools, json, sys; \
@@ -81,10 +94,17 @@ function-top:
 	  --out build/signoff/panaca_dfe.function
 
 # The whole sign-off from the final layouts, lane first because the top
-# reads its views.
-signoff: build/dfe_lane/pnr/5_final.gds build/panaca_dfe/pnr/5_final.gds
+# reads its views, then the project's own checks and their failing cases.
+SIGNOFF_STEPS := signoff-lane signoff-top phase xprop scan phase-bad xprop-bad scan-bad
+
+.PHONY: signoff-lane signoff-top
+signoff-lane: build/dfe_lane/pnr/5_final.gds
 	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES)
+signoff-top: build/panaca_dfe/pnr/5_final.gds
 	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES)
+
+signoff:
+	@$(call count_steps,$(SIGNOFF_STEPS))
 
 # CI SET
 # Each step runs alone, so one failure does not hide the others. The closing
@@ -94,11 +114,4 @@ CHECKS := function-lane function-top lane-place lane-check-floorplan lane-check-
 
 .PHONY: check
 check:
-	@passed=0; failed=0; \
-	for step in $(CHECKS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(call count_steps,$(CHECKS))
