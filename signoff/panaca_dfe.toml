@@ -67,3 +67,21 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 6
+
+# CROSSINGS
+# All of them lie in cfg_bridge. The resets are synchronous inputs with port
+# delays and need no entry.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.req_level", "u_cfg_bridge.ack_level", "u_clk_rst.reset_done"]
+reason = "the bridge's request and acknowledge levels and reset_done, each into a two-flop synchronizer in cfg_bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.pay_addr", "u_cfg_bridge.pay_wr", "u_cfg_bridge.pay_wdata"]
+reason = "address, direction and write data are held while the request level is up, and reg_hub reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_hub.host_rdata"]
+reason = "read data is held from the acknowledge until the request falls, and cfg_bridge loads cfg_rdata only on the synchronized acknowledge"
