@@ -54,39 +54,43 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sum
 endef
 
 # EQUIVALENCE
-# $(call equiv_rule,TOP,RTL FILES,NETLIST,STAGES,CLOCKS,SCAN OUTPUTS,LIBS)
-# proves NETLIST against the RTL with the scan enable held low. The checker
+# $(call equiv_rule,TOP,DIR,RTL FILES,NETLIST,STAGES,CLOCKS,SCAN OUTPUTS,LIBS,EXIT)
+# compares NETLIST with the RTL, the scan enable held low, and writes
+# DIR/verdict.txt when the checker ends with EXIT: 0 for a proof, 1 for a
+# netlist with a planted fault, which must be found unequal. The checker
 # refuses paths through links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one folder below. Scan outputs are taken
-# off both sides because the RTL ties them low.
+# real folder with its inputs one folder below. Scan outputs are taken off
+# both sides because the RTL ties them low.
 define equiv_rule
-build/$(1)/equiv/result.txt: $(3) $(2) tools/drop_ports.py
-	rm -rf build/$(1)/equiv && mkdir -p build/$(1)/equiv/in
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(7)) $(addprefix --remove-port ,$(6)) \
-	  -o build/$(1)/equiv/in/ref.v $(2) > build/$(1)/equiv/ref.log 2>&1 \
-	  || { tail -20 build/$(1)/equiv/ref.log; exit 1; }
-	python3 tools/drop_ports.py $(3) build/$(1)/equiv/in/net.v $(6)
-	cp -r $(4) build/$(1)/equiv/in/stages
+$(2)/verdict.txt: $(4) $(3) tools/drop_ports.py
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(8)) $(addprefix --remove-port ,$(7)) \
+	  -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 \
+	  || { tail -20 $(2)/ref.log; exit 1; }
+	python3 tools/drop_ports.py $(4) $(2)/in/net.v $(7)
+	cp -r $(5) $(2)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(7)))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(8)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(5)))]"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(6)))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 1500"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > build/$(1)/equiv/job.yaml
-	cd $$$$(realpath build/$(1)/equiv) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	  || { tail -20 run.log; exit 1; }
-	tail -3 build/$(1)/equiv/run.log | tee $$@
+	  echo "log_file: eqcheck.log"; } > $(2)/job.yaml
+	cd $$$$(realpath $(2)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$$$? > status.txt; }
+	@grep -m1 Verdict $(2)/run.log || tail -20 $(2)/run.log
+	@if [ "$$$$(cat $(2)/status.txt)" != "$(9)" ]; then \
+	  echo "equivalence: exit $$$$(cat $(2)/status.txt), expected $(9)"; exit 1; fi
+	grep -m1 Verdict $(2)/run.log > $$@
 endef
 
 # BENCH
