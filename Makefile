@@ -57,11 +57,20 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
 build/dfe_lane/pnr/2_place.v: build/dfe_lane/pnr/2_place.odb
 	printf 'write_verilog %s\nexit\n' $@ | $(PNR_SHELL) -db $< > build/dfe_lane/pnr/logs/2_place_netlist.log 2>&1
 
-$(eval $(call equiv_rule,dfe_lane,$(LANE_RTL),build/dfe_lane/pnr/2_place.v,build/dfe_lane/synth/stages, \
-  clk_smp clk_h clk_q,scan_out,$(EQUIV_LIBS)))
+$(eval $(call equiv_rule,dfe_lane,build/dfe_lane/equiv,$(LANE_RTL),build/dfe_lane/pnr/2_place.v, \
+  build/dfe_lane/synth/stages,clk_smp clk_h clk_q,scan_out,$(EQUIV_LIBS),0))
 
-.PHONY: equiv-lane
-equiv-lane: build/dfe_lane/equiv/result.txt
+# The check must find a netlist with one AND gate turned into an OR unequal.
+build/dfe_lane/equiv_bad/2_place_bad.v: build/dfe_lane/pnr/2_place.v tests/cases/equiv_gate_swap.py
+	@mkdir -p $(@D)
+	python3 tests/cases/equiv_gate_swap.py $< $@
+
+$(eval $(call equiv_rule,dfe_lane,build/dfe_lane/equiv_bad/run,$(LANE_RTL),build/dfe_lane/equiv_bad/2_place_bad.v, \
+  build/dfe_lane/synth/stages,clk_smp clk_h clk_q,scan_out,$(EQUIV_LIBS),1))
+
+.PHONY: equiv-lane equiv-lane-bad
+equiv-lane: build/dfe_lane/equiv/verdict.txt
+equiv-lane-bad: build/dfe_lane/equiv_bad/run/verdict.txt
 
 # BENCH
 # The top's bench with the RTL, one run for each of its plusargs entries. The
@@ -110,7 +119,7 @@ signoff:
 # Each step runs alone, so one failure does not hide the others. The closing
 # line counts them.
 CHECKS := function-lane function-top lane-place lane-check-floorplan lane-check-floorplan-bad \
-  equiv-lane early-lane early-top
+  equiv-lane equiv-lane-bad early-lane early-top
 
 .PHONY: check
 check:
