@@ -212,5 +212,9 @@ foreach obs [$lane_master getObstructions] {
 puts [format "FLOORPLAN: M6 over a lane is %.0f%% free for the top" \
   [expr {100.0 * (1.0 - double($blocked) / [$lane_master getHeight])}]]
 
+# SCAN REGISTERS
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
+
 write_db $out/1_floorplan.odb
 write_def $out/1_floorplan.def

@@ -160,8 +160,14 @@ foreach lane [lrange $lanes 0 3] {
   fence output$lane $north [lsort -unique $result]
 }
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+# FIRST PLACEMENT
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -incremental -density 0.6 -pad_left 1 -pad_right 1
 
 # DESIGN REPAIR
 estimate_parasitics -placement

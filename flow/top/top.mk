@@ -28,9 +28,9 @@ top-place-timing: $(TOP_PNR_DIR)/reports/2_place_timing_func.rpt $(TOP_PNR_DIR)/
 TOP_LANE_VIEW = $(wildcard $(LANE_LIB))
 
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/1_floorplan.sum,$(TOP_NETLIST) $(LANE_LEF) \
-  $(addprefix $(TOP_FLOW)/,libraries.tcl 1_floorplan.tcl grid.tcl),$(PNR)))
+  $(addprefix $(TOP_FLOW)/,libraries.tcl 1_floorplan.tcl grid.tcl scan_swap.tcl),$(PNR)))
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/2_place.sum,$(TOP_PNR_DIR)/1_floorplan.odb $(TOP_SDC_FUNC) \
-  $(TOP_LANE_VIEW) $(addprefix $(TOP_FLOW)/,libraries.tcl 2_place.tcl),$(PNR)))
+  $(TOP_LANE_VIEW) $(addprefix $(TOP_FLOW)/,libraries.tcl 2_place.tcl scan_stitch.tcl),$(PNR)))
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/place_timing.sum,$(TOP_PNR_DIR)/2_place.odb $(TOP_SDC_FUNC) \
   $(TOP_SDC_SHIFT) $(TOP_LANE_VIEW) $(addprefix $(TOP_FLOW)/,libraries.tcl place_timing.tcl),$(PNR)))
 
@@ -45,7 +45,7 @@ $(TOP_PNR_DIR)/2_place.odb: $(TOP_PNR_DIR)/2_place.sum
 	@mkdir -p $(TOP_LOGS)
 	TOP_SDC=$(TOP_SDC_FUNC) $(PNR) $(TOP_FLOW)/2_place.tcl > $(TOP_LOGS)/2_place.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/2_place.log; exit 1; }
-	@grep -E '^(FENCE|PLACE)|GPL-1019' $(TOP_LOGS)/2_place.log
+	@grep -E '^(FENCE|PLACE|SCAN: [0-9]+ top)|GPL-1019' $(TOP_LOGS)/2_place.log
 
 # PLACEMENT TIMING
 # Both modes at the slow corner, one session each.
