@@ -21,6 +21,11 @@ sdc = ["constraints/dfe_lane.shift.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# The top's SRAM, for the top's bench that tests the lane where it stands.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
