@@ -285,6 +285,7 @@ package dfe_model_pkg;
         p_sq[l] = o_sq[l];
       end
       out_row(t - 17);
+      o_valid &= done_high(t);
 
       // CAPTURE
       valid = adc_valid && done_high(t);
@@ -429,8 +430,7 @@ package dfe_model_pkg;
 
       // issue for the cycle that ends here
       if (corr_enable && !clr_wait && !clr_active && s_valid && pv_valid && rd_slot_edge != e) begin
-        slot = 0;
-        while (if_active[slot]) slot++;
+        slot = int'(((e - r_edge) / 4) % 4);
         lag = pos[6];
         a = pos[5:3];
         b = pos[2:0];
@@ -473,6 +473,8 @@ package dfe_model_pkg;
         sweeps = 0;
         pos = 0;
       end
+
+      if (rd_slot_edge < e) rd_slot_edge = NEVER;
 
       // register read that waited for the engine's write
       if (rd_defer && rd_defer_edge == e) begin
