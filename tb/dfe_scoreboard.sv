@@ -293,7 +293,7 @@ package dfe_bench_pkg;
         changed = now_set.size() != last_set[l].size();
         foreach (now_set[k]) begin
           seen = 0;
-          foreach (last_set[l][m]) if (last_set[l][m] == now_set[k]) seen = 1;
+          for (int m = 0; m < last_set[l].size(); m++) if (last_set[l][m] == now_set[k]) seen = 1;
           if (!seen) changed = 1;
         end
         if (changed) begin
@@ -312,7 +312,7 @@ package dfe_bench_pkg;
 
     // a log word of lane l matches a coefficient set held since edge `since`
     function bit log_word_known(int l, int word, bit [63:0] value, longint since);
-      foreach (hist_vec[l][k]) begin
+      for (int k = 0; k < hist_vec[l].size(); k++) begin
         if (k + 1 < hist_edge[l].size() && hist_edge[l][k + 1] <= since) continue;
         if (hist_vec[l][k][64 * (word % 2) +: 64] == value) return 1;
       end
@@ -320,7 +320,7 @@ package dfe_bench_pkg;
     endfunction
 
     function bit log_set_known(int l, bit [127:0] value, longint since);
-      foreach (hist_vec[l][k]) begin
+      for (int k = 0; k < hist_vec[l].size(); k++) begin
         if (k + 1 < hist_edge[l].size() && hist_edge[l][k + 1] <= since) continue;
         if (hist_vec[l][k] == value) return 1;
       end
