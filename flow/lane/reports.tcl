@@ -19,7 +19,7 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # AREA AND THRESHOLD VOLTAGES
-# Cell area leaves out the SRAM and the tap cells.
+# Cell area leaves out the SRAM, the tap cells and the fill.
 report_design_area
 set dbu [[ord::get_db_block] getDefUnits]
 set vt_count [dict create]
@@ -27,7 +27,7 @@ set cells 0
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
     continue
   }
   regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag
