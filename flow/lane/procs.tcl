@@ -26,3 +26,109 @@ proc supply_spans {block layer_name} {
   }
   return $merged
 }
+
+# Driver of a net: the output pin of an instance, or the input port.
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Nets at and below a clock net, through buffers, that reach register clock pins.
+proc clock_leaf_nets {net register_clock_pins} {
+  set leaves {}
+  set is_leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {"[$inst getName]/[[$iterm getMTerm] getName]" in $register_clock_pins} {
+      set is_leaf 1
+      continue
+    }
+    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+    if {[llength $outputs] == 1 && [[$inst getMaster] getName] in [concat $::clock_buffers $::clock_root_buffer]} {
+      set below [[lindex $outputs 0] getNet]
+      if {$below ne "NULL"} {
+        lappend leaves {*}[clock_leaf_nets $below $register_clock_pins]
+      }
+    }
+  }
+  if {$is_leaf} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Buffers between a clock port and its tree, one at a time, until the mean latency of
+# the clock's registers in the scene is within half a buffer of the target (ps).
+proc pad_clock_root {clock target scene buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set latency [mean_clock_arrival $clock $scene]
+  set start $latency
+  set step 0.0
+  set added 0
+  while {$latency + $step / 2 < $target} {
+    set location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) - 1.0 - 0.5 * $added}]]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $buffer -location $location \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    estimate_parasitics -placement
+    set previous $latency
+    set latency [mean_clock_arrival $clock $scene]
+    set step [expr {$latency - $previous}]
+    incr added
+    if {$added > 40} {
+      error "$clock: 40 delay buffers bring its latency only to $latency ps"
+    }
+  }
+  puts [format "insertion %s: %.1f ps from the tree, %.1f ps with %d delay buffers, target %.0f ps" \
+    $clock $start $latency $added $target]
+}
+
+# Extraction of the routed wires with the platform's rules, read back for every corner.
+proc extract_lane_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Endpoints that miss setup, endpoints whose hold slack is under the margin (ps), and
+# pins over a slew, capacitance or fanout limit, over every scene.
+proc violation_counts {hold_margin} {
+  set setup 0
+  set hold 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    incr setup
+  }
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    incr hold
+  }
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  return [dict create setup $setup hold $hold limits $limits]
+}
+
+# Violations in a report of the detailed router's checks, one marker each.
+proc drc_marker_count {report} {
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}

@@ -4,7 +4,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
 }
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set vt_tags {L SL}                       ;# first tag gives taps, fill and tie cells
+set vt_tags {L SL}                       ;# first tag gives taps and tie cells
 set sram_master fakeram_256x64
 set thread_count 6
 
@@ -35,3 +35,43 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDFH*_ASAP7_75t_SL ICG* DLL* DHL*}
+
+# CLOCK TREE
+# Insertion is the mean latency of each clock's registers at SS after routing. clk_h and
+# clk_q reach the lane about 90 ps after clk_smp, behind the top's divider, so their trees
+# are built 50 ps shorter. The placement estimate reads a tree about 8 ps longer than
+# its routed wires do, and the root buffers aim that much higher. The skew limit
+# includes what the tree builder keeps back for routing.
+set tree_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_skew_limit 25
+set tree_insertion {clk_smp 250 clk_h 200 clk_q 200}
+set tree_estimate_excess 8
+set setup_margin 10
+set hold_margin 8                      ;# sign-off extracts its own wires, one corner at a time
+
+# The kit's delay cells are barred with the other weak cells by *xp*. Hold repair takes
+# them, because they need a third of the buffers that BUFx2 does for the same delay.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+# Share of each layer's tracks that global routing leaves to the detailed router.
+set route_adjustment 0.25
+
+# ECO
+# The routed lane gets a repair round when an extracted hold slack falls under this (ps).
+set eco_hold_margin 2
+
+# FINISH
+# Every row gap is filled, with decoupling cells where they fit, in each threshold
+# flavor, since a gap takes the flavor of its neighbors. The SRAM has no layout of its
+# own and stays an empty cell in the GDS.
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$tag
+  }
+}
+set view_corners {SS TT FF}
