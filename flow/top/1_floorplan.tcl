@@ -35,7 +35,7 @@ set lane_w [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_h [ord::dbu_to_microns [$lane_master getHeight]]
 set strip 10.0                ;# rows for port buffers along each die edge
 set channel 10.0
-set spine 45.0
+set spine 60.0                  ;# SRAM height plus room for the buses that cross the center
 set core_margin 0.54
 
 # Lane origins sit on a 0.576 um grid, which every vertical pitch (M3, M5, M7)
@@ -132,7 +132,15 @@ for {set i 0} {$i < [llength $rams]} {incr i} {
     set x [expr {$center_x + $center_gap / 2.0 + $step * ($ram_w + $ram_gap)}]
     set orient R0
   }
-  place_macro -macro_name $name -location [list [snap_up $x 0.432] $ram_y] -orientation $orient -exact
+  set x [snap_up $x 0.432]
+  # On the 0.432 um grid the pins of an unmirrored register file sit right on
+  # an M5 track, beside the ends of its M4 supply pins, and the router
+  # cannot leave them cleanly. A shift of 0.032 um puts them where the
+  # mirrored ones are.
+  if {$orient eq "R0"} {
+    set x [expr {$x + 0.032}]
+  }
+  place_macro -macro_name $name -location [list $x $ram_y] -orientation $orient -exact
 }
 
 # PINS

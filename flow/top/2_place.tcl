@@ -160,6 +160,30 @@ foreach lane [lrange $lanes 0 3] {
   fence output$lane $north [lsort -unique $result]
 }
 
+# CLOCK ROOT
+# The root multiplexers, the divider with its gates and buffers, and the
+# correlation engine's gate go into a small fence at the spine center, where
+# the three trunks start. Left free, they follow the sequencer logic a
+# column to the west.
+set root_cells {}
+foreach pattern {u_clk_rst.u_smp_mux.* u_clk_rst.u_h_mux.* u_clk_rst.u_q_mux.* u_clk_rst.u_h_gate.*
+    u_clk_rst.u_q_gate.* u_clk_rst.u_h_buf.* u_clk_rst.u_q_buf.* u_clk_rst.div_count* u_corr_engine.u_gate.*} {
+  set found [get_cells $pattern]
+  if {[llength $found] == 0} {
+    error "no clock root cell matches $pattern"
+  }
+  foreach cell $found {
+    lappend root_cells [get_full_name $cell]
+  }
+}
+set die [$block getDieArea]
+set root_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set root_y [expr {($spine_y0 + $spine_y1) / 2}]
+set root_half_w [ord::microns_to_dbu 4.0]
+set root_half_h [ord::microns_to_dbu 1.62]
+fence clock_root [list [list [expr {$root_x - $root_half_w}] [expr {$root_y - $root_half_h}] \
+  [expr {$root_x + $root_half_w}] [expr {$root_y + $root_half_h}]]] $root_cells
+
 # FIRST PLACEMENT
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 

@@ -30,7 +30,7 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # CORRELATION SRAMS
 define_pdn_grid -name rams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 2.0
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 

@@ -183,7 +183,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Head: the lane's chain output leaves the port and feeds a lockup latch
-  # on the lane's clock of that chain, since the segment is on a top tree.
+  # beside the lane pin, on the lane's clock of that chain, since the segment
+  # is on a top tree.
   $lane_out disconnect
   set net [odb::dbNet_create $block "scan_segment_${chain}_in"]
   $lane_out connect $net
@@ -196,7 +197,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "u_lane$lane/scan_out\[$lane_chain\] has no single clock in the lane's view: $lane_clock"
   }
   set clock_net [[$lane_inst($lane) findITerm $lane_clock] getNet]
-  set net [add_lockup $block $lockup "scan_lockup_lane_$chain" $net $clock_net [[lindex $members 0 0] getLocation]]
+  set net [add_lockup $block $lockup "scan_lockup_lane_$chain" $net $clock_net $start]
   incr lockups
 
   set previous_tree {}

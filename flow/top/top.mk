@@ -8,24 +8,32 @@ TOP_SDC_FUNC  ?= constraints/panaca_dfe.func.sdc
 TOP_SDC_SHIFT ?= constraints/panaca_dfe.shift.sdc
 LANE_LEF      ?= build/dfe_lane/pnr/dfe_lane.lef
 LANE_LIB      ?= build/dfe_lane/pnr/dfe_lane.ss.lib
+LANE_LIB_FF   ?= build/dfe_lane/pnr/dfe_lane.ff.lib
 TOP_THREADS   ?= $(PNR_THREADS)
 TOP_PICTURE   ?= $(TOP_PNR_DIR)/2_place.png
 OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
+LANE_GDS      ?= build/dfe_lane/pnr/5_final.gds
 
 TOP_LOGS := $(TOP_PNR_DIR)/logs
 
-export TOP_PNR_DIR TOP_NETLIST LANE_LEF LANE_LIB TOP_THREADS
+export TOP_PNR_DIR TOP_NETLIST TOP_SDC_FUNC TOP_SDC_SHIFT LANE_LEF LANE_LIB LANE_LIB_FF TOP_THREADS
 
-.PHONY: top-floorplan top-place top-place-timing top-picture top-clean
+.PHONY: top-floorplan top-place top-place-timing top-cts top-route top-final top-gds top-picture top-clean
 
 top-floorplan: $(TOP_PNR_DIR)/1_floorplan.odb
 top-place: $(TOP_PNR_DIR)/2_place.odb
+top-cts: $(TOP_PNR_DIR)/3_cts.odb
+top-route: $(TOP_PNR_DIR)/4_route.odb
+top-final: $(TOP_PNR_DIR)/5_final.odb
+top-gds: $(TOP_PNR_DIR)/5_final.gds
 top-place-timing: $(TOP_PNR_DIR)/reports/2_place_timing_func.rpt $(TOP_PNR_DIR)/reports/2_place_timing_shift.rpt
 
 # CONTENT STAMPS
 # The lane's timing view is optional until it exists, so it enters the
-# stamps only when present.
+# stamps only when present. The clock tree needs both corners' views.
 TOP_LANE_VIEW = $(wildcard $(LANE_LIB))
+TOP_LANE_VIEWS = $(LANE_LIB) $(LANE_LIB_FF)
 
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/1_floorplan.sum,$(TOP_NETLIST) $(LANE_LEF) \
   $(addprefix $(TOP_FLOW)/,libraries.tcl 1_floorplan.tcl grid.tcl scan_swap.tcl),$(PNR)))
@@ -33,6 +41,12 @@ $(eval $(call stamp_rule,$(TOP_PNR_DIR)/2_place.sum,$(TOP_PNR_DIR)/1_floorplan.o
   $(TOP_LANE_VIEW) $(addprefix $(TOP_FLOW)/,libraries.tcl 2_place.tcl scan_stitch.tcl),$(PNR)))
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/place_timing.sum,$(TOP_PNR_DIR)/2_place.odb $(TOP_SDC_FUNC) \
   $(TOP_SDC_SHIFT) $(TOP_LANE_VIEW) $(addprefix $(TOP_FLOW)/,libraries.tcl place_timing.tcl),$(PNR)))
+$(eval $(call stamp_rule,$(TOP_PNR_DIR)/3_cts.sum,$(TOP_PNR_DIR)/2_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+  $(TOP_LANE_VIEWS) $(addprefix $(TOP_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl),$(PNR)))
+$(eval $(call stamp_rule,$(TOP_PNR_DIR)/4_route.sum,$(TOP_PNR_DIR)/3_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+  $(TOP_LANE_VIEWS) $(addprefix $(TOP_FLOW)/,libraries.tcl 4_route.tcl),$(PNR)))
+$(eval $(call stamp_rule,$(TOP_PNR_DIR)/5_final.sum,$(TOP_PNR_DIR)/4_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+  $(TOP_LANE_VIEWS) $(addprefix $(TOP_FLOW)/,libraries.tcl 5_final.tcl),$(PNR)))
 
 # STAGES
 $(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_PNR_DIR)/1_floorplan.sum
@@ -46,6 +60,39 @@ $(TOP_PNR_DIR)/2_place.odb: $(TOP_PNR_DIR)/2_place.sum
 	TOP_SDC=$(TOP_SDC_FUNC) $(PNR) $(TOP_FLOW)/2_place.tcl > $(TOP_LOGS)/2_place.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/2_place.log; exit 1; }
 	@grep -E '^(FENCE|PLACE|SCAN: [0-9]+ top)|GPL-1019' $(TOP_LOGS)/2_place.log
+
+$(TOP_PNR_DIR)/3_cts.odb: $(TOP_PNR_DIR)/3_cts.sum
+	@mkdir -p $(TOP_LOGS)
+	$(PNR) $(TOP_FLOW)/3_cts.tcl > $(TOP_LOGS)/3_cts.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_cts.log; exit 1; }
+	@grep -E '^(LATENCY|CLOCK|SLACK)' $(TOP_LOGS)/3_cts.log
+
+$(TOP_PNR_DIR)/4_route.odb: $(TOP_PNR_DIR)/4_route.sum
+	@mkdir -p $(TOP_LOGS)
+	$(PNR) $(TOP_FLOW)/4_route.tcl > $(TOP_LOGS)/4_route.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/4_route.log; exit 1; }
+	@grep -E '^GROUTE|GRT-0(096|101)|DRT-9942|Number of violations' $(TOP_LOGS)/4_route.log | tail -8
+
+$(TOP_PNR_DIR)/5_final.odb: $(TOP_PNR_DIR)/5_final.sum
+	@mkdir -p $(TOP_LOGS)
+	$(PNR) $(TOP_FLOW)/5_final.tcl > $(TOP_LOGS)/5_final.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/5_final.log; exit 1; }
+	@grep -E '^FINAL' $(TOP_LOGS)/5_final.log
+
+# GDS
+# The placed and routed top with the cell libraries' layouts and the lane's
+# own. The register files have no layout and stay empty.
+TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(LANE_LEF))
+
+$(TOP_PNR_DIR)/5_final.gds: $(TOP_PNR_DIR)/5_final.odb $(LANE_GDS) $(LANE_LEF) $(TOP_FLOW)/merge_gds.py
+	$(KLAYOUT) -zz -r $(TOP_FLOW)/merge_gds.py -rd design_def=$(TOP_PNR_DIR)/5_final.def -rd top=panaca_dfe \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+	  -rd gds="$(abspath $(LANE_GDS)) $(TOP_CELL_GDS)" -rd allow_empty='fakeregfile_128x64' -rd out=$@ \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@grep '^GDS' $(TOP_LOGS)/gds.log
 
 # PLACEMENT TIMING
 # Both modes at the slow corner, one session each.

@@ -1,0 +1,55 @@
+set top_corners {SS FF}
+source [file join [file dirname [info script]] libraries.tcl]
+set platform $::env(PLATFORM_DIR)
+set out $::env(TOP_PNR_DIR)
+
+# DESIGN
+read_db $out/4_route.odb
+set block [ord::get_db_block]
+
+# FILL
+# Filler cells of the tap's threshold flavor close every gap in the rows.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement
+
+# HAND-OFF VIEWS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/5_final.odb
+write_def $out/5_final.def
+write_verilog $out/5_final.v
+
+# PARASITICS
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_final.spef
+
+# TIMING ON EXTRACTED WIRES
+set ::clock_tree_built 1
+read_sdc -mode func $::env(TOP_SDC_FUNC)
+read_sdc -mode shift $::env(TOP_SDC_SHIFT)
+set scenes {}
+foreach corner $top_corners {
+  foreach mode {func shift} {
+    set scene [string tolower $corner]_$mode
+    define_scene $scene -mode $mode -liberty [dict get $libs_of_corner $corner]
+    lappend scenes $scene
+  }
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+set_propagated_clock [all_clocks]
+read_spef $out/5_final.spef
+file mkdir $out/reports
+set report [open $out/reports/5_final_timing.rpt w]
+foreach scene $scenes {
+  set line [format "FINAL %s: setup %.1f ps, hold %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  puts $line
+  puts $report $line
+}
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators
