@@ -15,6 +15,10 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH = $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS)
 PNR_SHELL = $(LAYPNR) -no_init -no_splash -threads $(PNR_THREADS)
+
+# $(call pnr_netlist,DATABASE,NETLIST,LOG) writes the Verilog netlist of a
+# layout database.
+pnr_netlist = printf 'write_verilog %s\nexit\n' $(2) | $(PNR_SHELL) -db $(1) > $(3) 2>&1
 SIM = $(POPPY) sim --threads $(SIM_THREADS)
 SYNTH_VERSION = $(shell $(GATESYN) --version)
 
