@@ -55,7 +55,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(LANE_SRAM_LIB)
 
 build/dfe_lane/pnr/2_place.v: build/dfe_lane/pnr/2_place.odb
-	printf 'write_verilog %s\nexit\n' $@ | $(PNR_SHELL) -db $< > build/dfe_lane/pnr/logs/2_place_netlist.log 2>&1
+	$(call pnr_netlist,$<,$@,build/dfe_lane/pnr/logs/2_place_netlist.log)
 
 $(eval $(call equiv_rule,dfe_lane,build/dfe_lane/equiv,$(LANE_RTL),build/dfe_lane/pnr/2_place.v, \
   build/dfe_lane/synth/stages,clk_smp clk_h clk_q,scan_out,$(EQUIV_LIBS),0))
