@@ -114,6 +114,9 @@ package dfe_model_pkg;
 
     // CORRELATION ENGINE
     bit        track_corr;
+    bit        st_valid;                       // staging register, loaded one clk_smp edge ahead of S
+    shortint   st_i [LANES];
+    shortint   st_q [LANES];
     bit        s_valid;
     bit        pv_valid;
     shortint   s_i [LANES];
@@ -145,6 +148,7 @@ package dfe_model_pkg;
     bit [31:0] cfg_rdata;
     bit        cfg_rknown;
     longint    cfg_edge;
+    longint    cfg_edge_last;                  // latest edge of the merged hypotheses
 
     function new();
       lane_count = LANES;
@@ -213,7 +217,10 @@ package dfe_model_pkg;
       sweeps = 0;
       s_valid = 0;
       pv_valid = 0;
+      st_valid = 0;
       for (int l = 0; l < LANES; l++) begin
+        st_i[l] = 0;
+        st_q[l] = 0;
         s_i[l] = 0;
         s_q[l] = 0;
         pv_i[l] = 0;
@@ -274,6 +281,7 @@ package dfe_model_pkg;
           coef_hist[slot][l][j] = shortint'(est_acc[l][j] >>> 16);
 
       if (q_edge(t) && track_corr) corr_edge(t);
+      if (q_edge(t + 1) && track_corr) stage_edge();
       if (h_edge(t)) est_edge(t);
 
       // OUT STAGE
@@ -484,12 +492,21 @@ package dfe_model_pkg;
 
       // snapshots
       pv_valid = s_valid;
-      s_valid = o_valid;
+      s_valid = st_valid;
       for (int l = 0; l < LANES; l++) begin
         pv_i[l] = s_i[l];
         pv_q[l] = s_q[l];
-        s_i[l] = o_i[l];
-        s_q[l] = o_q[l];
+        s_i[l] = st_i[l];
+        s_q[l] = st_q[l];
+      end
+    endfunction
+
+    // The snapshot takes the out stage on the clk_smp edge before each clk_q edge.
+    function void stage_edge();
+      st_valid = o_valid && corr_enable;
+      for (int l = 0; l < LANES; l++) begin
+        st_i[l] = o_i[l];
+        st_q[l] = o_q[l];
       end
     endfunction
 
@@ -513,6 +530,7 @@ package dfe_model_pkg;
     function void access_apply(longint c);
       access = ACCESS_DONE;
       cfg_edge = c;
+      cfg_edge_last = c;
       cfg_rdata = 0;
       cfg_rknown = 1;
       if (!cfg_addr[15]) top_access(c);
@@ -649,11 +667,13 @@ package dfe_model_pkg;
       end
       if (track_corr) begin
         if (sweeps != o.sweeps || pos != o.pos || clr_wait != o.clr_wait || clr_active != o.clr_active) return 0;
-        if (clr_pos != o.clr_pos || s_valid != o.s_valid || pv_valid != o.pv_valid) return 0;
+        if (clr_pos != o.clr_pos || s_valid != o.s_valid || pv_valid != o.pv_valid || st_valid != o.st_valid)
+          return 0;
         if (hold_known != o.hold_known || (hold_known && hold != o.hold)) return 0;
         if (rd_defer != o.rd_defer || rd_slot_edge != o.rd_slot_edge) return 0;
         for (int l = 0; l < lane_count; l++)
-          if (s_i[l] != o.s_i[l] || s_q[l] != o.s_q[l] || pv_i[l] != o.pv_i[l] || pv_q[l] != o.pv_q[l]) return 0;
+          if (s_i[l] != o.s_i[l] || s_q[l] != o.s_q[l] || pv_i[l] != o.pv_i[l] || pv_q[l] != o.pv_q[l]
+              || st_i[l] != o.st_i[l] || st_q[l] != o.st_q[l]) return 0;
         for (int k = 0; k < 4; k++) begin
           if (if_active[k] != o.if_active[k]) return 0;
           if (if_active[k] && (if_addr[k] != o.if_addr[k] || if_done[k] != o.if_done[k])) return 0;

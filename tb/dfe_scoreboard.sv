@@ -181,6 +181,10 @@ package dfe_bench_pkg;
         dup = 0;
         foreach (keep[k]) if (keep[k].same_as(hyp[h])) begin
           dup = 1;
+          if (hyp[h].access == ACCESS_DONE) begin
+            if (hyp[h].cfg_edge < keep[k].cfg_edge) keep[k].cfg_edge = hyp[h].cfg_edge;
+            if (hyp[h].cfg_edge_last > keep[k].cfg_edge_last) keep[k].cfg_edge_last = hyp[h].cfg_edge_last;
+          end
           break;
         end
         if (!dup) keep.push_back(hyp[h]);
@@ -245,8 +249,14 @@ package dfe_bench_pkg;
           break;
         end
       end
+      if (verbose && keep.size() > 0) begin
+        $write("cfg_ack of %s 0x%04h 0x%08h: possible at", acc_wr ? "write" : "read", acc_addr, rdata);
+        foreach (keep[h]) $write(" %0.1f-%0.1f", edge_time(keep[h].cfg_edge) - acc_min_time + 4.0,
+                                 edge_time(keep[h].cfg_edge_last) - acc_min_time + 4.0);
+        $display(" ns after the request");
+      end
       if (keep.size() > 0) hyp = keep;
-      if (keep.size() == 1 && !acc_cut) begin
+      if (keep.size() == 1 && !acc_cut && keep[0].cfg_edge == keep[0].cfg_edge_last) begin
         if (edge_time(keep[0].cfg_edge) - acc_min_time + 4.0 < apply_min) apply_min = edge_time(keep[0].cfg_edge) - acc_min_time + 4.0;
         if (edge_time(keep[0].cfg_edge) - acc_min_time + 4.0 > apply_max) apply_max = edge_time(keep[0].cfg_edge) - acc_min_time + 4.0;
         if (ack_time - edge_time(keep[0].cfg_edge) < apply_to_ack_min) apply_to_ack_min = ack_time - edge_time(keep[0].cfg_edge);

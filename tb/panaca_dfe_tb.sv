@@ -50,6 +50,7 @@ module panaca_dfe_tb;
   real          skew_q [LANES];
   int           block_rows;
   int           block_sign;
+  bit           burst;                 // random rows inside the block pattern
   shortint      block_i [LANES];
   shortint      block_q [LANES];
   longint       row_count;
@@ -79,6 +80,7 @@ module panaca_dfe_tb;
   real          cfg_rise_time;
   real          rst_fall_time;
   int           cfg_edges;
+  real          last_ack_time;
   longint       log_since;
   bit [15:0]    unmapped_top [5] = '{16'h0005, 16'h00ff, 16'h3fff, 16'h4400, 16'h7fff};
   int           unmapped_lane [4] = '{16'h007, 16'h00f, 16'h018, 16'h1ff};
@@ -157,6 +159,7 @@ module panaca_dfe_tb;
     judge = 0;
     block_rows = 256;
     block_sign = 1;
+    burst = 0;
     rst_n = 0;
     adc_valid = 1;
     adc_data = '0;
@@ -177,8 +180,8 @@ module panaca_dfe_tb;
           row[24*l+12 +: 12] = 12'($rtoi(value));
         end
         GEN_BLOCKS: begin
-          row[24*l +: 12] = 12'(block_i[l]);
-          row[24*l+12 +: 12] = 12'(block_q[l] * block_sign);
+          row[24*l +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_i[l]);
+          row[24*l+12 +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_q[l] * block_sign);
         end
         default: begin
           row[24*l +: 12] = 12'(int'($urandom_range(2 * gen_amp)) - gen_amp);
@@ -346,6 +349,7 @@ module panaca_dfe_tb;
     end while (cfg_ack !== 1'b1);
     rdata = cfg_rdata;
     ack_time = $realtime - cfg_period / 2.0;
+    last_ack_time = ack_time;
     known = sb.access_ack(ack_time, cfg_rdata);
     cycles = int'((ack_time - from) / cfg_period + 0.5);
     after_cfg = int'((ack_time - cfg_rise_time) / cfg_period + 0.5);
@@ -811,6 +815,16 @@ module panaca_dfe_tb;
     cfg_read(16'h4001 + 16'(2 * ((index + 5) % 512)), high, known);
   endtask
 
+  task automatic corr_burst(int rows);
+    corr_quiet();
+    wait_smp(40);
+    burst = 1;
+    wait_smp(rows);
+    burst = 0;
+    wait_smp(40);
+    corr_quiet();
+  endtask
+
   task automatic test_corr();
     int index;
     gen_mode = GEN_BLOCKS;
@@ -841,6 +855,9 @@ module panaca_dfe_tb;
     // back-to-back reads delay the sweep
     for (int k = 0; k < 8; k++) corr_read(300 + k, 1);
 
+    // random rows for two sweeps with no access, so that lag 1 sums differ from lag 0
+    corr_burst(1024);
+
     // every accumulator has the same number of updates, give or take the open sweep
     quiet_write(16'h0002, 32'h0);
     cfg_check(16'h0003);
@@ -848,7 +865,8 @@ module panaca_dfe_tb;
 
     // the sweep goes on from where it stopped
     quiet_write(16'h0002, 32'h1);
-    wait_smp(1400);
+    wait_smp(200);
+    corr_burst(600);
     for (int k = 0; k < 8; k++) corr_read(k * 64 + 7, 1);
     quiet_on();
     cfg_write(16'h0002, 32'h3);
@@ -903,43 +921,55 @@ module panaca_dfe_tb;
   endtask
 
   // RST_N IN EVERY PHASE OF A TRANSFER
+  // A write acknowledged before the drain ends took place before the register reset and reads
+  // back as the reset value. One acknowledged later took place after the reset.
   task automatic test_reset_smp();
     bit [15:0] target;
     bit [31:0] value;
+    bit [31:0] reset_value;
     logic [31:0] rdata;
     bit known;
-    real ack_time;
     real fall_time;
+    real write_ack;
+    int after_reset;
     power_up(72, 4);
     wait_released();
     adapt_all(8'h00);
+    after_reset = 0;
     for (int d = 0; d < 72; d += 3) begin
       target = (d % 2 == 0) ? 16'h0004 : lane_reg(d % 8, 4);
+      reset_value = (d % 2 == 0) ? 32'h0 : 32'h0040_0000;
       value = 32'h0123_4567 + 32'(d);
       fork
         cfg_write(target, value);
         begin
           @(negedge clk_cfg);
           wait_smp(d + 1);
-          fall_time = $realtime;
-          pulse_rst_n(8 + d % 5);
+          fall_time = $realtime + 1.5 * period;
+          pulse_rst_n((d % 6 == 0) ? 72 : 8 + d % 5);
         end
       join
+      write_ack = last_ack_time;
       wait_released();
+      cfg_read(target, rdata, known);
+      if (!known) fail_now($sformatf("read of 0x%04h not predicted", target));
+      if (write_ack < fall_time + 60.0 * period && rdata !== reset_value)
+        fail_now($sformatf("write to 0x%04h acknowledged before the drain ended reads 0x%08h after reset", target,
+                           rdata));
+      if (write_ack > fall_time + 72.0 * period && rdata !== value)
+        fail_now($sformatf("write to 0x%04h acknowledged %0.0f cycles after rst_n fell reads 0x%08h after reset",
+                           target, (write_ack - fall_time) / period, rdata));
+      if (write_ack > fall_time) after_reset++;
       if (d % 2 == 1) adapt_all(8'h0f);
-      cfg_check(target);
 
       // an access in the first cycle after rst_n rises
       if (d % 9 == 0) begin
-        @(negedge clk_smp);
-        rst_n <= 1'b0;
-        rst_fall_time = $realtime;
-        wait_smp(8);
-        rst_n <= 1'b1;
+        pulse_rst_n(8);
         cfg_check(lane_reg(d % 8, 16 + C_GAIN_I));
         wait_released();
       end
     end
+    $display("%0d of 24 writes met rst_n before their cfg_ack", after_reset);
     adapt_all(8'h00);
     wait_smp(200);
     for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
