@@ -84,6 +84,13 @@ bench:
 	  designs/panaca_dfe.json > build/sim/plusargs.txt
 	$(call bench_recipe,$(BENCH_TOP),build/sim/files.f,build/sim/plusargs.txt)
 
+# HAND-OFF
+# The lane's GDS, abstract, Liberty per corner, netlist and SPEF, and the
+# top's final layout and GDS. The constraints of both levels are the
+# committed files under constraints/.
+.PHONY: handoff
+handoff: lane-handoff top-final top-gds
+
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
 # top, which CI does not place, on its synthesized netlist.
