@@ -71,6 +71,32 @@ set tap_master TAPCELL_ASAP7_75t_[lindex $vt_tags 0]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# NORTH ROW
+# The rail on the north edge gets no vias to the M5 straps, since their stacks would
+# crowd the signal pins there, and is fed from its west end alone. The row under it
+# keeps its taps and end caps and is blocked for other cells between them, so that no
+# current runs along that rail.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_top [expr {round($height * $dbu)}]
+set row_bottom [expr {$row_top - $row_height}]
+set fixed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $row_bottom && [$box yMax] <= $row_top} {
+    lappend fixed [list [$box xMin] [$box xMax]]
+  }
+}
+set x 0
+foreach span [lsort -integer -index 0 $fixed] {
+  if {[lindex $span 0] > $x} {
+    odb::dbBlockage_create $block $x $row_bottom [lindex $span 0] $row_top
+  }
+  set x [expr {max($x, [lindex $span 1])}]
+}
+if {$x < round($width * $dbu)} {
+  odb::dbBlockage_create $block $x $row_bottom [expr {round($width * $dbu)}] $row_top
+}
+
 # PINS
 source $::env(LANE_FLOW)/pins.tcl
 

@@ -13,6 +13,11 @@ global_placement -density $place_density
 # SCAN CHAINS
 source $::env(LANE_FLOW)/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every switching port meets a buffer first, so the top's wire sees one known load and
+# each output one known driver.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

@@ -63,7 +63,7 @@ puts [format "SRAM clock on leaf %s, driver %.1f um away" [$nearest getName] \
 estimate_parasitics -placement
 set_mode func
 dict for {clock target} $tree_insertion {
-  pad_clock_root $clock [expr {$target + $tree_estimate_excess}] ss_func $clock_delay_buffer
+  pad_clock_root $clock [expr {$target + $tree_estimate_excess}] ss_func $clock_delay_buffer $clock_trim_cells
 }
 detailed_placement
 

@@ -70,8 +70,10 @@ proc clock_leaf_nets {net register_clock_pins} {
 }
 
 # Buffers between a clock port and its tree, one at a time, until the mean latency of
-# the clock's registers in the scene is within half a buffer of the target (ps).
-proc pad_clock_root {clock target scene buffer} {
+# the clock's registers in the scene is within half a buffer of the target (ps). The
+# buffer next to the port then takes whichever cell of the trim list brings the latency
+# nearest the target, since one buffer is a step of about 24 ps.
+proc pad_clock_root {clock target scene buffer trim_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set port [$block findBTerm $clock]
@@ -79,22 +81,37 @@ proc pad_clock_root {clock target scene buffer} {
   set latency [mean_clock_arrival $clock $scene]
   set start $latency
   set step 0.0
-  set added 0
+  set added {}
   while {$latency + $step / 2 < $target} {
-    set location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) - 1.0 - 0.5 * $added}]]
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $buffer -location $location \
-      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    set location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) - 1.0 - 0.5 * [llength $added]}]]
+    lappend added [get_full_name [insert_buffer -net [[$port getNet] getName] -buffer_cell $buffer \
+      -location $location -buffer_name ${clock}_delay -net_name ${clock}_delay]]
     estimate_parasitics -placement
     set previous $latency
     set latency [mean_clock_arrival $clock $scene]
     set step [expr {$latency - $previous}]
-    incr added
-    if {$added > 40} {
+    if {[llength $added] > 40} {
       error "$clock: 40 delay buffers bring its latency only to $latency ps"
     }
   }
+
+  if {$added ne {}} {
+    set first [lindex $added end]
+    set best_cell $buffer
+    set best $latency
+    foreach cell $trim_cells {
+      replace_cell $first $cell
+      set value [mean_clock_arrival $clock $scene]
+      if {abs($value - $target) < abs($best - $target)} {
+        set best_cell $cell
+        set best $value
+      }
+    }
+    replace_cell $first $best_cell
+    set latency [mean_clock_arrival $clock $scene]
+  }
   puts [format "insertion %s: %.1f ps from the tree, %.1f ps with %d delay buffers, target %.0f ps" \
-    $clock $start $latency $added $target]
+    $clock $start $latency [llength $added] $target]
 }
 
 # Extraction of the routed wires with the platform's rules, read back for every corner.

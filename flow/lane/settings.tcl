@@ -34,6 +34,7 @@ set sync_first_stage {*.stage1$_*}      ;# first register of each synchronizer
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDFH*_ASAP7_75t_SL ICG* DLL* DHL*}
 
 # CLOCK TREE
@@ -46,6 +47,7 @@ set tree_corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_skew_limit 25
 set tree_insertion {clk_smp 250 clk_h 200 clk_q 200}
 set tree_estimate_excess 8
