@@ -17,14 +17,16 @@ The design is built in ASAP7 at 1.0 GHz as two levels.
 ======== ================ ========= ================ ========================
 level    module           instances own cells (plan) macros
 ======== ================ ========= ================ ========================
-lane     ``dfe_lane``     8         23,000           1 x fakeram_256x64
-top      ``panaca_dfe``   1         13,000           4 x fakeregfile_128x64
+lane     ``dfe_lane``     8         13,743           1 x fakeram_256x64
+top      ``panaca_dfe``   1         7,575            4 x fakeregfile_128x64
 ======== ================ ========= ================ ========================
 
 The sizing parameter ``DERIV_TAPS`` (odd, 5 to 11) sits in the package
 ``dfe_pkg``. The top instantiates the lane without a parameter override.
-The value is set after the first synthesis to the legal value whose lane
-count comes nearest 23,000 (see `Size`_).
+It is 11, the legal value whose lane count came nearest the 23,000 cells
+first estimated. No legal value came within 15% of that estimate, so the
+cell counts in the table are the measured ones of the first synthesis (see
+`Size`_).
 
 Number formats
 --------------
