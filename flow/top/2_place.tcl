@@ -61,7 +61,7 @@ proc fence {name boxes registers} {
   }
   set x0 [ord::dbu_to_microns [lindex $boxes 0 0]]
   set x1 [ord::dbu_to_microns [lindex $boxes end 2]]
-  puts [format "FENCE: %s holds %d registers in x %.1f to %.1f um" $name [llength $registers] $x0 $x1]
+  puts [format "FENCE: %s holds %d cells in x %.1f to %.1f um" $name [llength $registers] $x0 $x1]
 }
 
 # EXCHANGE REGISTERS
@@ -183,6 +183,47 @@ set root_half_w [ord::microns_to_dbu 4.0]
 set root_half_h [ord::microns_to_dbu 1.62]
 fence clock_root [list [list [expr {$root_x - $root_half_w}] [expr {$root_y - $root_half_h}] \
   [expr {$root_x + $root_half_w}] [expr {$root_y + $root_half_h}]]] $root_cells
+
+# CLOCK BUFFER SITES
+# Hard blockages keep room for the trunk, branch and tap buffers of the
+# three clocks, which the clock tree stage places there after removing the
+# blockages. Left to legalization, a tap in the crowded gap between two
+# SRAMs moved 26 um.
+set site_half_w [ord::microns_to_dbu 1.5]
+set site_half_h [ord::microns_to_dbu 1.62]
+set column_centers {}
+foreach lane {0 1 2 3} {
+  lappend column_centers [expr {([$lane_box($lane) xMin] + [$lane_box($lane) xMax]) / 2}]
+}
+set clock_sites [concat $column_centers [list [expr {([lindex $column_centers 0] + [lindex $column_centers 1]) / 2}] \
+  [expr {([lindex $column_centers 2] + [lindex $column_centers 3]) / 2}] [expr {$root_x + [ord::microns_to_dbu 6]}]]]
+# A site that would cover a tap or end cap beside an SRAM moves toward the
+# die center in steps of two sites.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+    lappend fixed_cells [$inst getBBox]
+  }
+}
+foreach x $clock_sites {
+  set step [expr {$x < $root_x ? 108 : -108}]
+  for {set tries 0} {$tries < 50} {incr tries} {
+    set covered 0
+    foreach box $fixed_cells {
+      if {[$box xMax] > $x - $site_half_w && [$box xMin] < $x + $site_half_w
+          && [$box yMax] > $root_y - $site_half_h && [$box yMin] < $root_y + $site_half_h} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      break
+    }
+    incr x $step
+  }
+  odb::dbBlockage_create $block [expr {$x - $site_half_w}] [expr {$root_y - $site_half_h}] \
+    [expr {$x + $site_half_w}] [expr {$root_y + $site_half_h}]
+}
 
 # FIRST PLACEMENT
 global_placement -density 0.6 -pad_left 1 -pad_right 1

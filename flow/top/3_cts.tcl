@@ -84,6 +84,31 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
+# CLOCK BUFFER SITES
+# Placement kept these free in the spine. The blockages go, and each buffer
+# below takes the site nearest to where the plan puts it.
+set clock_sites {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] > $spine_y0 && [$box yMax] < $spine_y1} {
+    lappend clock_sites [expr {([$box xMin] + [$box xMax]) / 2}]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {[llength $clock_sites] != 7} {
+  error "expected 7 clock buffer sites in the spine, found [llength $clock_sites]"
+}
+
+proc clock_site {x} {
+  set best [lindex $::clock_sites 0]
+  foreach site $::clock_sites {
+    if {abs($site - $x) < abs($best - $x)} {
+      set best $site
+    }
+  }
+  return $best
+}
+
 # CLOCK INPUT
 # The clk_smp pin is on the south edge under the spine center, about 135 um
 # from the root multiplexer. Two buffers split that climb in even steps.
@@ -149,20 +174,20 @@ set east_x [expr {($column_x(2) + $column_x(3)) / 2}]
 set segment_nets {}
 foreach clock {clk_smp clk_h clk_q} {
   set y [expr {$center_y + [ord::microns_to_dbu [dict get $trunk_row $clock]]}]
-  set trunk [new_buffer $trunk_buffer ${clock}_trunk [list [expr {$center_x + [ord::microns_to_dbu 6]}] $y]]
+  set trunk [new_buffer $trunk_buffer ${clock}_trunk [list [clock_site [expr {$center_x + [ord::microns_to_dbu 6]}]] $y]]
   [$trunk findITerm A] connect $root_net($clock)
   set trunk_net [new_net ${clock}_trunk]
   [$trunk findITerm Y] connect $trunk_net
   lappend trunk_nets $trunk_net
   foreach side {west east} x [list $west_x $east_x] {
-    set branch [new_buffer $trunk_buffer ${clock}_$side [list $x $y]]
+    set branch [new_buffer $trunk_buffer ${clock}_$side [list [clock_site $x] $y]]
     [$branch findITerm A] connect $trunk_net
     set branch_net($side) [new_net ${clock}_$side]
     [$branch findITerm Y] connect $branch_net($side)
     lappend trunk_nets $branch_net($side)
   }
   for {set column 0} {$column < 4} {incr column} {
-    set tap [new_buffer $tap_buffer ${clock}_tap$column [list $column_x($column) $y]]
+    set tap [new_buffer $tap_buffer ${clock}_tap$column [list [clock_site $column_x($column)] $y]]
     [$tap findITerm A] connect $branch_net([expr {$column < 2 ? "west" : "east"}])
     set tap_net($clock,$column) [new_net ${clock}_tap$column]
     [$tap findITerm Y] connect $tap_net($clock,$column)

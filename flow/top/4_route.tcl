@@ -5,6 +5,7 @@ set out $::env(TOP_PNR_DIR)
 
 # DESIGN
 read_db $out/3_cts.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc -mode func $::env(TOP_SDC_FUNC)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
@@ -51,6 +52,43 @@ foreach scene $scenes {
 write_db $out/4_groute.odb
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/reports/4_route_drc.rpt
+set drc_report $out/reports/4_route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
+
+# Signal nets that the router left shorted lose their wires and are routed
+# again, since extraction refuses a layout with shorts.
+proc shorted_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {match sources} [regexp -all -inline {violation type: Short\n\s*srcs: ([^\n]*)} $text] {
+    if {[string match *inst:* $sources]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni {VDD VSS}} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set names [shorted_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "ROUTE: round $round routes [llength $names] shorted nets again: [join $names {, }]"
+  global_route -start_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
+}
 write_db $out/4_route.odb
 write_def $out/4_route.def

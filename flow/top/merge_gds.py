@@ -48,6 +48,7 @@ for cell in result.each_cell():
     if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
         print(f"ERROR cell {cell.name} has no layout")
         errors += 1
+if errors:
+    sys.exit(f"ERROR {errors} cells without layout, no GDS written")
 result.write(out)
-print(f"GDS: {out}, {sum(1 for _ in result.each_cell())} cells, {errors} without layout")
-sys.exit(1 if errors else 0)
+print(f"GDS: {out}, {sum(1 for _ in result.each_cell())} cells")

@@ -71,7 +71,7 @@ $(TOP_PNR_DIR)/4_route.odb: $(TOP_PNR_DIR)/4_route.sum
 	@mkdir -p $(TOP_LOGS)
 	$(PNR) $(TOP_FLOW)/4_route.tcl > $(TOP_LOGS)/4_route.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/4_route.log; exit 1; }
-	@grep -E '^GROUTE|GRT-0(096|101)|DRT-9942|Number of violations' $(TOP_LOGS)/4_route.log | tail -8
+	@grep -E '^(GROUTE|ROUTE)|DRT-9910' $(TOP_LOGS)/4_route.log
 
 $(TOP_PNR_DIR)/5_final.odb: $(TOP_PNR_DIR)/5_final.sum
 	@mkdir -p $(TOP_LOGS)
@@ -81,7 +81,7 @@ $(TOP_PNR_DIR)/5_final.odb: $(TOP_PNR_DIR)/5_final.sum
 
 # GDS
 # The placed and routed top with the cell libraries' layouts and the lane's
-# own. The register files have no layout and stay empty.
+# own. The SRAMs, the lanes' among them, have no layout and stay empty.
 TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -90,7 +90,7 @@ TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(TOP_PNR_DIR)/5_final.gds: $(TOP_PNR_DIR)/5_final.odb $(LANE_GDS) $(LANE_LEF) $(TOP_FLOW)/merge_gds.py
 	$(KLAYOUT) -zz -r $(TOP_FLOW)/merge_gds.py -rd design_def=$(TOP_PNR_DIR)/5_final.def -rd top=panaca_dfe \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
-	  -rd gds="$(abspath $(LANE_GDS)) $(TOP_CELL_GDS)" -rd allow_empty='fakeregfile_128x64' -rd out=$@ \
+	  -rd gds="$(abspath $(LANE_GDS)) $(TOP_CELL_GDS)" -rd allow_empty='fakeregfile_128x64|fakeram_256x64' -rd out=$@ \
 	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 	@grep '^GDS' $(TOP_LOGS)/gds.log
 
