@@ -868,6 +868,14 @@ module panaca_dfe_tb;
     wait_smp(200);
     corr_burst(600);
     for (int k = 0; k < 8; k++) corr_read(k * 64 + 7, 1);
+
+    // stop while the snapshots are valid, start again while they are not
+    corr_quiet();
+    cfg_write(16'h0002, 32'h0);
+    wait_smp(300);
+    quiet_write(16'h0002, 32'h1);
+    wait_smp(400);
+    for (int k = 0; k < 12; k++) corr_read(k * 40 + 64, 1);
     quiet_on();
     cfg_write(16'h0002, 32'h3);
     poll_clear();
