@@ -36,9 +36,11 @@ $sram_clock disconnect
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit
 set ::clock_tree_built 1
 
-# SRAM ON ITS LEAF
+# SRAM ON A LEAF OF ITS OWN
 # The leaf nets below the SRAM's old clock net are those that reach register clock pins.
-# The one whose driver stands nearest the SRAM's clock pin takes it.
+# The SRAM's clock pin loads as much as some forty of those, so it gets a leaf buffer of
+# its own, of the same cell and fed from the same net as the leaf buffer that stands
+# nearest to it.
 set leaves [clock_leaf_nets $sram_clock_root $register_clock_pins]
 if {$leaves eq {}} {
   error "no register leaf below [$sram_clock_root getName] for the SRAM clock"
@@ -53,9 +55,16 @@ foreach net $leaves {
     set nearest_distance $distance
   }
 }
-$sram_clock connect $nearest
-puts [format "SRAM clock on leaf %s, driver %.1f um away" [$nearest getName] \
-  [expr {$nearest_distance / double([$block getDefUnits])}]]
+set leaf_buffer [[clock_net_driver $nearest] getInst]
+set feed [lindex [lmap pin [$leaf_buffer getITerms] {expr {[$pin isInputSignal] ? [$pin getNet] : [continue]}}] 0]
+$sram_clock connect $feed
+set dbu [$block getDefUnits]
+insert_buffer -load_pins [list "[[$sram_clock getInst] getName]/[[$sram_clock getMTerm] getName]"] \
+  -buffer_cell [[$leaf_buffer getMaster] getName] \
+  -location [list [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]] \
+  -buffer_name sram_clock_leaf -net_name sram_clock_leaf
+puts [format "SRAM clock on a %s leaf of its own, fed from %s beside %s" \
+  [[$leaf_buffer getMaster] getName] [$feed getName] [$leaf_buffer getName]]
 
 # INSERTION
 # Each tree comes out near 150 ps at SS. Buffers at its root, next to the clock pin,
