@@ -80,6 +80,15 @@ proc new_buffer {master name location} {
   return $inst
 }
 
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -166,7 +175,6 @@ dict for {clock mux} $roots {
 # every tap sees the same wire and cells. A tap drives the clock pins of
 # its column's two lanes and the root of its spine segment. clk_h and clk_q
 # follow clk_smp by the divider's gate and buffer alone.
-create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets {}
 set trunk_row [dict create clk_smp 0.0 clk_h 1.08 clk_q -1.08]
 set west_x [expr {($column_x(0) + $column_x(1)) / 2}]
@@ -222,9 +230,9 @@ foreach clock {clk_smp clk_h clk_q} {
     set segment_head($clock,$column) $segment
   }
 }
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The trunks keep to M5 and M6. A wider rule is not given, since the router
+# writes such wires at the least width as taper, and extraction then leaves
+# the nets without parasitics.
 set_net_routing -layers M5-M6 [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # SRAM CLOCK PINS
@@ -252,48 +260,38 @@ foreach iterm $sram_clocks {
 set cfg_net [[[$block findInst u_clk_rst.u_cfg_mux.u_cell] findITerm Y] getNet]
 set tree_nets [concat $segment_nets [list $gated_net $cfg_net]]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_buffers \
-  -root_buf [lindex $tree_buffers end] -max_skew 20
+  -root_buf [lindex $tree_buffers end] -max_skew 20 -apply_ndr none
 set ::clock_tree_built 1
 
 # SRAMS ON THE GATED TREE
-# Each SRAM clock pin takes the leaf net whose driver stands nearest to it.
-proc leaf_nets {net} {
-  set leaves {}
-  set below {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend below [[$inst findITerm Y] getNet]
-    }
-  }
-  if {[llength $below] == 0} {
-    return [list $net]
-  }
-  foreach net $below {
-    lappend leaves {*}[leaf_nets $net]
-  }
-  return $leaves
-}
-set leaves [leaf_nets $gated_net]
+# The clock pins of each SRAM hang on a buffer of their own beside them,
+# driven from the root net of the gated clock ahead of the tree's buffers, so
+# that the SRAMs see the edge about one tree earlier than the registers that
+# write them. That covers most of the 50 ps of hold that the SRAMs ask on
+# their data pins, which on the leaves took two or three hold buffers on each
+# of their 256 write data pins. One buffer for all four left 70 ps of wire.
+set sram_pins [dict create]
 foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest {}
-  foreach net $leaves {
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq {} || $distance < $nearest_distance} {
-          set nearest $net
-          set nearest_distance $distance
-        }
-      }
-    }
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {sram pins} $sram_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  $iterm connect $nearest
+  set buffer [new_buffer $segment_buffer clk_q_sram$index \
+    [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]]
+  [$buffer findITerm A] connect $gated_net
+  set net [new_net clk_q_sram$index]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  incr index
 }
 
 # LATENCY MATCHING
@@ -441,6 +439,39 @@ lassign [pad_ahead [$gate findITerm CLK] $pins $target(clk_q) $measure_scene $de
   start latency added
 puts [format "LATENCY clk_q gated: %d registers, %.1f ps from the tree, %.1f ps with %d delay buffers, target %.1f ps" \
   [llength $pins] $start $latency $added $target(clk_q)]
+
+# clk_cfg is asynchronous in func mode, but in shift every tree carries
+# scan_clk. Its tree is therefore brought to the mean latency of the clk_smp
+# registers in shift, by buffers right behind its root multiplexer.
+set smp_pins {}
+for {set column 0} {$column < 4} {incr column} {
+  if {[info exists segment_net(clk_smp,$column)]} {
+    lappend smp_pins {*}[register_clock_pins $segment_net(clk_smp,$column)]
+  }
+}
+set shift_scene [lsearch -inline $scenes *_shift]
+set shift_target [mean_arrival $smp_pins $shift_scene]
+set cfg_pins [register_clock_pins $cfg_net]
+set latency [mean_arrival $cfg_pins $shift_scene]
+set start $latency
+set step 0.0
+set added 0
+lassign [[clock_net_driver $cfg_net] getAvgXY] found cfg_x cfg_y
+while {$latency + $step / 2 < $shift_target} {
+  insert_buffer -buffer_cell $delay_buffer -net [$cfg_net getName] \
+    -location [list [microns $cfg_x] [expr {[microns $cfg_y] + 0.27 * ($added + 1)}]] \
+    -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+  estimate_parasitics -placement
+  set previous $latency
+  set latency [mean_arrival $cfg_pins $shift_scene]
+  set step [expr {$latency - $previous}]
+  incr added
+  if {$added > 40} {
+    error "clk_cfg: 40 delay buffers bring its latency in shift only to $latency ps"
+  }
+}
+puts [format "LATENCY clk_cfg in shift: %d registers, %.1f ps from the tree, %.1f ps with %d delay buffers, target %.1f ps" \
+  [llength $cfg_pins] $start $latency $added $shift_target]
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
