@@ -38,7 +38,6 @@ package dfe_bench_pkg;
 
     // RESET RECORD
     longint    last_r_edge;
-    int        fall_offset;
     int        release_delay;
 
     // COEFFICIENT HISTORY FOR THE LOG
@@ -62,7 +61,6 @@ package dfe_bench_pkg;
       apply_max = -1.0;
       apply_to_ack_min = 1.0e9;
       last_r_edge = -1;
-      fall_offset = -1;
       release_delay = -1;
     endfunction
 
@@ -358,10 +356,6 @@ package dfe_bench_pkg;
       worst = 0;
       foreach (hyp[h]) if (hyp[h].loop_max > worst) worst = hyp[h].loop_max;
       return worst;
-    endfunction
-
-    function shortint coef(int l, int j);
-      return hyp[0].coef_hist[ring(t_now)][l][j];
     endfunction
 
   endclass

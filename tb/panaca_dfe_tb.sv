@@ -70,6 +70,7 @@ module panaca_dfe_tb;
   // REGISTER PORT STATE
   int           accesses;
   int           cfg_worst;
+  int           cfg_best;
   int           log_worst;
   int           cfg_fall_worst;
   bit           keep_request;
@@ -263,6 +264,7 @@ module panaca_dfe_tb;
     cfg_addr = '0;
     cfg_wdata = '0;
     cfg_worst = 0;
+    cfg_best = 100;
     log_worst = 0;
     cfg_fall_worst = 0;
     keep_request = 0;
@@ -358,7 +360,11 @@ module panaca_dfe_tb;
     if (cycles > 14 && after_cfg > 31 && after_done > ((cfg_rise_time > rst_fall_time) ? 25 : 17))
       fail_now($sformatf("cfg_ack %0d clk_cfg cycles after the request, %0d after rst_cfg_n, %0d after reset_done",
                          cycles, after_cfg, after_done));
+    // the bridge waits 8 idle clk_cfg cycles after rst_cfg_n before it takes a request
+    if (from - cfg_rise_time < 1.5 * cfg_period && after_cfg < 8 + cfg_best - 1)
+      fail_now($sformatf("cfg_ack %0d clk_cfg cycles after rst_cfg_n, before the idle wait and a whole access", after_cfg));
     if (after_cfg > 31 + cycles && after_done > 17 + cycles) begin
+      if (cycles < cfg_best) cfg_best = cycles;
       if (cycles > cfg_worst) cfg_worst = cycles;
       if (addr >= 16'h8000 && addr[9] && cycles > log_worst) log_worst = cycles;
     end
@@ -695,6 +701,7 @@ module panaca_dfe_tb;
 
   task automatic test_log();
     int pointer [LANES];
+    real read_time [LANES];
     int again;
     bit wrapped;
     real t0;
@@ -714,16 +721,20 @@ module panaca_dfe_tb;
     // smallest decimation in every lane
     for (int l = 0; l < LANES; l++) cfg_write(lane_reg(l, 5), 32'h0000_0000);
     wait_smp(2200);
-    log_status(2, pointer[2], wrapped);
-    if (!wrapped) fail_now("LOG_STATUS.wrapped not set after more than one pass");
-    t0 = $realtime;
-    wait_smp(400);
+    for (int l = 0; l < LANES; l++) begin
+      log_status(l, pointer[l], wrapped);
+      if (!wrapped) fail_now($sformatf("LOG_STATUS.wrapped of lane %0d not set after more than one pass", l));
+      read_time[l] = $realtime;
+    end
+    wait_smp(300);
+    for (int l = 0; l < LANES; l++) begin
+      log_status(l, again, wrapped);
+      moved = (again - pointer[l] + 256) % 256;
+      expected = int'(($realtime - read_time[l]) / (16.0 * period) * 2.0);
+      if (moved < expected - 10 || moved > expected + 10)
+        fail_now($sformatf("log pointer of lane %0d moved %0d words, about %0d expected", l, moved, expected));
+    end
     log_status(2, again, wrapped);
-    t1 = $realtime;
-    moved = (again - pointer[2] + 256) % 256;
-    expected = int'((t1 - t0) / (16.0 * period) * 2.0);
-    if (moved < expected - 12 || moved > expected + 12)
-      fail_now($sformatf("log pointer moved %0d words, about %0d expected", moved, expected));
 
     // back-to-back log reads while logging runs
     for (int w = 0; w < 24; w++) log_word(2, (again + 40 + 9 * w) % 256, 0);
@@ -948,6 +959,23 @@ module panaca_dfe_tb;
       target = (d % 2 == 0) ? 16'h0004 : lane_reg(d % 8, 4);
       reset_value = (d % 2 == 0) ? 32'h0 : 32'h0040_0000;
       value = 32'h0123_4567 + 32'(d);
+
+      // a log-window read meets the reset instead of a write
+      if (d % 4 == 3) begin
+        fork
+          cfg_read(lane_reg((d / 4) % 8, 16'h200 + d), rdata, known);
+          begin
+            @(negedge clk_cfg);
+            wait_smp(d + 1);
+            pulse_rst_n(8 + d % 5);
+          end
+        join
+        wait_released();
+        cfg_expect(lane_reg((d / 4) % 8, 6), 32'h0);
+        cfg_check(lane_reg((d / 4) % 8, 0));
+        continue;
+      end
+
       fork
         cfg_write(target, value);
         begin
@@ -977,7 +1005,7 @@ module panaca_dfe_tb;
         wait_released();
       end
     end
-    $display("%0d of 24 writes met rst_n before their cfg_ack", after_reset);
+    $display("%0d of 18 writes met rst_n before their cfg_ack", after_reset);
     adapt_all(8'h00);
     wait_smp(200);
     for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
