@@ -47,3 +47,14 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that stitching puts where a scan chain passes from one clock tree to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no lane register has a field above bit 28 (MU_B's top field ends at bit 28); the bus carries the 32-bit data of the top's register port"
