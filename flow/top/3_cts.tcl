@@ -89,8 +89,10 @@ proc clock_net_driver {net} {
   error "net [$net getName] has no driver"
 }
 
+# A net takes its driver's name with _out added. A net and an instance of
+# one name leave sign-off's parasitics check without the net's parasitics.
 proc new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_out]
 }
 
 # CLOCK BUFFER SITES
@@ -395,7 +397,7 @@ proc pad_ahead {head_pin pins target scene master name} {
     lassign [$head_pin getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $inst/$pin_name] \
       -location [list [microns $x] [expr {[microns $y] - 0.27 * ($added + 1)}]] \
-      -buffer_name ${name}_delay -net_name ${name}_delay]
+      -buffer_name ${name}_delay -net_name ${name}_delay_out]
     set head_pin [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
     estimate_parasitics -placement
     set previous $latency
@@ -460,7 +462,7 @@ lassign [[clock_net_driver $cfg_net] getAvgXY] found cfg_x cfg_y
 while {$latency + $step / 2 < $shift_target} {
   insert_buffer -buffer_cell $delay_buffer -net [$cfg_net getName] \
     -location [list [microns $cfg_x] [expr {[microns $cfg_y] + 0.27 * ($added + 1)}]] \
-    -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+    -buffer_name clk_cfg_delay -net_name clk_cfg_delay_out
   estimate_parasitics -placement
   set previous $latency
   set latency [mean_arrival $cfg_pins $shift_scene]
@@ -473,6 +475,20 @@ while {$latency + $step / 2 < $shift_target} {
 puts [format "LATENCY clk_cfg in shift: %d registers, %.1f ps from the tree, %.1f ps with %d delay buffers, target %.1f ps" \
   [llength $cfg_pins] $start $latency $added $shift_target]
 detailed_placement
+
+# The buffers that this script placed are held where they stand and their
+# nets marked as clock nets, so that later repairs neither move them off
+# their sites nor buffer the trunks as data.
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(smp|h|q|cfg)_(trunk|west|east|tap\d|segment\d|sram\d|climb_\d|gated_delay|segment\d_delay|delay)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+  }
+}
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean register latency once the tree stands, so

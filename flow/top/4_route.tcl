@@ -90,5 +90,18 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
 }
+# ECO ON EXTRACTED WIRES
+# Repair rounds on extracted parasitics, each routed and extracted again.
+# Sign-off's own extraction read hold up to 10 ps worse than the estimate
+# on global routes, which left one FF hold miss without this stage.
+repair_routed_timing -setup_margin 5 -hold_margin 10 \
+  -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+  -route_args "-bottom_routing_layer M2 -top_routing_layer M7"
+detailed_route -check_only -output_drc $drc_report
+foreach scene $scenes {
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+
 write_db $out/4_route.odb
 write_def $out/4_route.def

@@ -71,7 +71,7 @@ $(TOP_PNR_DIR)/4_route.odb: $(TOP_PNR_DIR)/4_route.sum
 	@mkdir -p $(TOP_LOGS)
 	$(PNR) $(TOP_FLOW)/4_route.tcl > $(TOP_LOGS)/4_route.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/4_route.log; exit 1; }
-	@grep -E '^(GROUTE|ROUTE)|DRT-9910' $(TOP_LOGS)/4_route.log
+	@grep -E '^(GROUTE|ROUTE|ECO)|DRT-9910' $(TOP_LOGS)/4_route.log
 
 $(TOP_PNR_DIR)/5_final.odb: $(TOP_PNR_DIR)/5_final.sum
 	@mkdir -p $(TOP_LOGS)
