@@ -19,4 +19,8 @@ top-place-2  panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,808 
                                                                                   lane slow view
 flat-place-1 flat       2_place   +69.7   0       +7.9    \-        \-    \-      ideal clocks, FF hold
                                                                                   -24.1 at SRAM data pins
+top-place-3  panaca_dfe 2_place   +114.9  0       +16.3   0.092     \-    1,989   routed lane abstract,
+                                                                                  spine 60 um, 16 chains
+top-route-1  panaca_dfe 5_final   -0.0    0       +36.8   0         21    2,602   markers at two lane pins,
+                                                                                  FF hold +12.0
 ============ ========== ========= ======= ======= ======= ========= ===== ======= ========================

@@ -1,0 +1,164 @@
+Top clock tree and route, run 1
+===============================
+
+The first run of panaca_dfe from the placement of run 3 through the clock
+tree, global and detailed routing, a repair stage on extracted wires, fill,
+netlist, SPEF and GDS. The lanes are the routed lane's abstract, views and
+layout. Every figure below is from the final run unless a table says
+otherwise.
+
+Clock tree
+----------
+
+Each of clk_smp, clk_h and clk_q leaves its root multiplexer at the spine
+center through a BUFx16f, splits into a west and an east branch and ends
+on four BUFx12f column taps. Each tap drives the two lane pins of its
+column, the lockup latches that take those lanes' chains, and the root of
+its spine segment. The segments, the gated correlation clock and clk_cfg get
+trees from the tree builder. Buffers ahead of each segment root and of the
+correlation gate then bring the mean latency of the top registers to the
+lanes' own register latency, which is the lane pin arrival plus the clock
+tree path of the lane's view at the pin's slew.
+
+.. code-block:: text
+
+   LATENCY clk_smp lane pins: 244.9 ps at 43.7 ps slew, lane tree 252.4 ps
+   LATENCY clk_smp segment 1: 388 registers, 375.9 ps from the tree, 499.4 ps with 5 delay buffers, target 497.3 ps
+   LATENCY clk_q gated: 896 registers, 403.7 ps from the tree, 525.8 ps with 5 delay buffers, target 521.1 ps
+   LATENCY clk_cfg in shift: 96 registers, 157.4 ps from the tree, 581.0 ps with 18 delay buffers, target 586.1 ps
+
+Arrivals from the clk_smp pin after the clock tree stage's repairs, with
+wires estimated from placement (ps):
+
+======== ======= ================ ================ ================ ================
+corner   clock   lane pins min    lane pins max    top regs min     top regs max
+======== ======= ================ ================ ================ ================
+SS       clk_smp 243.3            261.9            466.3            516.7
+SS       clk_h   315.9            324.0            483.2            508.0
+SS       clk_q   320.8            333.1            466.3            516.7
+FF       clk_smp 144.9            162.8            259.9            307.9
+FF       clk_h   187.0            193.2            286.5            300.6
+FF       clk_q   188.3            200.1            259.9            307.9
+======== ======= ================ ================ ================ ================
+
+The farthest lane clk_smp pin sees the clock 261.9 ps after the pin, within
+the 300 ps that the clock plan gives the top. clk_h and clk_q reach the lane
+pins 72 ps later than clk_smp, which is the divider's gate, buffer and
+multiplexer. With the lane's trees of 252 ps (clk_smp) and 202 to 206 ps
+(clk_h, clk_q) that puts the lane registers near 506 ps for clk_smp and
+525 ps for the divided clocks at SS, so the top registers sit inside the
+same 100 ps window. These are estimates from the views until flat timing
+runs on both routed levels.
+
+Three changes brought the hold buffers of the clock tree stage down:
+
+============================================ =============== ============
+step                                         hold buffers    FF hold at
+                                             at the tree     SRAM data
+============================================ =============== ============
+SRAM clocks on the nearest gated leaf         5,337           -52.7 ps
+SRAM clocks on one buffer at the gated root   (tree at 974 ps) \-
+one buffer beside each SRAM, clk_cfg matched  2,550           +5.7 ps
+============================================ =============== ============
+
+- The SRAMs ask 50 ps of hold on every data pin. Hung on the leaves of the
+  gated tree they needed two or three hold buffers on each of 256 write data
+  pins. Each SRAM now takes its two clock pins from a BUFx8 beside them,
+  driven from the root net of the gated clock, so its edge comes one tree
+  earlier than the registers that write it. One buffer for all four SRAMs
+  drew 70 ps of wire at FF, and the eight pins straight on the gate's output
+  (200 fF) took the gated tree to 974 ps.
+- In shift every tree carries scan_clk, and the clk_cfg tree had 157 ps
+  against 586 ps for the clk_smp registers. Eighteen buffers behind its
+  multiplexer match it, which removed hold misses of up to 341 ps in shift.
+- Most of the remaining hold buffers are on scan paths (SI pins, 927 ends
+  under 15 ps at FF) and on paths from clk_smp into the clk_q correlation
+  snapshot registers, which see their clock 25 ps later than clk_smp.
+
+Routing
+-------
+
+The first route, with the spine at 45.36 um, left 5,265 violations, nearly
+all over the register files at the spine center. Over them only M5 to M7
+are free, and the 168 bit exchange buses and the snapshot buses of the
+correlation engine all cross the center. The router named the cause itself:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 5265 violations are left after 6 rounds; this call does not close the route.
+   [INFO DRT-9984] Why: the count falls too slowly to reach 0 (13617 to 8759 in 16 passes). Cure: fewer
+   wires over blocks (most over u_corr_engine.g_ram\[2\].u_ram.u_sram): ...
+
+The runs below used the same placement scripts on the lane's clock-tree
+view. The last column is the final run on the routed lane.
+
+================================ ========= ========= ========= ========= =========
+figure                           spine 45  spine 60  + SRAM    + R0      routed
+                                                     straps    shift     lane
+================================ ========= ========= ========= ========= =========
+die above 100% at global route   2.9%      0.6%      0.6%      0.6%      0.6%
+tightest gcell                   160%      119%      119%      119%      119%
+detailed route violations        5,265     770       563       0         21
+================================ ========= ========= ========= ========= =========
+
+- A spine of 60.48 um leaves 13 um of rows above and below the register
+  files for the horizontal buses.
+- The register files' own M5 straps now start 2 um in from their edges, so
+  that no strap or via lands beside the pin edge.
+- On the 0.432 um grid the pins of an unmirrored register file lie right on
+  an M5 track next to the ends of its M4 supply pins, and all 770 remaining
+  violations stood on the pin edges of the two R0 files. A shift of
+  0.032 um puts their pins where the mirrored ones are.
+
+The 21 violations of the final route all stand at two lane pins,
+xi_data[38] and xi_data[40], in every lane: 16 M5 spacing markers against
+the lane's obstruction and 5 M6 shorts with it in the north row. Both pins
+lie 0.032 um from the lane's M4 supply strap at x = 11.048 um, and the
+routed lane's abstract covers the pin strip on M5 and M6 around them. The
+router can reach them only across that obstruction. This needs the two pins
+moved in the lane (one track off the strap), and it is listed as pending.
+
+The trunk nets first carried a double-width rule. The router wrote all of
+that wire at the least width as taper, and sign-off's extraction then left
+33 clock nets without parasitics, so the rule is gone and the trunks keep to
+M5 and M6 by their layer range. Nets that the tree stage made also carried
+their driver's name, which the same check reads as missing parasitics.
+They now end in _out.
+
+Timing
+------
+
+================ ========== =========== =========== ========== ===========
+stage            SS func    SS func     SS shift    FF func    FF func
+                 setup      hold        hold        setup      hold
+================ ========== =========== =========== ========== ===========
+clock tree       -0.0       +39.3       +32.1       +176.8     +15.0
+global route     -0.0       +33.6       +33.6       +179.0     +10.2
+extracted (ECO)  -0.0       +36.8       +36.8       +180.6     +12.0
+================ ========== =========== =========== ========== ===========
+
+Slack is in ps, with the derates and uncertainty of each mode and both
+corners loaded as scenes of one session. The SS setup figure of -0.0 is the
+lockup latches after the lanes' chains borrowing time in func mode, where
+their inputs are scan paths. The ECO stage is one call of the router's
+repair on extracted wires, which added 356 hold buffers after sign-off's own
+extraction had shown one FF hold miss of 1.9 ps on the previous layout.
+
+================= ============ ============ ============
+stage             cells        area (um2)   hold buffers
+================= ============ ============ ============
+placement         16,511       2,019        0
+clock tree        19,611       2,294        2,550
+final             23,365       2,602        3,990
+================= ============ ============ ============
+
+Cells leave out fill, taps and end caps. Repairs on global routes added
+2,394 buffers on long nets. No cell of the top is SLVT.
+
+Not checked
+-----------
+
+- Flat timing of both routed levels, which gives the real skew and the
+  arrival difference at crossing registers.
+- The GDS against the kit's DRC and LVS decks, which the whole sign-off run
+  does.
