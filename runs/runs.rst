@@ -8,19 +8,25 @@ global routing after. Area is the level's own placed cell area in um2,
 without macros, lanes and tap cells. A dash marks a figure that the stage
 does not give yet.
 
-============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
-run          level      stage     WNS     TNS     hold    overflow  DRC   area    note
-============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
-top-place-1  panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290   lane floorplan abstract,
-                                                                                  no lane timing view
-lane-place-1 dfe_lane   2_place   -55.7   -156.8  -12.3   0.100     \-    1,995   nb_data pins into the
-                                                                                  lms_est capture
-top-place-2  panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,808   lane floorplan abstract,
-                                                                                  lane slow view
-flat-place-1 flat       2_place   +69.7   0       +7.9    \-        \-    \-      ideal clocks, FF hold
-                                                                                  -24.1 at SRAM data pins
-top-place-3  panaca_dfe 2_place   +114.9  0       +16.3   0.092     \-    1,989   routed lane abstract,
-                                                                                  spine 60 um, 16 chains
-top-route-1  panaca_dfe 5_final   -0.0    0       +36.8   0         21    2,602   markers at two lane pins,
-                                                                                  FF hold +12.0
-============ ========== ========= ======= ======= ======= ========= ===== ======= ========================
+============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+run            level      stage     WNS     TNS     hold    overflow  DRC   area    note
+============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+top-place-1    panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290   lane floorplan abstract,
+                                                                                    no lane timing view
+lane-place-1   dfe_lane   2_place   -55.7   -156.8  -12.3   0.100     \-    1,995   nb_data pins into the
+                                                                                    lms_est capture
+top-place-2    panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,808   lane floorplan abstract,
+                                                                                    lane slow view
+flat-place-1   flat       2_place   +69.7   0       +7.9    \-        \-    \-      ideal clocks, FF hold
+                                                                                    -24.1 at SRAM data pins
+top-place-3    panaca_dfe 2_place   +114.9  0       +16.3   0.092     \-    1,989   routed lane abstract,
+                                                                                    spine 60 um, 16 chains
+top-route-1    panaca_dfe 5_final   -0.0    0       +36.8   0         21    2,602   markers at two lane pins,
+                                                                                    FF hold +12.0
+lane-place-2   dfe_lane   2_place   +42.1   0       -12.3   0.099     \-    2,238   11 taps, ideal clocks,
+                                                                                    hold at ports
+lane-route-1   dfe_lane   5_final   +43.6   0       +28.9   0         0     2,385   extracted wires, FF hold
+                                                                                    +7.4
+lane-signoff-1 dfe_lane   sign-off  +45.7   0       +28.4   0         0     2,385   FF hold +7.3, gatesim on
+                                                                                    a top assertion
+============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
