@@ -503,8 +503,9 @@ module panaca_dfe_tb;
     $display("register accesses %0d, longest cfg_ack %0d clk_cfg cycles (bound 14), longest release %0d (bound 10)",
              accesses, cfg_worst, cfg_fall_worst);
     $display("timing hypotheses at most %0d, reset_done %0d cycles after rst_n rose", sb.max_hyps, sb.release_delay);
-    $display("resolved accesses took effect %0.1f to %0.1f ns after the request, at least %0.1f ns before cfg_ack",
-             sb.apply_min, sb.apply_max, sb.apply_to_ack_min);
+    if (sb.apply_max >= 0.0)
+      $display("resolved accesses took effect %0.1f to %0.1f ns after the request, at least %0.1f ns before cfg_ack",
+               sb.apply_min, sb.apply_max, sb.apply_to_ack_min);
     if (sb.loop_cycles() == 0) sb.fail("no estimator update in this run, LMS loop unchecked");
     if (sb.failed) begin
       $display("BENCH FAIL");
