@@ -49,6 +49,7 @@ include flow/top/top.mk
 # PROJECT CHECKS
 include scripts/checks.mk
 include scripts/timing.mk
+include tb/tb.mk
 
 # EQUIVALENCE
 # The placed lane netlist, scan chains stitched, against the lane RTL.

@@ -147,6 +147,11 @@ module panaca_dfe_tb;
   localparam int GEN_BLOCKS = 2;
 
 
+  // The design's assertions hold only once reset has acted, and a netlist
+  // run starts from a random state, so they stay off until the power-up
+  // sequence has released every domain.
+  initial $assertoff;
+
   initial begin
     gen_mode = GEN_RANDOM;
     gen_amp = 600;
@@ -439,6 +444,12 @@ module panaca_dfe_tb;
       begin
         wait_smp(smp_cycles);
         rst_n <= 1'b1;
+        fork
+          begin
+            wait_smp(200);
+            $asserton;
+          end
+        join_none
       end
       begin
         repeat (cfg_cycles) @(negedge clk_cfg);

@@ -224,12 +224,12 @@ module clk_rst
   );
 
   clk_h_alternates : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !reset_done)
+    @(posedge clk_smp) disable iff (scan_mode || reset_done !== 1'b1)
     h_enable != $past(h_enable)
   );
 
   clk_q_every_fourth : assert property (
-    @(posedge clk_smp) disable iff (scan_mode || !reset_done)
+    @(posedge clk_smp) disable iff (scan_mode || reset_done !== 1'b1)
     q_enable |-> !$past(q_enable, 1) && !$past(q_enable, 2) && !$past(q_enable, 3)
   );
 
