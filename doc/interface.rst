@@ -10,125 +10,165 @@ internal bus on clk_q, the registers and coefficient log of every lane.
 
 Wherever two requests can meet on one register, memory or port, the outcome
 is stated below, or that the order is free. Numbers that the specification
-already gives (port budgets, pin edges, pipeline latency, coefficient
-formats, reset lengths) are referred to by its section and not repeated.
+already gives (pipeline latency, coefficient formats, the reset sequence and
+reset lengths) are referred to by its section and not repeated.
 
 Top ports
 ---------
 
 The top is ``panaca_dfe``. Every port register samples on the rising edge of
-its clock.
+its clock. Budgets are the share of the cycle outside the block, counted from
+the mean clock arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 6 6 10 60
+   :widths: 16 6 6 10 7 12 43
 
    * - port
      - dir
      - bits
      - clock
+     - edge
+     - budget
      - function
    * - clk_smp
      - in
      - 1
      -
+     - south
+     -
      - sample clock, source of clk_h and clk_q
-   * - rst_n
-     - in
-     - 1
-     - clk_smp
-     - reset of the clk_smp, clk_h and clk_q logic, active low, synchronous
    * - adc_valid
      - in
      - 1
      - clk_smp
+     - south
+     - input 450 ps
      - the row on adc_data is valid
    * - adc_data
      - in
      - 192
      - clk_smp
-     - one row, 24 bits per lane with I in the low 12 bits, lane 0 lowest
+     - south
+     - input 450 ps
+     - one row of eight samples
    * - out_valid
      - out
      - 1
      - clk_smp
-     - the row on out_data is valid, low during reset
+     - north
+     - output 500 ps
+     - the row on out_data is valid
    * - out_data
      - out
      - 224
      - clk_smp
-     - one corrected row, 28 bits per lane with I in the low 14 bits, lane 0
-       lowest, not specified while out_valid is low
+     - north
+     - output 500 ps
+     - one corrected row, not specified while out_valid is low
+   * - rst_n
+     - in
+     - 1
+     - clk_smp
+     - west
+     - input 450 ps
+     - reset of the clk_smp, clk_h and clk_q logic, active low, synchronous
    * - clk_cfg
      - in
      - 1
+     -
+     - west
      -
      - register port clock, asynchronous to the other clocks
    * - rst_cfg_n
      - in
      - 1
      - clk_cfg
+     - west
+     - input 2.5 ns
      - reset of the clk_cfg half of the register bridge, active low,
        synchronous
    * - cfg_req
      - in
      - 1
      - clk_cfg
+     - west
+     - input 2.5 ns
      - request level
    * - cfg_wr
      - in
      - 1
      - clk_cfg
+     - west
+     - input 2.5 ns
      - 1 for a write, 0 for a read
    * - cfg_addr
      - in
      - 16
      - clk_cfg
+     - west
+     - input 2.5 ns
      - word address
    * - cfg_wdata
      - in
      - 32
      - clk_cfg
+     - west
+     - input 2.5 ns
      - write data
    * - cfg_ack
      - out
      - 1
      - clk_cfg
+     - west
+     - output 2.5 ns
      - acknowledge level, low during reset
    * - cfg_rdata
      - out
      - 32
      - clk_cfg
+     - west
+     - output 2.5 ns
      - read data, valid while cfg_ack is high after a read
    * - scan_clk
      - in
      - 1
+     -
+     - west
      -
      - shift clock
    * - scan_mode
      - in
      - 1
      -
+     - west
+     -
      - 1 puts scan_clk on the roots of clk_smp, clk_h, clk_q and clk_cfg
    * - scan_en
      - in
      - 1
+     -
+     - west
      -
      - shift enable, also the test enable of every clock gate
    * - scan_in
      - in
      - 16
      - scan_clk
+     - west
+     - 3 ns in shift
      - chain inputs
    * - scan_out
      - out
      - 16
      - scan_clk
+     - west
+     - 3 ns in shift
      - chain outputs, not specified in func mode
 
-The exact bit slices of adc_data and out_data, the port budgets and the pin
-edges are in the specification, section Ports. In func mode scan_mode and
-scan_en are held at 0.
+Lane k of adc_data has I in bits [24k+11:24k] and Q in [24k+23:24k+12], and
+lane k of out_data has I in [28k+13:28k] and Q in [28k+27:28k+14], all two's
+complement. In func mode scan_mode and scan_en are held at 0.
 
 Sample stream
 -------------
@@ -207,55 +247,59 @@ Rules that a testbench can check:
 Response times
 ~~~~~~~~~~~~~~
 
-The bridge passes the request level into clk_q through a two-flop
-synchronizer and the acknowledge back in the same way. Counted from the first
-clk_cfg edge that samples cfg_req high to the edge that raises cfg_ack, the
-worst case is built up as follows.
+Times are counted in clk_cfg edges, from the first edge that samples cfg_req
+high to the edge that raises cfg_ack. They hold for every phase of clk_q
+against clk_cfg. The late column allows each synchronizer of the bridge one
+more cycle to resolve.
 
-=================================================== ======== ============
-step                                                clock    worst cycles
-=================================================== ======== ============
-port register and request level                     clk_cfg  2
-request synchronizer, including the phase           clk_q    3
-decode, lane bus access and response register       clk_q    6
-acknowledge synchronizer, including the phase       clk_cfg  3
-cfg_ack output register                             clk_cfg  1
-=================================================== ======== ============
+=================================================== ======================== =====
+access                                              edges                    late
+=================================================== ======================== =====
+top register, unmapped top address, accumulator     6                        8
+high half, any write to the ACC window
+accumulator low half                                7, or 8 when the engine  10
+                                                    writes that address in
+                                                    the read cycle
+lane register, unmapped lane offset, log-window     7                        9
+high half
+log-window low half                                 10                       12
+=================================================== ======================== =====
 
-The lane bus step is the slowest access, a log-window read that first waits
-one cycle for the SRAM port (see `Coefficient log reads`_). An accumulator
-read takes at most 4 clk_q cycles in that step. With 6 clk_cfg and 9 clk_q
-cycles the sum is 66 ns, or 14 clk_cfg cycles when rounded up. They are upper bounds
-derived from the specification's structure and are to be confirmed against
-the RTL.
+The edges around the handshake and the resets:
 
-=================================================== ======================= ===================
-case                                                counted from            bound (clk_cfg)
-=================================================== ======================= ===================
-any access, no reset during it                      cfg_req sampled high    14
-cfg_ack falling                                     cfg_req sampled low     10
-request present when rst_cfg_n rises                rst_cfg_n sampled high  31
-request outstanding across rst_n                    reset_done rising       17
-=================================================== ======================= ===================
+=================================================== ======================== ============
+case                                                counted from             edges
+=================================================== ======================== ============
+cfg_ack falls, at most                              first edge that samples  4 (6 late)
+                                                    cfg_req low
+earliest edge that can sample a new request         first edge that samples  8
+                                                    rst_cfg_n high
+any access completed, request present when          first edge that samples  31
+rst_cfg_n rises                                     rst_cfg_n high
+request outstanding across rst_n, completed         reset_done rising        17
+first access after both resets, completed           reset_done rising        25
+=================================================== ======================== ============
 
-The bound after rst_cfg_n adds the wait for an access that was under way
-(9 cycles) and the idle wait of the specification, section Resets, to the
-plain bound. The bound across rst_n counts from the rise of the internal
-reset_done, whose delay after rst_n is set by the reset sequencer.
+The bound after both resets adds the idle wait of the bridge (8 edges) to
+the bound across rst_n. reset_done is internal, and its edges after rst_n
+are given in the specification, section Resets.
 
 Registers
 ---------
 
 Addresses are word addresses on cfg_addr. Bit 15 selects the top (0) or the
-lanes (1), and lane k answers at 0x8000 + 0x400 k, so cfg_addr[12:10] is the
-lane number and cfg_addr[9:0] the lane register. Addresses from 0xA000 up
-are unmapped.
+lanes (1). Lane k (0 to 7) answers at 0x8000 + 0x400 k, so cfg_addr[12:10]
+is the lane number and cfg_addr[9:0] the lane register, and the lane space
+ends at 0x9FFF.
 
 Rules for every register:
 
 - Writes to read-only registers and to unmapped addresses are ignored.
 - Reads of unmapped addresses return 0.
 - Bits outside the listed fields read 0 and ignore writes.
+
+Unmapped addresses are 0x0005 to 0x3FFF, 0x4400 to 0x7FFF and 0xA000 and
+above, and in each lane the offsets 0x007 to 0x00F and 0x018 to 0x1FF.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -265,8 +309,7 @@ address           name          access reset      fields
 ================= ============= ====== ========== ==================================================
 0x0000            ID            RO     0x50444645 identification
 0x0001            TOP_INFO      RO     constant   [3:0] DERIV_TAPS
-0x0002            CORR_CTRL     RW     0          [0] enable, [1] clear, which reads 1 while
-                                                  clearing
+0x0002            CORR_CTRL     RW     0          [0] enable, [1] clear
 0x0003            CORR_SWEEPS   RO     0          [31:0] sweeps completed since the last clear,
                                                   saturating
 0x0004            SCRATCH       RW     0          [31:0] free for software
@@ -276,8 +319,12 @@ address           name          access reset      fields
 
 In the ACC window, r selects the product (0 II, 1 QQ, 2 IQ, 3 QI), lag is 0
 for S with S and 1 for S with the previous snapshot P, and a and b are lane
-numbers (the specification, section Correlation engine). Writing 1 to
-CORR_CTRL[1] starts a clear, and writing 0 there has no effect.
+numbers (the specification, section Correlation engine).
+
+A write to CORR_CTRL always sets enable from bit 0. Writing 1 to clear
+starts a clear, and clear then reads 1 from the write until the clear ends.
+A clear written while one runs is ignored, and writing 0 to clear has no
+effect.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -292,7 +339,8 @@ offset            name          access reset      fields
 0x002             MU_A          RW     0x10101010 MU_0 [4:0], MU_1 [12:8], MU_2 [20:16],
                                                   MU_3 [28:24]
 0x003             MU_B          RW     0x10101010 MU_4 to MU_7 in the same places
-0x004             PREF          RW     0x00400000 [26:0] reference power of GAIN_I and GAIN_Q
+0x004             PREF          RW     0x00400000 [26:0] reference power of GAIN_I and GAIN_Q,
+                                                  unsigned
 0x005             LOG_CTRL      RW     0x00000001 [0] freeze, [15:8] decim
 0x006             LOG_STATUS    RO     0          [7:0] next word address, [8] wrapped
 0x010 to 0x017    COEF_0 to     RW     note 1     [15:0] coefficient j at offset 0x010 + j,
@@ -307,25 +355,27 @@ clk_smp coefficient register that the datapath uses, not the accumulator.
 64-bit windows
 ~~~~~~~~~~~~~~
 
-The ACC window and each lane's LOG window return 64-bit values through a
-holding register of their own. Software reads the low half first and the high
-half second.
+The ACC window and each lane's LOG window return 64-bit values, and each has
+a holding register of its own for bits [63:32]. Software reads the low half
+first and the high half second.
 
-- A read with addr[0] = 0 copies all 64 bits into the holding register and
-  returns bits [31:0].
-- A read with addr[0] = 1 returns bits [63:32] of the holding register,
-  whatever entry the address names.
-- A high half read before any low half read after reset returns a value that
-  is not specified.
+- A read with addr[0] = 0 returns bits [31:0] directly and loads bits
+  [63:32] into the holding register.
+- A read with addr[0] = 1 returns the holding register, whatever entry the
+  address names.
+- A high-half read before any low-half read returns a value that is not
+  specified.
 
-Because the two halves come from one copy, a value that changes between the
-two reads cannot tear.
+Because the two halves come from one read of the memory, a value that
+changes between the two register reads cannot tear.
 
 Lane ports
 ----------
 
 The lane is ``dfe_lane``, placed eight times as u_lane0 to u_lane7. All its
-ports sit on the edge that faces the spine.
+ports sit on the edge that faces the spine. Each hop between a spine
+register and a lane port has one clk_smp cycle, and the lane's share of it
+is derived in the specification, section Budgets.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +390,7 @@ ports sit on the edge that faces the spine.
      - in
      - 1 each
      -
-     - clocks from the top dividers, all three carry scan_clk in shift mode
+     - clocks from the top, all three carry scan_clk in shift mode
    * - rst_smp, rst_h, rst_q
      - in
      - 1 each
@@ -370,8 +420,8 @@ ports sit on the edge that faces the spine.
      - in
      - 24 N
      - clk_smp
-     - neighbor samples from the exchange, slot order in the specification,
-       section Exchange
+     - neighbor samples from the exchange, N = min(DERIV_TAPS - 1, 7) slots
+       in the order of the specification, section Exchange
    * - nb_valid
      - in
      - 1
@@ -440,10 +490,19 @@ step reg_hub                                            lane k
 3    may start the next access in the following cycle
 ==== ================================================== ================================
 
-Plain registers and high-half log reads answer in the cycle after reg_sel.
-Low-half log reads answer within the limit of the specification, section
-Ports, which covers the wait for the SRAM port. A lane whose reg_sel stays
-low keeps reg_ack low.
+Latency is counted in clk_q cycles, with the reg_sel cycle as cycle 0. A
+lane whose reg_sel stays low keeps reg_ack low.
+
+=================================================== ========================
+access                                              reg_ack in cycle
+=================================================== ========================
+any register, unmapped offset, log-window high half 1
+log-window low half                                 3, or 4 when it waited
+                                                    once for the SRAM port
+=================================================== ========================
+
+A write to COEF_j loads the accumulator on the clk_h edges of the
+acknowledge cycle (the specification, section LMS estimators).
 
 Where requests meet
 -------------------
@@ -451,14 +510,14 @@ Where requests meet
 Coefficient log reads
 ~~~~~~~~~~~~~~~~~~~~~
 
-coef_log writes a snapshot as two consecutive words and leaves at least two
-clk_q cycles free between snapshots.
+coef_log writes a snapshot as two words and leaves at least two clk_q
+cycles free between snapshots.
 
 - A low-half read of the LOG window that finds the SRAM port taken by a log
   write waits one clk_q cycle at most and then takes the port. The log word
-  due in that cycle waits in a one-word buffer and is written in the next
-  free cycle, so no log word is lost and no read waits longer.
-- A read of a word that is being written, or that waits in the buffer,
+  due in that cycle stays in its snapshot word register and is written in
+  the next free cycle, so no log word is lost and no read waits longer.
+- A read of a word that is being written, or that waits to be written,
   returns either the old or the new word. The order is free, and both halves
   still come from one 64-bit value.
 - While logging runs, the two words of one snapshot can come from different
@@ -467,8 +526,10 @@ clk_q cycles free between snapshots.
   log holds whole snapshots only.
 - LOG_STATUS read during a snapshot returns the address before or after the
   word being written.
-- A write to LOG_CTRL restarts the snapshot interval, so the first snapshot
-  after it comes one full interval later, at the new spacing.
+- Every write to LOG_CTRL restarts the decimation count, even one that
+  changes neither field, and a snapshot due on the edge of that write is
+  not taken. The timing of the next snapshots is given in the
+  specification, section Coefficient log.
 
 Accumulator reads
 ~~~~~~~~~~~~~~~~~
@@ -478,29 +539,29 @@ the register port.
 
 - A low-half read takes the read ports for one clk_q cycle. The engine issues
   no address in that cycle and keeps its place in the sweep, so every
-  accumulator still gets one update per sweep. The read delays the
-  sweep by one cycle and loses no update.
+  accumulator still gets one update per sweep. The read delays the sweep by
+  one cycle and loses no update.
 - If the engine writes the addressed accumulator in that same cycle, the read
   waits one cycle and returns the updated value.
 - If an update of that accumulator has been read by the engine and not yet
   written, the read returns the value before that update.
 - In every case the value returned was held by the accumulator at some
   instant between the request and the acknowledge.
-- Writing CORR_CTRL.clear stops the engine issuing addresses, lets updates
-  already under way be written and then zeroes all 512 accumulators and
-  CORR_SWEEPS. A read during the clear returns either zero or the old value.
-  The first sweep after the clear starts at address 0.
-- Clearing CORR_CTRL.enable mid-sweep lets updates under way be written and
-  holds the sweep at its address. Setting it again continues from there.
+- A clear stops the engine issuing addresses, lets the updates under way be
+  written, and then zeroes all 512 accumulators and CORR_SWEEPS. A read
+  during the clear returns either zero or the old value. The first sweep
+  after the clear starts at address 0.
+- Clearing CORR_CTRL.enable mid-sweep lets the updates under way be written
+  and holds the sweep at its address. Setting it again continues from there
+  once S and P are both valid again.
 
 Coefficient writes and adaptation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A write to COEF_j loads the accumulator on both clk_h edges of the clk_q
-  cycle that presents it, ahead of any update on those edges. The write wins
-  over adaptation and is not lost.
+- A write to COEF_j wins over an update on the same clk_h edge and is not
+  lost.
 - A frozen coefficient takes the write too, because the estimator clock gate
-  opens while an access to its branch is pending.
+  opens for a pending coefficient write.
 - The load happens before cfg_ack rises. Rows captured after cfg_ack rises
   use the written value at every stage, and rows already in the pipeline can
   use the old value at some stages and the new one at others.
@@ -511,30 +572,31 @@ Coefficient writes and adaptation
 - The SKEW_I and SKEW_Q estimators of lane 0 never adapt, whatever
   EST_FREEZE holds, because lane 0 is the timing reference. Writes to them
   still load.
-- A change of EST_FREEZE, MU_A, MU_B or PREF applies to updates from the next
-  clk_h edge on. Whether the update on the edge of the write uses the old or
-  the new setting is free.
+- A write to EST_FREEZE, MU_A, MU_B or PREF loads on the clk_q edge that ends
+  its reg_sel cycle. Each estimator stage uses the value held when it fires,
+  so an update under way can use the old setting in one stage and the new
+  one in a later stage.
 - A snapshot taken in the cycle of a coefficient write logs either the old
   or the new value.
 
 Resets
 ------
 
-The two resets are independent. The reset sequence, the drain length and
-the minimum length of each reset are in the specification, section Resets.
+The two resets are independent. The reset sequence, the registers that each
+reset clears and the minimum length of each reset are in the specification,
+section Resets.
 
 rst_n
 ~~~~~
 
-When rst_n is sampled low, the internal reset_done falls at once. The
-registers are reset only after the drain.
+When rst_n is sampled low, the internal reset_done falls on the next
+clk_smp edge. The registers are reset only after the drain.
 
-- Rows captured before reset_done falls leave normally during the drain.
-  The last of them leaves with out_valid low, since its next row is invalid.
-- From reset_done falling, adc_valid is ignored and out_valid stays low until
-  valid rows arrive after reset_done rises again.
-- All registers, coefficients and the log pointer take their reset values.
-  The contents of the log SRAM and the accumulator SRAMs are kept, because
+- From the edge after reset_done falls, adc_valid is ignored and out_valid
+  is low. Rows still in the pipeline during the drain therefore leave with
+  out_valid low.
+- out_valid stays low until valid rows arrive after reset_done rises again.
+- The contents of the log SRAM and the accumulator SRAMs are kept, because
   they have no reset. Software clears the accumulators after power-up.
 
 A register request can meet rst_n in any phase. Its outcome:
@@ -573,9 +635,7 @@ coefficients, the sample stream and both SRAMs are unaffected.
 - cfg_ack stays low while rst_cfg_n is low, and afterwards until the clk_cfg
   half has seen the clk_q half idle and reset_done high.
 - An access under way when rst_cfg_n falls is performed completely, at its
-  own address with its own data, or not at all. The address, write-data and
-  direction registers have no reset, so a write cannot mix old and cleared
-  bits or land on another register.
+  own address with its own data, or not at all.
 - Such an access is not acknowledged. If cfg_req is still high when the
   bridge is ready again, the access is performed as a new request.
 - An interrupted low-half read can have reloaded its holding register, so

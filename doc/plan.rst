@@ -41,7 +41,7 @@ OFF_I           0      16 bits, 4 fraction bits (LSB 1/16 ADC LSB)   0x0000
 OFF_Q           1      as OFF_I                                     0x0000
 GAIN_I          2      16 bits, 14 fraction bits (1.0 = 0x4000)      0x4000
 GAIN_Q          3      as GAIN_I                                    0x4000
-SKEW_I          4      16 bits, about 2^-14 sample periods per LSB   0x0000
+SKEW_I          4      16 bits, LSB S / 2^K sample periods          0x0000
 SKEW_Q          5      as SKEW_I                                    0x0000
 IQ_GAIN         6      16 bits, 14 fraction bits                    0x4000
 IQ_PHASE        7      16 bits, 14 fraction bits                    0x0000
@@ -67,7 +67,7 @@ The outputs carry two fraction bits over the 12-bit input, so a unit gain
 and zero corrections give ``dout = 4 * x``.
 
 =========== ========================== =============== ===
-DERIV_TAPS  c_1 .. c_H                 sum 2*j*c_j      K
+DERIV_TAPS  c_1 .. c_H                 S               K
 =========== ========================== =============== ===
 5           8, -1                      12              18
 7           45, -9, 1                  60              20
@@ -75,11 +75,11 @@ DERIV_TAPS  c_1 .. c_H                 sum 2*j*c_j      K
 11          2100, -600, 150, -25, 2    2520            25
 =========== ========================== =============== ===
 
-These are the central-difference weights of order 2H. D approximates the
-sum column times the derivative of the full-rate signal per sample, and K
-is chosen so that one SKEW LSB is close to 2^-14 sample periods at every
-length. Because H is at most 5, the window of row n never reaches beyond
-rows n-1 and n+1.
+These are the central-difference weights of order 2H. D approximates
+S = sum 2 j c_j times the derivative of the full-rate signal per sample, so
+one SKEW LSB moves the sampling time by S / 2^K sample periods. That is
+1/21,845, 1/17,476, 1/19,973 and 1/13,315 at 5, 7, 9 and 11 taps. Because H
+is at most 5, the window of row n never reaches beyond rows n-1 and n+1.
 
 Pipeline
 --------
@@ -162,11 +162,18 @@ lane        own terms                lower neighbor y(k-1)        upper neighbor
 
 The set is valid when every row that it uses is valid.
 
-Update. At each rising clk_h edge the capture registers load the set
-(stage 1). At the next clk_h edge the gradients G_j are registered
-(stage 2). At the next clk_h edge, if the captured set was valid and
-coefficient j is not frozen, ``ACC_j <= sat_32(ACC_j + (G_j >>> MU_j))``
-(stage 3). With y_i = dout_i, y_q = dout_q and q_s = s_q of the own terms:
+Update. Edges are counted in clk_smp cycles from a clk_h edge T.
+
+#. Stage 1 loads the capture registers at T from the C16 registers, which
+   took their row from out_stage at T-1. The neighbor terms are captured
+   as they arrive, and their difference is formed in stage 2.
+#. Stage 2 registers the gradients G_j at T+2, with PREF as held then.
+#. Stage 3 at T+4 updates ``ACC_j <= sat_32(ACC_j + (G_j >>> MU_j))`` if the
+   captured set was valid and coefficient j is not frozen, with EST_FREEZE
+   and MU_j as held then.
+
+clk_h captures on every other clk_smp edge, so the estimators see every
+other row. With y_i = dout_i, y_q = dout_q and q_s = s_q of the own terms:
 
 ===== =========== ================================================
 j     coefficient G_j (sign-extended to 32 bits)
@@ -195,9 +202,10 @@ binding for the bound, in the RTL assertion and in the model. The stages
 cannot be deepened.
 
 Register writes. A write to COEF_j loads ``ACC_j <= {wdata[15:0], 16'h0000}``
-on each clk_h edge of the clk_q cycle that presents the write, and takes
-priority over an update in the same edge. A frozen coefficient can be
-written. Reads of COEF_j return the clk_smp coefficient register,
+on both clk_h edges of the lane's acknowledge cycle, the one in its middle
+and the one that ends it, and takes priority over an update on the same
+edge. A frozen coefficient can be written. The clk_smp coefficient register
+follows one clk_smp edge later. Reads of COEF_j return that register,
 sign-extended to 32 bits.
 
 Coefficient log
@@ -207,80 +215,63 @@ coef_log (clk_q) writes snapshots of the eight clk_smp coefficient
 registers into the lane's fakeram_256x64 as a circular buffer. A snapshot
 is two words at word addresses 2s and 2s+1: word 2s holds coefficients 3
 down to 0 and word 2s+1 coefficients 7 down to 4, coefficient 0 and 4 in
-bits [15:0]. While LOG_CTRL.freeze is 0, a snapshot is taken every
-4 x (LOG_CTRL.decim + 1) clk_q cycles, so log writes use at most half of
-the clk_q cycles. The write pointer wraps from 255 to 0.
+bits [15:0].
+
+- Every write to LOG_CTRL restarts the decimation count. While
+  LOG_CTRL.freeze is 0, the first snapshot falls 4 x (decim + 1) clk_q
+  edges after the edge that loads LOG_CTRL, and the next ones follow at
+  that period. Log writes therefore use at most half of the clk_q cycles.
+- A snapshot takes the coefficient registers as they were just before its
+  edge.
+- Word 2s goes to the SRAM on the first free clk_q edge after the
+  snapshot, and word 2s+1 on the next free edge.
+- The write pointer wraps from 255 to 0. That step sets the wrapped bit,
+  which stays set until rst_q.
 
 Port sharing. Log writes go first, except that a log-window read that has
-waited one cycle takes the next cycle. The displaced log word then waits
-in a one-word buffer and is written in the next free cycle. A read
-therefore waits at most one cycle for the port.
+waited one cycle takes the next cycle. The displaced word stays in the
+snapshot word registers, which need no separate buffer, and is written on
+the next free edge. A read therefore waits at most one cycle for the port.
 
 Correlation engine
 ------------------
 
 corr_engine (clk_q) keeps 512 accumulators of 64 bits in four
-fakeregfile_128x64 (SRAM r holds product r of II, QQ, IQ and QI). At each
-clk_q edge it loads a snapshot S of the eight out_stage samples with
-out_valid, and keeps the previous snapshot P. Address ``{lag, a, b}``
-(7 bits) of SRAM r adds product r of lane a of S with lane b of S (lag 0)
-or of P (lag 1): ``II += S.i[a]*X.i[b]``, ``QQ += S.q[a]*X.q[b]``,
+fakeregfile_128x64 (SRAM r holds product r of II, QQ, IQ and QI).
+
+Snapshots. A staging register loads the out_stage row on the clk_smp edge
+before each clk_q edge, and the snapshot S takes it on that clk_q edge. S
+is valid only when out_valid and CORR_CTRL.enable were both high at the
+staging edge. P is the previous S. Address ``{lag, a, b}`` (7 bits) of
+SRAM r adds product r of lane a of S with lane b of S (lag 0) or of P
+(lag 1): ``II += S.i[a]*X.i[b]``, ``QQ += S.q[a]*X.q[b]``,
 ``IQ += S.i[a]*X.q[b]``, ``QI += S.q[a]*X.i[b]``, X being S or P. Sums wrap
 modulo 2^64.
 
-All four SRAMs update one address per issue (read, add, write over three
-clk_q cycles). The engine issues the next address of its sweep in every
-clk_q cycle in which it is enabled, both S and P are valid and no register
-read takes the read port. Otherwise it holds its address, so no address
-loses an update. A sweep ends when address 127 has issued, and CORR_SWEEPS
-counts sweeps. A register read of the address that the engine writes in
-the same cycle waits one cycle. Writing CORR_CTRL.clear zeroes all 512
-accumulators in one sweep of 128 cycles and resets CORR_SWEEPS. The SRAMs
-have no reset, so software clears them after power-up.
+Sweep. The engine issues the next address of its sweep in every clk_q
+cycle in which CORR_CTRL.enable is set, S and P are both valid, no clear is
+waiting or running and no register read takes the read port. Otherwise it
+holds its address, so no address loses an update. An update issued in
+cycle k reads in cycle k and writes at the end of cycle k+2, in all four
+SRAMs. CORR_SWEEPS counts up, saturating, when address 127 issues. Clearing
+enable holds the sweep where it is.
+
+Register reads. Only a low-half read of the ACC window takes the read port,
+for one cycle. A read of the address that the engine writes in that cycle
+waits one cycle. The low half is returned directly, and bits [63:32] go to a
+holding register, from which the high-half read is answered.
+
+Clear. A clear waits for the updates under way. At its start it resets
+CORR_SWEEPS and the sweep address, and it then zeroes one address of all
+four SRAMs per clk_q cycle, 128 cycles in all. The SRAMs have no reset, so
+software clears them after power-up.
 
 Registers
 ---------
 
-Register addresses are word addresses on cfg_addr. The interface notes give
-the port protocol and the outcome where requests meet.
-
-Top map (cfg_addr[15] = 0):
-
-========= =============== ==== ========== =================================================
-address   name            type reset      contents
-========= =============== ==== ========== =================================================
-0x0000    ID              RO   0x50444645 identification
-0x0001    TOP_INFO        RO   \-         [3:0] DERIV_TAPS
-0x0002    CORR_CTRL       RW   0          [0] enable, [1] clear (reads 1 while clearing)
-0x0003    CORR_SWEEPS     RO   0          completed sweeps since clear, saturating
-0x0004    SCRATCH         RW   0          free for software
-0x4000+i  ACC window      RO   \-         accumulator i = addr[9:1] = {r, lag, a, b}, half addr[0]
-========= =============== ==== ========== =================================================
-
-Reading the low half of an accumulator (addr[0] = 0) copies all 64 bits
-into a holding register and returns bits [31:0]. Reading a high half
-returns bits [63:32] of the holding register, whatever accumulator the
-address names, so a running engine never tears a value.
-
-Lane k map (cfg_addr = 0x8000 + 0x400*k + reg, reg on the lane bus):
-
-========= =============== ==== ========== =================================================
-reg       name            type reset      contents
-========= =============== ==== ========== =================================================
-0x000     LANE_INFO       RO   \-         [2:0] lane_id, [11:8] DERIV_TAPS
-0x001     EST_FREEZE      RW   0xFF       bit j freezes coefficient j
-0x002     MU_A            RW   0x10101010 MU_0..MU_3, 5 bits each at [4:0], [12:8], [20:16], [28:24]
-0x003     MU_B            RW   0x10101010 MU_4..MU_7, likewise
-0x004     PREF            RW   0x00400000 [26:0] reference power for GAIN_I and GAIN_Q
-0x005     LOG_CTRL        RW   0x00000001 [0] freeze, [15:8] decim
-0x006     LOG_STATUS      RO   0          [7:0] next word address, [8] wrapped
-0x010+j   COEF_j          RW   table      coefficient j, sign-extended on read
-0x200+w   LOG window      RO   \-         word addr[8:1], half addr[0]
-========= =============== ==== ========== =================================================
-
-The log window reads like the accumulator window, with its own holding
-register. Writes to RO registers and unmapped addresses are ignored, reads
-of unmapped addresses return 0, and every access is acknowledged.
+The register maps of the top and the lanes, the field rules and the
+outcome where requests meet are given in the interface notes, Panaca-DFE
+ports and registers, section Registers.
 
 Clocks and modes
 ----------------
@@ -316,10 +307,34 @@ scan_clk  port                 10.00 ns every flop, in mode shift only
   Only the clk_cfg crossings in cfg_bridge carry exceptions.
 - Clock gates (kit ICG behind a wrapper, test enable on scan_en) sit at the
   root of the estimator bank (clk_h), the coefficient log (clk_q) and the
-  correlation engine (clk_q). Each opens while its function is enabled
-  (any coefficient not frozen, LOG_CTRL.freeze low, CORR_CTRL.enable or
-  clear), while its domain reset is asserted, and while a register access
-  to its branch is pending.
+  correlation engine (clk_q). Each opens while its function is enabled,
+  while its domain reset is asserted, and while a register access to its
+  branch is pending.
+- The estimator gate opens for any coefficient not frozen (lane 0's SKEW_I
+  and SKEW_Q count as frozen), for the rst_h leaf, for a write to
+  EST_FREEZE or COEF_j in its reg_sel cycle and for the coefficient write
+  strobe of the acknowledge cycle.
+- The log gate opens while LOG_CTRL.freeze is low and for rst_q, a LOG_CTRL
+  write, a log-window read and a log word not yet written. The engine gate
+  opens for CORR_CTRL.enable and rst_q, and stays open through a clear, the
+  updates under way, a register read and until both snapshots have taken
+  an invalid row.
+
+Register bridge
+---------------
+
+cfg_bridge passes the request level from clk_cfg to clk_q and the
+acknowledge level back, each through a two-flop synchronizer, and brings
+reset_done into clk_cfg through a third. The synchronizers have no reset.
+rst_cfg_n is used directly as the synchronous reset of the clk_cfg half.
+
+- The clk_cfg half takes cfg_wr, cfg_addr and cfg_wdata into its payload
+  registers while it is idle and holds them while its request is up. The
+  payload registers have no reset.
+- It drops its request at the acknowledge.
+- If it sees reset_done low on the edge on which it also sees the
+  acknowledge, reset_done wins. The request is withdrawn and issued again
+  once reset_done is seen high.
 
 Resets
 ------
@@ -329,93 +344,93 @@ synchronous to clk_smp and timed as a clk_smp input. rst_cfg_n resets the
 clk_cfg half of cfg_bridge and is synchronous to clk_cfg. Every flop has a
 synchronous reset or none.
 
-Sequence of rst_n, run by clk_rst on clk_smp:
+Sequence of rst_n
+~~~~~~~~~~~~~~~~~
 
-#. Drain. When rst_n is seen low, reset_done falls at once. The register
-   bus starts no new access, while an access under way completes. Clocks
-   and logic keep running for 64 clk_smp cycles, so that an acknowledge
-   raised before reset_done fell reaches cfg_ack, or the clk_cfg half sees
-   reset_done low first, before any register is reset.
-#. Hold. rst_smp, rst_h and rst_q are asserted, and the divider stops with
-   both clocks low (entered only where both are low already, so neither
-   clock gets a short cycle). The clk_h and clk_q logic is frozen. Hold
-   lasts while rst_n is low.
-#. Release. The divider restarts, rst_h and rst_q stay asserted for 4
-   clk_q cycles at the leaves of their trees, and rst_smp is released only
-   after the slowest leaf of every reset tree is free. reset_done then
-   rises.
+clk_rst runs the sequence on clk_smp. Let L be the first clk_smp edge that
+samples rst_n low and P the first that samples it high again.
 
-The lane receives rst_smp, rst_h and rst_q as synchronous resets in their
-own domains and spreads each through a register tree of fixed depth, which
-the sequencer counts in. The minimum length of rst_n is 72 clk_smp cycles:
-the sequencer's drain timer, its divider stop and its input register must
-all see the reset to leave an unknown power-up state. Once the logic has been
-reset, a shorter pulse still starts a complete sequence, because the
-sequencer stretches it internally.
+#. Drain. reset_done falls at L+1. The register bus starts no new access,
+   while an access under way completes. Clocks and logic keep running until
+   the drain ends at L+66, so that an acknowledge raised before reset_done
+   fell reaches cfg_ack, or the clk_cfg half sees reset_done low first,
+   before any register is reset.
+#. Hold. The reset sources of rst_smp, rst_h and rst_q are asserted at
+   L+67, and the divider stops with both clocks low (entered only where
+   both are low already, so neither clock gets a short cycle). The clk_h
+   and clk_q logic is frozen. Hold lasts while rst_n is low.
+#. Release. The divider restarts. Edge 0 of the release, the first edge on
+   which clk_h and clk_q rise, is P+3 when rst_n was low for at least 71
+   edges. After a shorter pulse it is L+74, because the sequencer
+   stretches the pulse.
+
+Release edges are counted in clk_smp cycles from edge 0:
+
+======= ==================================================================
+edge    event
+======= ==================================================================
+15      rst_h and rst_q sources released, on an edge that no clk_h or
+        clk_q register samples
+24      rst_smp source released
+28      lane clk_smp leaves free, reset_done rises
+======= ==================================================================
+
+reset_done therefore rises at P+31 after a pulse of 71 edges or more, and
+at L+102 after a shorter one. Each reset tree has one register per lane and
+domain at the top and RST_DEPTH_LANE = 2 registers in the lane. The lane's
+rst_q leaves see exactly 4 clk_q edges of reset, and its rst_h leaves at
+least 8 clk_h edges.
+
+The minimum length of rst_n is 72 clk_smp cycles: the sequencer's drain
+timer, its divider stop and its input register must all see the reset to
+leave an unknown power-up state. Once the logic has been reset, a shorter
+pulse still starts a complete sequence.
+
+What each reset clears
+~~~~~~~~~~~~~~~~~~~~~~
+
+========= ====================================================================
+reset     lane registers cleared
+========= ====================================================================
+rst_smp   the valid pipeline and the validity of the estimator row registers
+rst_h     the accumulators, to the coefficient reset values, and the stage 1
+          and stage 2 valid flags
+rst_q     the configuration registers, reg_ack, the coefficient write strobe,
+          the decimation count, the write pointer, the wrapped bit, the
+          pending log words and the read state
+========= ====================================================================
+
+At the top, rst_q clears the register hub's access state, CORR_CTRL,
+SCRATCH, the engine's valid flags, sweep address, clear state and
+CORR_SWEEPS, and the acknowledge level of the bridge's clk_q half.
+
+The datapath, the coefficient registers, the captured terms, the
+gradients, the snapshot words, the holding registers and reg_rdata have no
+reset. The coefficient registers follow the accumulators one clk_smp edge
+later, so they hold the reset values before rst_smp is released. SRAM
+contents are kept across rst_n.
+
+rst_cfg_n
+~~~~~~~~~
 
 rst_cfg_n alone resets only the clk_cfg half of the bridge. Configuration
-sits in clk_q registers and is kept. The bridge's address, write-data and
-direction registers have no reset, so a clk_cfg reset during an access
-cannot mix old and cleared payload bits. After rst_cfg_n the clk_cfg half
-accepts no request until it has seen the clk_q half idle for 8 clk_cfg
-cycles and reset_done high. The minimum length of rst_cfg_n is 4 clk_cfg
-cycles.
+sits in clk_q registers and is kept. Because the payload registers have no
+reset, a clk_cfg reset during an access cannot mix old and cleared payload
+bits. After rst_cfg_n the clk_cfg half accepts no request until it has seen
+the clk_q half idle for 8 clk_cfg cycles and reset_done high. The minimum
+length of rst_cfg_n is 4 clk_cfg cycles.
 
-No port accepts a transfer while the logic behind it is in reset. adc_valid
-is ignored and out_valid is low from the edge after reset_done falls until
-reset_done rises again, so rows still in the pipeline during the drain leave
-with out_valid low. cfg_ack stays low while rst_cfg_n is low, and the clk_cfg
-half passes on no acknowledge once it has seen reset_done low, until it has
-seen reset_done high again.
+No port accepts a transfer while the logic behind it is in reset. What each
+port shows during and after each reset is given in the interface notes,
+section Resets.
 
 Ports
 -----
 
-Top ports. Port budgets count from the mean clock arrival at the port
-registers.
-
-=============================== === ========== ======== ====== =====================
-port                            dir bits       clock    edge   budget (func)
-=============================== === ========== ======== ====== =====================
-clk_smp                         in  1                   south
-adc_valid, adc_data             in  1, 192     clk_smp  south  input 450 ps
-out_valid, out_data             out 1, 224     clk_smp  north  output 500 ps
-clk_cfg                         in  1                   west
-rst_n                           in  1          clk_smp  west   input 450 ps
-rst_cfg_n                       in  1          clk_cfg  west   input 2.5 ns
-cfg_req, cfg_wr, cfg_addr,      in  1, 1, 16,  clk_cfg  west   input 2.5 ns
-cfg_wdata                           32
-cfg_ack, cfg_rdata              out 1, 32      clk_cfg  west   output 2.5 ns
-scan_clk, scan_mode, scan_en    in  1 each              west
-scan_in, scan_out               in, 16 each    scan_clk west
-                                out
-=============================== === ========== ======== ====== =====================
-
-Lane k of adc_data has I in bits [24k+11:24k] and Q in [24k+23:24k+12].
-Lane k of out_data has I in [28k+13:28k] and Q in [28k+27:28k+14].
-
-Lane ports, all on the edge that faces the spine:
-
-============== ============================================================== ==========
-group          ports                                                          clock
-============== ============================================================== ==========
-clocks         clk_smp, clk_h, clk_q
-resets         rst_smp, rst_h, rst_q (active high)                            own domain
-strap          lane_id[2:0]                                                   tied
-sample in      smp_valid, smp_i[11:0], smp_q[11:0]                            clk_smp
-exchange       xo_data[23:0] out, xi_data[24N-1:0] in                         clk_smp
-neighbors      nb_valid, nb_data[55:0] in                                     clk_smp
-result         dout_valid, dout_i[13:0], dout_q[13:0] out                     clk_smp
-register bus   reg_sel, reg_wr, reg_addr[9:0], reg_wdata[31:0] in,            clk_q
-               reg_ack, reg_rdata[31:0] out
-scan           scan_en, scan_in[3:0], scan_out[3:0]                           lane clocks
-============== ============================================================== ==========
-
-Lane register bus. reg_sel is a one-cycle pulse that starts an access,
-with reg_wr, reg_addr and reg_wdata held until the acknowledge. The lane
-answers with a one-cycle reg_ack pulse, carrying reg_rdata for a read. At
-most one access is outstanding. Plain registers acknowledge in the cycle
-after reg_sel, log-window reads within four cycles.
+The port tables of the top and the lane, their budgets, the register port
+protocol and the lane register bus are given in the interface notes,
+Panaca-DFE ports and registers. The derivation of the budgets is in
+`Budgets`_.
 
 Floorplan
 ---------
@@ -423,13 +438,18 @@ Floorplan
 Lane. The outline is 1:2 (width to height). Its area is the first
 synthesized area (cells with scan flops, plus the SRAM) at 54% starting
 utilization, and it is fixed at RTL freeze. All pins sit on the north edge
-of the lane's own frame, on M3 and M5, grouped in the order of the lane
-port table with the clocks in the middle. The datapath lies within about
-40 um of that edge, the estimators in the middle, and the log SRAM at the
-south end against the east edge (R0, pins facing the logic). The lane
-routes M1 to M6. Its grid has M1 and M2 followpins and M5 and M6 straps,
-with the power pins on M6. Horizontal M6 routing blockages cover one third
-of the lane's M6 tracks in bands, which the top uses for its buses.
+of the lane's own frame, grouped in the order of the lane port table. The
+clocks sit in the middle. West of them are the resets, the strap, the
+sample inputs and the exchange, and east of them the neighbors, the
+result, the register bus and scan, which splits the 398 pins into 223 and
+172. Pins alternate between M3 and M5 in bit order. The datapath lies
+within about 40 um of the pin edge, the estimators in the middle, and the
+log SRAM at the south end against the east edge (R0, pins facing the
+logic). The lane routes M1 to M6. Its grid has M1 and M2 followpins and M5
+and M6 straps, with the power pins on M6. Horizontal M6 routing blockages
+keep one third of the lane's M6 tracks for the top's buses, in nine bands
+centered between the M6 strap pairs. At 11 taps they are bands of 60
+tracks, 540 of 1,612 (33.5%, lane placement, run 2).
 
 Top. A horizontal spine runs between two rows of four lanes. The south row
 holds u_lane0 to u_lane3 from west to east (R0, pins facing north) and the
@@ -438,14 +458,19 @@ each other across the spine at the same x, so each column's spine segment
 holds both lanes' adc_capture and out_stage registers, and every lane lies
 within three columns of its six neighbors. The spine holds clk_rst, reg_hub
 and corr_engine with its four SRAMs at its center and cfg_bridge at its
-west end. Each exchange register is placed between its source and its
-consumers.
+west end.
+
+Each exchange register is placed halfway between the farthest lane pins
+that it joins, which at 11 taps is the die center for every register. The
+capture registers of lanes c and 7-c are placed along the south side of
+column c's spine segment and their output registers along the north side.
 
 With a lane of W x H, channels of 10 um between lanes (at most 12) and a
 10 um strip of rows for port buffers along each die edge, the die is
 (4W + 3 x 10 + 2 x 10) wide and (2H + spine + 2 x 10) tall. The plan's
-60 x 120 um lane and a 45 um spine give 290 x 305 um. The final figures
-follow the frozen lane outline and are recorded in runs/.
+60 x 120 um lane and a 45 um spine give 290 x 305 um. The frozen lane of
+51.8 x 103.1 um and a spine raised to 60.5 um for routing give
+259.2 x 287.3 um (top placement, run 3).
 
 Pins. adc_data enters on the south edge with each lane's 24 bits under its
 column and clk_smp at the center, out_data leaves on the north edge in the
@@ -480,8 +505,12 @@ Budgets
 - ADC input: 1000 - 450 - 30 = 520 ps from the pin to the capture register,
   over at most about 170 um of M7.
 - Output: 1000 - 500 - 30 = 470 ps from the output register to the pin.
-- Lane to top and top to lane: a full clk_smp cycle per hop over up to
-  about 210 um at 7 taps, which needs about 500 ps at SS with repeaters.
+- Lane to top and top to lane: a full clk_smp cycle per hop, of which the
+  spine register's clock-to-output and the repeated wire take 600 ps
+  whatever the clock. That leaves the lane 1000 - 600 - 30 = 370 ps between
+  a pin and its register. A clk_h or clk_q port gets the same 600 ps,
+  because it can also meet a clk_smp register. lane_id is tied beside its
+  pin and gets 50 ps.
 - IR drop: the 3% per rail is shared as 0.5% in the lane and 2.5% at the
   top, because the drops of the two levels add and the top carries the path
   from the bumps to the lanes. For IR analysis each fakeram_256x64 draws
