@@ -6,32 +6,39 @@ who had only the requirements and the plan. They worked concrete cases
 through the plan, cycle by cycle for the register port, the resets and the
 estimators, and recomputed its clock, IR and wire budgets. Only faults that
 could be shown with a failing case were kept. That review gave R1 to R9, and
-a second review of the plan gave S1 to S4. A1 is the review of the one
-architecture change made since, the return of the output samples to the
-lanes. Every fault found has a fix in the design.
+a second review of the plan gave S1 to S4. A1 to A3 review the architecture
+changes made since: the return of the output samples to the lanes, divided
+clocks from clock gates, and a longer rst_n. Every fault found has a fix in
+the design.
+
+The last column names the bench tests (``+test=NAME`` of the top-level
+testbench), the project's checks (make targets) and the records under runs/
+that cover each row, with the result of the last recorded run. A row whose
+run has not passed says so.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 30 7 28 30
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - R1
      - With one snapshot every 2 clk_q cycles, log writes filled every cycle
        of the single-port log SRAM and had priority, so a log read never got
        the port, cfg_ack never rose and only rst_n could recover.
      - high
      - Log writes take at most half of the clk_q cycles. A read that has
-       waited one cycle takes the port and the displaced word waits in a
-       one-word buffer, which bounds the wait at one cycle.
-     - Logging at the smallest decimation with back-to-back log reads, and a
-       check of the cfg_req to cfg_ack bound (test pending).
+       waited one cycle takes the port, and the displaced word waits in its
+       snapshot word register, which bounds the wait at one cycle.
+     - Test log: smallest decimation in every lane with back-to-back
+       log-window reads. Passes on the RTL, longest log-window access
+       10 clk_cfg cycles against the bench's 14.
    * - R2
      - With every estimator frozen, the clk_h gate was closed, so a write of
        unity gain to GAIN_I got no edge and was lost. Gated flops whose
@@ -40,9 +47,9 @@ Findings
      - high
      - Each clock gate also opens while its domain reset is asserted and
        while a register access to its branch is pending.
-     - Freeze all, write and read back every coefficient, compare the output
-       with the model, and a four-state reset with every gated branch off
-       (test pending).
+     - Test overwrite (freeze all, write, read back, output against the
+       model) passes on the RTL. Check xprop passes on the RTL and xprop-bad
+       fails on a gate held shut, as required (checks-1).
    * - R3
      - At 7 taps, rows next to a one-row adc_valid gap and the first row
        after reset left valid although computed from undefined neighbor
@@ -51,8 +58,9 @@ Findings
      - Invalid rows are zeroed at capture, out_valid of row n needs rows n-1
        to n+1 valid, and the estimators and the correlation engine skip
        everything else.
-     - Single-row and multi-row gaps, and the first rows after reset from a
-       random start state (test pending).
+     - Test gaps (single and multi-row gaps, first rows after reset) passes
+       on the RTL. From a random start state it runs only in the netlist
+       runs, which fail (A2).
    * - R4
      - clk_smp insertion at lane flops came to 612 ps at SS (642 ps with the
        late derate) against 600 ps, because a delay stage matched to the
@@ -61,16 +69,18 @@ Findings
      - No matched delay on clk_smp. The top reaches the farthest lane pin in
        300 ps at SS and each lane builds its clk_h and clk_q trees about 50 ps
        shorter than its clk_smp tree.
-     - Clock report of the flat timing at SS and FF (run pending).
+     - Checks timing-clocks and timing-ratio on the routed levels, not run.
+       From the trees alone the estimate is about 506 ps for clk_smp and
+       525 ps for the divided clocks at SS (top-route-1, lane-route-1).
    * - R5
      - The two halves of an accumulator are read 15 to 20 clk_q cycles apart.
        An engine update between them that carried into the high half gave an
        error of 2^32.
      - medium
-     - A low-half read copies all 64 bits into a holding register, which the
+     - A low-half read keeps bits [63:32] in a holding register, which the
        high-half read returns.
-     - Accumulator reads during a running engine with values set up to carry
-       (test pending).
+     - Test corr (both halves read while the sweep runs, IQ and QI sums
+       crossing zero) passes on the RTL.
    * - R6
      - The datapath left reset before the lane registers and estimators, a
        write finished just before rst_n was acknowledged after it and then
@@ -81,24 +91,25 @@ Findings
        gates the ADC bus and cfg_ack. A request outstanding at rst_n is
        withdrawn and repeated after reset_done. The divider stops only with
        both clocks low.
-     - rst_n in each cycle of a register transfer, an access in the first
-       cycle after reset, and the clock-phase simulation after every reset
-       (test pending).
+     - Tests reset_smp (rst_n in every phase of a transfer, an access in the
+       first cycle after it) and reset_both pass on the RTL. Check phase
+       failed on duty alone in checks-1 and has not run since (A2).
    * - R7
      - An asynchronous rst_n needed a max-delay and a hold false path outside
        the clk_cfg bridge, which the requirements do not allow.
      - medium
      - rst_n and rst_cfg_n are synchronous to clk_smp and clk_cfg and timed
        as ordinary inputs.
-     - Early sign-off at both levels, with no exception outside the bridge
-       and no unconstrained endpoint (run pending).
+     - Early sign-off on the placed lane passes constrained and exceptions
+       (lane-place-1). The top's early run is in CI and has no record.
    * - R8
      - One source point per bump gave about 2.4% IR drop at the top against
        a 2.0% share.
      - medium
      - Several source points on the M9 straps under each bump, and the 3%
        split as 0.5% in the lane and 2.5% at the top.
-     - Sign-off IR check at both levels (run pending).
+     - Lane sign-off ir passes at 0.41% (VSS) and 0.38% (VDD), an estimate on
+       the SRAM's assumed power (lane-signoff-1). Top sign-off not run.
    * - R9
      - With the exchange registers in their source columns the top-to-lane
        hop reached about 210 um at 7 taps and 270 um at 11, not the 150 um
@@ -107,12 +118,14 @@ Findings
        cycles and left no spare stage.
      - low
      - The hops are budgeted at their real length with repeaters, and each
-       exchange register is placed between its source and its consumers.
-       The loop is counted from the edge that loads the lane input
-       register to the edge that loads the coefficient register (22), and
-       the RTL asserts that count.
-     - Placed timing of the exchange hops at SS (run pending), and the loop
-       assertion in every bench run (test pending).
+       exchange register is placed halfway between the farthest lane pins
+       that it joins. The loop is counted from the edge that loads the lane
+       input register to the edge that loads the coefficient register (22),
+       and the RTL asserts that count.
+     - The placed exchange hops met with 570 ps or more at 7 taps
+       (top-place-2). Check
+       timing-flat on the routed levels not run. Every bench test reports
+       the loop at 22 or 23 cycles against 24.
    * - S1
      - The skew estimators compared each lane with uncorrected neighbor
        samples, so every lane converged against neighbors that were still
@@ -121,8 +134,9 @@ Findings
      - The out_stage results return to the lanes (nb_valid, nb_data), the
        skew estimators use corrected neighbors, and lane 0 holds its skew
        and serves as the reference.
-     - Sub-ADC skews on every lane, checking that all lanes settle on lane
-       0's sampling time (test pending).
+     - Test skew passes on the RTL. The run ``make bench-skew`` (60,000
+       cycles, RTL) takes the spread of sampling times from 0.12 to 0.012
+       sample periods against its limit of 0.02.
    * - S2
      - rst_cfg_n during a write reset the bridge's address and data
        registers while the clk_q half could still sample them, so a mix of
@@ -131,8 +145,8 @@ Findings
      - The payload registers have no reset, and after rst_cfg_n the clk_cfg
        half waits until it has seen the clk_q half idle before it accepts a
        request.
-     - rst_cfg_n in each cycle of a write, checking that no other register
-       changes (test pending).
+     - Test reset_cfg (rst_cfg_n in every cycle of a transfer, an access in
+       the first cycle after it) passes on the RTL.
    * - S3
      - A write that completed in clk_q as rst_n fell was cleared by the
        register reset, but its acknowledge still reached cfg_ack, so software
@@ -142,29 +156,52 @@ Findings
        before reset_done fell reaches cfg_ack. A request not acknowledged by
        then is withdrawn and repeated after reset_done, so an acknowledge
        after the drain always belongs to an access made after the reset.
-     - rst_n in each cycle of a write, checking every acknowledged write
-       against its read-back after reset (test pending).
+     - Test reset_smp checks every acknowledged write against its read-back
+       and passes on the RTL.
    * - S4
      - A register read took the engine's slot and the engine skipped that
        address, so the accumulators lost an update for each read.
      - medium
      - The engine holds its address for the cycle and continues the sweep
        after it.
-     - Accumulator reads during a running engine, compared with the model's
-       sums (test pending).
+     - Test corr (back-to-back reads during a sweep, sums against the
+       model) passes on the RTL.
    * - A1
      - Review of the return path (nb_valid, nb_data) for loop length, hop
        timing, pins and reset. No fault was found.
      - none
      - No change. See the notes below.
-     - Loop assertion in every bench run (test pending), placed timing of
-       the return hop at SS (run pending).
+     - The first lane placement missed the nb_data paths into the estimator
+       capture by 55.7 ps (lane-place-1). With the terms captured raw they
+       met (lane-place-2), and the top's return hop had 288 ps
+       (top-place-2).
+   * - A2
+     - With clk_h and clk_q driven from divider registers, a zero-delay
+       simulation of a netlist lets the clk_h and clk_q registers see the
+       new values of clk_smp registers on a shared edge. Found in the top
+       RTL's own checks.
+     - medium
+     - The divided clocks are clk_smp pulses through two clock gates, so
+       every clock derives from clk_smp through gates alone.
+     - Check phase on the RTL and the netlists, and the bench's netlist
+       runs. The phase check of checks-1 failed on duty alone, and it has
+       not been run since it was changed to the gated waveform. The netlist
+       runs stop on a power-up assertion before any reset (lane-signoff-1)
+       and stand in the pending list.
+   * - A3
+     - After a power-up rst_n of 8 clk_smp cycles, the drain timer of the
+       reset sequencer stays unknown in a four-state netlist run, so
+       reset_done never becomes known.
+     - medium
+     - The minimum length of rst_n goes from 8 to 72 clk_smp cycles.
+     - Check xprop-netlist fails at 8 and 70 cycles and passes at 72, 100
+       and 300 (checks-1). The bench powers up with 72 cycles or more.
 
 Return path
 -----------
 
 We checked the added path against the limits that bind the rest of the
-lane and the exchange.
+lane and the exchange, at the plan's 7 taps and 60 x 120 um lane.
 
 - Loop length. Lanes 1 to 6 count 22 cycles. Lane 7 uses its own row and
   lane 6's one row older, and lane 0 uses lane 7's one row older, which
@@ -186,6 +223,36 @@ lane and the exchange.
 Status
 ------
 
-No test or run has been made for any row yet. The bench and its runs, the
-flow and sign-off are still to come, and each row is marked pending until
-the run that covers it has passed.
+All eleven bench tests (workload, registers, log, overwrite, corr, gaps,
+reset_smp, reset_cfg, reset_both, skew, mixed) pass on the RTL, in the
+sign-off bench check of lane-signoff-1. The last recorded state of the
+project's checks:
+
+=============== ====================================== ============================================ ============
+check           view                                   result                                       record
+=============== ====================================== ============================================ ============
+phase           RTL and synthesized netlists           fail, duty only, against the old waveform    checks-1
+xprop           RTL                                    pass                                         checks-1
+xprop           synthesized netlists                   fail at an 8-cycle power-up pulse, pass at   checks-1
+                                                       72 cycles
+scan            placed lane, placed top                pass, 4 lane and 16 top chains               checks-1,
+                                                                                                    top-place-3
+timing-flat     placed levels, 7 taps, ideal clocks    setup +69.7 ps, FF hold -24.1 ps at SRAM     flat-place-1
+                                                       data pins
+timing-clocks   placed levels                          nothing measured, no clock trees             flat-place-1
+timing-ratio    placed levels, ideal clocks            FF hold -4.0 ps (lanes) and -24.1 ps (top)   flat-place-1
+                                                       on clk_q to clk_q
+timing-size     placed levels, 7 taps                  lane SLVT 14.7%, M6 bands 33.8%              flat-place-1
+check_floorplan first placed lane                      pass, 18 items                               lane-place-1
+=============== ====================================== ============================================ ============
+
+Not run yet:
+
+- The bench on netlists with the current testbench, which holds the
+  design's assertions off until the first release.
+- The phase check against the gated waveform, and the phase and four-state
+  checks on final netlists.
+- Flat timing, the clock report and the ratio report on the routed levels,
+  which give R4, R9 and A1 their final figures.
+- Sign-off of the top, which gives its IR drop (R8).
+- check_floorplan on the lane at 11 taps and on the routed lane.
