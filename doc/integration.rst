@@ -21,8 +21,8 @@ scan_clk    test controller       shift clock, used only with scan_mode high
 ==========  ====================  ==================================================
 
 clk_h and clk_q are divided from clk_smp inside the macro and never leave it.
-Periods and uncertainties are in the specification, section Clocks and
-modes. In functional operation scan_mode and scan_en must be tied low.
+Periods are in the specification, section Clocks and modes. In functional
+operation scan_mode and scan_en must be tied low.
 
 Resets
 ------
@@ -45,8 +45,9 @@ Resets
 Ports and budgets
 -----------------
 
-The budgets of the specification, section Ports, are the SoC's side of each
-path, counted from the mean clock arrival at the macro's port registers.
+The budgets in the interface notes, Panaca-DFE ports and registers, section
+Top ports, are the SoC's side of each path, counted from the mean clock
+arrival at the macro's port registers.
 
 - adc_valid and adc_data must arrive at the pins within the input budget
   after clk_smp. The PHY is expected to abut the south edge.
@@ -54,7 +55,8 @@ path, counted from the mean clock arrival at the macro's port registers.
   budget, so its own capture path must fit in the rest of the cycle.
 - The register port pins have the clk_cfg input and output budgets, which
   leave room for a fabric that sits some distance from the west edge.
-- The scan pins have no functional budget and are timed in shift mode only.
+- The scan pins are timed in shift mode, where the tester has 3 ns of the
+  scan_clk period on every port.
 
 Pins
 ----
@@ -96,28 +98,31 @@ The macro has 16 chains, scan_in[j] to scan_out[j]. Chain j runs through two
 chains of lane j/2 and then a segment of top flops. In shift mode scan_mode
 and scan_en are both high, scan_clk drives every flop through the clock
 muxes at the four clock roots, and the clock divider holds. The divider
-flops are the only flops outside the chains. Chain lengths are recorded in
-runs/ once the chains are stitched.
+flops are the only flops outside the chains. The top chains are 1,415 or
+1,416 stages long (top placement, run 3).
 
 Views
 -----
 
 The lane is hardened once and placed eight times, so its views are built
-first and the top is placed and routed against them.
+first and the top is placed and routed against them. ``make handoff`` builds
+both levels.
 
 ===================== ===================================== ======================================
 view                  level                                 built by
 ===================== ===================================== ======================================
-abstract LEF          lane                                  flow/lane/abstract.tcl, from the
-                                                            placed lane
+abstract LEF          lane, from the routed lane            make lane-handoff
+timing views          lane, SS, TT and FF, extracted wires  make lane-handoff
+netlist, SPEF, GDS    lane                                  make lane-handoff
+netlist, SPEF, DEF    top                                   make top-final
+GDS                   top merged with eight lanes           make top-gds
+SDC                   both levels, func and shift           kept in constraints/
 abstract LEF          top, for the SoC                      not built yet
-timing views          lane and top, slow and fast corners   not built yet
-netlist, SDC          lane and top                          not built yet
-SPEF                  lane and top                          not built yet
-GDS                   merged top with eight lanes           not built yet
+timing views          top, for the SoC                      not built yet
 ===================== ===================================== ======================================
 
 The lane abstract blocks M1 to M5 over the whole lane but for a strip along
-the pin edge on the pin layers, so the top can route into the pins before
-the lane is routed. On M6 it leaves open the bands that the lane keeps free
-for the top's buses, and blocks the rest.
+the pin edge on the pin layers, so the top can route into the pins. On M6 it
+leaves open the bands that the lane keeps free for the top's buses, and
+blocks the rest. The SRAM macros have no layout of their own, so they stay
+empty cells in every GDS.
