@@ -532,5 +532,24 @@ hold in shift.
 Size
 ----
 
-Recorded in runs/ after the first synthesis: lane and top cell counts with
-and without scan, the SLVT share and the DERIV_TAPS choice.
+The first synthesis (slow corner, registers kept, flops with scan twins)
+gave these lane counts, with the SRAM counted as one cell:
+
+========== ======== ========= ============= ===================
+DERIV_TAPS cells    registers area (um2)    area with scan (um2)
+========== ======== ========= ============= ===================
+5          11,584   2,154     1,680.6       1,837.6
+7          12,324   2,312     1,785.2       1,953.7
+9          12,961   2,458     1,887.6       2,066.7
+11         13,743   2,570     1,995.4       2,182.8
+========== ======== ========= ============= ===================
+
+Every length met 1 GHz by the synthesis estimate, so timing did not decide.
+11 taps came nearest the first estimate of 23,000 cells, at 40% below it,
+so 13,743 cells is the planned lane size. The top has 7,575 cells of its
+own, 42% below its estimate of 13,000, and that count is its planned size.
+Scan stitching adds only lockup latches and scan-out buffers. The eight
+lanes and the top come to about 117,500 synthesized cells, where the
+requirements estimated about 197,000 placed cells. Nothing was added to
+reach a size. The SLVT share at synthesis is 6.9% in the lane and 0.4% at
+the top.
