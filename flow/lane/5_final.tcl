@@ -24,15 +24,14 @@ if {$markers || $antennas} {
   error "the filled lane has $markers router violations and $antennas antenna violations"
 }
 
+# STAGE CHECKS
+source $::env(LANE_FLOW)/stage_checks.tcl
+
 # DATABASE AND NETLIST
 # Fill, decoupling and tap cells carry no logic and stay out of the netlist.
 write_db $out/5_final.odb
 write_def $out/5_final.def
-set physical_cells {}
-foreach master [concat $fill_cells TAPCELL_ASAP7_75t_[lindex $vt_tags 0]] {
-  lappend physical_cells $master
-}
-write_verilog -remove_cells $physical_cells $out/dfe_lane.final.v
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_[lindex $vt_tags 0]] $out/dfe_lane.final.v
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every corner's file holds the same wires.
@@ -45,4 +44,3 @@ read_spef $out/dfe_lane.[string tolower [lindex $view_corners 0]].spef
 # REPORTS
 source $::env(LANE_FLOW)/reports.tcl
 source $::env(LANE_FLOW)/clock_report.tcl
-source $::env(LANE_FLOW)/stage_checks.tcl
