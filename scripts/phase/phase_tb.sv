@@ -110,6 +110,14 @@ module phase_tb;
     .power_up_done (powered_up)
   );
 
+  // DESIGN ASSERTIONS
+  // The design's assertions stay off until 200 clk_smp cycles after the
+  // power-up pulse, because they hold only once reset has acted and a random
+  // start state breaks them on the first edge.
+  localparam int ASSERT_DELAY = 200;
+
+  initial $assertoff(0, dut);
+
   // CLOCKS
   // clk_cfg is offset so that none of its edges meets a clk_smp edge.
   initial begin
@@ -271,6 +279,12 @@ module phase_tb;
         smp_cycles(power_up);
         rst_n <= 1'b1;
         powered_up = 1'b1;
+        fork
+          begin
+            smp_cycles(ASSERT_DELAY);
+            $asserton(0, dut);
+          end
+        join_none
       end
       begin
         repeat (RST_CFG_MIN) @(negedge clk_cfg);
