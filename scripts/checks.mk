@@ -72,7 +72,7 @@ define check_run
 	grep '^FAIL' $(2) | head -8; grep -E '^(phase|xprop|scan)' $(2) | head -24; \
 	verdict=$$(grep -E '^(PHASE|XPROP|SCAN) (PASS|FAIL)' $(2) | tail -1); \
 	if [ $$status -ne 0 ] || [ "$$verdict" != "$(7)" ]; then \
-	  echo "$${verdict:-no verdict, exit status $$status}"; echo "$(1) FAILED, see $(2)"; exit 1; \
+	  echo "$${verdict:-no verdict}, exit status $$status"; echo "$(1) FAILED, see $(2)"; exit 1; \
 	fi; \
 	echo "$(7)"
 endef

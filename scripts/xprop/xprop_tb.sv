@@ -6,7 +6,7 @@ module xprop_tb;
 
   localparam realtime SMP_PERIOD = 1.0;
   localparam realtime CFG_PERIOD = 5.0;
-  localparam int      RST_MIN = 8;          // the specification's minimum rst_n length, clk_smp cycles
+  localparam int      RST_MIN = 72;         // the specification's minimum rst_n length, clk_smp cycles
   localparam int      RST_CFG_MIN = 4;      // the same for rst_cfg_n, clk_cfg cycles
   localparam int      RELEASE_LIMIT = 400;  // clk_smp cycles from rst_n high to reset_done high
   localparam int      ACK_LIMIT = 400;      // clk_cfg cycles from cfg_req to cfg_ack
