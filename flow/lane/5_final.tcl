@@ -24,15 +24,6 @@ if {$markers || $antennas} {
   error "the filled lane has $markers router violations and $antennas antenna violations"
 }
 
-# STAGE CHECKS
-source $::env(LANE_FLOW)/stage_checks.tcl
-
-# DATABASE AND NETLIST
-# Fill, decoupling and tap cells carry no logic and stay out of the netlist.
-write_db $out/5_final.odb
-write_def $out/5_final.def
-write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_[lindex $vt_tags 0]] $out/dfe_lane.final.v
-
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every corner's file holds the same wires.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -41,6 +32,15 @@ foreach corner $view_corners {
 }
 read_spef $out/dfe_lane.[string tolower [lindex $view_corners 0]].spef
 
-# REPORTS
+# REPORTS AND STAGE CHECKS
 source $::env(LANE_FLOW)/reports.tcl
 source $::env(LANE_FLOW)/clock_report.tcl
+source $::env(LANE_FLOW)/stage_checks.tcl
+
+# DATABASE AND NETLIST
+# The extraction leaves the wires as they are (a DEF written before and after it is the
+# same), so the database follows the checks. Fill, decoupling and tap cells carry no
+# logic and stay out of the netlist.
+write_db $out/5_final.odb
+write_def $out/5_final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_[lindex $vt_tags 0]] $out/dfe_lane.final.v
