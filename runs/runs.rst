@@ -19,7 +19,7 @@ top-place-2    panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,80
                                                                                     lane slow view
 flat-place-1   flat       2_place   +69.7   0       +7.9    \-        \-    \-      ideal clocks, FF hold
                                                                                     -24.1 at SRAM data pins
-top-place-3    panaca_dfe 2_place   +114.9  0       +16.3   0.092     \-    1,989   routed lane abstract,
+top-place-3    panaca_dfe 2_place   +86.6   0       +16.4   0.093     \-    2,019   routed lane abstract,
                                                                                     spine 60 um, 16 chains
 top-route-1    panaca_dfe 5_final   -0.0    0       +36.8   0         21    2,602   markers at two lane pins,
                                                                                     FF hold +12.0
@@ -29,4 +29,6 @@ lane-route-1   dfe_lane   5_final   +43.6   0       +28.9   0         0     2,38
                                                                                     +7.4
 lane-signoff-1 dfe_lane   sign-off  +45.7   0       +28.4   0         0     2,385   FF hold +7.3, gatesim on
                                                                                     a top assertion
+top-signoff-1  panaca_dfe sign-off  0.0     0       +36.7   0         5     2,602   FF hold +12.0, latches,
+                                                                                    lane pins, gatesim
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================

@@ -72,20 +72,20 @@ constraints, wires estimated from placement:
 .. code-block:: text
 
    launch     capture      setup (ps)    hold (ps)
-   clk_cfg    clk_cfg          2097.6         38.8
-   clk_cfg    clk_h             335.9        538.9
-   clk_cfg    clk_q            1397.1            -
-   clk_h      clk_h             341.3         42.1
-   clk_h      clk_q            1308.2        528.4
-   clk_q      clk_h            1066.5        371.5
-   clk_q      clk_q             299.9         16.3
-   clk_q      clk_smp           381.1        141.9
-   clk_smp    clk_h             344.8         95.5
-   clk_smp    clk_q             271.5         54.1
-   clk_smp    clk_smp           114.9         38.5
-   scan_clk   scan_clk         4453.8         16.3
+   clk_cfg    clk_cfg          2100.7         39.2
+   clk_cfg    clk_h             336.4        539.9
+   clk_cfg    clk_q            1436.1            -
+   clk_h      clk_h             327.0         41.6
+   clk_h      clk_q            1311.2        528.3
+   clk_q      clk_h            1064.4        372.9
+   clk_q      clk_q             301.8         16.4
+   clk_q      clk_smp           375.7        133.4
+   clk_smp    clk_h             345.9        107.4
+   clk_smp    clk_q             271.2         54.4
+   clk_smp    clk_smp            86.6         38.7
+   scan_clk   scan_clk         4440.9         16.4
 
-The worst path is still an output port, from u_out_stage.out_data[197] to
+The worst path is still an output port, from u_out_stage.out_data[25] to
 its pin on the north edge. The clk_cfg to clk_h and clk_h to clk_q pairs are
 scan paths through lockup latches into the SI pins of the next segment
 register, which the timer keeps in func mode. They meet with a wide margin.
@@ -96,12 +96,12 @@ figure               run 2         run 3
 DERIV_TAPS           7             11
 lane outline         49.5 x 98.8   51.8 x 103.1
 die                  250.0 x 263.5 259.2 x 287.3
-top cells            15,685        16,002
-top cell area        1,808 um2     1,989 um2
-func setup WNS (SS)  +116.2 ps     +114.9 ps
-func hold WNS (SS)   +8.3 ps       +16.3 ps
-shift hold WNS (SS)  +8.3 ps       +16.3 ps
-overflow             0.095         0.092
+top cells            15,685        16,511
+top cell area        1,808 um2     2,019 um2
+func setup WNS (SS)  +116.2 ps     +86.6 ps
+func hold WNS (SS)   +8.3 ps       +16.4 ps
+shift hold WNS (SS)  +8.3 ps       +16.4 ps
+overflow             0.095         0.093
 ==================== ============= =============
 
 Not checked
