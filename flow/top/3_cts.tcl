@@ -27,7 +27,7 @@ set_mode func
 # WIRES AND CELLS
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 set trunk_buffer BUFx16f_ASAP7_75t_L
@@ -232,10 +232,9 @@ foreach clock {clk_smp clk_h clk_q} {
     set segment_head($clock,$column) $segment
   }
 }
-# The trunks keep to M5 and M6. A wider rule is not given, since the router
-# writes such wires at the least width as taper, and extraction then leaves
-# the nets without parasitics.
-set_net_routing -layers M5-M6 [get_nets [lmap net $trunk_nets {$net getName}]]
+# The trunks keep to M5 and M6 by the clock layer range. A wider rule is
+# not given, since the router writes such wires at the least width as taper,
+# and extraction then leaves the nets without parasitics.
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own. Their
@@ -262,7 +261,7 @@ foreach iterm $sram_clocks {
 set cfg_net [[[$block findInst u_clk_rst.u_cfg_mux.u_cell] findITerm Y] getNet]
 set tree_nets [concat $segment_nets [list $gated_net $cfg_net]]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_buffers \
-  -root_buf [lindex $tree_buffers end] -max_skew 20 -apply_ndr none
+  -root_buf [lindex $tree_buffers end] -apply_ndr none
 set ::clock_tree_built 1
 
 # SRAMS ON THE GATED TREE

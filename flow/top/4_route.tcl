@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_extraction_rules_file $platform/rcx_patterns.rules
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # GLOBAL ROUTE
@@ -91,13 +91,46 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
 }
 # ECO ON EXTRACTED WIRES
-# Repair rounds on extracted parasitics, each routed and extracted again.
-# Sign-off's own extraction read hold up to 10 ps worse than the estimate
-# on global routes, which left one FF hold miss without this stage.
-repair_routed_timing -setup_margin 5 -hold_margin 10 \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
-  -route_args "-bottom_routing_layer M2 -top_routing_layer M7"
-detailed_route -check_only -output_drc $drc_report
+# One round of hold and setup repair on extracted parasitics. Sign-off's own
+# extraction read hold up to 10 ps worse than the estimate on global routes,
+# which left one FF hold miss without this stage. Nets of new or moved cells
+# lose their wires and are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/4_route.spef
+read_spef $out/4_route.spef
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
+puts "ECO: [llength $touched] nets routed again"
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/4_route.spef
+read_spef $out/4_route.spef
 foreach scene $scenes {
   puts [format "ECO %s: setup %.1f ps, hold %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
