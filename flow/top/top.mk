@@ -87,7 +87,11 @@ TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(LANE_LEF))
 
-$(TOP_PNR_DIR)/5_final.gds: $(TOP_PNR_DIR)/5_final.odb $(LANE_GDS) $(LANE_LEF) $(TOP_FLOW)/merge_gds.py
+$(eval $(call stamp_rule,$(TOP_PNR_DIR)/gds.sum,$(TOP_PNR_DIR)/5_final.def $(LANE_GDS) $(LANE_LEF) $(TOP_CELL_GDS) \
+  $(TOP_FLOW)/merge_gds.py,$(KLAYOUT)))
+$(TOP_PNR_DIR)/5_final.def: $(TOP_PNR_DIR)/5_final.odb
+
+$(TOP_PNR_DIR)/5_final.gds: $(TOP_PNR_DIR)/gds.sum
 	$(KLAYOUT) -zz -r $(TOP_FLOW)/merge_gds.py -rd design_def=$(TOP_PNR_DIR)/5_final.def -rd top=panaca_dfe \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
 	  -rd gds="$(abspath $(LANE_GDS)) $(TOP_CELL_GDS)" -rd allow_empty='fakeregfile_128x64|fakeram_256x64' -rd out=$@ \
