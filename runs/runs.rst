@@ -21,8 +21,8 @@ flat-place-1   flat       2_place   +69.7   0       +7.9    \-        \-    \-  
                                                                                     -24.1 at SRAM data pins
 top-place-3    panaca_dfe 2_place   +86.6   0       +16.4   0.093     \-    2,019   routed lane abstract,
                                                                                     spine 60 um, 16 chains
-top-route-1    panaca_dfe 5_final   -0.0    0       +36.8   0         21    2,602   markers at two lane pins,
-                                                                                    FF hold +12.0
+top-route-1    panaca_dfe 5_final   -0.0    0       +37.2   0         21    2,621   markers at two lane pins,
+                                                                                    FF hold +12.3
 lane-place-2   dfe_lane   2_place   +42.1   0       -12.3   0.099     \-    2,238   11 taps, ideal clocks,
                                                                                     hold at ports
 lane-route-1   dfe_lane   5_final   +43.6   0       +28.9   0         0     2,385   extracted wires, FF hold

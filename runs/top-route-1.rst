@@ -22,10 +22,9 @@ tree path of the lane's view at the pin's slew.
 
 .. code-block:: text
 
-   LATENCY clk_smp lane pins: 244.9 ps at 43.7 ps slew, lane tree 252.4 ps
-   LATENCY clk_smp segment 1: 388 registers, 375.9 ps from the tree, 499.4 ps with 5 delay buffers, target 497.3 ps
-   LATENCY clk_q gated: 896 registers, 403.7 ps from the tree, 525.8 ps with 5 delay buffers, target 521.1 ps
-   LATENCY clk_cfg in shift: 96 registers, 157.4 ps from the tree, 581.0 ps with 18 delay buffers, target 586.1 ps
+   LATENCY clk_smp lane pins: 260.7 ps at 50.8 ps slew, lane tree 253.4 ps
+   LATENCY clk_smp segment 1: 388 registers, 397.2 ps from the tree, 521.1 ps with 5 delay buffers, target 514.1 ps
+   LATENCY clk_q gated: 896 registers, 405.1 ps from the tree, 527.2 ps with 5 delay buffers, target 535.1 ps
 
 Arrivals from the clk_smp pin after the clock tree stage's repairs, with
 wires estimated from placement (ps):
@@ -33,21 +32,21 @@ wires estimated from placement (ps):
 ======== ======= ================ ================ ================ ================
 corner   clock   lane pins min    lane pins max    top regs min     top regs max
 ======== ======= ================ ================ ================ ================
-SS       clk_smp 243.3            261.9            466.3            516.7
-SS       clk_h   315.9            324.0            483.2            508.0
-SS       clk_q   320.8            333.1            466.3            516.7
-FF       clk_smp 144.9            162.8            259.9            307.9
-FF       clk_h   187.0            193.2            286.5            300.6
-FF       clk_q   188.3            200.1            259.9            307.9
+SS       clk_smp 247.2            262.9            470.7            521.6
+SS       clk_h   318.4            329.7            487.5            510.8
+SS       clk_q   323.7            336.3            470.7            521.6
+FF       clk_smp 147.8            162.9            263.4            310.5
+FF       clk_h   188.8            198.3            290.8            301.0
+FF       clk_q   190.8            202.6            263.4            310.5
 ======== ======= ================ ================ ================ ================
 
-The farthest lane clk_smp pin sees the clock 261.9 ps after the pin, within
+The farthest lane clk_smp pin sees the clock 262.9 ps after the pin, within
 the 300 ps that the clock plan gives the top. clk_h and clk_q reach the lane
-pins 72 ps later than clk_smp, which is the divider's gate, buffer and
-multiplexer. With the lane's trees of 252 ps (clk_smp) and 202 to 206 ps
-(clk_h, clk_q) that puts the lane registers near 506 ps for clk_smp and
-525 ps for the divided clocks at SS, so the top registers sit inside the
-same 100 ps window.
+pins 71 ps later than clk_smp at SS and 41 ps later at FF, which is the
+divider's gate, buffer and multiplexer. With the lane's trees of 253 ps
+(clk_smp) and 202 to 207 ps (clk_h, clk_q) that puts the lane registers near
+510 ps for clk_smp and 525 ps for the divided clocks at SS, so the top
+registers sit inside the same 100 ps window.
 
 The project's flat clock report on both routed levels, with extracted
 wires, confirms it (ps):
@@ -56,12 +55,12 @@ wires, confirms it (ps):
 corner   clock   skew       insertion at      largest arrival difference at
                             lane registers    crossing registers
 ======== ======= ========== ================= ==================================
-SS       clk_smp 28.4       508.1             35.9 (clk_smp to clk_q)
-SS       clk_h   23.5       525.1             29.0 (clk_h to clk_smp)
-SS       clk_q   23.3       525.0             23.6 (clk_q to clk_smp)
-FF       clk_smp 21.9       304.0             20.8 (clk_smp to clk_h)
-FF       clk_h   15.5       311.6             21.9 (clk_h to clk_smp)
-FF       clk_q   15.2       309.7             10.7 (clk_q to clk_smp)
+SS       clk_smp 23.5       499.8             31.6 (clk_smp to clk_q)
+SS       clk_h   30.9       522.3             28.4 (clk_h to clk_smp)
+SS       clk_q   24.6       522.3             13.4 (clk_q to clk_smp)
+FF       clk_smp 18.6       298.9             19.8 (clk_smp to clk_h)
+FF       clk_h   19.1       310.8             20.8 (clk_h to clk_smp)
+FF       clk_q   13.4       308.7             4.0 (clk_q to clk_smp)
 ======== ======= ========== ================= ==================================
 
 Skew counts every register of the clock in lanes and top together.
@@ -148,28 +147,46 @@ Timing
 stage            SS func    SS func     SS shift    FF func    FF func
                  setup      hold        hold        setup      hold
 ================ ========== =========== =========== ========== ===========
-clock tree       -0.0       +39.3       +32.1       +176.8     +15.0
-global route     -0.0       +33.6       +33.6       +179.0     +10.2
-extracted (ECO)  -0.0       +36.8       +36.8       +180.6     +12.0
+clock tree       -0.0       +38.7       +29.5       +183.5     +14.4
+global route     -0.0       +33.4       +33.4       +176.4     +10.6
+extracted (ECO)  -0.0       +37.2       +37.2       +179.8     +12.3
 ================ ========== =========== =========== ========== ===========
 
 Slack is in ps, with the derates and uncertainty of each mode and both
 corners loaded as scenes of one session. The SS setup figure of -0.0 is the
 lockup latches after the lanes' chains borrowing time in func mode, where
-their inputs are scan paths. The ECO stage is one call of the router's
-repair on extracted wires, which added 356 hold buffers after sign-off's own
-extraction had shown one FF hold miss of 1.9 ps on the previous layout.
+their inputs are scan paths. The ECO stage is one round of repair on
+extracted wires, with the 570 nets of new or moved cells routed again. It
+added 287 hold buffers after sign-off's own extraction had shown one FF hold
+miss of 1.9 ps on an earlier layout.
 
 ================= ============ ============ ============
 stage             cells        area (um2)   hold buffers
 ================= ============ ============ ============
 placement         16,511       2,019        0
-clock tree        19,611       2,294        2,550
-final             23,365       2,602        3,990
+clock tree        19,676       2,303        2,632
+final             23,557       2,621        4,119
 ================= ============ ============ ============
 
 Cells leave out fill, taps and end caps. Repairs on global routes added
-2,394 buffers on long nets. No cell of the top is SLVT.
+2,433 buffers on long nets. No cell of the top is SLVT.
+
+The project's flat timing of both levels fails hold inside the lanes, while
+each level passes alone:
+
+.. code-block:: text
+
+   FAIL SS func hold: worst -7.2 ps, total -205.4 ps, 77 failing endpoints
+   FAIL FF func hold: worst -15.9 ps, total -3062.5 ps, 478 failing endpoints
+   FAIL FF shift hold: worst -11.0 ps, total -244.9 ps, 96 failing endpoints
+
+Every failing path runs from a lane's clk_smp register into a lane's clk_h or
+clk_q register (for example u_lane2/u_lms.row_q[5] to u_lane2/u_lms.cap_q[5],
+launched at 250 ps, captured at 310 ps at FF). The lane's own constraints
+create clk_h and clk_q at its pins with no latency, while the top delivers
+them 71 ps (SS) and 41 ps (FF) after clk_smp. The lane's shorter clk_h and
+clk_q trees take back all but about 20 ps of that, which the lane's hold
+repair never saw.
 
 Not checked
 -----------
