@@ -7,6 +7,12 @@ netlist, SPEF and GDS. The lanes are the routed lane's abstract, views and
 layout. Every figure below is from the final run unless a table says
 otherwise.
 
+.. image:: top-route-1.png
+   :width: 400
+
+Fill and wiring are left out of the picture. The group of cells left of
+the west register file is the clk_cfg delay line beside its multiplexer.
+
 Clock tree
 ----------
 
