@@ -512,6 +512,7 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
+set clock_report_stage 3_cts
 source [file join [file dirname [info script]] clock_report.tcl]
 
 write_db $out/3_cts.odb

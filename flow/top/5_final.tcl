@@ -43,13 +43,6 @@ set_propagated_clock [all_clocks]
 set_mode func
 set_propagated_clock [all_clocks]
 read_spef $out/5_final.spef
-file mkdir $out/reports
-set report [open $out/reports/5_final_timing.rpt w]
-foreach scene $scenes {
-  set line [format "FINAL %s: setup %.1f ps, hold %.1f ps" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-  puts $line
-  puts $report $line
-}
-close $report
+set clock_report_stage 5_final
+source [file join [file dirname [info script]] clock_report.tcl]
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -4,7 +4,7 @@
 # top at SS, and the spread of the top's own register latencies. Arrivals
 # count from the clk_smp pin, so a divided clock includes its gate.
 file mkdir $out/reports
-set report [open $out/reports/3_cts_clocks.rpt w]
+set report [open $out/reports/${clock_report_stage}_clocks.rpt w]
 puts $report [format "%-9s %-8s %10s %10s %10s %10s %8s" scene clock "lane min" "lane max" "top min" "top max" registers]
 foreach scene $scenes {
   if {![string match *_func $scene]} {
@@ -31,7 +31,7 @@ foreach scene $scenes {
     set top_times [lsort -real $top_times]
     puts $report [format "%-9s %-8s %10.1f %10.1f %10.1f %10.1f %8d" $scene $clock \
       [lindex $lane_times 0] [lindex $lane_times end] [lindex $top_times 0] [lindex $top_times end] [llength $top_times]]
-    puts [format "CLOCK %s %s: lane pins %.1f to %.1f ps, top registers %.1f to %.1f ps (%d)" $scene $clock \
+    puts [format "CLOCK %s %s %s: lane pins %.1f to %.1f ps, top registers %.1f to %.1f ps (%d)" $clock_report_stage $scene $clock \
       [lindex $lane_times 0] [lindex $lane_times end] [lindex $top_times 0] [lindex $top_times end] [llength $top_times]]
   }
 }
@@ -41,7 +41,7 @@ puts $report ""
 foreach scene $scenes {
   puts $report [format "%-9s setup %8.1f ps  hold %8.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-  puts [format "SLACK %s: setup %.1f ps, hold %.1f ps" $scene \
+  puts [format "SLACK %s %s: setup %.1f ps, hold %.1f ps" $clock_report_stage $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
 close $report

@@ -77,7 +77,7 @@ $(TOP_PNR_DIR)/5_final.odb: $(TOP_PNR_DIR)/5_final.sum
 	@mkdir -p $(TOP_LOGS)
 	$(PNR) $(TOP_FLOW)/5_final.tcl > $(TOP_LOGS)/5_final.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/5_final.log; exit 1; }
-	@grep -E '^FINAL' $(TOP_LOGS)/5_final.log
+	@grep -E '^(CLOCK|SLACK)' $(TOP_LOGS)/5_final.log
 
 # GDS
 # The placed and routed top with the cell libraries' layouts and the lane's
