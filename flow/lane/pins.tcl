@@ -108,6 +108,22 @@ foreach layer $pin_layers {
   dict set free_tracks $layer $xs
 }
 
+# The M5 supply straps end just under the pin strip. An M5 pin beside a strap pair can
+# only be reached through M6, which the abstract closes there, so the M5 tracks within
+# the keep-out of each pair take no pin.
+set strap_width [dict get $m5_strap -width]
+set pair_low [expr {[dict get $m5_strap -offset] - $strap_width / 2.0 - $strap_keepout}]
+set pair_high [expr {$pair_low + 2 * $strap_width + [dict get $m5_strap -spacing] + 2 * $strap_keepout}]
+set pitch [dict get $m5_strap -pitch]
+set open_tracks {}
+foreach x [dict get $free_tracks M5] {
+  set offset [expr {fmod($x - $pair_low, $pitch)}]
+  if {$offset > $pair_high - $pair_low} {
+    lappend open_tracks $x
+  }
+}
+dict set free_tracks M5 $open_tracks
+
 set pin_index 0
 foreach group [concat $west_groups clocks $east_groups] {
   lassign [dict get $region_of $group] from to

@@ -16,6 +16,7 @@ set macro_halo 3.0                      ;# rows kept clear west and north of the
 set tap_distance 25                     ;# the kit allows 30 um from any cell to a tap
 set pin_layers {M3 M5}
 set pin_corner_keepout 1.0
+set strap_keepout 0.1                    ;# um kept clear of the M5 strap pairs by M5 pins
 set m6_band_share [expr {1.0 / 3.0}]    ;# M6 tracks left to the top's buses
 
 # POWER GRID
