@@ -105,10 +105,10 @@ early-top: build/panaca_dfe/synth/panaca_dfe.v
 	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/panaca_dfe.early
 
 function-lane:
-	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/dfe_lane.function
 function-top:
-	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/panaca_dfe.function
 
 # The whole sign-off from the final layouts, lane first because the top
