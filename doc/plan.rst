@@ -553,3 +553,16 @@ lanes and the top come to about 117,500 synthesized cells, where the
 requirements estimated about 197,000 placed cells. Nothing was added to
 reach a size. The SLVT share at synthesis is 6.9% in the lane and 0.4% at
 the top.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 02f9f5c. The bench then passed all eleven runs
+on the RTL, sign-off's coverage check passed on both levels (100% of lines
+and 99.6% of branches at the top, the scan_mode branch being the one not
+reached), and the mutant bars were met. The lane outline is fixed from that
+RTL's first synthesized area at 54% starting utilization: 51.786 x
+103.140 um (5,341 um2). The top die that follows, with 10.4 um channels
+and a 60.5 um spine, is 259.200 x 287.280 um (74,463 um2). An RTL change
+after the freeze needs a reason from a report, a review or a failing test,
+and the outline stays as it is unless such a change outgrows it.
