@@ -31,6 +31,6 @@ lane-signoff-1 dfe_lane   sign-off  +45.7   0       +28.4   0         0     2,38
                                                                                     a top assertion
 top-signoff-1  panaca_dfe sign-off  0.0     0       +36.7   0         5     2,602   FF hold +12.0, latches,
                                                                                     lane pins, gatesim
-top-signoff-2  panaca_dfe sign-off  0.0     0       +36.7   0         5     2,621   FF hold +12.2, latches and
+top-signoff-2  panaca_dfe sign-off  0.0     0       +37.0   0         5     2,621   FF hold +12.2, latches and
                                                                                     lane pins open
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
