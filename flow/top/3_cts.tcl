@@ -410,6 +410,44 @@ proc pad_ahead {head_pin pins target scene master name} {
   return [list $start $latency $added]
 }
 
+# SCAN CLOCK INTO THE DIVIDED ROOTS
+# In func mode clk_h and clk_q reach their root multiplexers through the
+# divider's gate and buffer, and both the lanes and the top registers are
+# balanced with that delay in. In shift scan_clk enters the three
+# multiplexers directly, which would leave the divided trees 70 ps early and
+# split the registers into two groups. Buffers ahead of the scan input of the
+# clk_h and clk_q multiplexers give scan_clk the same lag there, so every
+# tree keeps its func balance in shift.
+set shift_scene [lsearch -inline $scenes *_shift]
+set smp_root [get_pins u_clk_rst.u_smp_mux.u_cell/Y]
+foreach clock {clk_h clk_q} {
+  set mux [dict get $roots $clock]
+  set lag [expr {[rise_arrival [get_pins $mux/Y] $measure_scene] - [rise_arrival $smp_root $measure_scene]}]
+  set head_pin [[$block findInst $mux] findITerm B1]
+  set shift_lag [expr {[rise_arrival [get_pins $mux/Y] $shift_scene] - [rise_arrival $smp_root $shift_scene]}]
+  set start $shift_lag
+  set step 0.0
+  set added 0
+  while {$shift_lag + $step / 2 < $lag} {
+    lassign [$head_pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $mux/B1] \
+      -location [list [microns $x] [expr {[microns $y] - 0.27 * ($added + 1)}]] \
+      -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay_out]
+    set head_pin [[$block findInst [get_full_name $buffer]] findITerm A]
+    estimate_parasitics -placement
+    set previous $shift_lag
+    set shift_lag [expr {[rise_arrival [get_pins $mux/Y] $shift_scene] - [rise_arrival $smp_root $shift_scene]}]
+    set step [expr {$shift_lag - $previous}]
+    incr added
+    if {$added > 20} {
+      error "$clock: 20 delay buffers bring its scan clock lag only to $shift_lag ps"
+    }
+  }
+  puts [format "LATENCY %s root behind clk_smp: %.1f ps in func, %.1f ps in shift with %d delay buffers (%.1f ps before)" \
+    $clock $lag $shift_lag $added $start]
+}
+
+
 foreach clock {clk_smp clk_h clk_q} {
   set lane_pins [get_pins u_lane*/$clock]
   set lane_arrival($clock) [mean_arrival $lane_pins $measure_scene]
@@ -450,7 +488,6 @@ for {set column 0} {$column < 4} {incr column} {
     lappend smp_pins {*}[register_clock_pins $segment_net(clk_smp,$column)]
   }
 }
-set shift_scene [lsearch -inline $scenes *_shift]
 set shift_target [mean_arrival $smp_pins $shift_scene]
 set cfg_pins [register_clock_pins $cfg_net]
 set latency [mean_arrival $cfg_pins $shift_scene]
@@ -479,7 +516,7 @@ detailed_placement
 # nets marked as clock nets, so that later repairs neither move them off
 # their sites nor buffer the trunks as data.
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(smp|h|q|cfg)_(trunk|west|east|tap\d|segment\d|sram\d|climb_\d|gated_delay|segment\d_delay|delay)} [$inst getName]]} {
+  if {[regexp {^clk_(smp|h|q|cfg)_(trunk|west|east|tap\d|segment\d|sram\d|climb_\d|gated_delay|segment\d_delay|scan_delay|delay)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

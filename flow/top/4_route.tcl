@@ -26,7 +26,6 @@ set_propagated_clock [all_clocks]
 # The top routes signals up to M7. M8 and M9 carry the supply alone.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL}
 

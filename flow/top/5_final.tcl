@@ -22,12 +22,13 @@ write_def $out/5_final.def
 write_verilog $out/5_final.v
 
 # PARASITICS
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_final.spef
 
 # TIMING ON EXTRACTED WIRES
-set ::clock_tree_built 1
+# The constraints are read a second time once the parasitics are in, as
+# sign-off reads them, so that the port budgets count from the mean latency
+# on extracted wires.
 read_sdc -mode func $::env(TOP_SDC_FUNC)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
 set scenes {}
@@ -38,11 +39,14 @@ foreach corner $top_corners {
     lappend scenes $scene
   }
 }
+read_spef $out/5_final.spef
+set ::clock_tree_built 1
+read_sdc -mode func $::env(TOP_SDC_FUNC)
+read_sdc -mode shift $::env(TOP_SDC_SHIFT)
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
 set_propagated_clock [all_clocks]
-read_spef $out/5_final.spef
 set clock_report_stage 5_final
 source [file join [file dirname [info script]] clock_report.tcl]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
