@@ -85,3 +85,9 @@ reason = "address, direction and write data are held while the request level is 
 scheme = "qualified"
 from = ["u_reg_hub.host_rdata"]
 reason = "read data is held from the acknowledge until the request falls, and cfg_bridge loads cfg_rdata only on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that stitching puts where a top scan chain passes from one clock tree to the next, or from a lane's chain to the top's segment"
