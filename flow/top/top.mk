@@ -46,7 +46,7 @@ $(eval $(call stamp_rule,$(TOP_PNR_DIR)/3_cts.sum,$(TOP_PNR_DIR)/2_place.odb $(T
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/4_route.sum,$(TOP_PNR_DIR)/3_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
   $(TOP_LANE_VIEWS) $(addprefix $(TOP_FLOW)/,libraries.tcl 4_route.tcl),$(PNR)))
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/5_final.sum,$(TOP_PNR_DIR)/4_route.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
-  $(TOP_LANE_VIEWS) $(addprefix $(TOP_FLOW)/,libraries.tcl 5_final.tcl),$(PNR)))
+  $(TOP_LANE_VIEWS) $(addprefix $(TOP_FLOW)/,libraries.tcl 5_final.tcl clock_report.tcl),$(PNR)))
 
 # STAGES
 $(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_PNR_DIR)/1_floorplan.sum
