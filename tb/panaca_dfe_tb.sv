@@ -73,7 +73,10 @@ module panaca_dfe_tb;
   int           cfg_best;
   int           log_worst;
   int           cfg_fall_worst;
+  int           class_worst [4];       // longest cfg_ack of each response class
   bit           keep_request;
+  bit           back_to_back;          // raise cfg_req on the edge that finds cfg_ack low
+  real          ack_low_time;
   logic         prev_ack;
   logic [31:0]  rdata_held;
   bit           s_req;
@@ -273,6 +276,8 @@ module panaca_dfe_tb;
     log_worst = 0;
     cfg_fall_worst = 0;
     keep_request = 0;
+    back_to_back = 0;
+    ack_low_time = -1.0;
     accesses = 0;
   end
 
@@ -303,6 +308,22 @@ module panaca_dfe_tb;
     rdata_held = cfg_rdata;
   end
 
+  // RESPONSE CLASSES
+  // The bench's counts come out one edge above the figures of the response-time table in every
+  // class, releases included, so each check allows the table figure plus one.
+  localparam int TOP_ACCESS = 0;
+  localparam int ACC_LOW = 1;
+  localparam int LANE_ACCESS = 2;
+  localparam int LOG_LOW = 3;
+  string class_name [4] = '{"top", "accumulator low-half", "lane", "log low-half"};
+  int    class_bound [4] = '{6, 8, 7, 10};
+
+  function automatic int response_class(bit wr, bit [15:0] addr);
+    if (addr[15:13] == 3'b100) return (!wr && addr[9] && !addr[0]) ? LOG_LOW : LANE_ACCESS;
+    if (addr[15:10] == 6'b010000 && !wr && !addr[0]) return ACC_LOW;
+    return TOP_ACCESS;
+  endfunction
+
   task automatic fail_now(string text);
     sb.fail(text);
   endtask
@@ -320,7 +341,7 @@ module panaca_dfe_tb;
     real ack_time;
     bit cut;
     bit rearmed;
-    @(negedge clk_cfg);
+    if (!back_to_back || $realtime != ack_low_time) @(negedge clk_cfg);
     while (!rst_cfg_n) @(negedge clk_cfg);
     cfg_wr <= wr;
     cfg_addr <= addr;
@@ -369,6 +390,10 @@ module panaca_dfe_tb;
     if (from - cfg_rise_time < 1.5 * cfg_period && after_cfg < 8 + cfg_best - 1)
       fail_now($sformatf("cfg_ack %0d clk_cfg cycles after rst_cfg_n, before the idle wait and a whole access", after_cfg));
     if (after_cfg > 31 + cycles && after_done > 17 + cycles) begin
+      if (cycles > class_bound[response_class(wr, addr)] + 1)
+        fail_now($sformatf("cfg_ack of a %s access to 0x%04h after %0d clk_cfg edges, bound %0d",
+                           class_name[response_class(wr, addr)], addr, cycles, class_bound[response_class(wr, addr)] + 1));
+      if (cycles > class_worst[response_class(wr, addr)]) class_worst[response_class(wr, addr)] = cycles;
       if (cycles < cfg_best) cfg_best = cycles;
       if (cycles > cfg_worst) cfg_worst = cycles;
       if (addr >= 16'h8000 && addr[9] && cycles > log_worst) log_worst = cycles;
@@ -383,7 +408,8 @@ module panaca_dfe_tb;
         finish_run();
       end
     end while (cfg_ack !== 1'b0);
-    if (cycles > 10) fail_now($sformatf("cfg_ack fell %0d clk_cfg cycles after cfg_req, bound 10", cycles));
+    ack_low_time = $realtime;
+    if (cycles > 5) fail_now($sformatf("cfg_ack fell %0d clk_cfg cycles after cfg_req, bound 5", cycles));
     if (cycles > cfg_fall_worst) cfg_fall_worst = cycles;
     accesses++;
   endtask
@@ -511,8 +537,11 @@ module panaca_dfe_tb;
   // END OF RUN
   task automatic finish_run();
     $display("LMS loop %0d clk_smp cycles from lane input to coefficient register, bound 24", sb.loop_cycles());
-    $display("register accesses %0d, longest cfg_ack %0d clk_cfg cycles (bound 14), longest release %0d (bound 10)",
+    $display("register accesses %0d, longest cfg_ack %0d clk_cfg cycles, longest release %0d (bound 5)",
              accesses, cfg_worst, cfg_fall_worst);
+    foreach (class_worst[c])
+      $display("longest cfg_ack of a %s access %0d clk_cfg edges, bound %0d", class_name[c], class_worst[c],
+               class_bound[c] + 1);
     $display("timing hypotheses at most %0d, reset_done %0d cycles after rst_n rose", sb.max_hyps, sb.release_delay);
     if (sb.apply_max >= 0.0)
       $display("resolved accesses took effect %0.1f to %0.1f ns after the request, at least %0.1f ns before cfg_ack",
@@ -600,8 +629,9 @@ module panaca_dfe_tb;
     power_up(72, 4);
     wait_released();
 
-    // top registers at reset
+    // top registers at reset, then requests that follow the release at once
     for (int a = 0; a < 5; a++) cfg_check(16'(a));
+    back_to_back = 1;
     foreach (pattern[p]) begin
       cfg_write(16'h0004, pattern[p]);
       cfg_expect(16'h0004, pattern[p]);
@@ -660,6 +690,7 @@ module panaca_dfe_tb;
     cfg_expect(16'hffff, 32'h0);
     cfg_check(lane_reg(7, 4));
     cfg_check(lane_reg(3, 4));
+    back_to_back = 0;
 
     // coefficients load while frozen and read back sign-extended
     for (int j = 0; j < COEFS; j++) begin
@@ -711,7 +742,44 @@ module panaca_dfe_tb;
       fail_now($sformatf("lane %0d log word %0d reads 0x%08h_%08h, no such coefficient set", l, word, high, low));
   endtask
 
+  // LOG WORDS BY ADDRESS
+  // Lane 0 keeps its estimators frozen and logs at the smallest decimation between two freezes,
+  // with new OFF_I and IQ_PHASE values before each pass, so every word holds a value known from
+  // LOG_STATUS alone. Passes are shorter than 64 words, so a word and the word 64 away differ.
+  task automatic log_fill(int l, int words, output bit [63:0] written [256], output int filled);
+    bit [15:0] coef [COEFS];
+    int start_word;
+    int end_word;
+    bit wrapped;
+    for (int j = 0; j < COEFS; j++) begin
+      coef[j] = 16'h3c00 + 16'(l * 16 + j);
+      cfg_write(lane_reg(l, 16 + j), 32'(coef[j]));
+    end
+    log_status(l, start_word, wrapped);
+    if (start_word != 0 || wrapped) fail_now($sformatf("LOG_STATUS of lane %0d reads %0d after reset", l, start_word));
+    filled = start_word;
+    for (int pass = 0; pass < 64 && filled < words; pass++) begin
+      coef[C_OFF_I] = 16'h0100 + 16'(pass * 37);
+      coef[C_IQ_PHASE] = 16'hf800 + 16'(pass * 53);
+      cfg_write(lane_reg(l, 16 + C_OFF_I), 32'(coef[C_OFF_I]));
+      cfg_write(lane_reg(l, 16 + C_IQ_PHASE), 32'(coef[C_IQ_PHASE]));
+      cfg_write(lane_reg(l, 5), 32'h0000_0000);
+      cfg_write(lane_reg(l, 5), 32'h0000_0001);
+      log_status(l, end_word, wrapped);
+      if (end_word - filled < 2 || end_word - filled > 40 || end_word % 2 != 0)
+        fail_now($sformatf("log pass %0d of lane %0d wrote words %0d to %0d", pass, l, filled, end_word - 1));
+      for (int w = filled; w < end_word; w++)
+        written[w] = (w % 2 == 0) ? {coef[3], coef[2], coef[1], coef[0]} : {coef[7], coef[6], coef[5], coef[4]};
+      filled = end_word;
+    end
+  endtask
+
   task automatic test_log();
+    bit [63:0] written [256];
+    int filled;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit known;
     int pointer [LANES];
     real read_time [LANES];
     int again;
@@ -723,6 +791,15 @@ module panaca_dfe_tb;
     power_up(72, 4);
     wait_released();
     log_since = sb.latest_release();
+
+    // every word read against the value of its own pass
+    log_fill(0, 144, written, filled);
+    for (int w = 0; w < filled; w += 3) begin
+      cfg_read(lane_reg(0, 16'h200 + 2 * w), low, known);
+      cfg_read(lane_reg(0, 16'h201 + 2 * ((w + 91) % 256)), high, known);
+      if ({high, low} !== written[w])
+        fail_now($sformatf("lane 0 log word %0d reads 0x%08h_%08h, written 0x%016h", w, high, low, written[w]));
+    end
 
     // distinct coefficient sets, lanes 2 and 5 adapting
     for (int l = 0; l < LANES; l++)
@@ -751,6 +828,7 @@ module panaca_dfe_tb;
     // back-to-back log reads while logging runs
     for (int w = 0; w < 24; w++) log_word(2, (again + 40 + 9 * w) % 256, 0);
     for (int w = 0; w < 24; w++) log_word(5, (7 * w + 3) % 256, 0);
+    for (int w = 0; w < 32; w++) log_word(0, (5 * w + 11) % 256, 0);
     for (int l = 0; l < LANES; l++) log_word(l, l * 31, 0);
 
     // a frozen log holds whole snapshots
@@ -772,7 +850,7 @@ module panaca_dfe_tb;
     expected = int'((t1 - t0) / (96.0 * period) * 2.0);
     if (moved < expected - 4 || moved > expected + 4)
       fail_now($sformatf("log pointer moved %0d words at decim 5, about %0d expected", moved, expected));
-    $display("longest log-window read %0d clk_cfg cycles, bound 14", log_worst);
+    $display("longest log-window read %0d clk_cfg cycles, bound %0d", log_worst, class_bound[LOG_LOW] + 1);
   endtask
 
   // both words of one snapshot come from one coefficient set
