@@ -4,8 +4,8 @@ Lane sign-off, run 1
 The first whole sign-off runs of dfe_lane, on the routed lane of
 lane-route-1 (5_final.def, 5_final.gds and the synthesized netlist). The
 first complete run failed on two layout items, whose fixes went into the
-flow, and on items of the RTL, the bench and the configuration. The
-figures below are those of the last run.
+flow, and on items of the RTL, the bench and the configuration. The last
+run passes.
 
 First run
 ---------
@@ -37,52 +37,63 @@ four scan lockup latches and reg_wdata[31:29], which no lane register
 reads, listed under [[allow]], which the configuration now does. The
 record check had no row in runs/signoff.csv until a run with --record.
 
+Later runs
+----------
+
+Two runs on the layout with those fixes failed only gatesim and structure.
+gatesim runs the top's bench with the lane netlist in each lane, and every
+run stopped 2 ns after its start on the top's assertion
+clocks_rise_at_release, which saw reset_done rise from its random
+power-up value. It stood in the pending list until the bench held the
+design's assertions off through power-up, and passed from then on. The
+structure items passed once the configuration listed the lockup latches
+and the three unused bus bits.
+
 Last run
 --------
+
+The last run is on the layout of lane-route-2, whose M5 pins keep clear of
+the M5 straps.
 
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed
    PASS  clocks       16 of 16 items passed
    PASS  ir           2 of 2 items passed
-   PASS  routing      6 of 6 items passed
+   PASS  gatesim      22 of 22 items passed
    PASS  drc          3 of 3 items passed
-   FAIL  gatesim      0 of 22 items passed
-           fail synth/test=workload: fails from seed1, seed2, seed3, ones:
-           %Error: clk_rst.sv:216: Assertion failed in
-           panaca_dfe_tb.dut.u_clk_rst.clocks_rise_at_release
-
-gatesim runs the top's bench with the lane netlist in each lane, and
-every run stops 2 ns after its start, before the bench applies a reset.
-The assertion in the top's clk_rst sees reset_done rise from its random
-power-up value. The row dfe_lane:gatesim in the pending list carries it,
-and the assertion needs to wait for the first reset.
+   SIGNOFF PASS dfe_lane: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
 
 =========================== =============== ===============
 figure                      first run       last run
 =========================== =============== ===============
-worst setup, func SS (ps)   +36.5           +45.7
-worst hold, func FF (ps)    +3.9            +7.3
-worst hold, func TT (ps)    \-              +14.9
-VSS drop                    2.15%           0.41%
+worst setup, func SS (ps)   +36.5           +42.0
+worst hold, func FF (ps)    +3.9            +5.3
+worst hold, func TT (ps)    \-              +11.5
+VSS drop                    2.15%           0.35%
 VDD drop                    0.38%           0.38%
 ports without a buffer      58              0
-placed cells                15,642          15,976
-cell area (um2)             2,353.2         2,384.9
-utilization                 \-              58.4%
+placed cells                15,642          15,603
+cell area (um2)             2,353.2         2,362.3
+utilization                 \-              58.0%
 router violations           0               0
-KLayout deck markers        0 judged        0 judged
-power, workload at TT (mW)  8.42            8.47
+KLayout deck markers judged 0               0
+power, workload at TT (mW)  8.42            8.42
+mutants caught              \-              90%
 =========================== =============== ===============
 
-A run in between, without the SRAM's own clock leaf, gave the same
-verdict as the last. The clock check reports port
-registers within 1.3 ps (clk_smp), 1.4 ps (clk_h) and 3.3 ps (clk_q) of
-their mean at SS, a clock slew of 28.5 ps at TT, and a mean register
-latency of 245.1 ps (clk_smp), 202.4 ps (clk_h) and 200.8 ps (clk_q) at SS.
-The deck's 11,168 markers lie in rules that stock blocks break too and are
-not judged. Paths through the SRAM rest on its typical view and are
-estimates, and so are power and IR drop, which take the SRAM at 2 mW.
+The worst setup path runs inside the derivative filter, and the worst
+hold ends at a port register (smp_i[3] into the lane input register at
+FF). The clock check reports port registers within 2.0 ps (clk_smp),
+2.5 ps (clk_h) and 4.6 ps (clk_q) of their mean at every corner,
+a clock slew of 23.7 ps at TT, and a mean register latency of 244.2 ps
+(clk_smp), 201.3 ps (clk_h) and 201.9 ps (clk_q) at SS, and 143.1, 118.1
+and 116.6 ps at FF. The deck's 11,029 markers lie in rules that stock
+blocks break too and are not judged. Paths through the SRAM rest on its
+typical view and are estimates, and so are power and IR drop, which take
+the SRAM at 2 mW. The run was made with --record, so the record check
+wrote runs/signoff.csv and compared nothing.
 
 Not checked
 -----------

@@ -27,8 +27,10 @@ lane-place-2   dfe_lane   2_place   +42.1   0       -12.3   0.099     \-    2,23
                                                                                     hold at ports
 lane-route-1   dfe_lane   5_final   +43.6   0       +28.9   0         0     2,385   extracted wires, FF hold
                                                                                     +7.4
-lane-signoff-1 dfe_lane   sign-off  +45.7   0       +28.4   0         0     2,385   FF hold +7.3, gatesim on
-                                                                                    a top assertion
+lane-route-2   dfe_lane   5_final   +35.4   0       +20.5   0         0     2,362   M5 pins off the straps,
+                                                                                    FF hold +6.9
+lane-signoff-1 dfe_lane   sign-off  +42.0   0       +17.7   0         0     2,362   SIGNOFF PASS, FF hold
+                                                                                    +5.3
 top-signoff-1  panaca_dfe sign-off  0.0     0       +36.7   0         5     2,602   FF hold +12.0, latches,
                                                                                     lane pins, gatesim
 top-signoff-2  panaca_dfe sign-off  0.0     0       +37.0   0         5     2,621   FF hold +12.2, latches and
