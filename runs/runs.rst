@@ -35,4 +35,6 @@ top-signoff-1  panaca_dfe sign-off  0.0     0       +36.7   0         5     2,60
                                                                                     lane pins, gatesim
 top-signoff-2  panaca_dfe sign-off  0.0     0       +37.0   0         5     2,621   FF hold +12.2, latches and
                                                                                     lane pins open
+flat-route-1   flat       5_final   -0.0    0       -22.0   \-        \-    \-      FF hold, clk_smp into
+                                                                                    clk_h and clk_q in lanes
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
