@@ -224,35 +224,30 @@ Status
 ------
 
 All eleven bench tests (workload, registers, log, overwrite, corr, gaps,
-reset_smp, reset_cfg, reset_both, skew, mixed) pass on the RTL, in the
-sign-off bench check of lane-signoff-1. The last recorded state of the
-project's checks:
+reset_smp, reset_cfg, reset_both, skew, mixed) pass on the RTL and on the
+synthesized and final netlists of both levels, from random start states, in
+the whole sign-off runs of lane-signoff-1 and top-signoff-2. The last
+recorded state of the project's checks:
 
 =============== ====================================== ============================================ ============
 check           view                                   result                                       record
 =============== ====================================== ============================================ ============
-phase           RTL and synthesized netlists           fail, duty only, against the old waveform    checks-1
-xprop           RTL                                    pass                                         checks-1
-xprop           synthesized netlists                   fail at an 8-cycle power-up pulse, pass at   checks-1
-                                                       72 cycles
-scan            placed lane, placed top                pass, 4 lane and 16 top chains               checks-1,
-                                                                                                    top-place-3
-timing-flat     placed levels, 7 taps, ideal clocks    setup +69.7 ps, FF hold -24.1 ps at SRAM     flat-place-1
-                                                       data pins
-timing-clocks   placed levels                          nothing measured, no clock trees             flat-place-1
-timing-ratio    placed levels, ideal clocks            FF hold -4.0 ps (lanes) and -24.1 ps (top)   flat-place-1
-                                                       on clk_q to clk_q
-timing-size     placed levels, 7 taps                  lane SLVT 14.7%, M6 bands 33.8%              flat-place-1
-check_floorplan first placed lane                      pass, 18 items                               lane-place-1
+phase           RTL and final netlists                 pass, 83 resets a run, random starts         checks-2
+xprop           RTL and final netlists                 pass at the 72-cycle power-up pulse          checks-2
+scan            final lane, final top                  pass, 4 lane and 16 top chains               checks-2
+timing-flat     routed levels, extracted wires         setup met, hold -22.0 ps at FF on clk_smp    flat-route-1
+                                                       into clk_h and clk_q inside the lanes
+timing-clocks   routed levels, SS and FF               pass, skew 29.9 ps, insertion 504.8 and      flat-route-1
+                                                       531.6 ps, crossings 39.0 ps at SS
+timing-ratio    routed levels, SS and FF               12 negative hold entries at SS, 15 at FF,    flat-route-1
+                                                       the same paths as timing-flat
+timing-size     routed levels                          lane SLVT 10.6%, top 0.0%, M6 bands 33.5%    flat-route-1
+check_floorplan placed and routed lane at 11 taps      pass, 18 items                               lane-route-2
+sign-off        lane                                   SIGNOFF PASS                                 lane-signoff-1
+sign-off        top                                    FAIL on 5 router shorts at two lane pins and top-signoff-2
+                                                       the lane's level; IR drop 0.70%
 =============== ====================================== ============================================ ============
 
-Not run yet:
-
-- The bench on netlists with the current testbench, which holds the
-  design's assertions off until the first release.
-- The phase check against the gated waveform, and the phase and four-state
-  checks on final netlists.
-- Flat timing, the clock report and the ratio report on the routed levels,
-  which give R4, R9 and A1 their final figures.
-- Sign-off of the top, which gives its IR drop (R8).
-- check_floorplan on the lane at 11 taps and on the routed lane.
+Not run yet: the top's whole sign-off on the lane whose pins moved off its
+straps (top-route-2), and a lane and top run with the divided clocks'
+trees shortened for the flat hold misses (see flat-route-1).
