@@ -19,7 +19,8 @@ Tests added
 - The log run also reads 32 words of lane 0 while it logs at the smallest
   decimation, so lane 0 meets reads that wait for the SRAM port.
 - Every register access that starts clear of a reset is held to the
-  response time of its class in the interface notes. The bench's count
+  response time of its class (Panaca-DFE ports and registers, section
+  Response times). The bench's count
   comes out one edge above the table in every class, releases included, so
   each check allows the table figure plus one. Every class reaches its bound
   exactly in the passing runs.
@@ -40,16 +41,35 @@ lane 29, read_waited set after a read that went     lane all   survived         
 lane 92, term_valid stuck at 1                      lane       survived               survived, unreachable
 lane 18, prior_valid loads 1 out of reset           lane all   survived               survived, unreachable
 lane 16, grad_iq_gain bit 3 stuck at 0              lane all   survived               survived
-top 1, cfg_bridge.sv line 104, release condition    top all    survived               caught (registers)
+top 1, cfg_bridge.sv line 104, release condition    top all    survived               caught (workload)
+top 91, word_high_pending of lane 4 set             top        survived               caught (log)
+top 97 and 109, idle count of the bridge            top        survived               caught (reset_cfg)
+top 94 and 106, read_go of lanes 2 and 5 always     top        survived               survived
+waits
 top 4 and 25, read_ready and read_pending of lane   top all    survived               survived, harmless
 7 not reset
 =================================================== ========== ====================== ======================
+
+The counts of both draws, before (lane from this run's first mutant check,
+top from the last one before it) and after:
+
+========== ========================= ========================= =========================
+level      draw                      before                    after
+========== ========================= ========================= =========================
+dfe_lane   all, bar 26 of 30         26 caught, 4 survived     27 caught, 3 survived
+dfe_lane   control, bar 14 of 20     18 caught, 2 survived     18 caught, 2 survived
+panaca_dfe all, bar 26 of 30         27 caught, 3 survived     28 caught, 2 survived
+panaca_dfe control, bar 14 of 20     15 caught, 5 survived     18 caught, 2 survived
+========== ========================= ========================= =========================
+
+Hung runs count as caught, and the top's control draw has one mutant
+proved equivalent.
 
 Lane 26 fails the log run on its first word::
 
    MISMATCH t=7565800 edge 7565: lane 0 log word 0 reads 0x3c033c02_3c010228, written 0x3c033c023c010100
 
-Top 1 fails the registers run on the release bound::
+Top 1 fails on the release bound (here in a run of the registers test)::
 
    MISMATCH t=2560800 edge 2560: cfg_ack fell 6 clk_cfg cycles after cfg_req, bound 5
 
@@ -87,9 +107,13 @@ such a start issues only reloads read_hold, which is not specified before a
 low-half read. The mutant runs start every register at 1 and pass, which
 agrees with this, but it is an argument and not a proof.
 
-Lane 16 (an estimator gradient bit) and the top survivors in other lanes'
-logs and in the bridge's idle wait (top 91, 94, 97, 106 and 109) were not
-analysed in this run.
+Top 94 and 106 make every low-half log read of lane 2 or 5 wait one
+clk_q cycle, which the lane bus latency of the log class allows. They are
+caught only if the wait shows in cfg_ack, and, as with lane 98, the extra
+cycle never moved cfg_ack past the log class bound at the bench's clock
+phases.
+
+Lane 16, an estimator gradient bit, was not analysed in this run.
 
 Bench run time
 --------------
