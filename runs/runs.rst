@@ -35,6 +35,10 @@ top-signoff-1  panaca_dfe sign-off  0.0     0       +36.7   0         5     2,60
                                                                                     lane pins, gatesim
 top-signoff-2  panaca_dfe sign-off  0.0     0       +37.0   0         5     2,621   FF hold +12.2, latches and
                                                                                     lane pins open
+top-route-2    panaca_dfe 5_final   -0.0    0       +33.6   0         0     2,699   lane pins clear of straps,
+                                                                                    FF hold +11.6
+top-signoff-3  panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   FF hold +10.3, only stale
+                                                                                    pending rows failed
 flat-route-1   flat       5_final   -0.0    0       -22.0   \-        \-    \-      FF hold, clk_smp into
                                                                                     clk_h and clk_q in lanes
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
