@@ -39,6 +39,7 @@ top-route-2    panaca_dfe 5_final   -0.0    0       +33.6   0         0     2,69
                                                                                     FF hold +11.6
 top-signoff-3  panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   FF hold +10.3, only stale
                                                                                     pending rows failed
+top-signoff-4  panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   SIGNOFF PASS
 flat-route-1   flat       5_final   -0.0    0       -22.0   \-        \-    \-      FF hold, clk_smp into
                                                                                     clk_h and clk_q in lanes
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================

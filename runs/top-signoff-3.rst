@@ -44,3 +44,17 @@ Not checked here
 
 The project's flat timing of both levels still misses hold inside the
 lanes, which stands in the pending list under flat_timing.
+
+Run 4
+-----
+
+A fourth whole run, without --record, on the same layout and with the
+pending rows removed:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS panaca_dfe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of run 3 (hold +10.3 ps at FF, setup 0.0 ps, no
+router marker, no DRC marker, IR drop 0.85%).
