@@ -35,3 +35,8 @@ ir_drop_pct = 0.5
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0 }
+
+[[goal]]
+figure = "die_area_um2"
+min = 5341.1
+max = 5341.3

@@ -61,3 +61,8 @@ macro_mw = { fakeregfile_128x64 = 1.5 }
 [[goal]]
 figure = "bench_throughput_gsps"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 74462.8
+max = 74463.2
