@@ -22,7 +22,7 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: timing timing-flat timing-clocks timing-ratio timing-size \
+.PHONY: timing timing-lag timing-flat timing-clocks timing-ratio timing-size \
         timing-flat-bad timing-clocks-bad timing-ratio-bad timing-size-bad
 
 # NETLISTS AND PARASITICS
@@ -62,7 +62,7 @@ $(TIMING_DIR)/flat_$(1)_$(2).txt: $(TIMING_DIR)/flat_$(1)_$(2).sum
 	  || { rm -f $$@; tail -20 $(TIMING_LOGS)/flat_$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach corner,SS FF, \
+$(foreach corner,SS TT FF, \
   $(eval $(call timing_flat_rule,$(corner),func,$(TOP_SDC_FUNC))) \
   $(eval $(call timing_flat_rule,$(corner),shift,$(TOP_SDC_SHIFT))))
 
@@ -71,6 +71,12 @@ TIMING_ALL_RESULTS := $(TIMING_FUNC_RESULTS) $(TIMING_DIR)/flat_SS_shift.txt $(T
 
 # CHECKS
 TIMING_JUDGE := python3 $(TIMING_SCRIPTS)/judge.py
+
+# The divided clocks' lag behind clk_smp at the lane pins, in each corner and
+# mode, which the lane's constraints take as their source latency.
+TIMING_LAG_RESULTS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TIMING_DIR)/flat_$(corner)_$(mode).txt))
+timing-lag: $(TIMING_LAG_RESULTS)
+	@for file in $^; do sed -n 's/^lag /'"$$(basename $$file .txt) "'/p' $$file; done
 
 timing-flat: $(TIMING_ALL_RESULTS)
 	$(TIMING_JUDGE) flat $^

@@ -70,7 +70,7 @@ puts [format "SRAM clock on a %s leaf of its own, fed from %s beside %s" \
 # Each tree comes out near 150 ps at SS. Buffers at its root, next to the clock pin,
 # bring its registers' mean latency to the insertion that the clock plan asks for.
 estimate_parasitics -placement
-set_mode func
+set_mode ss_func
 dict for {clock target} $tree_insertion {
   pad_clock_root $clock [expr {$target + $tree_estimate_excess}] ss_func $clock_delay_buffer $clock_trim_cells
 }
@@ -79,11 +79,14 @@ detailed_placement
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean register latency once the tree stands, so both modes
 # are read again.
-read_sdc -mode func $::env(LANE_SDC_FUNC)
-read_sdc -mode shift $::env(LANE_SDC_SHIFT)
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
+foreach corner $lib_corners {
+  set ::env(SIGNOFF_CORNER) $corner
+  foreach mode {func shift} {
+    set scene [string tolower $corner]_$mode
+    read_sdc -mode $scene $::env(LANE_SDC_[string toupper $mode])
+    set_mode $scene
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # REPAIRS

@@ -121,7 +121,7 @@ $(LANE_VIEWS_SDC): $(LANE_PNR_DIR)/views_sdc.sum
 	grep -v set_driving_cell $(LANE_SDC_FUNC) > $@
 
 $(LANE_PNR_DIR)/dfe_lane.%.lib: $(LANE_PNR_DIR)/views_%.sum
-	LANE_VIEWS_FROM=$(LANE_PNR_DIR)/5_final.odb LANE_VIEWS_SDC=$(LANE_VIEWS_SDC) \
+	LANE_PIN_ARRIVAL=none LANE_VIEWS_FROM=$(LANE_PNR_DIR)/5_final.odb LANE_VIEWS_SDC=$(LANE_VIEWS_SDC) \
 	  LANE_VIEWS_SPEF=$(LANE_PNR_DIR)/dfe_lane.$*.spef LANE_VIEW=$@ LANE_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(PNR) $(LANE_FLOW)/views.tcl > $(LANE_LOGS)/views_$*.log 2>&1 \
 	  || { tail -20 $(LANE_LOGS)/views_$*.log; exit 1; }

@@ -39,18 +39,21 @@ set port_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDFH*_ASAP7_75t_SL ICG* DLL* DHL*}
 
 # CLOCK TREE
-# Insertion is the mean latency of each clock's registers at SS after routing. clk_h and
-# clk_q reach the lane about 90 ps after clk_smp, behind the top's divider, so their trees
-# are built 50 ps shorter. The placement estimate reads a tree about 8 ps longer than
-# its routed wires do, and the root buffers aim that much higher. The skew limit
-# includes what the tree builder keeps back for routing.
+# Insertion is the mean latency of each clock's registers at SS after routing, counted
+# from clk_smp at the lane pin. The constraints give clk_h and clk_q the top's lag at the
+# pins as source latency, so one target for all three clocks balances the crossings, and
+# the divided trees come out shorter by that lag. The difference is made of root buffers
+# on clk_smp, cells as in the top's divider, so that it follows the lag over corners.
+# The placement estimate reads a tree about 8 ps longer than its routed wires do, and the
+# root buffers aim that much higher. The skew limit includes what the tree builder keeps
+# back for routing.
 set tree_corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_skew_limit 25
-set tree_insertion {clk_smp 250 clk_h 200 clk_q 200}
+set tree_insertion {clk_smp 250 clk_h 250 clk_q 250}
 set tree_estimate_excess 8
 set setup_margin 10
 set hold_margin 8                      ;# sign-off extracts its own wires, one corner at a time

@@ -4,12 +4,12 @@ set block [ord::get_db_block]
 set faults {}
 
 # Constraints: no endpoint or register clock left untimed in either mode.
-foreach mode {func shift} {
-  set_mode $mode
-  set report $out/reports/check_setup_$mode.txt
+foreach scene $timing_scenes {
+  set_mode $scene
+  set report $out/reports/check_setup_$scene.txt
   check_setup -unconstrained_endpoints -no_clock -loops > $report
   if {[file size $report] > 0} {
-    lappend faults "the $mode constraints leave gaps, see $report"
+    lappend faults "the $scene constraints leave gaps, see $report"
   }
 }
 

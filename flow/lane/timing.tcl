@@ -1,21 +1,25 @@
 # MODES AND SCENES
-# Both modes are timed at every corner of the stage in one session.
-read_sdc -mode func $::env(LANE_SDC_FUNC)
-read_sdc -mode shift $::env(LANE_SDC_SHIFT)
+# The constraints give the divided clocks the arrival that the top gives them
+# at the lane pins, which differs by corner. Each corner therefore reads both
+# modes' constraints into modes of its own, named like their scenes, with
+# SIGNOFF_CORNER set as sign-off sets it.
 set timing_scenes {}
 foreach corner $lib_corners {
+  set ::env(SIGNOFF_CORNER) $corner
   foreach mode {func shift} {
     set scene [string tolower $corner]_$mode
-    define_scene $scene -mode $mode -liberty [dict get $libs_of_corner $corner]
+    read_sdc -mode $scene $::env(LANE_SDC_[string toupper $mode])
+    define_scene $scene -mode $scene -liberty [dict get $libs_of_corner $corner]
     lappend timing_scenes $scene
   }
 }
+set func_scenes [lsearch -all -inline $timing_scenes *_func]
 
 # Behind the tree the clocks are propagated, and the port budgets, read with
 # ::clock_tree_built set, count from the registers' mean latency.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  foreach mode {func shift} {
-    set_mode $mode
+  foreach scene $timing_scenes {
+    set_mode $scene
     set_propagated_clock [all_clocks]
   }
 }

@@ -134,6 +134,42 @@ close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $::env(TIMING_REPORT)
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $::env(TIMING_REPORT)
 
+# DIVIDED CLOCKS AT THE LANE PINS
+# The lag of clk_h and clk_q behind clk_smp at each lane's pins, midway between
+# early and late, and the widest lag that a crossing sees with the top's
+# derates: late divided clock against early clk_smp, and early against late.
+# The lane's constraints take these as the divided clocks' source latency.
+proc pin_rise {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at $pin"
+  }
+  return [list $early $late]
+}
+foreach divided {clk_h clk_q} {
+  set lags {}
+  set late_lags {}
+  set early_lags {}
+  foreach lane $lanes {
+    if {$mode eq "func"} {
+      set reference [pin_rise u_lane$lane/clk_smp clk_smp]
+      set arrival [pin_rise u_lane$lane/$divided $divided]
+    } else {
+      set reference [pin_rise u_lane$lane/clk_smp scan_clk]
+      set arrival [pin_rise u_lane$lane/$divided scan_clk]
+    }
+    lassign $reference reference_early reference_late
+    lassign $arrival early late
+    lappend lags [expr {($early + $late - $reference_early - $reference_late) / 2}]
+    lappend late_lags [expr {$late - $reference_early}]
+    lappend early_lags [expr {$early - $reference_late}]
+  }
+  set lags [lsort -real $lags]
+  puts $results [format "lag %s mean %.1f min %.1f max %.1f early %.1f late %.1f" $divided \
+    [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}] [lindex $lags 0] [lindex $lags end] \
+    [tcl::mathfunc::min {*}$early_lags] [tcl::mathfunc::max {*}$late_lags]]
+}
+
 # CLOCKS AND RATIOS
 # Only the functional mode has the synchronous family. Register clock pins are
 # sorted by the clocks that reach them, since all_registers -clock also
