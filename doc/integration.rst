@@ -1,128 +1,447 @@
 Panaca-DFE integration notes
 ============================
 
-Panaca-DFE sits between the two interleaved ADCs of one polarization and the
-channelizer, so the demodulator SoC places it twice. Each instance is a
-hard macro (``panaca_dfe``) with its own sample clock, register port and
-scan chains, and nothing is shared between the two. The macro contains eight
-placed lanes (``dfe_lane``) and the top logic on the spine between them.
+Panaca-DFE is a hard macro (``panaca_dfe``, 259.200 x 287.280 um) that
+removes the interleaving errors and the I/Q imbalance of one polarization's
+ADC pair and hands eight corrected complex samples per clk_smp cycle to the
+channelizer. It contains eight placed lanes (``dfe_lane``, 51.786 x
+103.140 um each), the top logic on a horizontal spine between the two lane
+rows, and four 128x64 register files at the spine center. The demodulator
+SoC places two copies, one per polarization.
 
-Clocks
-------
+The design is not signed off. Each level passes its own sign-off run
+(lane-signoff-1, top-signoff-4), but flat timing across the hierarchy misses
+hold inside the lanes (run flat-route-1). The fix changes the lane's clock
+trees, so the clock arrivals, insertion delays and slacks quoted below are
+those of the named run and will change with the next layout of both levels.
 
-==========  ====================  ==================================================
-clock       comes from            what the SoC must provide
-==========  ====================  ==================================================
-clk_smp     ADC PHY               the PHY's sample clock, also the timing reference
-                                  of adc_data and out_data
-clk_cfg     SoC fabric            the clock of the register master, with no phase
-                                  relation to clk_smp
-scan_clk    test controller       shift clock, used only with scan_mode high
-==========  ====================  ==================================================
+Two copies in the SoC
+---------------------
 
-clk_h and clk_q are divided from clk_smp inside the macro and never leave it.
-Periods are in the specification, section Clocks and modes. In functional
-operation scan_mode and scan_en must be tied low.
+The two copies are identical and independent. Nothing passes between them,
+so the SoC needs no phase or skew relation between the copies' clocks. The
+ID register reads 0x50444645 in both, and the SoC's address decode must
+tell them apart.
 
-Resets
-------
+- The macro was laid out, extracted and signed off in R0 only. The
+  specification fixes its edges (ADC bus south, output north, register port
+  west) and gives no rule for its orientation in the SoC.
+- Whatever the orientation, the ADC PHY must abut the edge that carries
+  adc_data, because the 450 ps input budget assumes it. The constraints
+  load each output with about 30 um of wire and one input pin, so the
+  channelizer's inputs should sit that close to the out_data pins.
+- A mirrored copy keeps every wire of the macro as it is, but it moves the
+  supply bumps that the IR analysis assumed (see `Power and IR drop`_). No
+  run was made on a mirrored copy.
+- The macro uses every metal layer from M1 to M9 over its whole die, so the
+  SoC places no cell and routes no wire over it. The macro's rows end
+  0.54 um inside its die edge, and a 10 um strip of rows along each edge
+  holds its port buffers. The specification gives no keep-out outside the
+  die edge and no minimum spacing between the copies.
 
-- rst_n resets everything on clk_smp and the divided clocks. It must be
-  driven from a flop on clk_smp in the SoC reset controller, because it is
-  timed as an ordinary clk_smp input and has no synchronizer in the macro.
-- rst_cfg_n resets only the clk_cfg side of the register port. It must come
-  from a flop on clk_cfg in the same way.
-- Both are active low and their minimum lengths are in the specification,
-  section Resets.
-- After rst_n rises, the macro drops ADC rows and holds cfg_ack low until its
-  own reset sequence has finished. Software needs no delay of its own,
-  because a register access issued early is only held, and completes once
-  the macro is ready.
-- The two resets may be applied in any order and at any time. A register
-  request that crosses a reset is either completed or repeated by the macro,
-  as the note Panaca-DFE ports and registers gives in its section Resets.
-
-Ports and budgets
------------------
-
-The budgets in the interface notes, Panaca-DFE ports and registers, section
-Top ports, are the SoC's side of each path, counted from the mean clock
-arrival at the macro's port registers.
-
-- adc_valid and adc_data must arrive at the pins within the input budget
-  after clk_smp. The PHY is expected to abut the south edge.
-- The channelizer gets out_valid and out_data after the macro's output
-  budget, so its own capture path must fit in the rest of the cycle.
-- The register port pins have the clk_cfg input and output budgets, which
-  leave room for a fabric that sits some distance from the west edge.
-- The scan pins are timed in shift mode, where the tester has 3 ns of the
-  scan_clk period on every port.
+=============================================== ================================================
+ports                                           per copy or shared
+=============================================== ================================================
+clk_smp, adc_valid, adc_data, out_valid,        per copy, on the clock of that copy's ADC PHY
+out_data, rst_n
+clk_cfg, rst_cfg_n, cfg_*                       per copy (one register port each), and both
+                                                copies may take one fabric clock
+scan_clk, scan_mode, scan_en                    may be shared
+scan_in, scan_out                               per copy, 16 chains each
+VDD, VSS                                        one supply pair, fed by bumps over each copy
+=============================================== ================================================
 
 Pins
 ----
 
-Every pin is on the die edge on the listed layer.
+Every signal pin lies on the die edge. The top's DEF from ``make handoff``
+gives their exact places, since no LEF of the top is built yet.
 
-=========================================== ====== ===== =================================================
-pins                                        edge   layer place
-=========================================== ====== ===== =================================================
-adc_data                                    south  M7    each lane's 24 bits under its column, both lanes
-                                                         of a column together
-clk_smp, adc_valid                          south  M7    center of the edge
-out_data                                    north  M7    each lane's 28 bits over its column
-out_valid                                   north  M7    center of the edge
-clk_cfg, rst_n, rst_cfg_n, cfg and scan     west   M6    along the west end of the spine
-=========================================== ====== ===== =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
 
-Lanes c and 7-c share column c, counted from the west. The die size follows
-the frozen lane outline (the specification, section Floorplan) and is
-recorded in runs/.
+   * - pins
+     - edge
+     - layer
+     - place
+   * - clk_smp, adc_valid
+     - south
+     - M7
+     - within 1 um of the center of the edge
+   * - adc_data
+     - south
+     - M7
+     - the 48 bits of lanes c and 7-c spread under column c, counted from
+       the west
+   * - out_valid
+     - north
+     - M7
+     - at the center of the edge
+   * - out_data
+     - north
+     - M7
+     - the 56 bits of lanes c and 7-c spread over column c
+   * - scan_in, scan_mode, scan_en, scan_clk, rst_n, rst_cfg_n, clk_cfg,
+       cfg_req, cfg_wr, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata, scan_out
+     - west
+     - M6
+     - along the west end of the spine, in this order from south to north,
+       bit 0 first
+   * - VDD, VSS
+     - face
+     - M9
+     - the M9 straps of the grid, across the whole die
 
-Power and routing
------------------
+Port functions, bit fields and protocols are given in the interface notes,
+Panaca-DFE ports and registers, section Top ports.
 
-- The macro routes signals on M1 to M7. M8 and M9 carry only its power grid,
-  and the SoC routes no signal over the macro.
-- Supply enters on the M9 straps from bumps on a 50 um pitch over the whole
-  macro. The IR analysis of the macro places several source points under
-  each bump, so the SoC's bump map must keep that pitch over the macro.
-- The static IR drop of lane and top together is held within the limit of
-  the specification, section Budgets, measured from the source points under
-  the bumps. Drop in the bumps and the package is outside that figure.
-- There is one supply pair (VDD, VSS) and no power domain or switch.
+Clocks
+------
+
+================ ========== ===================== ====================================
+clock            period     uncertainty setup,    source and relation
+                            hold
+================ ========== ===================== ====================================
+clk_smp          1.000 ns   30 ps, 10 ps          ADC PHY of the copy, reference of
+                                                  adc_*, out_* and rst_n
+clk_cfg          5.000 ns   150 ps, 10 ps         SoC fabric, asynchronous to clk_smp
+scan_clk         10.00 ns   300 ps, 10 ps         SoC test logic, shift mode only
+================ ========== ===================== ====================================
+
+- clk_h (2.000 ns) and clk_q (4.000 ns) are made inside the macro from
+  clk_smp by two clock gates and never leave it. Both rise on the same
+  clk_smp edge and stay high for the high phase of clk_smp. The constraints
+  take clk_smp with a 50% duty cycle, and the specification gives no
+  tolerance on it.
+- Every clock is timed with 5% OCV derates. The uncertainties above are all
+  the margin that the macro keeps for the clock as delivered at its pin.
+- The only crossings of clk_cfg lie in the register bridge, with a 2 ns
+  max-delay and no hold check. The SoC needs no relation between clk_cfg
+  and clk_smp, and none between the copies.
+
+Arrivals inside the macro, in ps from the clock pin, with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 12 20
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - run
+   * - clk_smp at the lane clock pins
+     - 222.1 to 233.3
+     - not recorded
+     - 300 (plan)
+     - top-route-2
+   * - clk_h at the lane clock pins
+     - 293.6 to 305.9
+     - not recorded
+     -
+     - top-route-2
+   * - clk_q at the lane clock pins
+     - 296.8 to 309.0
+     - not recorded
+     -
+     - top-route-2
+   * - insertion at lane flops, clk_smp
+     - 504.8
+     - 303.2
+     - 600
+     - flat-route-1
+   * - insertion at lane flops, worse of clk_h and clk_q
+     - 531.6
+     - 315.9
+     - 715
+     - flat-route-1
+   * - skew within a domain, worst
+     - 29.9
+     - 21.5
+     - 100
+     - flat-route-1
+   * - clk_smp against clk_h or clk_q at crossing registers
+     - 39.0
+     - 25.0
+     - 100
+     - flat-route-1
+   * - clk_smp mean arrival at the top's registers
+     - 458
+     - not recorded
+     -
+     - top-signoff-1
+
+The last row is from the layout of the first top route, and no later record
+gives it. The divided clocks reach the lane pins about 70 ps (SS) and 40 ps
+(FF) after clk_smp, while the lane's own timing sees its three clock pins
+aligned. This is the cause of the flat hold miss. The fix written down in
+run flat-route-1 shortens the lane's clk_h and clk_q trees, so every figure
+in this table will change.
+
+Port budgets
+------------
+
+A budget is the share of the cycle outside the macro. It counts from the
+clock edge as it arrives at the macro's own registers of that clock, taken
+at the register nearest their mean arrival, and not from the clock pin.
+Sign-off limits the skew among the port registers of a clock to 5% of its
+period (clk_smp port skew 13.4 ps in run top-signoff-3). The SoC must
+therefore time each interface with the macro's insertion on the macro side
+of the path, at both corners. The minimum delay is 0 on every port, so data must
+also hold until the edge reaches those registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 24 24
+
+   * - ports
+     - clock (func)
+     - func, max and min
+     - shift, on scan_clk
+   * - adc_valid, adc_data, rst_n
+     - clk_smp
+     - input 450 ps, 0
+     - input 3.0 ns, 0
+   * - out_valid, out_data
+     - clk_smp
+     - output 500 ps, 0
+     - output 3.0 ns, 0
+   * - cfg_req, cfg_wr, cfg_addr, cfg_wdata, rst_cfg_n
+     - clk_cfg
+     - input 2.5 ns, 0
+     - input 3.0 ns, 0
+   * - cfg_ack, cfg_rdata
+     - clk_cfg
+     - output 2.5 ns, 0
+     - output 3.0 ns, 0
+   * - scan_in
+     - clk_smp (idle)
+     - input 100 ps, 0
+     - input 3.0 ns, 0
+   * - scan_out
+     - clk_smp (idle)
+     - output 100 ps, 0
+     - output 3.0 ns, 0
+   * - scan_mode, scan_en
+     - static
+     - held at 0
+     - held at 1
+
+The constraints drive every input from a BUFx4_ASAP7_75t_L and load every
+output with 6 fF. The macro's own part of each clk_smp path (520 ps for
+the ADC inputs, 470 ps for the outputs) is derived in the specification,
+section Budgets. Register port response times, in clk_cfg edges, are in
+the interface notes, section Register port.
+
+Resets
+------
+
+=========== ========= ======= ===================== ========================================
+reset       clock     active  minimum length        resets
+=========== ========= ======= ===================== ========================================
+rst_n       clk_smp   low     72 clk_smp cycles     all logic on clk_smp, clk_h and clk_q
+rst_cfg_n   clk_cfg   low     4 clk_cfg cycles      the clk_cfg half of the register bridge
+=========== ========= ======= ===================== ========================================
+
+- Both resets are synchronous and have no synchronizer in the macro. Each
+  must come from a flop on its own clock in the SoC reset controller, and
+  that clock must run through the whole pulse.
+- The power-up pulse of rst_n must last the full 72 cycles, because the
+  reset sequencer leaves its unknown power-up state only then (the final
+  netlist failed at 70 cycles and passed from 71 in run checks-2). Later, a
+  shorter pulse still starts a complete sequence.
+- The two resets are independent and may be applied in any order, together
+  or overlapping. The two copies need no order either.
+- The macro signals the end of reset itself. After a pulse of the minimum
+  length or longer, internal reset_done rises 31 clk_smp edges after the
+  first edge that samples rst_n high. Until then adc_valid is ignored and
+  out_valid stays low, and a register request is held, or withdrawn and
+  repeated, and performed after reset_done. The first access after both
+  resets completes within 25 clk_cfg edges of reset_done.
+- The SRAMs keep their contents across rst_n, and software clears the
+  correlation accumulators after power-up.
+
+The full sequence and what each reset clears are in the specification,
+section Resets, and what each port shows is in the interface notes,
+section Resets.
 
 Scan
 ----
 
-The macro has 16 chains, scan_in[j] to scan_out[j]. Chain j runs through two
-chains of lane j/2 and then a segment of top flops. In shift mode scan_mode
-and scan_en are both high, scan_clk drives every flop through the clock
-muxes at the four clock roots, and the clock divider holds. The divider
-flops are the only flops outside the chains. The top chains are 1,415 or
-1,416 stages long (top placement, run 3).
+Shift is the only test mode. With scan_mode and scan_en at 1, four clock
+multiplexers at the roots of clk_smp, clk_h, clk_q and clk_cfg select
+scan_clk, the clock divider holds, every clock gate is held open and every
+scan flop takes its scan input. A capture cycle (scan_mode at 1, scan_en
+at 0) is not a constrained mode and is not timed.
+
+============================== ====== ============== ==================================== ============
+chains                         count  stages         content                              run
+============================== ====== ============== ==================================== ============
+macro, scan_in[j] to           16     1,415 or       lane j/2 chains 2(j mod 2) and       checks-2
+scan_out[j]                           1,416          2(j mod 2)+1, then 130 or 131 top
+                                                     flops, 2 to 8 lockup latches
+each lane (inside the macro)   4      642 or 643     2,570 scan flops, 4 lockup latches   checks-2
+============================== ====== ============== ==================================== ============
+
+- The top's 2,091 scan flops are all on chains. The two divider counter
+  flops are the only flops outside them, and they hold in shift.
+- Some chains invert (chain 0 once, run top-place-3). The scan shift check
+  reads each chain's polarity from the netlist, and no list of them is
+  kept.
+- The scan shift check passed on the final netlists of both levels (run
+  checks-2). It held rst_n and rst_cfg_n low, let clk_smp and clk_cfg run,
+  changed scan_in on the falling edge of scan_clk and compared every chain.
+- scan_mode selects the clock through a plain AND-OR gate and is set by case
+  analysis in both modes, so a change of scan_mode is not timed. It should
+  change only while the clocks on both arms are low or stopped, to avoid a
+  short pulse. After shift the registers hold shifted data, so rst_n and
+  rst_cfg_n must be applied, at least at their minimum lengths, before
+  functional use.
+
+Power and IR drop
+-----------------
+
+The macro has one supply pair (VDD, VSS), one voltage domain and no power
+switch. Its power pins are the M9 straps of its grid, 1.6 um wide in VDD and
+VSS pairs that repeat every 8.0 um, across the whole die.
+
+The macro's IR analysis assumes this bump plan, which the SoC's bump map
+must keep over each copy:
+
+- Each rail has bumps on a 50 um square pitch, centered on the die. The
+  VDD array is offset by 12.5 um to the west and south of the die center,
+  the VSS array by 12.5 um to the east and north, so the two arrays
+  interleave at half a pitch.
+- Pads are 16 um, and a bump is kept only where its whole pad lies on the
+  die.
+- The supply is fed at three points 6 um apart on every M9 strap under a
+  pad, not at one point a bump, since M9 is thin. The top's layout writes
+  these points (``make top-power-sources``).
+
+The specification limits static IR drop to 3% per rail and splits it
+between the two levels of the macro, because their drops add:
+
+============================== =========== ================================ ==============
+level                          share       result                           run
+============================== =========== ================================ ==============
+lane                           0.5%        0.38% (VDD), 0.35% (VSS)         lane-signoff-1
+top, bumps to the lane pins    2.5%        0.85%                            top-signoff-3
+macro                          3%          1.23%, the two added
+============================== =========== ================================ ==============
+
+The shares count from the feed points under the pads. The specification
+gives the SoC no share, so drop ahead of the pads (bumps, package, board)
+is outside these figures. The top's sign-off configuration names no feed
+points, and the record of top-signoff-3 does not say where its analysis fed
+the grid. Both results take the SRAMs at 2 mW (256x64) and 1.5 mW (128x64)
+and are estimates. One copy draws 85.8 mW in run top-signoff-3, of which
+77.7 mW are the lanes and SRAMs (top-signoff-1), also an estimate.
+
+Routing layers
+--------------
+
+Sign-off holds the lane's signals to M6, the top's signals to M7 and its
+supply to M9.
+
+====== ============================================================== ==============
+layer  use in the macro                                               SoC over it
+====== ============================================================== ==============
+M1, M2 followpin rails, cell pins, signals on M2                      none
+M3-M5  signals, lane pins on M3 and M5, M5 straps                     none
+M6     lane signals and straps, nine horizontal bands in each lane    none
+       (540 of 1,612 tracks, 33.5%) kept for the top's buses, top
+       signals, west-edge pins
+M7     top signals over the whole die (the ADC and output buses       none
+       cross the lane rows here), M7 straps, south and north pins
+M8     supply straps only                                             none
+M9     supply straps and power pins                                   bumps
+====== ============================================================== ==============
+
+The M6 bands are used by the macro's own top level, and none is left to the
+SoC. Band figures are from run flat-route-1.
 
 Views
 -----
 
-The lane is hardened once and placed eight times, so its views are built
-first and the top is placed and routed against them. ``make handoff`` builds
-both levels.
+``make handoff`` builds the lane's views and the top's final layout and GDS.
+The constraints are the committed files under ``constraints/``. Corners are
+SS (0.63 V, 100 C), TT and FF. The top is timed at SS and FF.
 
-===================== ===================================== ======================================
-view                  level                                 built by
-===================== ===================================== ======================================
-abstract LEF          lane, from the routed lane            make lane-handoff
-timing views          lane, SS, TT and FF, extracted wires  make lane-handoff
-netlist, SPEF, GDS    lane                                  make lane-handoff
-netlist, SPEF, DEF    top                                   make top-final
-GDS                   top merged with eight lanes           make top-gds
-SDC                   both levels, func and shift           kept in constraints/
-abstract LEF          top, for the SoC                      not built yet
-timing views          top, for the SoC                      not built yet
-===================== ===================================== ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
 
-The lane abstract blocks M1 to M5 over the whole lane but for a strip along
-the pin edge on the pin layers, so the top can route into the pins. On M6 it
-leaves open the bands that the lane keeps free for the top's buses, and
-blocks the rest. The SRAM macros have no layout of their own, so they stay
-empty cells in every GDS.
+   * - view
+     - lane, ``build/dfe_lane/pnr/``
+     - top, ``build/panaca_dfe/pnr/``
+   * - GDS
+     - ``5_final.gds``
+     - ``5_final.gds``, merged with the lanes and the kit's cells
+   * - LEF
+     - ``dfe_lane.lef``, abstract of the routed lane
+     - not built
+   * - Liberty
+     - ``dfe_lane.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - not built
+   * - netlist
+     - ``dfe_lane.final.v``, without fill and taps
+     - ``5_final.v``
+   * - SPEF
+     - ``dfe_lane.ss.spef``, ``.tt.spef``, ``.ff.spef``
+     - ``5_final.spef``, one file for every corner
+   * - DEF
+     - ``5_final.def``
+     - ``5_final.def``
+   * - SDC
+     - ``constraints/dfe_lane.func.sdc``, ``.shift.sdc``
+     - ``constraints/panaca_dfe.func.sdc``, ``.shift.sdc``
+
+- ASAP7 has one set of extraction rules, so the lane's three SPEF files
+  hold the same wires, and the top writes one.
+- Without a top LEF or Liberty, the SoC takes the die and pins from the
+  top's DEF and times the macro flat, as run flat-route-1 did, with the
+  lane netlist linked into the top's netlist for u_lane0 to u_lane7 and
+  each level's SPEF read by instance path.
+- The lane's Liberty views are written from its func constraints and see
+  its three clock pins aligned, so they miss the hold paths that flat timing
+  shows. Hold across the hierarchy must be judged flat.
+- The top's constraints declare clk_h and clk_q on the divider's clock
+  buffers (``u_clk_rst.u_h_buf.u_cell/Y`` and ``u_clk_rst.u_q_buf.u_cell/Y``)
+  and read the sign-off installation's helper that sets the port budgets at
+  the mean clock arrival. An SoC flow without that helper must give the
+  budgets the same reference.
+- The SRAMs have no layout and stay empty cells in every GDS.
+
+Typical-only SRAM views
+-----------------------
+
+The kit gives fakeram_256x64 and fakeregfile_128x64 one typical Liberty
+view each. Every corner reads it, and the constraints derate the SRAM cells
+by 10% (0.90 early, 1.10 late) in place of the 5% OCV of other cells. This
+has four consequences for the SoC's sign-off:
+
+- Slack of every path into or out of an SRAM, in the lanes and at the top,
+  is an estimate at both SS and FF. Hold at the SRAM data pins needs the
+  most care, because the one view asks 50 ps at every corner (run
+  flat-place-1).
+- The port budgets end at registers of the top, not at the SRAMs, so the
+  interface timing does not rest on the SRAM views.
+- IR drop and power take the SRAMs at assumed figures and are estimates.
+- DRC and LVS of the merged GDS do not cover the SRAMs' interiors. Once
+  corner views and layouts of the SRAMs exist, both levels must be timed
+  and checked again with them.
+
+Open items
+----------
+
+- Flat timing misses hold inside the lanes, on paths from clk_smp registers
+  into clk_h and clk_q registers, by 22.0 ps at FF (573 endpoints in func,
+  578 in shift) and 18.3 ps at SS (run flat-route-1). The fix has no run
+  record yet.
+- The top has no LEF and no Liberty view.
+- Clock arrivals at the lane pins at FF and the clk_smp arrival at the top's
+  registers are not recorded for the current layout. The insertion of
+  clk_cfg and scan_clk is not recorded for any layout.
+- No IR analysis has used an SoC bump map, and no run was made on a
+  mirrored copy.
