@@ -16,11 +16,17 @@ foreach corner $lib_corners {
 set func_scenes [lsearch -all -inline $timing_scenes *_func]
 
 # Behind the tree the clocks are propagated, and the port budgets, read with
-# ::clock_tree_built set, count from the registers' mean latency.
+# ::clock_tree_built set, count from the registers' mean latency. That mean
+# needs every scene defined, so each mode's constraints are read once more.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  foreach scene $timing_scenes {
-    set_mode $scene
-    set_propagated_clock [all_clocks]
+  foreach corner $lib_corners {
+    set ::env(SIGNOFF_CORNER) $corner
+    foreach mode {func shift} {
+      set scene [string tolower $corner]_$mode
+      read_sdc -mode $scene $::env(LANE_SDC_[string toupper $mode])
+      set_mode $scene
+      set_propagated_clock [all_clocks]
+    }
   }
 }
 
