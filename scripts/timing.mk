@@ -159,3 +159,26 @@ timing-size-bad: $(TIMING_DIR)/case_lane.odb
 	@for item in 'SLVT share' 'M6 bands' 'M6 wires'; do \
 	  grep -q "^FAIL $$item" $(TIMING_LOGS)/case_size.log || { echo "no failure on $$item"; exit 1; }; \
 	done
+
+# RATIO REPORT
+# The ratio table as a document for chip integration, with the commit and
+# the layout databases that it was made from. The commit is marked when the
+# timing scripts or the top's constraints differ from it. The document is
+# written also when an entry is negative, and the target then fails.
+RATIO_REPORT := doc/ratio_report.rst
+RATIO_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $(TIMING_SCRIPTS) $(TOP_SDC_FUNC) \
+  || echo ' with changes to the timing scripts or the top constraints')
+
+.PHONY: ratio-report ratio-report-bad
+ratio-report: $(TIMING_FUNC_RESULTS)
+	$(TIMING_JUDGE) ratio $^ --table $(RATIO_REPORT) --target $@ --commit "$(RATIO_COMMIT)" \
+	  --stamp $(TIMING_DIR)/dfe_lane.sum --stamp $(TIMING_DIR)/panaca_dfe.sum
+
+# The results without u_lane5 and with a hold miss in u_lane2 must fail on
+# both, and the document must still be written.
+ratio-report-bad:
+	$(call timing_expect_failure,$(TIMING_LOGS)/case_ratio_report.log,^FAIL SS func ratio,$(TIMING_JUDGE) ratio tests/cases/timing_ratio_gaps.txt --table $(TIMING_DIR)/case_ratio_report.rst)
+	@for item in 'ratio u_lane5 .*: missing' 'ratio: 1 negative entries u_lane2'; do \
+	  grep -Eq "^FAIL SS func $$item" $(TIMING_LOGS)/case_ratio_report.log || { echo "no failure on $$item"; exit 1; }; \
+	done
+	@grep -q '^u_lane5 .* missing' $(TIMING_DIR)/case_ratio_report.rst || { echo "the document does not mark u_lane5 missing"; exit 1; }
