@@ -15,9 +15,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # ARRIVAL AT THE LANE PINS
 # The divider's gate, buffer and multiplexer bring clk_h and clk_q to the
 # lane pins after clk_smp, by the mean lag of the eight lanes in the flat
-# timing of run flat-route-1. The crossings between clk_smp and the divided
-# clocks also take the rest of the lag's range with the top's 5% derates
-# (late against early, over every lane) as uncertainty on top of their own.
+# timing of run flat-route-2. Each divided clock has a trunk of its own at
+# the top, so every crossing between two of the three clocks also takes the
+# rest of the lag's range with the top's 5% derates (late against early,
+# over every lane) as uncertainty on top of its own. The range is the larger
+# of runs flat-route-1 and flat-route-2.
 # Sign-off reads one corner a session and names it in SIGNOFF_CORNER, and the
 # layout flow does the same for each corner's modes. Synthesis, which gives
 # no corner, times SS. The lane's timing views leave all of this out
@@ -29,14 +31,15 @@ if {[info exists ::SIGNOFF_CORNER]} {
 } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
   set pin_arrival_corner $::env(SIGNOFF_CORNER)
 }
-set pin_lag [dict create SS {clk_h 66.6 clk_q 69.3} TT {clk_h 48.4 clk_q 49.7} FF {clk_h 37.7 clk_q 38.2}]
+set pin_lag [dict create SS {clk_h 62.8 clk_q 61.3} TT {clk_h 45.1 clk_q 43.6} FF {clk_h 34.5 clk_q 33.1}]
 set lag_range [dict create SS {setup 51 hold 51} TT {setup 39 hold 39} FF {setup 32 hold 32}]
 if {![info exists ::env(LANE_PIN_ARRIVAL)] || $::env(LANE_PIN_ARRIVAL) ne "none"} {
   dict for {clock lag} [dict get $pin_lag $pin_arrival_corner] {
     set_clock_latency -source $lag [get_clocks $clock]
   }
   set range [dict get $lag_range $pin_arrival_corner]
-  foreach {launch capture setup} {clk_smp clk_h 60 clk_h clk_smp 30 clk_smp clk_q 120 clk_q clk_smp 30} {
+  foreach {launch capture setup} {clk_smp clk_h 60 clk_h clk_smp 30 clk_smp clk_q 120 clk_q clk_smp 30
+                                   clk_h clk_q 120 clk_q clk_h 60} {
     set_clock_uncertainty -setup [expr {$setup + [dict get $range setup]}] -from [get_clocks $launch] -to [get_clocks $capture]
     set_clock_uncertainty -hold [expr {10 + [dict get $range hold]}] -from [get_clocks $launch] -to [get_clocks $capture]
   }

@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # The top delays scan_clk into its clk_h and clk_q roots to match the
 # divider, so scan_clk reaches the lane's clk_h and clk_q pins after its
 # clk_smp pin, by the mean lag of the eight lanes in the flat timing of run
-# flat-route-1. The range of that lag is left to the functional mode, whose
+# flat-route-2. The range of that lag is left to the functional mode, whose
 # crossing uncertainty covers the same register pairs. The corner is chosen
 # as in the functional constraints.
 set pin_arrival_corner SS
@@ -17,7 +17,7 @@ if {[info exists ::SIGNOFF_CORNER]} {
 } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
   set pin_arrival_corner $::env(SIGNOFF_CORNER)
 }
-set pin_lag [dict create SS {clk_h 56.2 clk_q 59.4} TT {clk_h 42.5 clk_q 44.2} FF {clk_h 34.3 clk_q 35.2}]
+set pin_lag [dict create SS {clk_h 50.9 clk_q 48.9} TT {clk_h 38.1 clk_q 36.3} FF {clk_h 30.3 clk_q 28.7}]
 if {![info exists ::env(LANE_PIN_ARRIVAL)] || $::env(LANE_PIN_ARRIVAL) ne "none"} {
   dict for {pin lag} [dict get $pin_lag $pin_arrival_corner] {
     set_clock_latency -source -clock [get_clocks scan_clk] $lag [get_ports $pin]
