@@ -113,8 +113,8 @@ function-top:
 
 # The whole sign-off from the final layouts, lane first because the top
 # reads its views, then the project's own checks and their failing cases.
-SIGNOFF_STEPS := signoff-lane signoff-top phase xprop scan timing-flat timing-clocks timing-ratio timing-size \
-  phase-bad xprop-bad scan-bad timing-flat-bad timing-clocks-bad timing-ratio-bad timing-size-bad
+SIGNOFF_STEPS := signoff-lane signoff-top phase xprop scan timing-lag timing-flat timing-clocks timing-ratio timing-size \
+  phase-bad xprop-bad scan-bad timing-lag-bad timing-flat-bad timing-clocks-bad timing-ratio-bad timing-size-bad
 
 .PHONY: signoff-lane signoff-top
 signoff-lane: build/dfe_lane/pnr/5_final.gds

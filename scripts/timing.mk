@@ -22,7 +22,7 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: timing timing-lag timing-flat timing-clocks timing-ratio timing-size \
+.PHONY: timing timing-lag timing-lag-bad timing-flat timing-clocks timing-ratio timing-size \
         timing-flat-bad timing-clocks-bad timing-ratio-bad timing-size-bad
 
 # NETLISTS AND PARASITICS
@@ -75,8 +75,9 @@ TIMING_JUDGE := python3 $(TIMING_SCRIPTS)/judge.py
 # The divided clocks' lag behind clk_smp at the lane pins, in each corner and
 # mode, which the lane's constraints take as their source latency.
 TIMING_LAG_RESULTS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TIMING_DIR)/flat_$(corner)_$(mode).txt))
+TIMING_LAG_CHECK := python3 $(TIMING_SCRIPTS)/lag_check.py --func-sdc $(LANE_SDC_FUNC) --shift-sdc $(LANE_SDC_SHIFT)
 timing-lag: $(TIMING_LAG_RESULTS)
-	@for file in $^; do sed -n 's/^lag /'"$$(basename $$file .txt) "'/p' $$file; done
+	$(TIMING_LAG_CHECK) $^
 
 timing-flat: $(TIMING_ALL_RESULTS)
 	$(TIMING_JUDGE) flat $^
@@ -135,6 +136,11 @@ $(TIMING_DIR)/case_uncertainty.txt: $(TIMING_FLAT_INPUTS) tests/cases/timing_unc
 
 timing-flat-bad: $(TIMING_DIR)/case_uncertainty.txt
 	$(call timing_expect_failure,$(TIMING_LOGS)/case_flat.log,^FAIL SS func setup,$(TIMING_JUDGE) flat $<)
+
+# FF func results whose clk_h reaches the lane pins 80 ps after clk_smp at
+# the latest.
+timing-lag-bad:
+	$(call timing_expect_failure,$(TIMING_LOGS)/case_lag.log,^FAIL FF func clk_h,$(TIMING_LAG_CHECK) tests/cases/timing_lag_late.txt)
 
 # Results of a session with late lane clocks, and of one that stopped early.
 timing-clocks-bad:
