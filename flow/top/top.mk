@@ -9,7 +9,8 @@ TOP_SDC_SHIFT ?= constraints/panaca_dfe.shift.sdc
 LANE_LEF      ?= build/dfe_lane/pnr/dfe_lane.lef
 LANE_LIB      ?= build/dfe_lane/pnr/dfe_lane.ss.lib
 LANE_LIB_FF   ?= build/dfe_lane/pnr/dfe_lane.ff.lib
-TOP_THREADS   := 8                 # pinned, so that a rerun repeats the layout exactly
+# Pinned, so that a rebuild repeats the layout exactly
+TOP_THREADS   := 8
 TOP_PICTURE   ?= $(TOP_PNR_DIR)/2_place.png
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
