@@ -188,3 +188,59 @@ ratio-report-bad:
 	  grep -Eq "^FAIL SS func $$item" $(TIMING_LOGS)/case_ratio_report.log || { echo "no failure on $$item"; exit 1; }; \
 	done
 	@grep -q '^u_lane5 .* missing' $(TIMING_DIR)/case_ratio_report.rst || { echo "the document does not mark u_lane5 missing"; exit 1; }
+
+# SETUP AT REGISTER ENDPOINTS
+# The worst setup slack at flops and SRAMs in each mode and corner, and the
+# lockup latches that borrow, with their borrowed time. A latch that borrows
+# reads zero, which hides the margin of the registers. The top is timed from
+# the database, parasitics and Liberty list of its last sign-off run, by the
+# open timer that sign-off runs, since the router's timer cannot read that
+# database and gives less reconvergence credit where a path launches and
+# captures on opposite edges. ENDPOINT_VIEWS names a folder of block views
+# that replace those in the list, for a layout whose blocks have moved on
+# since the run. The flat design is timed by the flat session.
+ENDPOINT_DIR := $(TIMING_DIR)/endpoints
+ENDPOINT_SIGNOFF ?= build/signoff/panaca_dfe
+ENDPOINT_VIEWS ?=
+ENDPOINT_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+
+endpoint_mode = $(word 1,$(subst _, ,$(1)))
+endpoint_corner = $(word 2,$(subst _, ,$(1)))
+endpoint_sdc = $(if $(filter func,$(call endpoint_mode,$(1))),$(TOP_SDC_FUNC),$(TOP_SDC_SHIFT))
+
+# $(call endpoint_top,MODE_CORNER,NAME) and $(call endpoint_flat,MODE_CORNER,NAME)
+# are the commands of one session, which writes ENDPOINT_DIR/NAME.txt and .rpt.
+endpoint_top = ENDPOINT_MODE=$(call endpoint_mode,$(1)) ENDPOINT_CORNER=$(call endpoint_corner,$(1)) \
+  ENDPOINT_SDC=$(call endpoint_sdc,$(1)) ENDPOINT_SIGNOFF=$(ENDPOINT_SIGNOFF) ENDPOINT_VIEWS=$(ENDPOINT_VIEWS) \
+  ENDPOINT_RESULTS=$(ENDPOINT_DIR)/$(2).txt ENDPOINT_REPORT=$(ENDPOINT_DIR)/$(2).rpt \
+  $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) $(TIMING_SCRIPTS)/endpoint_top.tcl
+
+endpoint_flat = TIMING_CORNER=$(call endpoint_corner,$(1)) TIMING_MODE=$(call endpoint_mode,$(1)) \
+  TIMING_SDC=$(call endpoint_sdc,$(1)) $(TIMING_FLAT_ENV) \
+  TIMING_RESULTS=$(ENDPOINT_DIR)/$(2).session.txt TIMING_REPORT=$(ENDPOINT_DIR)/$(2).session.rpt \
+  ENDPOINT_RESULTS=$(ENDPOINT_DIR)/$(2).txt ENDPOINT_REPORT=$(ENDPOINT_DIR)/$(2).rpt \
+  $(PNR) $(TIMING_SCRIPTS)/endpoint_flat.tcl
+
+# $(call endpoint_run,NAME,COMMAND) runs one session, prints its verdicts and
+# sets failed=1 when it fails.
+endpoint_run = $(2) > $(ENDPOINT_DIR)/$(1).log 2>&1 || failed=1; \
+  grep -E '^(PASS|FAIL)' $(ENDPOINT_DIR)/$(1).log || { tail -20 $(ENDPOINT_DIR)/$(1).log; failed=1; };
+
+.PHONY: timing-endpoints timing-endpoints-flat timing-endpoints-bad
+timing-endpoints:
+	@mkdir -p $(ENDPOINT_DIR)
+	@failed=0; \
+	$(foreach session,$(ENDPOINT_SESSIONS),$(call endpoint_run,top_$(session),$(call endpoint_top,$(session),top_$(session)))) \
+	exit $$failed
+
+timing-endpoints-flat: $(TIMING_DIR)/dfe_lane.spef $(TIMING_DIR)/panaca_dfe.spef
+	@mkdir -p $(ENDPOINT_DIR)
+	@failed=0; \
+	$(foreach session,$(ENDPOINT_SESSIONS),$(call endpoint_run,flat_$(session),$(call endpoint_flat,$(session),flat_$(session)))) \
+	exit $$failed
+
+# The top at SS in func mode with ten times the setup uncertainty of clk_smp,
+# which no register path on clk_smp can meet.
+timing-endpoints-bad:
+	@mkdir -p $(ENDPOINT_DIR)
+	$(call timing_expect_failure,$(TIMING_LOGS)/case_endpoints.log,^FAIL panaca_dfe func SS setup at flops and SRAMs,ENDPOINT_CASE_SDC=tests/cases/timing_endpoints_tight.sdc $(call endpoint_top,func_SS,case_tight))
