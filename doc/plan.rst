@@ -488,16 +488,48 @@ Clock distribution
 clk_smp, clk_h and clk_q leave clk_rst at the spine center and run along
 the spine on three identical trunks to four column taps. Each tap serves the
 two lanes of its column and its spine segment. clk_h and clk_q leave the root
-later than clk_smp by the divider's delay (about 90 ps at SS), and no delay
-is spent on clk_smp to match it.
+later than clk_smp by the divider's clock gate, buffer and multiplexer, and
+no delay is spent on clk_smp at the top to match it.
+
+The balance is made inside the lane. The lane's constraints give clk_h and
+clk_q the lag behind clk_smp that the top gives them at the lane pins, as
+source latency for the corner being timed, and the lane builds all three
+trees to one mean arrival counted from clk_smp at the pin (250 ps at SS). The
+divided trees therefore come out shorter by the lag. The difference is made
+of buffers at the clk_smp root, which are cells like the divider's, so the
+two follow each other over corners. A balance of wire against the divider's
+cells would drift between SS and FF. Moving the match to the top would need
+a gate, buffer and multiplexer in the clk_smp path there, which adds
+insertion to every top register for no gain at the lane.
+
+Each divided clock runs on a trunk of its own, so the lag differs between
+lanes and the top's 5% derates widen it further. The lane's constraints add
+the rest of that range as uncertainty on every crossing between two of the
+three clocks. Sign-off reads one corner a session and names it in
+SIGNOFF_CORNER, and the lane's layout flow reads each corner's modes the
+same way. The lane's timing views leave the source latency and the range out,
+because the top propagates its own clocks to the lane pins.
+
+====== ============== ============== ================ ==============
+corner clk_h lag (ps) clk_q lag (ps) range (ps)       shift lag (ps)
+====== ============== ============== ================ ==============
+SS     62.8           61.3           51               50.9, 48.9
+TT     45.1           43.6           39               38.1, 36.3
+FF     34.5           33.1           32               30.3, 28.7
+====== ============== ============== ================ ==============
+
+The lags are the mean over the eight lanes in the flat timing of run
+flat-route-2, and the range is the larger of runs flat-route-1 and
+flat-route-2, taken as the late lag less the mean or the mean less the early
+lag, whichever is larger. ``make timing-lag`` checks that the flat timing of
+the current layouts stays inside these figures.
 
 The top brings clk_smp to the farthest lane pin in at most 300 ps at SS.
-Each lane builds its clk_smp tree to about 250 ps and its clk_h and clk_q
-trees about 50 ps shorter, which takes most of the divider's delay back out.
-That gives about 520 ps of clk_smp insertion and 560 ps for clk_h and clk_q
-at lane flops, against limits of 600 and 715 ps, and an arrival difference
-at crossing registers near 45 ps at SS against 100 ps. SRAM clock pins hang
-on the register tree of their domain.
+In run flat-route-3 the flat clock report reads 506 ps of clk_smp insertion
+and 510 and 513 ps of clk_h and clk_q at lane flops at SS, against limits of
+600 and 715 ps, and an arrival difference at crossing registers of at most
+30 ps at SS against 100 ps. SRAM clock pins hang on the register tree of
+their domain.
 
 Budgets
 -------
