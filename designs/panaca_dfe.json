@@ -49,7 +49,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=registers", "+test=log", "+test=overwrite", "+test=corr", "+test=gaps", "+test=reset_smp", "+test=reset_cfg", "+test=reset_both", "+test=skew", "+test=mixed"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=log +cfg_period_ns=4.95", "+test=overwrite", "+test=corr", "+test=gaps", "+test=reset_smp", "+test=reset_cfg", "+test=reset_both", "+test=skew", "+test=mixed"]
   },
   "spec": "doc/plan.rst",
   "model": "model/dfe_model.sv",

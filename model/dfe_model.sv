@@ -147,6 +147,7 @@ package dfe_model_pkg;
     bit [31:0] cfg_wdata;
     bit [31:0] cfg_rdata;
     bit        cfg_rknown;
+    bit        cfg_waited;                     // accumulator read held for the engine's write
     longint    cfg_edge;
     longint    cfg_edge_last;                  // latest edge of the merged hypotheses
 
@@ -525,6 +526,7 @@ package dfe_model_pkg;
       cfg_wdata = wdata;
       cfg_rdata = 0;
       cfg_rknown = 1;
+      cfg_waited = 0;
     endfunction
 
     function void access_apply(longint c);
@@ -533,6 +535,7 @@ package dfe_model_pkg;
       cfg_edge_last = c;
       cfg_rdata = 0;
       cfg_rknown = 1;
+      cfg_waited = 0;
       if (!cfg_addr[15]) top_access(c);
       else if (cfg_addr[14:13] == 2'b00) lane_access(c, cfg_addr[12:10], cfg_addr[9:0]);
     endfunction
@@ -555,6 +558,17 @@ package dfe_model_pkg;
         found = 0;
         for (int k = 0; k < 4; k++)
           if (if_active[k] && if_done[k] == c + 4 && if_addr[k] == index % 128) found = 1;
+
+        // the clear writes one address a cycle, and a read of that address waits as well
+        cfg_waited = found || clr_active;
+
+        // during a clear the read returns zero or the old value
+        if (clr_wait || clr_active) begin
+          rd_slot_edge = c + 4;
+          hold_known = 0;
+          cfg_rknown = 0;
+          return;
+        end
         if (found) begin
           rd_defer = 1;
           rd_defer_index = index;
@@ -641,7 +655,8 @@ package dfe_model_pkg;
       if (in_reset != o.in_reset || access != o.access) return 0;
       if (in_reset && r_floor != o.r_floor) return 0;
       if (!in_reset && ((r_edge - o.r_edge) % 4 != 0 || f_edge != o.f_edge)) return 0;
-      if (access == ACCESS_DONE && (cfg_rdata != o.cfg_rdata || cfg_rknown != o.cfg_rknown)) return 0;
+      if (access == ACCESS_DONE && (cfg_rdata != o.cfg_rdata || cfg_rknown != o.cfg_rknown
+          || cfg_waited != o.cfg_waited)) return 0;
       if (cw_active != o.cw_active || (cw_active && (cw_first != o.cw_first || cw_lane != o.cw_lane
           || cw_coef != o.cw_coef || cw_value != o.cw_value))) return 0;
       if (scratch != o.scratch || corr_enable != o.corr_enable || o_valid != o.o_valid || p_valid != o.p_valid)

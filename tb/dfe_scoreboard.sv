@@ -35,6 +35,9 @@ package dfe_bench_pkg;
     real       acc_min_time;
     bit        acc_cut;
     real       acc_cut_time;
+    real       acc_sampled;
+    bit        acc_waited;                  // the last access may have waited for the engine
+    int        waited_reads;                // accumulator reads that waited in every timing
 
     // RESET RECORD
     longint    last_r_edge;
@@ -197,6 +200,7 @@ package dfe_bench_pkg;
       acc_wr = wr;
       acc_addr = addr;
       acc_wdata = wdata;
+      acc_sampled = sampled_time;
       acc_min_time = sampled_time + 4.0;
       foreach (hyp[h]) hyp[h].access_start(wr, addr, wdata);
     endfunction
@@ -254,6 +258,7 @@ package dfe_bench_pkg;
         $display(" ns after the request");
       end
       if (keep.size() > 0) hyp = keep;
+      read_waited();
       if (keep.size() == 1 && !acc_cut && keep[0].cfg_edge == keep[0].cfg_edge_last) begin
         if (edge_time(keep[0].cfg_edge) - acc_min_time + 4.0 < apply_min) apply_min = edge_time(keep[0].cfg_edge) - acc_min_time + 4.0;
         if (edge_time(keep[0].cfg_edge) - acc_min_time + 4.0 > apply_max) apply_max = edge_time(keep[0].cfg_edge) - acc_min_time + 4.0;
@@ -266,6 +271,28 @@ package dfe_bench_pkg;
       if (verbose) $display("cfg_ack of %s 0x%04h leaves %0d timing hypotheses", acc_wr ? "write" : "read", acc_addr,
                             hyp.size());
       return known && keep.size() > 0;
+    endfunction
+
+    // An accumulator read starts on the third clk_q edge after the edge that samples the request,
+    // once the synchronizer has passed it. The timing that applied it there tells whether the read
+    // waited for the engine's write. Where no such timing is left the wait is allowed.
+    function void read_waited();
+      longint start;
+      bit matched;
+      acc_waited = 1;
+      if (!track_corr || acc_wr || acc_addr[15:10] != 6'b010000 || acc_addr[0]) return;
+      matched = 0;
+      foreach (hyp[h]) begin
+        if (hyp[h].access != ACCESS_DONE || hyp[h].in_reset) continue;
+        start = longint'($ceil((acc_sampled - period / 2.0) / period));
+        while (!hyp[h].q_edge(start)) start++;
+        start += 8;
+        if (start < hyp[h].cfg_edge || start > hyp[h].cfg_edge_last) continue;
+        if (!matched) acc_waited = 0;
+        matched = 1;
+        if (hyp[h].cfg_waited) acc_waited = 1;
+      end
+      if (matched && acc_waited) waited_reads++;
     endfunction
 
     // rst_cfg_n cut the access: it may have taken place once or not at all
@@ -345,6 +372,11 @@ package dfe_bench_pkg;
       latest = 0;
       foreach (hyp[h]) if (!hyp[h].in_reset && hyp[h].r_edge > latest) latest = hyp[h].r_edge;
       return latest;
+    endfunction
+
+    // next address of the engine's sweep
+    function int sweep_position();
+      return hyp[0].pos;
     endfunction
 
     function bit settled();

@@ -70,12 +70,14 @@ module panaca_dfe_tb;
   // REGISTER PORT STATE
   int           accesses;
   int           cfg_worst;
-  int           cfg_best;
   int           log_worst;
   int           cfg_fall_worst;
   int           class_worst [4];       // longest cfg_ack of each response class
   bit           keep_request;
   bit           back_to_back;          // raise cfg_req on the edge that finds cfg_ack low
+  bit           request_now;
+  bit           log_frozen [LANES];
+  real          cfg_offset = 0.8;
   real          ack_low_time;
   logic         prev_ack;
   logic [31:0]  rdata_held;
@@ -118,7 +120,7 @@ module panaca_dfe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
-    cfg_period = 5.0;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period)) cfg_period = 5.0;
     watchdog_ns = 60000.0;
     if ($value$plusargs("skew_cycles=%d", skew_cycles)) watchdog_ns += skew_cycles * period;
     sb = new(period, test_name == "corr" || test_name == "registers");
@@ -128,10 +130,10 @@ module panaca_dfe_tb;
     forever #(period / 2.0) clk_smp = ~clk_smp;
   end
 
-  // clk_cfg is offset so that no edge meets a clk_smp edge
+  // clk_cfg is offset so that none of its edges meets a rising edge of clk_smp
   initial begin
     clk_cfg = 0;
-    #(0.8);
+    #(cfg_offset);
     forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
   end
 
@@ -272,11 +274,12 @@ module panaca_dfe_tb;
     cfg_addr = '0;
     cfg_wdata = '0;
     cfg_worst = 0;
-    cfg_best = 100;
     log_worst = 0;
     cfg_fall_worst = 0;
     keep_request = 0;
     back_to_back = 0;
+    request_now = 0;
+    foreach (log_frozen[l]) log_frozen[l] = 1;
     ack_low_time = -1.0;
     accesses = 0;
   end
@@ -287,7 +290,7 @@ module panaca_dfe_tb;
     prev_ack = 0;
     cfg_edges = 0;
     cfg_rise_time = -1000.0;
-    rst_fall_time = -1000.0;
+    rst_fall_time = 0.0;
   end
   always @(posedge clk_cfg) begin
     if (rst_cfg_n && s_rst_cfg_low) cfg_rise_time = $realtime;
@@ -308,15 +311,26 @@ module panaca_dfe_tb;
     rdata_held = cfg_rdata;
   end
 
-  // RESPONSE CLASSES
-  // The bench's counts come out one edge above the figures of the response-time table in every
-  // class, releases included, so each check allows the table figure plus one.
+  // RESPONSE TIMES
+  // Counted as the interface notes define them, in clk_cfg periods from the edge that takes the
+  // request to the edge that raises cfg_ack. An accumulator read that waits for the engine's
+  // write, and a log read while the lane logs, may take one edge more than their class. After a
+  // reset the request is taken at the latest on the edge given for that reset.
   localparam int TOP_ACCESS = 0;
   localparam int ACC_LOW = 1;
   localparam int LANE_ACCESS = 2;
   localparam int LOG_LOW = 3;
   string class_name [4] = '{"top", "accumulator low-half", "lane", "log low-half"};
-  int    class_bound [4] = '{6, 8, 7, 10};
+  int    class_bound [4] = '{6, 7, 7, 9};
+  int    release_bound = 4;
+  int    idle_wait = 8;                 // earliest edge that takes a request after rst_cfg_n
+  int    shortest_access = 5;
+  int    taken_after_cfg = 14;          // request present when rst_cfg_n rises
+  int    taken_after_done = 4;          // request held across rst_n, from reset_done rising
+  int    taken_after_both = 11;         // the same after both resets
+  int    worst_after_cfg;
+  int    worst_after_done;
+  int    held_accesses;
 
   function automatic int response_class(bit wr, bit [15:0] addr);
     if (addr[15:13] == 3'b100) return (!wr && addr[9] && !addr[0]) ? LOG_LOW : LANE_ACCESS;
@@ -324,30 +338,105 @@ module panaca_dfe_tb;
     return TOP_ACCESS;
   endfunction
 
+  function automatic int cfg_periods(real from, real to);
+    return int'((to - from) / cfg_period);
+  endfunction
+
+  // first rising edge of clk_cfg after time t
+  function automatic real next_cfg_edge(real t);
+    real first;
+    first = cfg_offset + cfg_period / 2.0;
+    if (t < first) return first;
+    return first + cfg_period * ($floor((t - first) / cfg_period + 1.0e-6) + 1.0);
+  endfunction
+
   task automatic fail_now(string text);
     sb.fail(text);
   endtask
 
+  // Each access is held to its class's time, from the edge that samples its request or, where it
+  // met a reset, from the latest edge on which the bridge takes it after that reset.
+  task automatic check_response(bit wr, bit [15:0] addr, real from, real ack_time);
+    int kind;
+    int bound;
+    int cycles;
+    int taken;
+    real limit;
+    real release_time;
+    bit held;
+    kind = response_class(wr, addr);
+    bound = class_bound[kind];
+    if (kind == ACC_LOW && sb.acc_waited) bound++;
+    if (kind == LOG_LOW && !log_frozen[addr[12:10]]) bound++;
+    cycles = cfg_periods(from, ack_time);
+    limit = from + bound * cfg_period;
+    held = 0;
+
+    // rst_n, or both resets, from reset_done rising
+    release_time = sb.edge_time(sb.latest_release());
+    taken = (cfg_rise_time > rst_fall_time) ? taken_after_both : taken_after_done;
+    if (from < release_time + taken * cfg_period) begin
+      held = 1;
+      limit = max_time(limit, release_time + (taken + bound) * cfg_period);
+      if (from < release_time && cfg_periods(release_time, ack_time + cfg_period / 2.0) > worst_after_done)
+        worst_after_done = cfg_periods(release_time, ack_time + cfg_period / 2.0);
+    end
+
+    // rst_cfg_n, from the first edge that samples it high
+    if (from < cfg_rise_time + taken_after_cfg * cfg_period) begin
+      held = 1;
+      limit = max_time(limit, cfg_rise_time + (taken_after_cfg + bound) * cfg_period);
+      if (from < cfg_rise_time + 0.01 && release_time < cfg_rise_time
+          && cfg_periods(cfg_rise_time, ack_time) > worst_after_cfg)
+        worst_after_cfg = cfg_periods(cfg_rise_time, ack_time);
+      if (from < cfg_rise_time + 0.01 && cfg_periods(cfg_rise_time, ack_time) < idle_wait + shortest_access)
+        fail_now($sformatf("cfg_ack %0d clk_cfg edges after rst_cfg_n, before the idle wait and a whole access",
+                           cfg_periods(cfg_rise_time, ack_time)));
+    end
+
+    if (ack_time > limit + 0.01) begin
+      if (held)
+        fail_now($sformatf("cfg_ack of a %s access to 0x%04h %0d clk_cfg edges after the request, %0d after rst_cfg_n rose, past the bound after the reset",
+                           class_name[kind], addr, cycles, cfg_periods(cfg_rise_time, ack_time)));
+      else
+        fail_now($sformatf("cfg_ack of a %s access to 0x%04h after %0d clk_cfg edges, bound %0d",
+                           class_name[kind], addr, cycles, bound));
+    end
+    if (held) begin
+      held_accesses++;
+    end else begin
+      if (cycles > class_worst[kind]) class_worst[kind] = cycles;
+      if (cycles > cfg_worst) cfg_worst = cycles;
+      if (kind == LOG_LOW && cycles > log_worst) log_worst = cycles;
+    end
+  endtask
+
+  function automatic real max_time(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
   // one handshake; returns the read data and whether the model checked it
   // A clk_cfg reset during the handshake drops the request, unless keep_request is set, in
   // which case the request stays up and the bridge performs it once it is ready again.
-
+  // request_now raises cfg_req at once, on the edge that ends a reset, instead of at the next
+  // falling edge of clk_cfg.
   task automatic cfg_access(input bit wr, input bit [15:0] addr, input bit [31:0] wdata,
                             output logic [31:0] rdata, output bit known);
     int cycles;
-    int after_cfg;
-    int after_done;
     real from;
     real ack_time;
     bit cut;
     bit rearmed;
-    if (!back_to_back || $realtime != ack_low_time) @(negedge clk_cfg);
-    while (!rst_cfg_n) @(negedge clk_cfg);
+    if (!request_now) begin
+      if (!back_to_back || $realtime != ack_low_time) @(negedge clk_cfg);
+      while (!rst_cfg_n) @(negedge clk_cfg);
+    end
+    request_now = 0;
     cfg_wr <= wr;
     cfg_addr <= addr;
     cfg_wdata <= wdata;
     cfg_req <= 1'b1;
-    from = $realtime + cfg_period / 2.0;
+    from = next_cfg_edge($realtime);
     sb.access_begin(wr, addr, wdata, from);
     cut = 0;
     rearmed = 0;
@@ -360,6 +449,7 @@ module panaca_dfe_tb;
       if (!rst_cfg_n && !cut) begin
         cut = 1;
         sb.access_cut($realtime);
+        if (wr && is_log_ctrl(addr) && !wdata[0]) log_frozen[addr[12:10]] = 0;
         if (!keep_request) begin
           cfg_req <= 1'b0;
           return;
@@ -367,8 +457,7 @@ module panaca_dfe_tb;
       end
       if (cut && rst_cfg_n && !rearmed) begin
         rearmed = 1;
-        from = $realtime + cfg_period / 2.0;
-        sb.access_begin(wr, addr, wdata, from);
+        sb.access_begin(wr, addr, wdata, $realtime + cfg_period / 2.0);
       end
       if (cycles > 2000) begin
         fail_now($sformatf("no cfg_ack for 0x%04h after 2000 clk_cfg cycles", addr));
@@ -379,26 +468,12 @@ module panaca_dfe_tb;
     ack_time = $realtime - cfg_period / 2.0;
     last_ack_time = ack_time;
     known = sb.access_ack(ack_time, cfg_rdata);
-    cycles = int'((ack_time - from) / cfg_period + 0.5);
-    after_cfg = int'((ack_time - cfg_rise_time) / cfg_period + 0.5);
-    after_done = int'((ack_time - sb.edge_time(sb.latest_release())) / cfg_period + 0.5);
-    // with both resets the idle wait of the bridge starts only once reset_done is seen
-    if (cycles > 14 && after_cfg > 31 && after_done > ((cfg_rise_time > rst_fall_time) ? 25 : 17))
-      fail_now($sformatf("cfg_ack %0d clk_cfg cycles after the request, %0d after rst_cfg_n, %0d after reset_done",
-                         cycles, after_cfg, after_done));
-    // the bridge waits 8 idle clk_cfg cycles after rst_cfg_n before it takes a request
-    if (from - cfg_rise_time < 1.5 * cfg_period && after_cfg < 8 + cfg_best - 1)
-      fail_now($sformatf("cfg_ack %0d clk_cfg cycles after rst_cfg_n, before the idle wait and a whole access", after_cfg));
-    if (after_cfg > 31 + cycles && after_done > 17 + cycles) begin
-      if (cycles > class_bound[response_class(wr, addr)] + 1)
-        fail_now($sformatf("cfg_ack of a %s access to 0x%04h after %0d clk_cfg edges, bound %0d",
-                           class_name[response_class(wr, addr)], addr, cycles, class_bound[response_class(wr, addr)] + 1));
-      if (cycles > class_worst[response_class(wr, addr)]) class_worst[response_class(wr, addr)] = cycles;
-      if (cycles < cfg_best) cfg_best = cycles;
-      if (cycles > cfg_worst) cfg_worst = cycles;
-      if (addr >= 16'h8000 && addr[9] && cycles > log_worst) log_worst = cycles;
-    end
+    check_response(wr, addr, from, ack_time);
+    if (wr && is_log_ctrl(addr)) log_frozen[addr[12:10]] = wdata[0];
+
+    // release, counted from the first edge that samples cfg_req low
     cfg_req <= 1'b0;
+    from = $realtime + cfg_period / 2.0;
     cycles = 0;
     do begin
       @(negedge clk_cfg);
@@ -409,10 +484,16 @@ module panaca_dfe_tb;
       end
     end while (cfg_ack !== 1'b0);
     ack_low_time = $realtime;
-    if (cycles > 5) fail_now($sformatf("cfg_ack fell %0d clk_cfg cycles after cfg_req, bound 5", cycles));
+    cycles = cfg_periods(from, $realtime - cfg_period / 2.0);
+    if (cycles > release_bound)
+      fail_now($sformatf("cfg_ack fell %0d clk_cfg edges after cfg_req, bound %0d", cycles, release_bound));
     if (cycles > cfg_fall_worst) cfg_fall_worst = cycles;
     accesses++;
   endtask
+
+  function automatic bit is_log_ctrl(bit [15:0] addr);
+    return addr[15:13] == 3'b100 && addr[9:0] == 10'h005;
+  endfunction
 
   task automatic cfg_write(input bit [15:0] addr, input bit [31:0] wdata);
     logic [31:0] rdata;
@@ -449,10 +530,17 @@ module panaca_dfe_tb;
     repeat (cycles) @(negedge clk_smp);
   endtask
 
+  // The logs run on until the drain ends and are frozen by the register reset after it.
   task automatic pulse_rst_n(int cycles);
     @(negedge clk_smp);
     rst_n <= 1'b0;
     rst_fall_time = $realtime;
+    fork
+      begin
+        wait_smp(70);
+        foreach (log_frozen[l]) log_frozen[l] = 1;
+      end
+    join_none
     wait_smp(cycles);
     rst_n <= 1'b1;
   endtask
@@ -537,15 +625,18 @@ module panaca_dfe_tb;
   // END OF RUN
   task automatic finish_run();
     $display("LMS loop %0d clk_smp cycles from lane input to coefficient register, bound 24", sb.loop_cycles());
-    $display("register accesses %0d, longest cfg_ack %0d clk_cfg cycles, longest release %0d (bound 5)",
-             accesses, cfg_worst, cfg_fall_worst);
+    $display("register accesses %0d, longest cfg_ack %0d clk_cfg edges, longest release %0d (bound %0d)",
+             accesses, cfg_worst, cfg_fall_worst, release_bound);
     foreach (class_worst[c])
-      $display("longest cfg_ack of a %s access %0d clk_cfg edges, bound %0d", class_name[c], class_worst[c],
-               class_bound[c] + 1);
+      $display("longest cfg_ack of a %s access %0d clk_cfg edges, bound %0d%s", class_name[c], class_worst[c],
+               class_bound[c], (c == ACC_LOW || c == LOG_LOW) ? " or one more" : "");
+    $display("%0d accesses met a reset, longest %0d clk_cfg edges after rst_cfg_n rose, %0d after reset_done rose",
+             held_accesses, worst_after_cfg, worst_after_done);
     $display("timing hypotheses at most %0d, reset_done %0d cycles after rst_n rose", sb.max_hyps, sb.release_delay);
     if (sb.apply_max >= 0.0)
       $display("resolved accesses took effect %0.1f to %0.1f ns after the request, at least %0.1f ns before cfg_ack",
                sb.apply_min, sb.apply_max, sb.apply_to_ack_min);
+    $display("run ends at %0.1f us, watchdog at %0.1f us", $realtime / 1000.0, watchdog_ns / 1000.0);
     if (sb.loop_cycles() == 0) sb.fail("no estimator update in this run, LMS loop unchecked");
     if (sb.failed) begin
       $display("BENCH FAIL");
@@ -829,6 +920,12 @@ module panaca_dfe_tb;
     for (int w = 0; w < 24; w++) log_word(2, (again + 40 + 9 * w) % 256, 0);
     for (int w = 0; w < 24; w++) log_word(5, (7 * w + 3) % 256, 0);
     for (int w = 0; w < 32; w++) log_word(0, (5 * w + 11) % 256, 0);
+
+    // coefficient writes that meet snapshots, each logged with the old or the new set
+    for (int j = 0; j < COEFS; j++) begin
+      cfg_write(lane_reg(0, 16 + j), 32'h0000_2c00 + 32'(j * 3));
+      log_word(0, (pointer[0] + 3 * j) % 256, 0);
+    end
     for (int l = 0; l < LANES; l++) log_word(l, l * 31, 0);
 
     // a frozen log holds whole snapshots
@@ -850,7 +947,11 @@ module panaca_dfe_tb;
     expected = int'((t1 - t0) / (96.0 * period) * 2.0);
     if (moved < expected - 4 || moved > expected + 4)
       fail_now($sformatf("log pointer moved %0d words at decim 5, about %0d expected", moved, expected));
-    $display("longest log-window read %0d clk_cfg cycles, bound %0d", log_worst, class_bound[LOG_LOW] + 1);
+    // every log frozen, so that no read waits for the SRAM port
+    for (int l = 0; l < LANES; l++) cfg_write(lane_reg(l, 5), 32'h0000_0001);
+    for (int l = 0; l < LANES; l++)
+      for (int w = 0; w < 4; w++) log_word(l, (l * 29 + w * 67) % 256, 0);
+    $display("longest log-window read %0d clk_cfg edges, bound %0d", log_worst, class_bound[LOG_LOW] + 1);
   endtask
 
   // both words of one snapshot come from one coefficient set
@@ -871,6 +972,8 @@ module panaca_dfe_tb;
     logic [31:0] value;
     bit known;
     bit [15:0] written;
+    int target;
+    shortint meeting_value [COEFS] = '{16'h0040, -16'sh0040, 16'h4200, 16'h3e00, 16'h0010, -16'sh0010, 16'h3f00, 16'h0100};
     power_up(72, 4);
     wait_released();
     adapt_all(8'h00);
@@ -897,6 +1000,34 @@ module panaca_dfe_tb;
     quiet_write(lane_reg(3, 16 + C_GAIN_Q), 32'h0000_4000);
     wait_smp(200);
     for (int j = 0; j < COEFS; j++) cfg_check(lane_reg(3, 16 + j));
+
+    // writes that meet updates of the same coefficient, with valid rows flowing
+    program_lane(1, 32'h0608_0a0a, 32'h0808_0707, 8'h00);
+    program_lane(6, 32'h0608_0a0a, 32'h0808_0707, 8'h00);
+    wait_smp(300);
+    for (int k = 0; k < 2 * COEFS; k++) begin
+      target = (k % 2 == 0) ? 1 : 6;
+      cfg_write(lane_reg(target, 16 + k / 2), 32'(meeting_value[k / 2]) + 32'(k));
+      cfg_check(lane_reg(target, 16 + k / 2));
+    end
+    wait_smp(100);
+    for (int j = 0; j < COEFS; j++) cfg_check(lane_reg(6, 16 + j));
+
+    // I/Q estimators at the largest steps, where the low gradient bits reach the accumulators
+    freeze_all();
+    quiet_on();
+    for (int l = 0; l < LANES; l++) begin
+      for (int j = 0; j < COEFS; j++) cfg_write(lane_reg(l, 16 + j), 32'(coef_reset(j)));
+      cfg_write(lane_reg(l, 3), {3'd0, 5'(l % 4), 3'd0, 5'(l % 4), 16'h1010});
+      cfg_write(lane_reg(l, 1), 32'h0000_003f);
+    end
+    quiet_off();
+    wait_smp(1000);
+    freeze_all();
+    for (int l = 0; l < LANES; l++) begin
+      cfg_check(lane_reg(l, 16 + C_IQ_GAIN));
+      cfg_check(lane_reg(l, 16 + C_IQ_PHASE));
+    end
   endtask
 
   // CORRELATION ENGINE
@@ -916,6 +1047,15 @@ module panaca_dfe_tb;
     cfg_read(16'h4001 + 16'(2 * ((index + 5) % 512)), high, known);
   endtask
 
+  task automatic corr_value(int index, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    bit known;
+    cfg_read(16'h4000 + 16'(2 * index), low, known);
+    cfg_read(16'h4001 + 16'(2 * index), high, known);
+    value = {high, low};
+  endtask
+
   task automatic corr_burst(int rows);
     corr_quiet();
     wait_smp(40);
@@ -928,6 +1068,8 @@ module panaca_dfe_tb;
 
   task automatic test_corr();
     int index;
+    logic [63:0] old_value [4];
+    logic [63:0] value;
     gen_mode = GEN_BLOCKS;
     block_rows = 512;
     for (int l = 0; l < LANES; l++) begin
@@ -956,6 +1098,14 @@ module panaca_dfe_tb;
     // back-to-back reads delay the sweep
     for (int k = 0; k < 8; k++) corr_read(300 + k, 1);
 
+    // reads aimed at the address that the engine writes in their read cycle
+    for (int k = 0; k < 16; k++) begin
+      corr_quiet();
+      corr_read(128 * (k % 4) + (sb.sweep_position() + 2 + k % 4) % 128, 0);
+    end
+    $display("%0d accumulator reads waited for the engine's write", sb.waited_reads);
+    if (sb.waited_reads == 0) fail_now("no accumulator read met the engine's write");
+
     // random rows for two sweeps with no access, so that lag 1 sums differ from lag 0
     corr_burst(1024);
 
@@ -983,6 +1133,41 @@ module panaca_dfe_tb;
     quiet_off();
     wait_smp(600);
     for (int k = 0; k < 6; k++) corr_read(k * 85 + 2, 1);
+
+    // a clear meets reads and a second clear, with the engine stopped
+    quiet_write(16'h0002, 32'h0);
+    wait_smp(40);
+    for (int k = 0; k < 4; k++) corr_value(k * 129 + 5, old_value[k]);
+    cfg_write(16'h0002, 32'h2);
+    for (int k = 0; k < 4; k++) begin
+      corr_value(k * 129 + 5, value);
+      if (value !== 64'h0 && value !== old_value[k])
+        fail_now($sformatf("accumulator %0d reads 0x%016h during the clear, neither 0 nor 0x%016h", k * 129 + 5,
+                           value, old_value[k]));
+    end
+    cfg_write(16'h0002, 32'h2);
+    poll_clear();
+    for (int k = 0; k < 4; k++) corr_read(k * 129 + 5, 0);
+
+    // rst_n stops a clear, which leaves the addresses that it has not reached. The clear's
+    // exact start is not known, so the reads keep away from where it stopped.
+    quiet_write(16'h0002, 32'h1);
+    wait_smp(100);
+    corr_burst(700);
+    quiet_write(16'h0002, 32'h0);
+    cfg_write(16'h0002, 32'h2);
+    wait_smp(160);
+    pulse_rst_n(72);
+    wait_smp(150);
+    cfg_check(16'h0002);
+    for (int k = 0; k < 8; k++) begin
+      index = (k / 2) * 128 + ((k % 2 == 0) ? 3 + k : 120 + k);
+      cfg_check(16'h4000 + 16'(2 * index));
+      cfg_check(16'h4001 + 16'(2 * index));
+    end
+    quiet_write(16'h0002, 32'h2);
+    poll_clear();
+    wait_released();
 
     // one estimator, so that the loop bound is checked in this run too
     quiet_write(16'h0002, 32'h0);
@@ -1041,31 +1226,18 @@ module panaca_dfe_tb;
     real fall_time;
     real write_ack;
     int after_reset;
+    int writes;
     power_up(72, 4);
     wait_released();
     adapt_all(8'h00);
     after_reset = 0;
-    for (int d = 0; d < 72; d += 3) begin
+    writes = 0;
+
+    // rst_n falls in each clk_smp cycle from the request of a write to its release
+    for (int d = 0; d < 60; d++) begin
       target = (d % 2 == 0) ? 16'h0004 : lane_reg(d % 8, 4);
       reset_value = (d % 2 == 0) ? 32'h0 : 32'h0040_0000;
       value = 32'h0123_4567 + 32'(d);
-
-      // a log-window read meets the reset instead of a write
-      if (d % 4 == 3) begin
-        fork
-          cfg_read(lane_reg((d / 4) % 8, 16'h200 + d), rdata, known);
-          begin
-            @(negedge clk_cfg);
-            wait_smp(d + 1);
-            pulse_rst_n(8 + d % 5);
-          end
-        join
-        wait_released();
-        cfg_expect(lane_reg((d / 4) % 8, 6), 32'h0);
-        cfg_check(lane_reg((d / 4) % 8, 0));
-        continue;
-      end
-
       fork
         cfg_write(target, value);
         begin
@@ -1075,6 +1247,7 @@ module panaca_dfe_tb;
           pulse_rst_n((d % 6 == 0) ? 72 : 8 + d % 5);
         end
       join
+      writes++;
       write_ack = last_ack_time;
       wait_released();
       cfg_read(target, rdata, known);
@@ -1086,25 +1259,45 @@ module panaca_dfe_tb;
         fail_now($sformatf("write to 0x%04h acknowledged %0.0f cycles after rst_n fell reads 0x%08h after reset",
                            target, (write_ack - fall_time) / period, rdata));
       if (write_ack > fall_time) after_reset++;
-      if (d % 2 == 1) adapt_all(8'h0f);
+      if (d % 12 == 5) adapt_all(8'h0f);
 
-      // an access in the first cycle after rst_n rises
+      // an access in the first cycle after rst_n rises, after a pulse of the minimum length or shorter
       if (d % 9 == 0) begin
-        pulse_rst_n(8);
+        pulse_rst_n((d % 18 == 0) ? 72 : 8);
+        request_now = 1;
         cfg_check(lane_reg(d % 8, 16 + C_GAIN_I));
         wait_released();
       end
     end
-    $display("%0d of 18 writes met rst_n before their cfg_ack", after_reset);
+    $display("%0d of %0d writes met rst_n before their cfg_ack", after_reset, writes);
+
+    // a low-half log read meets the reset in each clk_q cycle of its transfer
+    for (int d = 0; d < 48; d += 2) begin
+      fork
+        cfg_read(lane_reg((d / 2) % 8, 16'h200 + 2 * d), rdata, known);
+        begin
+          @(negedge clk_cfg);
+          wait_smp(d + 1);
+          pulse_rst_n(8 + d % 5);
+        end
+      join
+      wait_released();
+      cfg_expect(lane_reg((d / 2) % 8, 6), 32'h0);
+      cfg_check(lane_reg((d / 2) % 8, 0));
+    end
     adapt_all(8'h00);
     wait_smp(200);
     for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
   endtask
 
   // RST_CFG_N IN EVERY CYCLE OF A TRANSFER
+  // Every other cut keeps the request up across the reset, so that the bridge meets it on the
+  // first edge that samples rst_cfg_n high. After the other cuts a new request starts on that edge.
   task automatic test_reset_cfg();
     bit [15:0] target;
     bit [31:0] value;
+    logic [31:0] rdata;
+    bit known;
     power_up(72, 4);
     wait_released();
     adapt_all(8'h03);
@@ -1117,9 +1310,33 @@ module panaca_dfe_tb;
         default: target = lane_reg(d % 8, 16 + C_IQ_GAIN);
       endcase
       value = (d % 2 == 0) ? 32'ha5a5_a5a5 ^ 32'(d) : 32'h1a5a_5a5a ^ 32'(d << 8);
-      keep_request = (d % 4 == 0 && d >= 8);
+      keep_request = d % 2;
       fork
         cfg_write(target, value);
+        begin
+          @(negedge clk_cfg);
+          repeat (d) @(negedge clk_cfg);
+          pulse_rst_cfg_n(4);
+          if (!keep_request) begin
+            request_now = 1;
+            cfg_check(lane_reg((d + 1) % 8, 4));
+          end
+        end
+      join
+      keep_request = 0;
+      cfg_check(target);
+      cfg_check(16'h0004);
+      cfg_check(lane_reg((d + 3) % 8, 2));
+      cfg_check(lane_reg((d + 5) % 8, 4));
+    end
+
+    // log reads, which can wait for the SRAM port, cut in each cycle while every lane logs
+    log_since = sb.latest_release();
+    for (int l = 0; l < LANES; l++) cfg_write(lane_reg(l, 5), 32'h0000_0000);
+    for (int d = 0; d < 16; d++) begin
+      keep_request = d % 2;
+      fork
+        cfg_read(lane_reg(d % 8, 16'h200 + 2 * (d * 13 % 256)), rdata, known);
         begin
           @(negedge clk_cfg);
           repeat (d) @(negedge clk_cfg);
@@ -1127,43 +1344,42 @@ module panaca_dfe_tb;
         end
       join
       keep_request = 0;
-
-      // the first cycle after rst_cfg_n rises
-      cfg_check(target);
-      cfg_check(16'h0004);
-      cfg_check(lane_reg((d + 3) % 8, 2));
-      cfg_check(lane_reg((d + 5) % 8, 4));
+      log_word(d % 8, (d * 13 + 5) % 256, 0);
     end
     for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l % 2));
   endtask
 
   // BOTH RESETS
+  // Both fall in each clk_cfg cycle of a write, at the minimum lengths or with a shorter rst_n,
+  // and a request starts on the edge that ends the later one.
   task automatic test_reset_both();
     power_up(72, 4);
     wait_released();
     adapt_all(8'h00);
-    for (int d = 0; d < 8; d++) begin
+    for (int d = 0; d < 16; d++) begin
       fork
-        cfg_write(lane_reg(d, 3), 32'h0909_0909);
+        cfg_write(lane_reg(d % 8, 3), 32'h0909_0909);
         begin
           @(negedge clk_cfg);
-          repeat (d * 2) @(negedge clk_cfg);
+          repeat (d) @(negedge clk_cfg);
           fork
-            pulse_rst_n(8);
+            pulse_rst_n((d % 4 == 3) ? 72 : 8);
             pulse_rst_cfg_n(4);
           join
+          request_now = 1;
+          cfg_check(lane_reg(d % 8, 3));
         end
       join
-      cfg_check(lane_reg(d, 3));
       wait_released();
       cfg_check(lane_reg((d + 1) % 8, 16 + C_GAIN_Q));
-      adapt_all(8'h00);
-      wait_smp(100 + 10 * d);
+      if (d % 4 == 0) adapt_all(8'h00);
+      wait_smp(100 + 10 * (d % 8));
     end
     fork
-      pulse_rst_n(8);
+      pulse_rst_n(72);
       pulse_rst_cfg_n(4);
     join
+    request_now = 1;
     cfg_check(16'h0000);
     wait_released();
     adapt_all(8'h00);
