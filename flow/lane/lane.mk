@@ -109,25 +109,59 @@ $(LANE_PNR_DIR)/5_final.gds: $(LANE_PNR_DIR)/gds.sum
 	  -rd out_file=$@ > $(LANE_LOGS)/gds.log 2>&1 || { tail -20 $(LANE_LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(LANE_LOGS)/gds.log
 
-LANE_VIEWS_SDC := $(LANE_PNR_DIR)/dfe_lane.views.sdc
+# Constraints of the timing views, one file for each corner: the functional
+# constraints as sign-off reads them at that corner, written back by the router
+# without the drivers, clock latencies and uncertainties between clocks that
+# describe the top's side of the pins. The file is checked before any view is
+# written from it.
+HANDOFF_DIR ?= build/handoff
 LANE_VIEW_CORNERS := ss tt ff
 
-$(eval $(call stamp_rule,$(LANE_PNR_DIR)/views_sdc.sum,$(LANE_SDC_FUNC),grep))
+$(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call stamp_rule,$(LANE_PNR_DIR)/views_sdc_$(corner).sum, \
+  $(LANE_PNR_DIR)/5_final.odb $(LANE_SDC_FUNC) \
+  $(addprefix scripts/handoff/,views_sdc.tcl procs.tcl check_sdc.py),$(PNR))))
 $(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call stamp_rule,$(LANE_PNR_DIR)/views_$(corner).sum, \
-  $(LANE_PNR_DIR)/5_final.odb $(LANE_PNR_DIR)/dfe_lane.$(corner).spef $(LANE_VIEWS_SDC) $(LANE_FLOW)/views.tcl \
-  $(LANE_COMMON),$(PNR))))
+  $(LANE_PNR_DIR)/5_final.odb $(LANE_PNR_DIR)/dfe_lane.$(corner).spef $(LANE_PNR_DIR)/dfe_lane.views_$(corner).sdc \
+  $(LANE_FLOW)/views.tcl $(LANE_COMMON),$(PNR))))
 
-$(LANE_VIEWS_SDC): $(LANE_PNR_DIR)/views_sdc.sum
-	grep -v set_driving_cell $(LANE_SDC_FUNC) > $@
+$(LANE_PNR_DIR)/dfe_lane.views_%.sdc: $(LANE_PNR_DIR)/views_sdc_%.sum
+	LANE_PIN_ARRIVAL=none HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) HANDOFF_DB=$(LANE_PNR_DIR)/5_final.odb \
+	  HANDOFF_SDC=$(LANE_SDC_FUNC) HANDOFF_VIEWS_SDC=$@.new \
+	  $(PNR) scripts/handoff/views_sdc.tcl > $(LANE_LOGS)/views_sdc_$*.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/views_sdc_$*.log; exit 1; }
+	@grep '^VIEWS SDC' $(LANE_LOGS)/views_sdc_$*.log
+	python3 scripts/handoff/check_sdc.py $@.new --clocks clk_smp clk_h clk_q
+	mv $@.new $@
 
 $(LANE_PNR_DIR)/dfe_lane.%.lib: $(LANE_PNR_DIR)/views_%.sum
-	LANE_PIN_ARRIVAL=none LANE_VIEWS_FROM=$(LANE_PNR_DIR)/5_final.odb LANE_VIEWS_SDC=$(LANE_VIEWS_SDC) \
+	LANE_PIN_ARRIVAL=none LANE_VIEWS_FROM=$(LANE_PNR_DIR)/5_final.odb LANE_VIEWS_SDC=$(LANE_PNR_DIR)/dfe_lane.views_$*.sdc \
 	  LANE_VIEWS_SPEF=$(LANE_PNR_DIR)/dfe_lane.$*.spef LANE_VIEW=$@ LANE_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(PNR) $(LANE_FLOW)/views.tcl > $(LANE_LOGS)/views_$*.log 2>&1 \
 	  || { tail -20 $(LANE_LOGS)/views_$*.log; exit 1; }
 
 lane-views: $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_PNR_DIR)/dfe_lane.$(corner).lib)
-lane-handoff: lane-views $(LANE_PNR_DIR)/dfe_lane.lef $(LANE_PNR_DIR)/5_final.gds $(LANE_PNR_DIR)/dfe_lane.final.v
+
+# The hand-off folder holds copies of the views that the top was built and
+# signed off with, the final netlist and SPEF, and the constraints of each mode.
+# ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+# wires.
+LANE_HANDOFF := $(HANDOFF_DIR)/dfe_lane
+
+# $(call handoff_copy,TARGET,SOURCE)
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+LANE_HANDOFF_SOURCES := dfe_lane.gds:$(LANE_PNR_DIR)/5_final.gds dfe_lane.lef:$(LANE_PNR_DIR)/dfe_lane.lef \
+  dfe_lane.v:$(LANE_PNR_DIR)/dfe_lane.final.v dfe_lane.func.sdc:$(LANE_SDC_FUNC) dfe_lane.shift.sdc:$(LANE_SDC_SHIFT) \
+  $(foreach corner,$(LANE_VIEW_CORNERS),dfe_lane.$(corner).lib:$(LANE_PNR_DIR)/dfe_lane.$(corner).lib \
+    dfe_lane.$(corner).spef:$(LANE_PNR_DIR)/dfe_lane.$(corner).spef)
+$(foreach pair,$(LANE_HANDOFF_SOURCES),$(eval $(call handoff_copy, \
+  $(LANE_HANDOFF)/$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+lane-handoff: $(foreach pair,$(LANE_HANDOFF_SOURCES),$(LANE_HANDOFF)/$(word 1,$(subst :, ,$(pair))))
 
 # PICTURES
 lane-picture: $(LANE_PNR_DIR)/2_place.odb
