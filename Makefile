@@ -87,11 +87,11 @@ bench:
 	$(call bench_recipe,$(BENCH_TOP),build/sim/files.f,build/sim/plusargs.txt)
 
 # HAND-OFF
-# The lane's GDS, abstract, Liberty per corner, netlist and SPEF, and the
-# top's final layout and GDS. The constraints of both levels are the
-# committed files under constraints/.
+# GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF of each
+# corner and the constraints of each mode, for the lane in
+# build/handoff/dfe_lane and for the top in build/handoff/panaca_dfe.
 .PHONY: handoff
-handoff: lane-handoff top-final top-gds
+handoff: lane-handoff top-handoff
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the

@@ -127,3 +127,66 @@ $(TOP_PNR_DIR)/power_sources.toml: $(TOP_PNR_DIR)/1_floorplan.odb $(TOP_FLOW)/po
 
 top-clean:
 	rm -rf $(TOP_PNR_DIR)
+
+# HAND-OFF VIEWS
+# The SoC places the top twice as a macro, so the top gets the lane's set of
+# views: abstract, netlist, a Liberty model for each corner, SPEF, GDS and the
+# constraints of each mode. The models time the lanes by the lane's hand-off
+# views of the same corner, as the top's sign-off does, and are written from
+# constraints that the router writes back without the drivers, clock latencies
+# and uncertainties between clocks that describe the SoC's side of the pins.
+HANDOFF_DIR ?= build/handoff
+TOP_HANDOFF := $(HANDOFF_DIR)/panaca_dfe
+TOP_HANDOFF_WORK := $(HANDOFF_DIR)/work/panaca_dfe
+TOP_VIEW_CORNERS := ss tt ff
+
+$(TOP_PNR_DIR)/5_final.spef $(TOP_PNR_DIR)/5_final.v: $(TOP_PNR_DIR)/5_final.odb
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call stamp_rule,$(TOP_HANDOFF_WORK)/views_sdc_$(corner).sum, \
+  $(TOP_PNR_DIR)/5_final.odb $(TOP_SDC_FUNC) $(LANE_HANDOFF)/dfe_lane.$(corner).lib \
+  $(addprefix scripts/handoff/,views_sdc.tcl procs.tcl check_sdc.py),$(PNR))))
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call stamp_rule,$(TOP_HANDOFF_WORK)/views_$(corner).sum, \
+  $(TOP_PNR_DIR)/5_final.odb $(TOP_PNR_DIR)/5_final.spef $(TOP_HANDOFF_WORK)/panaca_dfe.views_$(corner).sdc \
+  $(LANE_HANDOFF)/dfe_lane.$(corner).lib $(addprefix $(TOP_FLOW)/,views.tcl libraries.tcl),$(PNR))))
+$(eval $(call stamp_rule,$(TOP_HANDOFF_WORK)/abstract.sum,$(TOP_PNR_DIR)/5_final.odb $(TOP_FLOW)/abstract.tcl,$(PNR)))
+
+$(TOP_HANDOFF_WORK)/panaca_dfe.views_%.sdc: $(TOP_HANDOFF_WORK)/views_sdc_%.sum
+	HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) HANDOFF_DB=$(TOP_PNR_DIR)/5_final.odb HANDOFF_SDC=$(TOP_SDC_FUNC) \
+	  HANDOFF_BLOCK_LIB=$(LANE_HANDOFF)/dfe_lane.$*.lib HANDOFF_VIEWS_SDC=$@.new \
+	  $(PNR) scripts/handoff/views_sdc.tcl > $(TOP_HANDOFF_WORK)/views_sdc_$*.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_WORK)/views_sdc_$*.log; exit 1; }
+	@grep '^VIEWS SDC' $(TOP_HANDOFF_WORK)/views_sdc_$*.log
+	python3 scripts/handoff/check_sdc.py $@.new --clocks clk_smp clk_cfg clk_h clk_q
+	mv $@.new $@
+
+# libraries.tcl takes the lane view of SS from LANE_LIB and that of another
+# corner from LANE_LIB_<corner>, so both name the view of this corner.
+$(TOP_HANDOFF)/panaca_dfe.%.lib: $(TOP_HANDOFF_WORK)/views_%.sum
+	@mkdir -p $(@D)
+	TOP_VIEW_CORNER=$(shell echo $* | tr a-z A-Z) LANE_LIB=$(LANE_HANDOFF)/dfe_lane.$*.lib \
+	  LANE_LIB_$(shell echo $* | tr a-z A-Z)=$(LANE_HANDOFF)/dfe_lane.$*.lib TOP_VIEWS_FROM=$(TOP_PNR_DIR)/5_final.odb \
+	  TOP_VIEWS_SDC=$(TOP_HANDOFF_WORK)/panaca_dfe.views_$*.sdc TOP_VIEWS_SPEF=$(TOP_PNR_DIR)/5_final.spef TOP_VIEW=$@ \
+	  $(PNR) $(TOP_FLOW)/views.tcl > $(TOP_HANDOFF_WORK)/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_WORK)/views_$*.log; exit 1; }
+
+$(TOP_HANDOFF)/panaca_dfe.lef: $(TOP_HANDOFF_WORK)/abstract.sum
+	@mkdir -p $(@D)
+	TOP_ABSTRACT_FROM=$(TOP_PNR_DIR)/5_final.odb TOP_ABSTRACT=$@ TOP_NETLIST_OUT=$(TOP_HANDOFF)/panaca_dfe.v \
+	  $(PNR) $(TOP_FLOW)/abstract.tcl > $(TOP_HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_WORK)/abstract.log; exit 1; }
+	@grep '^ABSTRACT' $(TOP_HANDOFF_WORK)/abstract.log
+
+$(TOP_HANDOFF)/panaca_dfe.v: $(TOP_HANDOFF)/panaca_dfe.lef
+	@test -f $@ || { echo "the abstract step wrote no $@"; exit 1; }
+
+# ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+# wires.
+TOP_HANDOFF_SOURCES := panaca_dfe.gds:$(TOP_PNR_DIR)/5_final.gds \
+  panaca_dfe.func.sdc:$(TOP_SDC_FUNC) panaca_dfe.shift.sdc:$(TOP_SDC_SHIFT) \
+  $(foreach corner,$(TOP_VIEW_CORNERS),panaca_dfe.$(corner).spef:$(TOP_PNR_DIR)/5_final.spef)
+$(foreach pair,$(TOP_HANDOFF_SOURCES),$(eval $(call handoff_copy, \
+  $(TOP_HANDOFF)/$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+.PHONY: top-handoff
+top-handoff: $(foreach pair,$(TOP_HANDOFF_SOURCES),$(TOP_HANDOFF)/$(word 1,$(subst :, ,$(pair)))) \
+  $(addprefix $(TOP_HANDOFF)/panaca_dfe.,lef v) $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF)/panaca_dfe.$(corner).lib)
