@@ -90,8 +90,12 @@ bench:
 # GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF of each
 # corner and the constraints of each mode, for the lane in
 # build/handoff/dfe_lane and for the top in build/handoff/panaca_dfe.
+# handoff-check compares each view with what it describes, and
+# handoff-check-bad runs the checks on their failing cases.
 .PHONY: handoff
 handoff: lane-handoff top-handoff
+
+include scripts/handoff/handoff.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
