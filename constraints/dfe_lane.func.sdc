@@ -14,12 +14,13 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # ARRIVAL AT THE LANE PINS
 # The divider's gate, buffer and multiplexer bring clk_h and clk_q to the
-# lane pins after clk_smp, by the mean lag of the eight lanes in the flat
-# timing of run flat-route-2. Each divided clock has a trunk of its own at
-# the top, so every crossing between two of the three clocks also takes the
-# rest of the lag's range with the top's 5% derates (late against early,
-# over every lane) as uncertainty on top of its own. The range is the larger
-# of runs flat-route-1 and flat-route-2.
+# lane pins after clk_smp. The lag is the mean over the eight lanes and over
+# the flat timing of runs flat-route-1 to flat-route-4, whose tops differ in
+# their routing. Each divided clock has a trunk of its own at the top, so
+# every crossing between two of the three clocks also takes the lag's range
+# as uncertainty on top of its own: the late lag less the mean or the mean
+# less the early lag, with the top's 5% derates, over every lane and those
+# four runs, plus 2 ps.
 # Sign-off reads one corner a session and names it in SIGNOFF_CORNER, and the
 # layout flow does the same for each corner's modes. Synthesis, which gives
 # no corner, times SS. The lane's timing views leave all of this out
@@ -31,8 +32,8 @@ if {[info exists ::SIGNOFF_CORNER]} {
 } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
   set pin_arrival_corner $::env(SIGNOFF_CORNER)
 }
-set pin_lag [dict create SS {clk_h 62.8 clk_q 61.3} TT {clk_h 45.1 clk_q 43.6} FF {clk_h 34.5 clk_q 33.1}]
-set lag_range [dict create SS {setup 51 hold 51} TT {setup 39 hold 39} FF {setup 32 hold 32}]
+set pin_lag [dict create SS {clk_h 65.7 clk_q 66.7} TT {clk_h 47.7 clk_q 47.7} FF {clk_h 37.0 clk_q 36.5}]
+set lag_range [dict create SS {setup 56 hold 56} TT {setup 44 hold 44} FF {setup 37 hold 37}]
 if {![info exists ::env(LANE_PIN_ARRIVAL)] || $::env(LANE_PIN_ARRIVAL) ne "none"} {
   dict for {clock lag} [dict get $pin_lag $pin_arrival_corner] {
     set_clock_latency -source $lag [get_clocks $clock]
@@ -84,6 +85,12 @@ set_input_delay {*}$smp -max 600 $smp_inputs
 set_input_delay {*}$smp -min 0 $smp_inputs
 set_output_delay {*}$smp -max 600 $smp_outputs
 set_output_delay {*}$smp -min 0 $smp_outputs
+
+# scan_in reaches only the SI pins of the chains' first flops, which scan_en
+# at 0 leaves unused in this mode, so its setup is not timed here; its hold
+# is, as at every clocked port. The equivalence check of the lane, with
+# scan_en held at 0, proves that no register depends on scan_in.
+set_false_path -setup -from [get_ports scan_in*]
 
 # lane_id is tied at the top right at the pin and never switches, so it has
 # no hop delay, only that of the tie cell. It is timed on clk_smp so that no

@@ -1,8 +1,10 @@
 include = "signoff/dfe_lane.limits.toml"
 design = "designs/dfe_lane.json"
 
-# The top divides clk_h and clk_q from clk_smp in a fixed phase.
-related_clocks = [["clk_smp", "clk_h", "clk_q"]]
+# The top divides clk_h and clk_q from clk_smp in a fixed phase. In shift its
+# root muxes put scan_clk on all three pins, which the constraints time as
+# one clock for each pin.
+related_clocks = [["clk_smp", "clk_h", "clk_q"], ["scan_clk", "scan_clk_h", "scan_clk_q"]]
 
 [files]
 synth = "build/dfe_lane/synth/dfe_lane.v"
@@ -31,6 +33,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement; the RTL ties scan_out low"
+
+# SCAN CLOCKS
+# scan_clk as it reaches the clk_h and clk_q pins, with the limits of scan_clk.
+[[timing.clock]]
+name = "scan_clk_h"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = "scan_clk_q"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
 
 # PORTS
 # Every port is launched or captured on the top's spine, whose part of each

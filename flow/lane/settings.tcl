@@ -11,7 +11,7 @@ set thread_count 6
 # FLOORPLAN
 set start_utilization 0.54              ;# cells with scan plus the SRAM, over the core
 set width_over_height 0.5
-set frozen_outline {}                   ;# {width height} in um, set at RTL freeze
+set frozen_outline {51.786 103.140}     ;# um, the specification's outline
 set macro_halo 3.0                      ;# rows kept clear west and north of the SRAM
 set tap_distance 25                     ;# the kit allows 30 um from any cell to a tap
 set pin_layers {M3 M5}
@@ -56,7 +56,7 @@ set clock_skew_limit 25
 set tree_insertion {clk_smp 250 clk_h 250 clk_q 250}
 set tree_estimate_excess 8
 set setup_margin 10
-set hold_margin 8                      ;# sign-off extracts its own wires, one corner at a time
+set hold_margin 10                     ;# sign-off reads FF hold 2 ps worse than the flow's extraction
 
 # The kit's delay cells are barred with the other weak cells by *xp*. Hold repair takes
 # them, because they need a third of the buffers that BUFx2 does for the same delay.
@@ -68,7 +68,8 @@ set route_adjustment 0.25
 
 # ECO
 # The routed lane gets a repair round when an extracted hold slack falls under this (ps).
-set eco_hold_margin 2
+# Sign-off reads FF hold up to 2 ps worse, and the lane must keep 6 ps there alone.
+set eco_hold_margin 9
 
 # FINISH
 # Every row gap is filled, with decoupling cells where they fit, in each threshold

@@ -46,34 +46,29 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'} {text}")
         failures += not passed
 
-    func_text = open(args.func_sdc).read()
-    lags = {"func": sdc_dict(func_text, "pin_lag"), "shift": sdc_dict(open(args.shift_sdc).read(), "pin_lag")}
-    ranges = sdc_dict(func_text, "lag_range")
+    texts = {"func": open(args.func_sdc).read(), "shift": open(args.shift_sdc).read()}
+    lags = {mode: sdc_dict(text, "pin_lag") for mode, text in texts.items()}
+    ranges = {mode: sdc_dict(text, "lag_range") for mode, text in texts.items()}
     for path in args.results:
         session = results(path)
         if not session.get("end") or "corner" not in session or "mode" not in session:
             item(False, f"{path} is incomplete")
             continue
         corner, mode = session["corner"], session["mode"]
-        if corner not in lags[mode] or corner not in ranges:
+        if corner not in lags[mode] or corner not in ranges[mode]:
             item(False, f"{corner} {mode}: the lane constraints give no figure for this corner")
             continue
-        window = ranges[corner]
+        window = ranges[mode][corner]
         for clock in DIVIDED:
             measured = session.get(clock)
             if measured is None or clock not in lags[mode][corner]:
                 item(False, f"{corner} {mode} {clock}: no lag in {path} or in the constraints")
                 continue
             lag = lags[mode][corner][clock]
-            if mode == "func":
-                low, high = lag - window["setup"], lag + window["hold"]
-                item(measured["early"] >= low and measured["late"] <= high,
-                     f"{corner} func {clock}: flat lag {measured['early']:.1f} to {measured['late']:.1f} ps "
-                     f"(mean {measured['mean']:.1f}), constraints {low:.1f} to {high:.1f} ps")
-            else:
-                item(abs(measured["mean"] - lag) <= window["hold"] / 2,
-                     f"{corner} shift {clock}: flat mean lag {measured['mean']:.1f} ps, constraints {lag:.1f} ps, "
-                     f"within {window['hold'] / 2:.1f} ps")
+            low, high = lag - window["setup"], lag + window["hold"]
+            item(measured["early"] >= low and measured["late"] <= high,
+                 f"{corner} {mode} {clock}: flat lag {measured['early']:.1f} to {measured['late']:.1f} ps "
+                 f"(mean {measured['mean']:.1f}), constraints {low:.1f} to {high:.1f} ps")
     print(f"lag: {failures} failed")
     return 1 if failures else 0
 
