@@ -505,30 +505,38 @@ insertion to every top register for no gain at the lane.
 Each divided clock runs on a trunk of its own, so the lag differs between
 lanes and the top's 5% derates widen it further. The lane's constraints add
 the rest of that range as uncertainty on every crossing between two of the
-three clocks. Sign-off reads one corner a session and names it in
-SIGNOFF_CORNER, and the lane's layout flow reads each corner's modes the
-same way. The lane's timing views leave the source latency and the range out,
-because the top propagates its own clocks to the lane pins.
+three clocks. In shift the top's root multiplexers put scan_clk on all three
+pins, and the lane's shift constraints create it once for each pin (scan_clk,
+scan_clk_h, scan_clk_q) so that the same lag and range apply. Sign-off reads
+one corner a session and names it in SIGNOFF_CORNER, and the lane's layout
+flow reads each corner's modes the same way. The lane's timing views leave
+the source latency and the range out, because the top propagates its own
+clocks to the lane pins.
 
-====== ============== ============== ================ ==============
-corner clk_h lag (ps) clk_q lag (ps) range (ps)       shift lag (ps)
-====== ============== ============== ================ ==============
-SS     62.8           61.3           51               50.9, 48.9
-TT     45.1           43.6           39               38.1, 36.3
-FF     34.5           33.1           32               30.3, 28.7
-====== ============== ============== ================ ==============
+====== ===== ============== ============== ==========
+corner mode  clk_h lag (ps) clk_q lag (ps) range (ps)
+====== ===== ============== ============== ==========
+SS     func  65.7           66.7           56
+TT     func  47.7           47.7           44
+FF     func  37.0           36.5           37
+SS     shift 56.1           57.2           70
+TT     shift 42.1           42.2           53
+FF     shift 33.8           33.4           43
+====== ===== ============== ============== ==========
 
-The lags are the mean over the eight lanes in the flat timing of run
-flat-route-2, and the range is the larger of runs flat-route-1 and
-flat-route-2, taken as the late lag less the mean or the mean less the early
-lag, whichever is larger. ``make timing-lag`` checks that the flat timing of
-the current layouts stays inside these figures.
+The lag moves by up to 7 ps from one routed top to the next, because the
+top's trees follow each new lane view. The lags are therefore the mean over
+the eight lanes and over the flat timing of runs flat-route-1 to
+flat-route-4. The range is the late lag less the mean, or the mean less the
+early lag, whichever is larger, over every lane and those runs, plus 2 ps.
+``make timing-lag`` checks that the flat timing of the current layouts stays
+inside these figures.
 
 The top brings clk_smp to the farthest lane pin in at most 300 ps at SS.
-In run flat-route-3 the flat clock report reads 506 ps of clk_smp insertion
-and 510 and 513 ps of clk_h and clk_q at lane flops at SS, against limits of
+In run flat-route-5 the flat clock report reads 507 ps of clk_smp insertion
+and 495 and 502 ps of clk_h and clk_q at lane flops at SS, against limits of
 600 and 715 ps, and an arrival difference at crossing registers of at most
-30 ps at SS against 100 ps. SRAM clock pins hang on the register tree of
+46 ps at SS against 100 ps. SRAM clock pins hang on the register tree of
 their domain.
 
 Budgets
