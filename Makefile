@@ -117,14 +117,18 @@ function-top:
 
 # The whole sign-off from the final layouts, lane first because the top
 # reads its views, then the project's own checks and their failing cases.
-SIGNOFF_STEPS := signoff-lane signoff-top phase xprop scan timing-lag timing-flat timing-clocks timing-ratio timing-size \
-  phase-bad xprop-bad scan-bad timing-lag-bad timing-flat-bad timing-clocks-bad timing-ratio-bad timing-size-bad
+# SIGNOFF_FLAGS passes --release or --record to both levels' runs.
+SIGNOFF_STEPS := signoff-lane signoff-top phase xprop scan timing-lag timing-flat timing-clocks timing-ratio \
+  timing-size ratio-report timing-endpoints handoff handoff-check \
+  phase-bad xprop-bad scan-bad timing-lag-bad timing-flat-bad timing-clocks-bad timing-ratio-bad timing-size-bad \
+  ratio-report-bad timing-endpoints-bad handoff-check-bad
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-lane signoff-top
 signoff-lane: build/dfe_lane/pnr/5_final.gds
-	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-top: build/panaca_dfe/pnr/5_final.gds
-	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
