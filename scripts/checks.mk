@@ -91,20 +91,86 @@ define expect_fail
 endef
 
 # CLOCK PHASE
+# The netlist runs take the final layouts of both levels as they stand when
+# the run starts. Databases, parasitics and the lane's timing views are copied
+# first, so that a layout written during the run cannot mix two versions, and
+# each level's netlist and delay files are written from that copy.
 PHASE_DIR := $(CHECKS_DIR)/phase
+PHASE_LAYOUT := $(PHASE_DIR)/layout
 PHASE_BENCH := scripts/phase/phase_monitor.sv scripts/phase/phase_tb.sv
+PHASE_CORNERS := ss ff
+PHASE_TIMED_SEEDS ?= $(CHECK_SEEDS)
 
+# A timed run takes about 10 ms of wall time for each clk_smp cycle, so it
+# keeps every fixed list of resets and fewer random ones. The timed failing
+# case stops after a few random resets.
+PHASE_TIMED_ARGS := +random_pulses=4 +mixed_pulses=6
+PHASE_BAD_TIMED_ARGS := +random_only=1 +random_pulses=2 +mixed_pulses=4
+
+.PHONY: phase-timed phase-tools phase-bad-rtl phase-bad-timed phase-bad-late
+
+phase: phase-rtl phase-netlist phase-timed
+phase-rtl: phase-rtl-x $(addprefix phase-rtl-random-,$(CHECK_SEEDS))
+phase-netlist: $(addprefix phase-netlist-random-,$(CHECK_SEEDS))
+phase-timed: $(addprefix phase-timed-ss-,$(PHASE_TIMED_SEEDS)) phase-timed-ff-1
+phase-bad: phase-bad-rtl phase-bad-timed phase-bad-late
+
+# Timed runs keep the cells' delay paths, which the zero-delay form of the
+# simulator command turns off, and take the delays of one SDF file for each
+# instance of a level.
+PHASE_TOOLS := check_sim_timed sim_sdf
+
+phase-tools: checks-tools
+	@$(foreach name,$(PHASE_TOOLS),$(if $(value $(name)),,echo "FAIL phase: tools/tools.mk defines no $(name)"; exit 1;)) true
+
+phase-timed-%: check_sim = $(check_sim_timed)
+phase-bad-timed: check_sim = $(check_sim_timed)
+
+# FINAL LAYOUTS
+# $(call phase_delays,LEVEL,MACRO VIEWS) writes the netlist of one level and
+# its delay file at each corner. The views may name the corner as $$corner.
+define phase_delays
+	@for corner in $(PHASE_CORNERS); do \
+	  PHASE_CORNER=$$corner PHASE_DB=$(PHASE_LAYOUT)/$(1).odb PHASE_SPEF=$(PHASE_LAYOUT)/$(1).spef \
+	    PHASE_LIBS="$(2)" PHASE_NETLIST=$(PHASE_LAYOUT)/$(1).v PHASE_SDF=$(PHASE_LAYOUT)/$(1).$$corner.sdf \
+	    $(PNR) scripts/phase/layout_delays.tcl > $(PHASE_LAYOUT)/$(1).$$corner.log 2>&1 \
+	    || { tail -5 $(PHASE_LAYOUT)/$(1).$$corner.log; echo "FAIL phase: no delays of $(1) at $$corner"; exit 1; }; \
+	done
+endef
+
+$(PHASE_LAYOUT)/layouts.txt: PNR_THREADS := 2
+$(PHASE_LAYOUT)/layouts.txt: checks-tools FORCE
+	@for level in panaca_dfe dfe_lane; do \
+	  [ -f build/$$level/pnr/5_final.odb ] || { echo "FAIL phase: no final layout in build/$$level/pnr"; exit 1; }; \
+	done
+	@rm -rf $(PHASE_LAYOUT) && mkdir -p $(PHASE_LAYOUT)
+	@cp build/panaca_dfe/pnr/5_final.odb $(PHASE_LAYOUT)/panaca_dfe.odb
+	@cp build/panaca_dfe/pnr/5_final.spef $(PHASE_LAYOUT)/panaca_dfe.spef
+	@cp build/dfe_lane/pnr/5_final.odb $(PHASE_LAYOUT)/dfe_lane.odb
+	@cp build/dfe_lane/pnr/dfe_lane.ss.spef $(PHASE_LAYOUT)/dfe_lane.spef
+	@cp build/dfe_lane/pnr/dfe_lane.ss.lib build/dfe_lane/pnr/dfe_lane.ff.lib $(PHASE_LAYOUT)/
+	$(call phase_delays,dfe_lane,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib)
+	$(call phase_delays,panaca_dfe,$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PHASE_LAYOUT)/dfe_lane.$$corner.lib)
+	@for corner in $(PHASE_CORNERS); do \
+	  python3 scripts/phase/sdf_zero_paths.py $(PHASE_LAYOUT)/panaca_dfe.$$corner.sdf \
+	    $(PHASE_LAYOUT)/panaca_dfe.$$corner.top.sdf dfe_lane || exit 1; \
+	done
+	@cd $(PHASE_LAYOUT) && sha256sum panaca_dfe.odb dfe_lane.odb > $(@F)
+	@echo "netlists and delays: final layouts build/panaca_dfe/pnr/5_final.odb and build/dfe_lane/pnr/5_final.odb"
+	@sed 's/^/  /' $@
+
+# RUNS
 $(PHASE_DIR)/rtl.f: checks-tools $(CHECK_CELLS) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_RTL) $(CHECK_MACROS) $(CHECK_CELLS) $(PHASE_BENCH) > $@
 
-$(PHASE_DIR)/netlist.f: PNR_THREADS := 2
-$(PHASE_DIR)/netlist.f: checks-tools $(CHECK_CELLS) FORCE
-	$(call netlist_list,$(PHASE_DIR)/netlist)
-	@{ cat $(PHASE_DIR)/netlist/netlists.f; printf '%s\n' $(CHECK_MACROS) $(CHECK_CELLS) $(PHASE_BENCH); } > $@
+$(PHASE_DIR)/netlist.f: $(PHASE_LAYOUT)/layouts.txt $(CHECK_CELLS)
+	@printf '%s\n' $(PHASE_LAYOUT)/panaca_dfe.v $(PHASE_LAYOUT)/dfe_lane.v $(CHECK_MACROS) $(CHECK_CELLS) \
+	  $(PHASE_BENCH) > $@
 
-phase-rtl: phase-rtl-x $(addprefix phase-rtl-random-,$(CHECK_SEEDS))
-phase-netlist: $(addprefix phase-netlist-random-,$(CHECK_SEEDS))
+# $(call phase_sdf,CORNER) gives the top and every lane their delay files.
+phase_sdf = $(call sim_sdf,phase_tb.dut,$(PHASE_LAYOUT)/panaca_dfe.$(1).top.sdf) \
+  $(foreach lane,0 1 2 3 4 5 6 7,$(call sim_sdf,phase_tb.dut.u_lane$(lane),$(PHASE_LAYOUT)/dfe_lane.$(1).sdf))
 
 phase-rtl-x: $(PHASE_DIR)/rtl.f
 	$(call check_run,phase RTL from an unknown state,$(PHASE_DIR)/rtl_x.log,phase_tb,$<,1,,PHASE PASS)
@@ -117,13 +183,38 @@ phase-netlist-random-%: $(PHASE_DIR)/netlist.f
 	$(call check_run,phase netlist from random state $*,$(PHASE_DIR)/netlist_random_$*.log,phase_tb,$<,$*, \
 	  $(call sim_random_cells,$*) $(call sim_define,NETLIST),PHASE PASS)
 
-# The check must fail when the clk_q root runs one clk_smp cycle late.
-phase-bad: checks-tools $(CHECK_CELLS)
+# phase-timed-CORNER-SEED
+phase-timed-%: $(PHASE_DIR)/netlist.f phase-tools
+	$(call check_run,phase netlist with $(word 1,$(subst -, ,$*)) delays from random state $(word 2,$(subst -, ,$*)), \
+	  $(PHASE_DIR)/timed_$*.log,phase_tb,$<,$(word 2,$(subst -, ,$*)), \
+	  $(call sim_random_cells,$(word 2,$(subst -, ,$*))) $(call sim_define,NETLIST) $(call sim_define,TIMED) \
+	  $(call phase_sdf,$(word 1,$(subst -, ,$*))) $(PHASE_TIMED_ARGS),PHASE PASS)
+
+# FAILING CASES
+# The check must fail when the clk_q divider leaves its hold one clk_smp edge
+# after the clk_h divider, on RTL and on the timed final netlists.
+PHASE_RELEASE_FAULT := ^phase clock roots: .*clk_q without clk_h
+
+phase-bad-rtl: checks-tools $(CHECK_CELLS)
+	@mkdir -p $(PHASE_DIR)
+	@printf '%s\n' $(TOP_RTL) $(CHECK_MACROS) $(CHECK_CELLS) $(PHASE_BENCH) tests/cases/phase_release_apart.sv \
+	  > $(PHASE_DIR)/bad_rtl.f
+	$(call expect_fail,phase-bad-rtl,$(PHASE_DIR)/bad_rtl.log,phase_tb,$(PHASE_DIR)/bad_rtl.f, \
+	  $(call sim_define,PHASE_FAULT),PHASE PASS,$(PHASE_RELEASE_FAULT))
+
+phase-bad-timed: $(PHASE_DIR)/netlist.f phase-tools
+	@{ cat $<; echo tests/cases/phase_release_apart.sv; } > $(PHASE_DIR)/bad_timed.f
+	$(call expect_fail,phase-bad-timed,$(PHASE_DIR)/bad_timed.log,phase_tb,$(PHASE_DIR)/bad_timed.f, \
+	  $(call sim_random_cells,1) $(call sim_define,NETLIST) $(call sim_define,TIMED) $(call sim_define,PHASE_FAULT) \
+	  $(call phase_sdf,ss) $(PHASE_BAD_TIMED_ARGS),PHASE PASS,$(PHASE_RELEASE_FAULT))
+
+# The check must also fail when the clk_q root runs one clk_smp cycle late.
+phase-bad-late: checks-tools $(CHECK_CELLS)
 	@mkdir -p $(PHASE_DIR)
 	@printf '%s\n' $(TOP_RTL) $(CHECK_MACROS) $(CHECK_CELLS) $(PHASE_BENCH) tests/cases/phase_clk_q_late.sv \
-	  > $(PHASE_DIR)/bad.f
-	$(call expect_fail,phase-bad,$(PHASE_DIR)/bad.log,phase_tb,$(PHASE_DIR)/bad.f,$(call sim_define,PHASE_FAULT), \
-	  PHASE PASS,^phase clock roots: .*clk_q without clk_h)
+	  > $(PHASE_DIR)/bad_late.f
+	$(call expect_fail,phase-bad-late,$(PHASE_DIR)/bad_late.log,phase_tb,$(PHASE_DIR)/bad_late.f, \
+	  $(call sim_define,PHASE_FAULT),PHASE PASS,^phase clock roots: .*clk_q without clk_h)
 
 # FOUR-STATE RESET
 XPROP_DIR := $(CHECKS_DIR)/xprop
