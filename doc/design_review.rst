@@ -196,6 +196,41 @@ Findings
      - The minimum length of rst_n goes from 8 to 72 clk_smp cycles.
      - Check xprop-netlist fails at 8 and 70 cycles and passes at 72, 100
        and 300 (checks-1). The bench powers up with 72 cycles or more.
+   * - C3
+     - Bench bound of table plus one. The bench counted every response one
+       clk_cfg edge above the table and allowed the figure plus one, so a
+       log read that waited an extra clk_q cycle passed (mutants lane 98,
+       top 94 and 106). The table's reset rows gave only late totals for the
+       longest access, and its log row the bound of a read that waits.
+     - medium
+     - The bench counts clk_cfg periods from the edge that takes the request
+       and holds each class to its figure. The table splits frozen (9) and
+       logging (10) log reads and gives, after each reset, the edge that
+       takes the request (14, 4, 11) with the late figures beside. The log
+       run uses a 4.95 ns clk_cfg so that its phase slides.
+     - ``make bench-bound-bad`` fails the log run at 10 edges against 9, as
+       required. All eleven runs pass, and the log run now catches mutants
+       lane 98 and top 94 and 106 (mutants-2).
+   * - C4
+     - A clear cut by rst_n was unspecified. The clear goes on through the
+       drain and stops with the clocks, so the accumulators are left partly
+       zeroed, while the notes said only that the SRAMs keep their contents.
+     - low
+     - The interface notes state the outcome: addresses not reached keep
+       their values, CORR_CTRL reads 0, and software writes the clear again.
+     - Test corr: rst_n 160 cycles into a clear, accumulators on both sides
+       of its stop against the model. Passes on the RTL.
+   * - C5
+     - Reads of values that the design updates itself were unspecified on
+       the edge of the update: COEF_j against an estimator update, CORR_CTRL
+       and CORR_SWEEPS against the engine.
+     - low
+     - The interface notes state that each read takes the value held before
+       the clk_q edge that samples it, and that an update on that edge shows
+       in a later read.
+     - Tests workload, registers and overwrite (reads of adapting
+       coefficients), corr (CORR_SWEEPS and CORR_CTRL during sweeps and
+       clears), all against the model. Pass on the RTL.
 
 Return path
 -----------

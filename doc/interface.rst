@@ -247,42 +247,81 @@ Rules that a testbench can check:
 Response times
 ~~~~~~~~~~~~~~
 
-Times are counted in clk_cfg edges, from the first edge that samples cfg_req
-high to the edge that raises cfg_ack. They hold for every phase of clk_q
-against clk_cfg. The late column allows each synchronizer of the bridge one
-more cycle to resolve.
+The bridge takes a request on the first edge of clk_cfg that samples cfg_req
+high while it is idle. Outside the resets that is simply the first edge that
+samples cfg_req high. A response time is the number of clk_cfg periods from
+the edge that takes the request to the edge that raises cfg_ack, so an
+acknowledge on the very next edge would count 1. The figures hold for every
+phase of clk_q against clk_cfg and for a clk_cfg period within 1% of 5 ns.
+The late column allows each synchronizer of the bridge one more cycle to
+resolve.
 
-=================================================== ======================== =====
+=================================================== ======================== ======
 access                                              edges                    late
-=================================================== ======================== =====
+=================================================== ======================== ======
 top register, unmapped top address, accumulator     6                        8
 high half, any write to the ACC window
-accumulator low half                                7, or 8 when the engine  10
+accumulator low half                                7, or 8 when the engine  9, 10
                                                     writes that address in
                                                     the read cycle
 lane register, unmapped lane offset, log-window     7                        9
 high half
-log-window low half                                 10                       12
-=================================================== ======================== =====
+log-window low half of a frozen log                 9                        11
+log-window low half while the lane logs             10                       12
+=================================================== ======================== ======
+
+The acknowledge level of the clk_q half rises on clk_q edge k after the edge
+that takes the request, with k = 4 for a top access, 6 for a lane register or
+an accumulator read, 8 for a log read, and one more for a read that waits
+for an SRAM port. cfg_ack then rises on the third clk_cfg edge after that
+level, which gives at most ceil(4k / 5) + 2 edges. No access takes fewer
+than 5.
+
+A log is frozen here when LOG_CTRL.freeze was set by a reset or by a write
+acknowledged before the request. Such a read finds the SRAM port free. The
+earlier table gave 10 for every low-half log read, which is the bound of a
+read that meets a log write and waits one clk_q cycle. It let a read of a
+frozen log that waited for no reason pass, so the row is now split.
 
 The edges around the handshake and the resets:
 
-=================================================== ======================== ============
-case                                                counted from             edges
-=================================================== ======================== ============
-cfg_ack falls, at most                              first edge that samples  4 (6 late)
+=================================================== ======================== ===== =====
+case                                                counted from             edges late
+=================================================== ======================== ===== =====
+cfg_ack falls, at most                              first edge that samples  4     6
                                                     cfg_req low
-earliest edge that can sample a new request         first edge that samples  8
+request taken, at the earliest                      first edge that samples  8     8
                                                     rst_cfg_n high
-any access completed, request present when          first edge that samples  31
-rst_cfg_n rises                                     rst_cfg_n high
-request outstanding across rst_n, completed         reset_done rising        17
-first access after both resets, completed           reset_done rising        25
-=================================================== ======================== ============
+request present when rst_cfg_n rises, taken at the  first edge that samples  14    16
+latest                                              rst_cfg_n high
+request held across rst_n, taken at the latest      reset_done rising        4     5
+request held across both resets, taken at the       reset_done rising        11    12
+latest
+=================================================== ======================== ===== =====
 
-The bound after both resets adds the idle wait of the bridge (8 edges) to
-the bound across rst_n. reset_done is internal, and its edges after rst_n
-are given in the specification, section Resets.
+A request taken after a reset is then acknowledged within its figure of the
+first table, counted from the edge that takes it. The counts from
+reset_done rising, which is not an edge of clk_cfg, are the clk_cfg edges
+after it.
+
+- After rst_cfg_n the bridge counts 8 edges with the clk_q half idle and
+  reset_done seen high, and takes the request on the edge after. An access
+  that the reset cut can still end in clk_q and restart that count. Its
+  acknowledge level is then up for one clk_q cycle only, at most clk_q edge
+  9 after the cut request was taken, which puts the latest edge that takes
+  the new request at 14.
+- Across rst_n, reset_done reaches clk_cfg through two synchronizer edges,
+  a withdrawn request leaves its withdrawal on the edge after, and the
+  request is taken on the fourth edge.
+- After both resets the count of 8 idle edges starts only once reset_done is
+  seen, and the request is taken on the eleventh edge.
+
+The earlier table gave only completion bounds, with the late allowance and
+the longest access folded in (31 edges from rst_cfg_n, 17 and 25 from
+reset_done). Against those an access that took several edges too many after
+a reset still passed, so the table now gives the edge that takes the request
+and leaves the rest to the access's own figure. reset_done is internal, and
+its edges after rst_n are given in the specification, section Resets.
 
 Registers
 ---------
@@ -554,6 +593,9 @@ the register port.
 - Clearing CORR_CTRL.enable mid-sweep lets the updates under way be written
   and holds the sweep at its address. Setting it again continues from there
   once S and P are both valid again.
+- CORR_CTRL and CORR_SWEEPS are read on the clk_q edge that starts the
+  access, with the values held before that edge. A sweep that ends on that
+  edge, or a clear that starts or ends there, shows only in a later read.
 
 Coefficient writes and adaptation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,6 +620,9 @@ Coefficient writes and adaptation
   one in a later stage.
 - A snapshot taken in the cycle of a coefficient write logs either the old
   or the new value.
+- A read of COEF_j takes the coefficient register on the clk_q edge that
+  ends the lane's reg_sel cycle, with the value held before that edge. An
+  update that reaches the register on that edge shows only in a later read.
 
 Resets
 ------
@@ -598,6 +643,10 @@ clk_smp edge. The registers are reset only after the drain.
 - out_valid stays low until valid rows arrive after reset_done rises again.
 - The contents of the log SRAM and the accumulator SRAMs are kept, because
   they have no reset. Software clears the accumulators after power-up.
+- A clear under way when rst_n falls goes on through the drain and stops
+  with the clocks. Addresses that it has not reached by then keep their
+  values, CORR_CTRL reads 0 after the reset, and software writes the clear
+  again.
 
 A register request can meet rst_n in any phase. Its outcome:
 
@@ -647,3 +696,113 @@ Both resets
 With rst_n and rst_cfg_n low together, each part behaves as above. A request
 raised in the first clk_cfg cycle after both have risen waits for reset_done
 and the idle wait of the bridge, and is then performed once.
+
+Test plan
+---------
+
+The top-level testbench checks every output against the reference model in
+each run, and every register access against its response time above. Runs
+are named by ``+test=NAME``. ``make bench`` runs the list of the design's
+JSON file, ``make bench-random`` runs it again from three random start
+states of every register of the design, and ``make bench-bound-bad`` passes
+only when the response-time check fails on a lane whose log reads wait one
+clk_q cycle too many (tests/cases).
+
+The runs at 5 ns see clk_cfg in four fixed phases against clk_q. The log run
+uses a clk_cfg period of 4.95 ns, within 1% of the specified one, so that
+the phase slides through every value. There a log read that waits twice for
+the SRAM port takes 11 edges, which a 5 ns clk_cfg never shows.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================== =========================================
+rule                                            test
+=============================================== =========================================
+log read against a log write on the SRAM port   log: reads at the smallest decimation in
+                                                every lane held to 10 edges, reads of
+                                                frozen logs held to 9
+read of a log word being written                log: each word read against the
+                                                coefficient sets of its time
+freeze written during a snapshot                log: six snapshots of lane 2 after freeze
+LOG_CTRL write against a snapshot due           log: pointer rates at decimations 0 and 5,
+                                                lane 0 passes counted from LOG_STATUS
+coefficient write against a snapshot            log: each coefficient of lane 0 written
+                                                while it logs, the next word read
+accumulator read against the engine's write     corr: reads aimed at the address written
+of that address                                 in the read cycle, held to 8 edges when
+                                                they wait and 7 otherwise
+accumulator read against the sweep, updates     corr: back-to-back reads during sweeps,
+under way and the 64-bit holding register       both halves, sums against the model
+clear against updates under way                 corr, registers
+accumulator read during a clear                 corr: four accumulators, zero or their
+                                                value before the clear
+clear written while one runs                    corr: second clear, CORR_CTRL polled
+                                                against the model
+clear against rst_n                             corr: rst_n 160 cycles into a clear,
+                                                accumulators on both sides of its stop
+enable cleared and set mid-sweep                corr
+CORR_CTRL and CORR_SWEEPS reads against the     corr, registers
+engine
+COEF_j write against an update of the same      overwrite: every coefficient of lanes 1
+coefficient                                     and 6 written while they adapt on valid
+                                                rows, then read back
+COEF_j write to a frozen coefficient            overwrite, registers
+COEF_j read against an update                   workload, registers, overwrite: reads of
+                                                adapting coefficients
+EST_FREEZE, MU and PREF writes against an       registers (EST_FREEZE written with valid
+update under way                                rows), overwrite
+register access against rst_n                   reset_smp
+register access against rst_cfg_n               reset_cfg
+register access against both resets             reset_both
+request raised during the drain, hold or        reset_smp, reset_both: requests raised on
+release                                         the edge that ends the reset
+request present when rst_cfg_n rises            reset_cfg: every other cut keeps cfg_req
+                                                high
+low-half read cut by a reset                    reset_smp, reset_cfg: log reads cut, then
+                                                read again from the low half
+=============================================== =========================================
+
+Reset rules
+~~~~~~~~~~~
+
+=============================================== =========================================
+rule                                            test
+=============================================== =========================================
+rst_n alone                                     reset_smp, gaps, mixed, corr
+rst_cfg_n alone                                 reset_cfg
+each reset in mid-traffic                       reset_smp, reset_cfg, reset_both: valid
+                                                ADC rows and register transfers under way
+an access in the first cycle after each reset   reset_smp: cfg_req raised as rst_n rises;
+ends                                            reset_cfg: sampled on the first edge that
+                                                samples rst_cfg_n high; reset_both: raised
+                                                as the later reset ends
+minimum length alone                            reset_smp (rst_n of 72 cycles), reset_cfg
+                                                (rst_cfg_n of 4)
+minimum length together                         power-up of every run (72 and 4),
+                                                reset_both every fourth step
+from a random start state                       ``make bench-random``, all runs from three
+                                                random starts
+each cycle of a transfer between clocks         reset_smp: rst_n in each of 60 clk_smp
+                                                cycles of a write and every other cycle
+                                                of a log read; reset_cfg: rst_cfg_n in
+                                                each of 16 clk_cfg cycles of a write and
+                                                of a log read; reset_both: both in each
+                                                of 16 clk_cfg cycles of a write
+=============================================== =========================================
+
+Gaps:
+
+- No accumulator read meets a reset. The reset runs do not follow the
+  correlation engine, so a low-half accumulator read cut by rst_n or
+  rst_cfg_n is untested. The log reads cut by both resets cover the same
+  paths of the bridge and the register bus.
+- The random start states are checked by ``make bench-random`` on the RTL and
+  by sign-off's netlist runs, not by sign-off's bench on the RTL.
+- Simulation resolves every synchronizer in one cycle, so the late figures
+  are never reached and are not checked.
+- After rst_cfg_n alone the runs reach 21 edges, where a log read may take 24
+  (taken by edge 14, then 10). After rst_n and after both resets they reach
+  the bounds of the accesses that they make.
+- Only rst_n gets pulses shorter than its minimum (8 to 12 cycles), and only
+  after a complete reset, as the specification allows.
