@@ -196,6 +196,39 @@ Findings
      - The minimum length of rst_n goes from 8 to 72 clk_smp cycles.
      - Check xprop-netlist fails at 8 and 70 cycles and passes at 72, 100
        and 300 (checks-1). The bench powers up with 72 cycles or more.
+   * - C1
+     - Flat hold at the lane boundary. The lane's constraints timed its
+       three clock pins as aligned, while the top brings clk_h and clk_q to
+       the lane pins 62 to 70 ps after clk_smp at SS (the divider's gate,
+       buffer and multiplexer) and the lane's divided trees were only 42 to
+       45 ps shorter. Flat hold missed by 22.0 ps at FF on 573 clk_smp
+       into clk_h and clk_q paths inside the lanes (flat-route-1), which the
+       lane's own repair and sign-off never saw.
+     - high
+     - The lane's constraints give clk_h and clk_q the top's lag at the
+       pins as source latency for the corner being timed, and its range
+       over lanes and routes, with the top's derates, as uncertainty on
+       every crossing of the three clocks, in func and shift. The lane
+       builds all three trees to one arrival, so its divided trees are
+       shorter by the lag, made of clk_smp root buffers that track the
+       divider's cells over corners (specification, Clock distribution).
+       The plan's clock structure is unchanged.
+     - ``make timing-flat timing-clocks timing-ratio timing-lag``: flat
+       hold +11.3 ps at FF and +34.3 ps at SS in both modes, clk_smp into
+       the divided clocks +45 ps at FF, every lag inside the constraints
+       (flat-route-5). ``make timing-lag-bad`` fails on a lag outside them.
+   * - C2
+     - Top setup figure hidden by latch borrowing. Every top sign-off read
+       0.0 ps of setup, because a lockup latch after a lane's scan chain
+       borrows on a scan path in func, so the top's worst register and SRAM
+       path was never reported.
+     - low
+     - ``make timing-endpoints`` reports the worst setup over flop and SRAM
+       endpoints without borrowing, per mode and corner, and lists each
+       latch that borrows with its borrowed time.
+     - setup-endpoints-1: one latch (scan_lockup_lane_6) borrows 13.0 ps at
+       SS in func, and the top's flops and SRAMs keep +67.5 ps.
+       ``make timing-endpoints-bad`` fails on a tightened clock.
    * - C3
      - Bench bound of table plus one. The bench counted every response one
        clk_cfg edge above the table and allowed the figure plus one, so a
