@@ -136,8 +136,8 @@ signoff:
 # CI SET
 # Each step runs alone, so one failure does not hide the others. The closing
 # line counts them.
-CHECKS := function-lane function-top lane-place lane-check-floorplan lane-check-floorplan-bad \
-  equiv-lane equiv-lane-bad early-lane early-top
+CHECKS := function-lane function-top bench-random bench-bound-bad lane-place lane-check-floorplan \
+  lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top
 
 .PHONY: check
 check:
