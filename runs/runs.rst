@@ -42,4 +42,57 @@ top-signoff-3  panaca_dfe sign-off  0.0     0       +30.7   0         0     2,69
 top-signoff-4  panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   SIGNOFF PASS
 flat-route-1   flat       5_final   -0.0    0       -22.0   \-        \-    \-      FF hold, clk_smp into
                                                                                     clk_h and clk_q in lanes
+lane-route-3   dfe_lane   5_final   -0.6    \-      -132.5  0         0     \-      top's lag as source latency;
+                                                                                    shift budgets fell back to
+                                                                                    the ideal clock
+lane-route-4   dfe_lane   5_final   +5.7    0       +8.7    0         0     \-      constraints read again once
+                                                                                    every scene exists
+top-route-3    panaca_dfe 5_final   -0.0    0       +8.8    0         0     \-      on lane-route-4
+flat-route-2   flat       5_final   -0.0    0       -3.6    \-        \-    \-      clk_q into clk_h in lanes
+                                                                                    1 and 5 at FF
+lane-route-5   dfe_lane   5_final   +7.5    0       +7.5    0         0     2,415   range on all six crossings
+top-route-4    panaca_dfe 5_final   -0.0    0       +12.6   0         0     \-      on lane-route-5
+flat-route-3   flat       5_final   -0.0    0       +7.4    \-        \-    \-      every flat check passes
+lane-signoff-2 dfe_lane   sign-off  +9.5    0       +5.4    0         0     2,415   FAIL: sdc (shift latency on
+                                                                                    ports), die goal, record
+lane-route-6   dfe_lane   5_final   +14.8   0       +6.0    0         0     \-      outline fixed, scan_clk per
+                                                                                    pin; smp_i port hold
+lane-route-7   dfe_lane   5_final   +14.8   0       +11.3   0         0     \-      routed repair under 9 ps
+top-route-5    panaca_dfe 5_final   -0.0    0       +12.2   0         0     \-      on lane-route-7
+flat-route-4   flat       5_final   -0.0    0       +11.3   \-        \-    \-      lag check fails: lag moved
+                                                                                    up to 7 ps
+lane-route-8   dfe_lane   5_final   +6.3    0       +3.2    0         0     \-      four-run lag; scan_in
+                                                                                    squeezed in func
+lane-route-9   dfe_lane   5_final   +11.6   0       +11.0   0         0     2,449   scan_in setup dropped
+top-route-6    panaca_dfe 5_final   -0.0    0       +12.5   0         0     2,647   on lane-route-9
+flat-route-5   flat       5_final   -0.0    0       +11.3   \-        \-    \-      every flat check passes
+lane-signoff-3 dfe_lane   sign-off  +13.5   0       +11.2   0         0     2,449   FAIL: scan_in crossing
+                                                                                    without a bound
+lane-route-10  dfe_lane   3_cts     \-      \-      \-      \-        \-    \-      max delay on scan_in: stage
+                                                                                    check finds 3 endpoints
+lane-route-11  dfe_lane   5_final   +14.2   \-      -3044   0         0     \-      hold multicycle on the
+                                                                                    launch clock
+lane-route-12  dfe_lane   5_final   +24.6   0       +11.6   0         0     2,431   scan_in setup multicycle 2
+lane-signoff-4 dfe_lane   sign-off  +24.9   0       +9.9    0         0     2,431   SIGNOFF PASS, recorded
+top-route-7    panaca_dfe 5_final   -0.0    0       +10.6   0         0     \-      on lane-route-12
+flat-route-6   flat       5_final   -0.0    0       +10.6   \-        \-    \-      every flat check passes
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+
+Runs without a record of their own are described in the record of the flat
+run or sign-off that judged them: lane-route-4 and top-route-3 in
+flat-route-2, lane-route-5 and top-route-4 in flat-route-3, lane-route-6,
+lane-route-7 and top-route-5 in lane-signoff-2 and flat-route-4,
+lane-route-9 and top-route-6 in lane-route-8 and flat-route-5,
+lane-route-10 to lane-route-12 in lane-signoff-3, and top-route-7 in
+flat-route-6.
+
+Other records
+-------------
+
+- synthesis: cell counts and areas of both levels.
+- checks-1, checks-2: clock phase, four-state reset and scan shift.
+- phase-1: clock phase after every reset on the RTL and the final netlists.
+- mutants-1, mutants-2: mutant runs and the survivors' analysis.
+- setup-endpoints-1: the top's setup at flops and SRAMs without latch
+  borrowing.
+- handoff-1: the hand-off views of both levels and their checks.
