@@ -9,11 +9,9 @@ channelizer. It contains eight placed lanes (``dfe_lane``, 51.786 x
 rows, and four 128x64 register files at the spine center. The demodulator
 SoC places two copies, one per polarization.
 
-The design is not signed off. Each level passes its own sign-off run
-(lane-signoff-1, top-signoff-4), but flat timing across the hierarchy misses
-hold inside the lanes (run flat-route-1). The fix changes the lane's clock
-trees, so the clock arrivals, insertion delays and slacks quoted below are
-those of the named run and will change with the next layout of both levels.
+The figures below come from the layouts of runs lane-route-12 and
+top-route-7, timed flat in run flat-route-6, and the sign-off status is that
+of the release notes, Panaca-DFE release 1.0.
 
 Two copies in the SoC
 ---------------------
@@ -132,52 +130,47 @@ Arrivals inside the macro, in ps from the clock pin, with the 5% derate:
      - limit
      - run
    * - clk_smp at the lane clock pins
-     - 222.1 to 233.3
-     - not recorded
+     - 221.6 to 235.5
+     - 131.8 to 145.1
      - 300 (plan)
-     - top-route-2
-   * - clk_h at the lane clock pins
-     - 293.6 to 305.9
-     - not recorded
+     - top-route-7
+   * - lag of clk_h and clk_q behind clk_smp at the lane pins, mean
+     - 62.8, 68.2
+     - 35.3, 37.2
      -
-     - top-route-2
-   * - clk_q at the lane clock pins
-     - 296.8 to 309.0
-     - not recorded
-     -
-     - top-route-2
+     - flat-route-6
    * - insertion at lane flops, clk_smp
-     - 504.8
-     - 303.2
+     - 510.9
+     - 307.8
      - 600
-     - flat-route-1
+     - flat-route-6
    * - insertion at lane flops, worse of clk_h and clk_q
-     - 531.6
-     - 315.9
+     - 504.5
+     - 299.4
      - 715
-     - flat-route-1
+     - flat-route-6
    * - skew within a domain, worst
-     - 29.9
-     - 21.5
+     - 29.7
+     - 21.8
      - 100
-     - flat-route-1
+     - flat-route-6
    * - clk_smp against clk_h or clk_q at crossing registers
-     - 39.0
-     - 25.0
+     - 37.3
+     - 24.3
      - 100
-     - flat-route-1
-   * - clk_smp mean arrival at the top's registers
-     - 458
-     - not recorded
+     - flat-route-6
+   * - clk_smp at the top's registers
+     - 424.7 to 478.3
+     - 236.4 to 283.5
      -
-     - top-signoff-1
+     - top-route-7
 
-The last row is from the layout of the first top route, and no later record
-gives it. The divided clocks reach the lane pins about 70 ps (SS) and 40 ps
-(FF) after clk_smp, while the lane's own timing sees its three clock pins
-aligned. This is the cause of the flat hold miss. The fix written down in
-run flat-route-1 shortens the lane's clk_h and clk_q trees, so every figure
-in this table will change.
+The FF arrivals of top-route-7 come from the layout flow, which loads both
+corners in one session. The divided clocks reach the lane pins later than
+clk_smp, by the divider's gate, buffer and multiplexer. The lane's own
+constraints carry that lag and its range, and its trees are shorter by it
+(specification, Clock distribution), so the three clocks meet at the lane's
+crossing registers.
 
 Port budgets
 ------------
@@ -364,54 +357,40 @@ SoC. Band figures are from run flat-route-1.
 Views
 -----
 
-``make handoff`` builds the lane's views and the top's final layout and GDS.
-The constraints are the committed files under ``constraints/``. Corners are
-SS (0.63 V, 100 C), TT and FF. The top is timed at SS and FF.
+``make handoff`` builds the views of both levels into
+``build/handoff/dfe_lane/`` and ``build/handoff/panaca_dfe/``, and ``make
+handoff-check`` compares each with what it describes (run handoff-1).
+Corners are SS (0.63 V, 100 C), TT and FF.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 43 43
+=========== ============================================================
+view        both levels
+=========== ============================================================
+GDS         routed layout merged with the kit's cells (and, at the top,
+            the lanes); the SRAMs are empty cells
+LEF         abstract of the routed layout, pins on the die edge
+Liberty     one per corner, each written in a session of its own corner
+            from the func constraints without driving cells, source
+            latency or crossing uncertainty; the top's with the lanes as
+            their Liberty views of that corner
+netlist     final netlist without fill, decap and tap cells
+SPEF        one per corner; ASAP7 has one set of extraction rules, so the
+            three files hold the same wires
+SDC         func and shift constraints as committed
+=========== ============================================================
 
-   * - view
-     - lane, ``build/dfe_lane/pnr/``
-     - top, ``build/panaca_dfe/pnr/``
-   * - GDS
-     - ``5_final.gds``
-     - ``5_final.gds``, merged with the lanes and the kit's cells
-   * - LEF
-     - ``dfe_lane.lef``, abstract of the routed lane
-     - not built
-   * - Liberty
-     - ``dfe_lane.ss.lib``, ``.tt.lib``, ``.ff.lib``
-     - not built
-   * - netlist
-     - ``dfe_lane.final.v``, without fill and taps
-     - ``5_final.v``
-   * - SPEF
-     - ``dfe_lane.ss.spef``, ``.tt.spef``, ``.ff.spef``
-     - ``5_final.spef``, one file for every corner
-   * - DEF
-     - ``5_final.def``
-     - ``5_final.def``
-   * - SDC
-     - ``constraints/dfe_lane.func.sdc``, ``.shift.sdc``
-     - ``constraints/panaca_dfe.func.sdc``, ``.shift.sdc``
-
-- ASAP7 has one set of extraction rules, so the lane's three SPEF files
-  hold the same wires, and the top writes one.
-- Without a top LEF or Liberty, the SoC takes the die and pins from the
-  top's DEF and times the macro flat, as run flat-route-1 did, with the
-  lane netlist linked into the top's netlist for u_lane0 to u_lane7 and
-  each level's SPEF read by instance path.
-- The lane's Liberty views are written from its func constraints and see
-  its three clock pins aligned, so they miss the hold paths that flat timing
-  shows. Hold across the hierarchy must be judged flat.
+- The Liberty views' clock-to-output arcs carry no derate, while their
+  setup and hold arcs do. The SoC applies its own derates to the macro.
+- The lane's constraints carry the top's clock arrival at the lane pins
+  (source latency and crossing uncertainty, chosen by SIGNOFF_CORNER).
+  Those lines describe the top and are left out of the lane's views.
+- The constraints read the sign-off installation's helper that sets the
+  port budgets at the mean clock arrival. An SoC flow without that helper
+  must give the budgets the same reference.
 - The top's constraints declare clk_h and clk_q on the divider's clock
-  buffers (``u_clk_rst.u_h_buf.u_cell/Y`` and ``u_clk_rst.u_q_buf.u_cell/Y``)
-  and read the sign-off installation's helper that sets the port budgets at
-  the mean clock arrival. An SoC flow without that helper must give the
-  budgets the same reference.
-- The SRAMs have no layout and stay empty cells in every GDS.
+  buffers (``u_clk_rst.u_h_buf.u_cell/Y`` and ``u_clk_rst.u_q_buf.u_cell/Y``).
+- For flat timing, the lane netlist is linked into the top's netlist for
+  u_lane0 to u_lane7 and each level's SPEF read by instance path
+  (``make timing-flat``).
 
 Typical-only SRAM views
 -----------------------
@@ -435,13 +414,8 @@ has four consequences for the SoC's sign-off:
 Open items
 ----------
 
-- Flat timing misses hold inside the lanes, on paths from clk_smp registers
-  into clk_h and clk_q registers, by 22.0 ps at FF (573 endpoints in func,
-  578 in shift) and 18.3 ps at SS (run flat-route-1). The fix has no run
-  record yet.
-- The top has no LEF and no Liberty view.
-- Clock arrivals at the lane pins at FF and the clk_smp arrival at the top's
-  registers are not recorded for the current layout. The insertion of
-  clk_cfg and scan_clk is not recorded for any layout.
+- The insertion of clk_cfg and scan_clk is not recorded for any layout.
 - No IR analysis has used an SoC bump map, and no run was made on a
   mirrored copy.
+- The top's LEF and Liberty have not been read by an SoC flow, only
+  compared with the top's own layout and flat timing (run handoff-1).
