@@ -121,6 +121,13 @@ endef
 # project's own checks, without the cells' timing.
 check_sim = $(SIM) -f $(2) --top $(1) --seed $(3) -nospecify $(4)
 
+# $(call check_sim_timed,TOP,FILE LIST,SEED,OPTIONS) runs one testbench with
+# the cells' delay paths and without timing checks.
+check_sim_timed = $(SIM) -f $(2) --top $(1) --seed $(3) -notimingchecks $(4)
+
+# $(call sim_sdf,SCOPE,FILE) gives one instance the late delays of an SDF file.
+sim_sdf = -sdf max:$(1)=$(2)
+
 # Options: registers of one RTL module from a random start state, kit cell
 # registers of a netlist from a random start state, and a define.
 sim_random_rtl = --two-state=random:$(1) --two-state-module $(2)
