@@ -31,9 +31,9 @@ top-gds: $(TOP_PNR_DIR)/5_final.gds
 top-place-timing: $(TOP_PNR_DIR)/reports/2_place_timing_func.rpt $(TOP_PNR_DIR)/reports/2_place_timing_shift.rpt
 
 # CONTENT STAMPS
-# The lane's timing view is optional until it exists, so it enters the
-# stamps only when present. The clock tree needs both corners' views.
-TOP_LANE_VIEW = $(wildcard $(LANE_LIB))
+# Scan stitching reads the lane's SS view for the clock of each lane chain,
+# so placement needs it, and the clock tree needs both corners' views.
+TOP_LANE_VIEW = $(LANE_LIB)
 TOP_LANE_VIEWS = $(LANE_LIB) $(LANE_LIB_FF)
 
 $(eval $(call stamp_rule,$(TOP_PNR_DIR)/1_floorplan.sum,$(TOP_NETLIST) $(LANE_LEF) \
