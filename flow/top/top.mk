@@ -12,6 +12,7 @@ LANE_LIB_FF   ?= build/dfe_lane/pnr/dfe_lane.ff.lib
 # Pinned, so that a rebuild repeats the layout exactly
 TOP_THREADS   := 8
 TOP_PICTURE   ?= $(TOP_PNR_DIR)/2_place.png
+TOP_PICTURE_FINAL ?= $(TOP_PNR_DIR)/5_final.png
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 LANE_GDS      ?= build/dfe_lane/pnr/5_final.gds
@@ -20,7 +21,7 @@ TOP_LOGS := $(TOP_PNR_DIR)/logs
 
 export TOP_PNR_DIR TOP_NETLIST TOP_SDC_FUNC TOP_SDC_SHIFT LANE_LEF LANE_LIB LANE_LIB_FF TOP_THREADS
 
-.PHONY: top-floorplan top-place top-place-timing top-cts top-route top-final top-gds top-picture top-clean
+.PHONY: top-floorplan top-place top-place-timing top-cts top-route top-final top-gds top-picture top-picture-final top-clean
 
 top-floorplan: $(TOP_PNR_DIR)/1_floorplan.odb
 top-place: $(TOP_PNR_DIR)/2_place.odb
@@ -114,6 +115,12 @@ top-picture: $(TOP_PNR_DIR)/2_place.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@test -s $(TOP_PICTURE) || { grep -i image $(TOP_LOGS)/picture.log; exit 1; }
+
+top-picture-final: $(TOP_PNR_DIR)/5_final.odb
+	PICTURE_DEF=$(TOP_PNR_DIR)/5_final.def PICTURE_PNG=$(abspath $(TOP_PICTURE_FINAL)) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_LOGS)/picture_final.log 2>&1 || { tail -20 $(TOP_LOGS)/picture_final.log; exit 1; }
+	@test -s $(TOP_PICTURE_FINAL) || { grep -i image $(TOP_LOGS)/picture_final.log; exit 1; }
 
 # SUPPLY FEED POINTS
 # Points on the M9 straps under each bump's pad, for the IR analysis.
