@@ -127,7 +127,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-lane signoff-top
 signoff-lane: build/dfe_lane/pnr/5_final.gds
 	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-signoff-top: build/panaca_dfe/pnr/5_final.gds
+signoff-top: build/panaca_dfe/pnr/5_final.gds lane-handoff
 	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
