@@ -14,6 +14,10 @@ read_db $::env(HANDOFF_DB)
 narrow_command set_driving_cell
 narrow_command set_clock_latency
 narrow_command set_clock_uncertainty own_clock_uncertainty
+
+# A timing model carries no multicycle, so the lane's scan_in keeps its plain
+# setup check in the views, the tighter of the two.
+narrow_command set_multicycle_path
 set_signoff_corner $corner func
 set ::clock_tree_built 1
 foreach sdc $::env(HANDOFF_SDC) {
