@@ -293,29 +293,29 @@ Status
 
 All eleven bench tests (workload, registers, log, overwrite, corr, gaps,
 reset_smp, reset_cfg, reset_both, skew, mixed) pass on the RTL and on the
-synthesized and final netlists of both levels, from random start states, in
-the whole sign-off runs of lane-signoff-1 and top-signoff-2. The last
-recorded state of the project's checks:
+synthesized and final netlists of both levels, in the whole sign-off runs
+lane-signoff-4 and top-signoff-5, and from three random start states with
+``make bench-random``. The last recorded state of the project's checks, on
+the released layouts (lane-route-12, top-route-7):
 
 =============== ====================================== ============================================ ============
 check           view                                   result                                       record
 =============== ====================================== ============================================ ============
-phase           RTL and final netlists                 pass, 83 resets a run, random starts         checks-2
+phase           RTL and final netlists, zero delay     pass, every reset kind at its minimum        phase-1
+                and SS and FF layout delays            length, random starts
 xprop           RTL and final netlists                 pass at the 72-cycle power-up pulse          checks-2
 scan            final lane, final top                  pass, 4 lane and 16 top chains               checks-2
-timing-flat     routed levels, extracted wires         setup met, hold -22.0 ps at FF on clk_smp    flat-route-1
-                                                       into clk_h and clk_q inside the lanes
-timing-clocks   routed levels, SS and FF               pass, skew 29.9 ps, insertion 504.8 and      flat-route-1
-                                                       531.6 ps, crossings 39.0 ps at SS
-timing-ratio    routed levels, SS and FF               12 negative hold entries at SS, 15 at FF,    flat-route-1
-                                                       the same paths as timing-flat
-timing-size     routed levels                          lane SLVT 10.6%, top 0.0%, M6 bands 33.5%    flat-route-1
+timing-flat     routed levels, extracted wires         pass, hold +10.6 ps at FF, +33.5 ps at SS    flat-route-6
+timing-clocks   routed levels, SS and FF               pass, skew 29.7 ps, insertion 510.9 and      flat-route-6
+                                                       504.5 ps, crossings 37.3 ps at SS
+timing-ratio    routed levels, SS and FF               pass, no negative entry                      flat-route-6
+timing-lag      routed levels, SS, TT and FF           pass, every lag inside the lane's            flat-route-6
+                                                       constraints
+timing-size     routed levels                          lane SLVT 11.7%, top 0.0%, M6 bands 33.5%    flat-route-6
 check_floorplan placed and routed lane at 11 taps      pass, 18 items                               lane-route-2
-sign-off        lane                                   SIGNOFF PASS                                 lane-signoff-1
-sign-off        top                                    FAIL on 5 router shorts at two lane pins and top-signoff-2
-                                                       the lane's level; IR drop 0.70%
+sign-off        lane                                   SIGNOFF PASS                                 lane-signoff-4
+sign-off        top                                    SIGNOFF PASS                                 top-signoff-5
 =============== ====================================== ============================================ ============
 
-Not run yet: the top's whole sign-off on the lane whose pins moved off its
-straps (top-route-2), and a lane and top run with the divided clocks'
-trees shortened for the flat hold misses (see flat-route-1).
+The xprop and scan records are from the layouts of run checks-2. The
+release run (release-1) repeats every check on the released layouts.
