@@ -76,6 +76,10 @@ lane-route-12  dfe_lane   5_final   +24.6   0       +11.6   0         0     2,43
 lane-signoff-4 dfe_lane   sign-off  +24.9   0       +9.9    0         0     2,431   SIGNOFF PASS, recorded
 top-route-7    panaca_dfe 5_final   -0.0    0       +10.6   0         0     \-      on lane-route-12
 flat-route-6   flat       5_final   -0.0    0       +10.6   \-        \-    \-      every flat check passes
+top-signoff-5  panaca_dfe sign-off  0.0     0       +10.3   0         0     2,751   SIGNOFF PASS, recorded
+release-1      both       sign-off  +24.9   0       +9.9    0         0     2,431   clean rebuild, --release,
+                                                                                    SIGNOFF PASS at both levels,
+                                                                                    25 steps passed
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
