@@ -318,9 +318,9 @@ between the two levels of the macro, because their drops add:
 ============================== =========== ================================ ==============
 level                          share       result                           run
 ============================== =========== ================================ ==============
-lane                           0.5%        0.38% (VDD), 0.35% (VSS)         lane-signoff-1
-top, bumps to the lane pins    2.5%        0.85%                            top-signoff-3
-macro                          3%          1.23%, the two added
+lane                           0.5%        0.39%, the worse rail            lane-signoff-4
+top, bumps to the lane pins    2.5%        1.13%, the worse rail            top-signoff-5
+macro                          3%          1.52%, the two added
 ============================== =========== ================================ ==============
 
 The shares count from the feed points under the pads. The specification
