@@ -97,6 +97,9 @@ handoff: lane-handoff top-handoff
 
 include scripts/handoff/handoff.mk
 
+# RELEASE 1.1
+include eco/eco.mk
+
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
 # top, which CI does not place, on its synthesized netlist.

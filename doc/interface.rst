@@ -338,7 +338,8 @@ Rules for every register:
 - Bits outside the listed fields read 0 and ignore writes.
 
 Unmapped addresses are 0x0005 to 0x3FFF, 0x4400 to 0x7FFF and 0xA000 and
-above, and in each lane the offsets 0x007 to 0x00F and 0x018 to 0x1FF.
+above, and in each lane the offsets 0x009 to 0x00F and 0x018 to 0x1FF
+(release 1.0 also leaves 0x007 and 0x008 unmapped).
 
 Top registers
 ~~~~~~~~~~~~~
@@ -368,28 +369,75 @@ effect.
 Lane registers
 ~~~~~~~~~~~~~~
 
-Offsets are on cfg_addr[9:0], which the lane sees as reg_addr.
+Offsets are on cfg_addr[9:0], which the lane sees as reg_addr. The last
+column gives the first release that has the register or field. In release
+1.0, offsets 0x007 and 0x008 are unmapped and LANE_INFO[15:12] reads 0.
 
-================= ============= ====== ========== ==================================================
-offset            name          access reset      fields
-================= ============= ====== ========== ==================================================
-0x000             LANE_INFO     RO     constant   [2:0] lane_id, [11:8] DERIV_TAPS
-0x001             EST_FREEZE    RW     0xFF       [7:0] bit j freezes coefficient j
-0x002             MU_A          RW     0x10101010 MU_0 [4:0], MU_1 [12:8], MU_2 [20:16],
+================= ============= ====== ========== ============================================ =======
+offset            name          access reset      fields                                       release
+================= ============= ====== ========== ============================================ =======
+0x000             LANE_INFO     RO     constant   [2:0] lane_id, [11:8] DERIV_TAPS,            1.0
+                                                  [15:12] REVISION (1)                         1.1
+0x001             EST_FREEZE    RW     0xFF       [7:0] bit j freezes coefficient j            1.0
+0x002             MU_A          RW     0x10101010 MU_0 [4:0], MU_1 [12:8], MU_2 [20:16],       1.0
                                                   MU_3 [28:24]
-0x003             MU_B          RW     0x10101010 MU_4 to MU_7 in the same places
-0x004             PREF          RW     0x00400000 [26:0] reference power of GAIN_I and GAIN_Q,
+0x003             MU_B          RW     0x10101010 MU_4 to MU_7 in the same places              1.0
+0x004             PREF          RW     0x00400000 [26:0] reference power of GAIN_I and GAIN_Q, 1.0
                                                   unsigned
-0x005             LOG_CTRL      RW     0x00000001 [0] freeze, [15:8] decim
-0x006             LOG_STATUS    RO     0          [7:0] next word address, [8] wrapped
-0x010 to 0x017    COEF_0 to     RW     note 1     [15:0] coefficient j at offset 0x010 + j,
+0x005             LOG_CTRL      RW     0x00000001 [0] freeze, [15:8] decim                     1.0
+0x006             LOG_STATUS    RO     0          [7:0] next word address, [8] wrapped         1.0
+0x007             SAT_COUNT     RW     0          [31:0] valid rows with a clip, saturating;   1.1
+                                                  a write loads it
+0x008             SAT_FLAGS     RW1C   0          [0] offset, [1] gain, [2] skew, [3] I/Q,     1.1
+                                                  sticky, write 1 to clear
+0x010 to 0x017    COEF_0 to     RW     note 1     [15:0] coefficient j at offset 0x010 + j,    1.0
                   COEF_7                          read sign-extended to 32 bits
-0x200 to 0x3FF    LOG window    RO     none       addr[8:1] selects the word, addr[0] the half
-================= ============= ====== ========== ==================================================
+0x200 to 0x3FF    LOG window    RO     none       addr[8:1] selects the word, addr[0] the half 1.0
+================= ============= ====== ========== ============================================ =======
 
 Note 1. The reset value of each coefficient, its index and its format are in
 the specification, section Number formats. A read of COEF_j returns the
 clk_smp coefficient register that the datapath uses, not the accumulator.
+
+Saturation monitor
+~~~~~~~~~~~~~~~~~~
+
+The clip rule of each clamp is in the specification, section Saturation
+monitor. In short, a row of the lane counts when it leaves the lane with
+out_valid high and at least one of its own clamps clipped in I or in Q.
+SAT_COUNT counts such rows and stops at 0xFFFFFFFF. SAT_FLAGS bit j is set
+by such a row whose clamp j clipped. Accesses take the response times of
+any lane register.
+
+Edges below are clk_smp edges. E is the clk_q edge on which the lane takes
+the access (the edge that samples reg_sel high), which is also a clk_smp
+edge. A row is counted on the clk_smp edge after its C15 edge.
+
+=============================================== =====================================================
+case                                            outcome
+=============================================== =====================================================
+read                                            the value held just before E: rows counted up to
+                                                edge E-1 are in it, a row counted on E is not
+write to SAT_COUNT                              SAT_COUNT takes reg_wdata[31:0] on edge E+1
+write to SAT_FLAGS                              every bit written as 1 is cleared on edge E+1, the
+                                                others keep their value
+counted row on edge E+1 of a SAT_COUNT write    the write wins: SAT_COUNT holds the written value
+                                                and that row is not counted
+counted row on edge E+1 of a SAT_FLAGS write    the row wins for its own bits: a bit that the row
+                                                sets stays 1 even if the write clears it
+counted row while SAT_COUNT is 0xFFFFFFFF       SAT_COUNT stays 0xFFFFFFFF, the flags still set
+write of 0xFFFFFFFF to SAT_COUNT                SAT_COUNT saturates from there on
+row with out_valid low                          not counted and sets no flag, whatever its clamps did
+rst_n while a write is under way                the drain lets the access complete, then rst_smp
+                                                clears both registers to 0, so the written value
+                                                is lost; a request that is withdrawn and issued
+                                                again after reset_done loads as usual
+rst_cfg_n alone                                 no effect on SAT_COUNT or SAT_FLAGS
+=============================================== =====================================================
+
+Reading SAT_COUNT and then writing 0 to it loses the rows counted between
+the two accesses. Software that needs every row reads twice and takes the
+difference instead.
 
 64-bit windows
 ~~~~~~~~~~~~~~

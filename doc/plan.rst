@@ -233,6 +233,57 @@ waited one cycle takes the next cycle. The displaced word stays in the
 snapshot word registers, which need no separate buffer, and is written on
 the next free edge. A read therefore waits at most one cycle for the port.
 
+Saturation monitor
+------------------
+
+From release 1.1 each lane counts the output rows that one of its own
+clamps clipped, so that software can see an overdriven converter or a
+runaway coefficient. A clamp clips a sample when the value before
+saturation lies outside the clamp's range. A value that lands exactly on
+an end of the range is not a clip.
+
+======== ===== ===================================================== ====================
+clamp    stage value before saturation                               range
+======== ===== ===================================================== ====================
+offset   C1    ``x - (OFF >>> 4)``                                   12 bits, I and Q
+gain     C4    ``(a * GAIN + 2^13) >>> 14``, the C3 sum              12 bits, I and Q
+skew     C12   ``4*b - ((D * SKEW + 2^(K-3)) >>> (K-2))``            14 bits, I and Q
+I/Q      C15   ``(IQ_GAIN * s_q + IQ_PHASE * s_i + 2^13) >>> 14``    14 bits, Q only
+======== ===== ===================================================== ====================
+
+dout_i is s_i and passes no clamp of its own. Each clamp's bit is the OR of
+I and Q, and the bits travel with the row in registers beside the datapath
+(dp_offset_gain, the sample delay of dp_skew, dp_iq), so the row leaves the
+dout register at C15 with its four bits {I/Q, skew, gain, offset}. A
+neighbor's sample that enters through the exchange brings no bit with it,
+although the skew clamp of this lane's row can clip because of it.
+
+sat_monitor (clk_smp) counts and flags the row on the edge after C15, the
+edge on which out_stage takes it:
+
+- A row counts only when out_valid of its C15 register is high. Rows left
+  invalid by the valid rule are never counted and set no flag.
+- SAT_COUNT adds one for a valid row with any bit set and stops at all
+  ones.
+- Bit j of SAT_FLAGS is set by a valid row with bit j set and stays set
+  until software writes 1 to it.
+- A write to SAT_COUNT loads it from reg_wdata, so writing 0 clears it.
+
+Write timing. lane_regs decodes the write as for any lane register, and
+sat_monitor registers the two write strobes and reg_wdata on clk_q at the
+clk_q edge that takes the access. A clk_smp edge detector turns each
+registered strobe, which lasts one clk_q cycle, into exactly one clk_smp
+pulse, and the load or clear acts on the first clk_smp edge after that
+clk_q edge. The register bus pins therefore reach only clk_q flops, as in
+release 1.0. Reads go through the existing read multiplexer, and reg_rdata
+takes SAT_COUNT and SAT_FLAGS as they stood just before the clk_q edge that
+takes the read. The interface notes give the outcome where a write, a read
+and a counted row meet.
+
+Reset. rst_smp clears SAT_COUNT, SAT_FLAGS and the edge detector, rst_q
+clears the strobes. The clip bits, like the datapath, have no reset, and
+out_valid keeps their power-up state from being counted.
+
 Correlation engine
 ------------------
 
@@ -392,12 +443,15 @@ What each reset clears
 ========= ====================================================================
 reset     lane registers cleared
 ========= ====================================================================
-rst_smp   the valid pipeline and the validity of the estimator row registers
+rst_smp   the valid pipeline and the validity of the estimator row registers,
+          and from release 1.1 SAT_COUNT, SAT_FLAGS and the monitor's edge
+          detector
 rst_h     the accumulators, to the coefficient reset values, and the stage 1
           and stage 2 valid flags
 rst_q     the configuration registers, reg_ack, the coefficient write strobe,
           the decimation count, the write pointer, the wrapped bit, the
-          pending log words and the read state
+          pending log words and the read state, and from release 1.1 the
+          monitor's write strobes
 ========= ====================================================================
 
 At the top, rst_q clears the register hub's access state, CORR_CTRL,
@@ -405,8 +459,8 @@ SCRATCH, the engine's valid flags, sweep address, clear state and
 CORR_SWEEPS, and the acknowledge level of the bridge's clk_q half.
 
 The datapath, the coefficient registers, the captured terms, the
-gradients, the snapshot words, the holding registers and reg_rdata have no
-reset. The coefficient registers follow the accumulators one clk_smp edge
+gradients, the snapshot words, the holding registers, reg_rdata and, from
+release 1.1, the clip bits and the monitor's write data have no reset. The coefficient registers follow the accumulators one clk_smp edge
 later, so they hold the reset values before rst_smp is released. SRAM
 contents are kept across rst_n.
 
