@@ -10,17 +10,21 @@ R11_TREE_FILES := $(shell find $(R11_TREES) -type f | sort)
 
 $(eval $(call stamp_rule,$(R11_DIR)/src.sum,$(R11_TREE_FILES) $(R11_PATCHES) eco/relocate.py,patch -p1))
 
+# The copy is made beside the old one and swapped in whole, so that a run
+# that reads the old copy never sees a half-patched tree.
 $(R11_SRC)/applied: $(R11_DIR)/src.sum
-	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)
-	cp -r $(R11_TREES) $(R11_SRC)/
+	rm -rf $(R11_SRC).new && mkdir -p $(R11_SRC).new
+	cp -r $(R11_TREES) $(R11_SRC).new/
 	@for patch in $(R11_PATCHES); do \
 	  echo "patch $$patch"; \
-	  patch -s -p1 -d $(R11_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	  patch -s -p1 -d $(R11_SRC).new --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	for design in $(R11_SRC)/designs/*.json; do \
-	  python3 eco/relocate.py $$design $$design.new $(R11_SRC) && mv $$design.new $$design; \
+	for design in $(R11_SRC).new/designs/*.json; do \
+	  python3 eco/relocate.py $$design $$design.new $(R11_SRC).new $(R11_SRC) && mv $$design.new $$design; \
 	done
-	@touch $@
+	touch $(R11_SRC).new/applied
+	rm -rf $(R11_SRC).old; if [ -d $(R11_SRC) ]; then mv $(R11_SRC) $(R11_SRC).old; fi
+	mv $(R11_SRC).new $(R11_SRC) && rm -rf $(R11_SRC).old
 
 .PHONY: eco-src
 eco-src: $(R11_SRC)/applied

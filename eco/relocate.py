@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
-"""Point a design description at the files of a patched copy of the tree."""
 import json
 import os
 import sys
 
-source, target, prefix = sys.argv[1:4]
+source, target, copy, prefix = sys.argv[1:5]
 design = json.load(open(source))
 
 
 def move(path):
-    return os.path.join(prefix, path) if os.path.exists(os.path.join(prefix, path)) else path
+    return os.path.join(prefix, path) if os.path.exists(os.path.join(copy, path)) else path
 
 
 def relocate(node, keys):
