@@ -39,3 +39,10 @@ $(eval $(call synth_copy_rule,$(R11_LANE_SYNTH),dfe_lane,$(R11_SRC)/constraints/
 
 .PHONY: synth-lane-1.1
 synth-lane-1.1: $(R11_LANE_SYNTH)/dfe_lane.v
+
+# LANE ECO
+# The routed 1.0 lane, checked and copied, takes the 1.1 logic, spare cells
+# and new chain heads, and is placed and routed again in part.
+include flow/lane_eco/logic.mk
+include flow/lane_eco/lane_eco.mk
+
