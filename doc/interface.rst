@@ -427,7 +427,7 @@ counted row on edge E+1 of a SAT_FLAGS write    the row wins for its own bits: a
                                                 sets stays 1 even if the write clears it
 counted row while SAT_COUNT is 0xFFFFFFFF       SAT_COUNT stays 0xFFFFFFFF, the flags still set
 write of 0xFFFFFFFF to SAT_COUNT                SAT_COUNT saturates from there on
-row with out_valid low                          not counted and sets no flag, whatever its clamps did
+row with the lane's out_valid (dout_valid) low  not counted and sets no flag, whatever its clamps did
 rst_n while a write is under way                the drain lets the access complete, then rst_smp
                                                 clears both registers to 0, so the written value
                                                 is lost; a request that is withdrawn and issued
@@ -756,6 +756,13 @@ states of every register of the design, and ``make bench-bound-bad`` passes
 only when the response-time check fails on a lane whose log reads wait one
 clk_q cycle too many (tests/cases).
 
+Release 1.1 adds a twelfth run, monitor, and reads SAT_COUNT and SAT_FLAGS
+in the workload, registers, reset_smp, reset_cfg and mixed runs. ``make
+bench-1.1`` and ``make bench-random-1.1`` run the list on the patched copy
+of the tree, and ``make bench-monitor-bad-1.1`` passes only when the monitor
+run fails on a lane whose flag clear also wins over a clipped row on its
+edge.
+
 The runs at 5 ns see clk_cfg in four fixed phases against clk_q. The log run
 uses a clk_cfg period of 4.95 ns, within 1% of the specified one, so that
 the phase slides through every value. There a log read that waits twice for
@@ -854,3 +861,82 @@ Gaps:
   the bounds of the accesses that they make.
 - Only rst_n gets pulses shorter than its minimum (8 to 12 cycles), and only
   after a complete reset, as the specification allows.
+
+Saturation monitor
+~~~~~~~~~~~~~~~~~~
+
+Every SAT_COUNT and SAT_FLAGS read is compared with the model. In the
+directed phases of the monitor run each lane has fixed inputs and
+coefficients, so that it clips at one clamp on every valid row or at none,
+and the test also expects its count to equal the rows that left with
+out_valid high.
+
+=============================================== =========================================
+rule                                            test
+=============================================== =========================================
+offset clamp in I and in Q, both ends           monitor: lanes 0 and 1, values of +-2,100
+                                                before saturation
+gain clamp in I and in Q, both ends             monitor: lanes 2 and 3, GAIN of +-1.5 on
+                                                inputs of 1,800
+skew clamp in I and in Q, both ends             monitor: lanes 4 and 5, SKEW of 0x7FFF
+                                                and 0x8000 against neighbors far apart
+I/Q clamp from s_q and from s_i                 monitor: IQ_GAIN near 2 in lane 6, IQ_PHASE
+                                                near 2 in lane 7
+I/Q clamp on Q only                             monitor: a large I with IQ_GAIN near 2
+                                                counts nothing (lane 7, then lane 6)
+a value on an end of the range is no clip       monitor: a gain value of exactly 2,047 after
+                                                an offset clip and an I/Q value of exactly
+                                                -8,192 after a skew clip set no flag of
+                                                their own
+a neighbor's clip brings no bit                 monitor: lanes beside clipping lanes count
+                                                nothing
+row with out_valid low                          monitor: isolated valid rows (every second
+                                                and third) count nothing, gaps of 1 to 5
+                                                rows leave exactly the rows with out_valid
+                                                high, and lane 7 also clips the zeroed
+                                                invalid rows
+counted row while SAT_COUNT is all ones         monitor: lane 1 loaded 128 rows short,
+                                                lane 3 512 short and read 12 times as it
+                                                climbs, lane 4 loaded with 0xFFFFFFFE
+                                                while rows count
+flags set while SAT_COUNT is all ones           monitor: lane 2 loaded with all ones and
+                                                cleared, then reads 0x2
+write of 0xFFFFFFFF to SAT_COUNT                registers (lanes 0 and 7), monitor (lane 2)
+SAT_COUNT write on the edge of a counted row    monitor: two writes to every lane while
+                                                every row counts (4 clears, 4 loads just
+                                                below all ones), each read at once and
+                                                again once the rows stop
+SAT_FLAGS write on the edge of a counted row    monitor: six clears of every lane against
+                                                one gain clip row after offset clip rows,
+                                                the row one cycle later each time
+read on the edge of an increment                monitor, workload, reset_cfg: reads while
+                                                rows count
+write 1 to clear, other bits kept               monitor: 0xFFFFFFF2 leaves bit 0, and in
+                                                every lane 0x1 leaves 0x2 of 0x3;
+                                                registers: all ones clears and reads 0
+reset values, REVISION, unmapped 0x009          registers
+unmapped 0x009 to 0x00F beside the monitor      monitor: all ones written to each in every
+                                                lane with every count and flag set, read
+                                                back as 0, the monitor unchanged
+rst_n in the middle of a write                  reset_smp: every fourth of the 60 writes
+                                                goes to SAT_COUNT of lane 3 or 7
+rst_cfg_n alone                                 reset_cfg: every SAT_COUNT holds a written
+                                                value and lane 3 counts through 32 cuts
+clip bits from a random start state             ``make bench-random-1.1``
+workload                                        workload: 400 full-scale rows on the
+                                                adapted coefficients, every lane read at
+                                                the end
+=============================================== =========================================
+
+The flag clear must meet the gain clip row on its edge in at least one
+trial, which then reads 0x2. The monitor run fails if none does.
+
+Gaps:
+
+- No run counts from zero past all ones, which takes 2^32 rows. Saturation
+  is reached only from a loaded value.
+- No read is aimed at the drain after rst_n, where rows that the lane
+  counts already leave the top with out_valid low. The registers are
+  cleared at the end of the drain.
+- rst_n meets SAT_COUNT writes only while no row clips, and never meets a
+  SAT_FLAGS write.

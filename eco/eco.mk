@@ -46,6 +46,8 @@ synth-lane-1.1: $(R11_LANE_SYNTH)/dfe_lane.v
 include flow/lane_eco/logic.mk
 include flow/lane_eco/lane_eco.mk
 
+# BENCH
+include eco/bench.mk
 
 # CHECKS ON THE 1.1 LAYOUTS
 include scripts/r1_1/checks.mk
