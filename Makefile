@@ -4,7 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 
 # $(call count_steps,TARGETS) makes each target in turn and ends with the
 # count of those that passed and failed.
@@ -118,20 +118,49 @@ function-top:
 	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/panaca_dfe.function
 
-# The whole sign-off from the final layouts, lane first because the top
-# reads its views, then the project's own checks and their failing cases.
+# The same on the patched 1.1 copy.
+.PHONY: function-lane-1.1 function-top-1.1
+function-lane-1.1: eco-src
+	$(SIGNOFF) run signoff/dfe_lane_1_1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/dfe_lane_1_1.function
+function-top-1.1: eco-src
+	$(SIGNOFF) run signoff/panaca_dfe_1_1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/panaca_dfe_1_1.function
+
+# RELEASE 1.0 SIGN-OFF
+# The whole sign-off of the 1.0 layouts, lane first because the top reads
+# its views, then the project's own checks and their failing cases.
 # SIGNOFF_FLAGS passes --release or --record to both levels' runs.
-SIGNOFF_STEPS := signoff-lane signoff-top phase xprop scan timing-lag timing-flat timing-clocks timing-ratio \
+SIGNOFF_STEPS_1_0 := signoff-lane signoff-top phase xprop scan timing-lag timing-flat timing-clocks timing-ratio \
   timing-size ratio-report timing-endpoints handoff handoff-check \
   phase-bad xprop-bad scan-bad timing-lag-bad timing-flat-bad timing-clocks-bad timing-ratio-bad timing-size-bad \
   ratio-report-bad timing-endpoints-bad handoff-check-bad
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-lane signoff-top
+.PHONY: signoff-lane signoff-top signoff-1.0
 signoff-lane: build/dfe_lane/pnr/5_final.gds
 	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-top: build/panaca_dfe/pnr/5_final.gds lane-handoff
 	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-1.0:
+	@$(call count_steps,$(SIGNOFF_STEPS_1_0))
+
+# RELEASE 1.1 SIGN-OFF
+# The 1.0 layouts are rebuilt and checked against the release record, the
+# lane ECO runs on a copy of the 1.0 lane, and both levels' 1.1
+# configurations are signed off, then every project check runs on the 1.1
+# layouts with its failing case.
+SIGNOFF_STEPS := release-1.0-rebuilt lane-eco-start-bad lane-eco-logic-equiv lane-eco-logic-equiv-bad \
+  signoff-lane-1.1 signoff-top-1.1 $(R11_CHECK_STEPS)
+
+.PHONY: release-1.0-rebuilt signoff-lane-1.1 signoff-top-1.1 signoff
+release-1.0-rebuilt: build/dfe_lane/pnr/5_final.def build/panaca_dfe/pnr/5_final.def
+	sha256sum -c eco/release_1_0.sha256
+signoff-lane-1.1: lane-eco
+	$(SIGNOFF) run signoff/dfe_lane_1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-top-1.1: top-1.1 lane-eco
+	$(SIGNOFF) run signoff/panaca_dfe_1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
@@ -140,7 +169,8 @@ signoff:
 # Each step runs alone, so one failure does not hide the others. The closing
 # line counts them.
 CHECKS := function-lane function-top bench-random bench-bound-bad lane-place lane-check-floorplan \
-  lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top
+  lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top \
+  function-lane-1.1 function-top-1.1 bench-random-1.1 bench-monitor-bad-1.1
 
 .PHONY: check
 check:
