@@ -246,7 +246,8 @@ an end of the range is not a clip.
 clamp    stage value before saturation                               range
 ======== ===== ===================================================== ====================
 offset   C1    ``x - (OFF >>> 4)``                                   12 bits, I and Q
-gain     C4    ``(a * GAIN + 2^13) >>> 14``, the C3 sum              12 bits, I and Q
+gain     C4    ``(a * GAIN + 2^13) >>> 14``, the C3 sum as it is     12 bits, I and Q
+               saturated into the xo register
 skew     C12   ``4*b - ((D * SKEW + 2^(K-3)) >>> (K-2))``            14 bits, I and Q
 I/Q      C15   ``(IQ_GAIN * s_q + IQ_PHASE * s_i + 2^13) >>> 14``    14 bits, Q only
 ======== ===== ===================================================== ====================
@@ -622,6 +623,8 @@ RTL, with scan_out tied low there, and stitched by placement. A chain that
 changes clock tree gets a lockup latch, and no chain ends on a
 synchronizer's first stage. The divider counter flops are not scanned and
 hold in shift.
+From release 1.1 every lane chain begins on a clk_smp flop (see Release 1.1
+ECO).
 
 Size
 ----
@@ -647,6 +650,102 @@ lanes and the top come to about 117,500 synthesized cells, where the
 requirements estimated about 197,000 placed cells. Nothing was added to
 reach a size. The SLVT share at synthesis is 6.9% in the lane and 0.4% at
 the top.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the saturation monitor and spare cells to the routed 1.0
+lane by a functional ECO, so the 1.0 RTL, constraints and scripts stay as
+they are and still rebuild the 1.0 databases. The 1.1 changes to sources
+are patches that make applies to a copy of the tree. The top, its RTL and
+its layout do not change. Its 1.1 GDS only takes the 1.1 lane in.
+
+The ECO stage starts from a copy of the released lane database, whose DEF
+must match the release record's checksum, and runs these steps:
+
+#. The patched RTL is synthesized with the same script. The fan-in cones
+   of the new registers and of the changed ones (reg_rdata, whose read
+   multiplexer gains two offsets) are copied into the database, with
+   register names as the link between the two netlists. Cone inputs join
+   the nearest net of the driving register's or port's buffer tree, and
+   the gates of the old cone that drive nothing any more are removed.
+#. Spare cells are placed on a grid, chains 0 and 1 get clk_smp heads, and
+   every new scan flop is stitched into a chain.
+#. New cells are legalized with every start cell locked, and only new
+   paths are repaired.
+#. Changed nets are routed again incrementally, then fill, extraction and
+   the views follow as in 1.0.
+
+New clock sinks hang on the nearest leaf net of their tree. Where a leaf
+would take more than two new sinks, they go on a new buffer beside that
+leaf's buffer, so that clock slew stays within its limit.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are 2% of the lane's 16,656 logic cells (fill, decap, taps and
+the SRAM left out). They stand in 34 groups on a 5 x 8 grid with a pitch
+of 10.357 um by 12.893 um, centred in each grid cell. The six grid points
+on the SRAM and its halo get no group.
+
+=================== ============================ ===== =====
+kind                cell                         group total
+=================== ============================ ===== =====
+two-input NAND      NAND2x1_ASAP7_75t_L          1     34
+two-input NOR       NOR2x1_ASAP7_75t_L           1     34
+inverter            INVx1_ASAP7_75t_L            1     34
+buffer              BUFx2_ASAP7_75t_L            1     34
+AOI21               AOI21x1_ASAP7_75t_L          1     34
+OAI21               OAI21x1_ASAP7_75t_L          1     34
+XOR2                XOR2x1_ASAP7_75t_L           1     34
+multiplexer         AO22x1_ASAP7_75t_L           1     34
+scan flop           SDFHx1_ASAP7_75t_L           1     34
+tie low             TIELOx1_ASAP7_75t_L          1     34
+=================== ============================ ===== =====
+
+- Every gate input and each flop's D sit on the group's tie cell. Gates and
+  tie cells are kept out of optimization.
+- The libraries have no two-input multiplexer, so AO22 with the group's
+  inverter on the select serves as one.
+- The spare flops are on the chains like any other scan flop, with SE on
+  scan_en and the clock on a nearby clk_smp leaf, so the scan and floorplan
+  checks hold and the chains stay balanced.
+- Cells are named spare_ROW_COLUMN_KIND. reports/spare_cells.txt of the
+  ECO's final stage lists every place.
+
+A metal-only fix lifts the inputs that it needs off the tie net and wires
+them and the output in the metal and via layers only. A spare flop takes
+new data on D and keeps its clock, its scan connection and its place.
+
+Chain heads
+~~~~~~~~~~~
+
+In 1.0, chain 0 began on a clk_h flop and chain 1 on a clk_q flop, and the
+func constraints gave scan_in a setup multicycle for them. In 1.1 every
+chain begins on a clk_smp flop. Chains 0 and 1 have a spare clk_smp scan
+flop and a lockup latch ahead of their old heads, so scan_in is timed as
+any clk_smp input and the 1.1 constraints drop the multicycle. The four
+chains hold 678, 677, 677 and 678 flops.
+
+ECO bounds
+~~~~~~~~~~
+
+The lane's 1.1 sign-off holds the ECO to goals derived from its content.
+
+============== ============ ===========================================================
+figure         bound        derivation
+============== ============ ===========================================================
+cells added    1,278-1,733  932 imported cells, 340 spare and tie cells and 6 cells at
+                            the chain heads at least; repair may add up to three cells
+                            for each of the 136 new or changed registers, and each new
+                            clock leaf buffer serves at least three of the 142 new sinks
+cells removed  221          exactly the gates of the old read multiplexer that the
+                            import leaves without a load
+cells resized  0            start cells are held through repair
+cells moved    0            start cells are locked through legalization
+nets rerouted  3,150        about 2,100 new or changed nets, and half as many again for
+                            neighbours that the router takes up
+============== ============ ===========================================================
 
 RTL freeze
 ----------
