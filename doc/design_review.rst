@@ -265,6 +265,109 @@ Findings
        coefficients), corr (CORR_SWEEPS and CORR_CTRL during sweeps and
        clears), all against the model. Pass on the RTL.
 
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (the saturation monitor and spare cells, made as a
+functional ECO on the routed 1.0 lane) was read against the requirements
+and the 1.0 project before any 1.1 work. E1 to E5 are its findings. F1 to
+F4 are findings of a review of the 1.0 release record that the 1.1 work
+also closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Spare scan flops with D, SI, SE and CLK tied sit on no chain, so the
+       scan shift check fails them. Plain flops as spares fail the
+       structure and floorplan checks instead.
+     - high
+     - Spare flops have only D tied. They are stitched into the nearest
+       chain like any other scan flop, with SE on scan_en and the clock on
+       a nearby clk_smp leaf.
+     - ``make scan-1.1`` shifts through all four lane chains (2,710 flops
+       on chains, 34 spare flops among them) and the top's sixteen, and
+       ``make scan-bad-1.1`` fails. Sign-off's structure check of the 1.1
+       lane passes.
+   * - E2
+     - A clear made as one clk_smp pulse straight from the register bus
+       gives reg_sel, reg_wr, reg_addr and reg_wdata clk_smp endpoints, a
+       1 ns path from the spine through a top that 1.1 does not change.
+     - high
+     - sat_monitor registers the strobes and reg_wdata on clk_q, and a
+       clk_smp edge detector makes one pulse. Reads use the existing read
+       multiplexer.
+     - ``make regbus-arcs-1.1`` compares the register-bus pin arcs of the
+       1.0 and 1.1 lane views at SS, TT and FF: no pin gains a clock.
+       reg_wdata[31:29], unread in 1.0, take the clk_q arcs of their bus.
+       ``make regbus-arcs-bad-1.1`` fails on a clk_smp arc added to
+       reg_wdata[5]. Flat timing of the 1.1 layouts passes.
+   * - E3
+     - Removing the scan_in multicycle from the lane constraints in place
+       re-places the 1.0 lane and then the top, so neither ECO start is
+       release 1.0 any more.
+     - high
+     - The 1.0 sources stay as they are. Every 1.1 change is a patch in
+       eco/ that make applies to a copy, the 1.1 views have file names
+       that no 1.0 stage reads, and each ECO start is a copy of a 1.0
+       database checked against the release record.
+     - ``make release-1.0-rebuilt`` checks both 1.0 DEFs against the
+       release checksums, and ``make lane-eco-start-bad`` refuses a DEF
+       with one character changed.
+   * - E4
+     - The project's checks read fixed 1.0 layout folders, so they would
+       pass on the start and not on the ECO.
+     - high
+     - Every check has a 1.1 target that reads only the 1.1 folders, and
+       its record names each database that it read with its checksum.
+     - ``make check-1.1-layouts`` (27 steps). ``make xprop-1.1`` fails on
+       the 1.0 lane, whose LANE_INFO reads revision 0.
+   * - E5
+     - SAT_COUNT at all ones needs 2^32 - 1 clipped rows, which no bench
+       run reaches, so saturation is never simulated.
+     - medium
+     - A write loads SAT_COUNT from reg_wdata, so the bench preloads a
+       value just below all ones.
+     - Test monitor: the count preloaded below all ones and driven past
+       it, and rows counted at all ones. A wrapping count fails that run.
+   * - F1
+     - The README and release notes named a tag v1.0, but the repository
+       as kept holds only the branch main.
+     - low
+     - Releases are named by commit, and the README says how to check one
+       out.
+     - README and release notes.
+   * - F2
+     - No picture of the released lane was committed.
+     - low
+     - runs/ holds the 1.0 and 1.1 lane pictures, and the README shows the
+       1.1 lane beside the top.
+     - runs/lane-route-12.png, runs/lane-eco-1.png.
+   * - F3
+     - The README gave 64 minutes for ``make signoff`` without the command
+       line that made it. With the Makefile's defaults then, a rerun took
+       3 hours 13 minutes, about 70 of them in the phase step's timed runs
+       one after another.
+     - low
+     - Run times are given with their command lines. The timed phase runs
+       go side by side within a thread budget, and SIGNOFF_CORES defaults
+       to 8.
+     - Release run of 1.1 (phase-1.1 about 8 minutes).
+   * - F4
+     - The phase check watched one leaf per tree in lanes 0 and 7.
+     - medium
+     - The 1.1 phase check watches a leaf of clk_smp, clk_h, clk_q and both
+       gated branches in all eight lanes, on RTL and on the final netlists
+       with SS and FF layout delays.
+     - ``make phase-1.1``, and ``make phase-bad-1.1`` with a late gated
+       branch.
+
 Return path
 -----------
 

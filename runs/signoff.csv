@@ -14,6 +14,20 @@ dfe_lane,setup_slack_ns,0.024912
 dfe_lane,synth_cells,13641
 dfe_lane,timed_endpoints,10620
 dfe_lane,wire_length_um,81140.3
+dfe_lane_1_1,bench_cycles,4386
+dfe_lane_1_1,bench_throughput_gsps,8
+dfe_lane_1_1,cell_area_um2,2588.88
+dfe_lane_1_1,core_area_um2,5341.21
+dfe_lane_1_1,die_area_um2,5341.21
+dfe_lane_1_1,excepted_endpoints,0
+dfe_lane_1_1,exceptions,2
+dfe_lane_1_1,hold_slack_ns,0.0102
+dfe_lane_1_1,period_ns,1
+dfe_lane_1_1,power_mw,9.35727
+dfe_lane_1_1,setup_slack_ns,0.021959
+dfe_lane_1_1,synth_cells,14200
+dfe_lane_1_1,timed_endpoints,11112
+dfe_lane_1_1,wire_length_um,91300.4
 panaca_dfe,bench_cycles,4386
 panaca_dfe,bench_throughput_gsps,8
 panaca_dfe,cell_area_um2,2750.58
@@ -29,3 +43,18 @@ panaca_dfe,setup_slack_ns,0
 panaca_dfe,synth_cells,7575
 panaca_dfe,timed_endpoints,14424
 panaca_dfe,wire_length_um,338591
+panaca_dfe_1_1,bench_cycles,4386
+panaca_dfe_1_1,bench_throughput_gsps,8
+panaca_dfe_1_1,cell_area_um2,2750.58
+panaca_dfe_1_1,core_area_um2,73873.9
+panaca_dfe_1_1,die_area_um2,74463
+panaca_dfe_1_1,excepted_endpoints,342
+panaca_dfe_1_1,exceptions,10
+panaca_dfe_1_1,hold_slack_ns,0.010296
+panaca_dfe_1_1,max_delays_ns,2
+panaca_dfe_1_1,period_ns,1
+panaca_dfe_1_1,power_mw,20.1461
+panaca_dfe_1_1,setup_slack_ns,0
+panaca_dfe_1_1,synth_cells,7575
+panaca_dfe_1_1,timed_endpoints,14472
+panaca_dfe_1_1,wire_length_um,338591
