@@ -89,11 +89,12 @@ bench:
 # HAND-OFF
 # GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF of each
 # corner and the constraints of each mode, for the lane in
-# build/handoff/dfe_lane and for the top in build/handoff/panaca_dfe.
-# handoff-check compares each view with what it describes, and
+# build/handoff/dfe_lane and for the top in build/handoff/panaca_dfe, and
+# the views of release 1.1 in build/handoff/r1_1. handoff-check compares each view with what it describes, and
 # handoff-check-bad runs the checks on their failing cases.
 .PHONY: handoff
-handoff: lane-handoff top-handoff
+handoff: lane-handoff top-handoff lane-eco top-1.1
+	$(MAKE) --no-print-directory handoff-1.1
 
 include scripts/handoff/handoff.mk
 
