@@ -80,6 +80,12 @@ top-signoff-5  panaca_dfe sign-off  0.0     0       +10.3   0         0     2,75
 release-1      both       sign-off  +24.9   0       +9.9    0         0     2,431   clean rebuild, --release,
                                                                                     SIGNOFF PASS at both levels,
                                                                                     25 steps passed
+lane-eco-1     dfe_lane   5_final   +22.0   0       +10.2   0         0     2,589   release 1.1 ECO, 1,626 cells
+                                                                                    added, 221 removed
+lane-signoff-5 dfe_lane   sign-off  +22.0   0       +10.2   0         0     2,589   1.1, SIGNOFF PASS, recorded
+top-signoff-6  panaca_dfe sign-off  0.0     0       +10.3   0         0     2,751   1.1, FAIL on levels only
+                                                                                    (a partial lane run read)
+checks-3       both       checks    -0.0    \-      +10.6   \-        \-    \-      every 1.1 check passes
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
@@ -95,6 +101,7 @@ Other records
 
 - synthesis: cell counts and areas of both levels.
 - checks-1, checks-2: clock phase, four-state reset and scan shift.
+- checks-3: every project check on the release 1.1 layouts.
 - phase-1: clock phase after every reset on the RTL and the final netlists.
 - mutants-1, mutants-2: mutant runs and the survivors' analysis.
 - setup-endpoints-1: the top's setup at flops and SRAMs without latch
