@@ -11,7 +11,8 @@ SoC places two copies, one per polarization.
 
 The figures below come from the layouts of runs lane-route-12 and
 top-route-7, timed flat in run flat-route-6, and the sign-off status is that
-of the release notes, Panaca-DFE release 1.0.
+of the release notes. Release 1.1 changes the lane alone (section Release
+1.1 below), and its own figures are in run checks-3 and the release notes.
 
 Two copies in the SoC
 ---------------------
@@ -391,6 +392,30 @@ SDC         func and shift constraints as committed
 - For flat timing, the lane netlist is linked into the top's netlist for
   u_lane0 to u_lane7 and each level's SPEF read by instance path
   (``make timing-flat``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation monitor and spare cells to every lane by a
+functional ECO. The macro's ports, outline, pins, pin order, M6 bands,
+power grid and port budgets are those of 1.0, and the top's own placement
+and wiring are unchanged. The SoC must take again:
+
+- the top's GDS, which now holds the 1.1 lane, and the lane's GDS, LEF,
+  Liberty at SS, TT and FF, netlist and SPEF, from ``make handoff`` in
+  ``build/handoff/r1_1/``;
+- the top's netlist for flat timing, unchanged, linked with the 1.1 lane
+  netlist;
+- the lane constraints of 1.1, which drop the scan_in multicycle;
+- two lane registers for software, SAT_COUNT at lane offset 0x007 and
+  SAT_FLAGS at 0x008, and LANE_INFO[15:12], which reads 1 (interface notes,
+  Lane registers).
+
+The top's Liberty views of 1.1 are written again with the 1.1 lane views
+inside, so their tables differ from 1.0's, and ``make handoff-check-1.1``
+compares them with the 1.1 layouts (run checks-3). reg_wdata[31:29] at the lane pins now end at clk_q flops, as
+the other bits of the bus do. In the lane, 34 groups of spare cells
+(specification, Spare cells) allow a later fix in the metal layers only.
 
 Typical-only SRAM views
 -----------------------
