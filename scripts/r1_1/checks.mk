@@ -334,7 +334,7 @@ R11_REGBUS_PINS := reg_sel reg_wr 'reg_addr*' 'reg_wdata*'
 R11_REGBUS_CASE := $(R11_CHECKS)/regbus/dfe_lane_1_1.ss.case.lib
 
 .PHONY: regbus-arcs-1.1 regbus-arcs-bad-1.1
-regbus-arcs-1.1:
+regbus-arcs-1.1: $(foreach corner,$(R11_CORNERS),$(R11_REGBUS_1_0).$(corner).lib)
 	$(call r11_check,$@,$(foreach corner,$(R11_CORNERS),$(R11_REGBUS_1_0).$(corner).lib \
 	  $(R11_LANE_PNR)/dfe_lane_1_1.$(corner).lib),failed=0; \
 	  for corner in $(R11_CORNERS); do \
