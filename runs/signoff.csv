@@ -53,7 +53,7 @@ panaca_dfe_1_1,exceptions,10
 panaca_dfe_1_1,hold_slack_ns,0.010296
 panaca_dfe_1_1,max_delays_ns,2
 panaca_dfe_1_1,period_ns,1
-panaca_dfe_1_1,power_mw,20.1461
+panaca_dfe_1_1,power_mw,95.0042
 panaca_dfe_1_1,setup_slack_ns,0
 panaca_dfe_1_1,synth_cells,7575
 panaca_dfe_1_1,timed_endpoints,14472
