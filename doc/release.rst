@@ -1,15 +1,141 @@
-Panaca-DFE release 1.0
-======================
+Panaca-DFE release notes
+========================
 
-Release 1.0 is the front end as built from commit 8839b47 (tag v1.0): the
-RTL frozen at commit 02f9f5c, both levels routed to GDS (runs lane-route-12
+Releases are named by commit. A release is rebuilt by checking out its
+commit (``git checkout COMMIT``) in a fresh clone, linking ``build/`` to an
+empty folder and running ``make signoff SIGNOFF_FLAGS=--release``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a saturation monitor to every lane (SAT_COUNT, SAT_FLAGS
+and LANE_INFO REVISION, in the interface notes) and spare cells for later
+metal-only fixes. It is a functional ECO on the routed 1.0 lane, so the 1.0
+sources are unchanged and the 1.1 changes are patches in ``eco/`` that make
+applies to a copy of the tree (specification, Release 1.1 ECO). The top
+does not change. Its 1.1 GDS takes the 1.1 lane in.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL (patch): the clip bits of the offset, gain, skew and I/Q clamps,
+  carried with each row to C15, the new module sat_monitor, and two lane
+  register offsets in lane_regs. No port changes.
+- Lane constraints (patch): the scan_in setup multicycle is gone, because
+  every chain now begins on a clk_smp flop.
+- Model and bench (patches): the monitor in the model, a twelfth run
+  (monitor) and monitor reads in the workload, registers, reset and mixed
+  runs.
+- Lane layout: 1,626 cells added and 221 removed by the ECO, none moved or
+  resized (run lane-eco-1). Spare cells are 2.04% of the lane's logic cells
+  on a 10.4 x 12.9 um grid.
+- Checks: every project check has a 1.1 target that reads only the 1.1
+  layouts. The phase check now watches every tree of all eight lanes, and
+  its timed runs go side by side.
+
+Verdicts
+~~~~~~~~
+
+================ =======================================================
+item             result
+================ =======================================================
+dfe_lane_1_1     SIGNOFF PASS with --release, 30 checks (release-2)
+panaca_dfe_1_1   SIGNOFF PASS with --release, 31 checks, in a second
+                 run on the clean build of release-2 once the recorded
+                 power was corrected
+project checks   every 1.1 check and failing case passes (release-2,
+                 the arc check on a second run)
+1.0 layouts      rebuilt byte for byte (release-2)
+pending list     empty
+================ =======================================================
+
+ECO figures
+~~~~~~~~~~~
+
+============== ======= ============== ============ ========
+figure         lane    lane goal      top          top goal
+============== ======= ============== ============ ========
+cells added    1,626   1,278 to 1,733 0            0
+cells removed  221     221            0            0
+cells resized  0       0              0            0
+cells moved    0       0              DEF equal    \-
+nets rerouted  2,578   at most 3,150  DEF equal    \-
+============== ======= ============== ============ ========
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=================================== ================ ================
+figure                              release 1.0      release 1.1
+=================================== ================ ================
+lane setup, SS                      +24.9 ps         +22.0 ps
+lane hold, FF                       +9.9 ps          +10.2 ps
+top setup at flops and SRAMs, SS    +71.9 ps         +71.9 ps
+top hold, FF                        +10.3 ps         +10.3 ps
+flat hold, FF and SS                +10.6, +33.5 ps  +10.6, +33.5 ps
+lane synthesized cells              13,641           14,200
+lane cell area                      \-               2,588.9 um2
+lane scan flops on chains           2,570            2,710
+lane timing exceptions              4                2
+lane static IR drop                 0.39%            0.42%
+top static IR drop                  1.13%            1.13%
+lane mutants, all and control       \-               29/30, 19/20
+top mutants, all and control        \-               28/30, 20/20
+=================================== ================ ================
+
+Listed exceptions
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 stand, with two changes: the scan_in multicycle is
+gone, and reg_wdata[31:29] are read (SAT_COUNT loads all 32 bits), so
+their unread-input allowance is gone from the lane's 1.1 configuration.
+
+The top's frozen table takes the 1.0 final netlist as its start and holds
+ports, netlist, clock tree and logic. Sign-off refuses a DEF start equal to
+the final layout, and the top's 1.1 DEF is the 1.0 one, which ``make
+top-1.1`` checks byte for byte against the release record. That check, not
+sign-off's, holds the top's placement, wires, pins and outline.
+
+The clean run of commit 3095815 (release-2) failed two of its 33 steps.
+The top's record check failed because its recorded power had left the
+lanes out (run top-signoff-6), and the register-bus arc check failed on a
+1.0 view that no 1.1 step built. Both were mended and passed again on the
+same build. A whole clean run of the commit that holds both fixes has not
+been made.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below stand, except the phase check's coverage of one
+leaf per tree in two lanes. Added in 1.1:
+
+- The ECO's retry after a router stop on a pin without access has run only
+  against a stand-in error.
+- The changed registers of the ECO are given by hand
+  (``eco/changed_registers.txt``). The equivalence proof of the imported
+  lane, and sign-off's equiv check, catch a register missing from it.
+- Bench gaps on the monitor: no run counts from zero past all ones, no read
+  is aimed at the rst_n drain, and rst_n meets SAT_COUNT writes only while
+  no row clips and never meets a SAT_FLAGS write (interface notes, test
+  plan).
+- A mutant that gives count_seen a reset value of 1 survives one extra
+  draw (seed 2). It looks unreachable, because no access can start before
+  both resets have ended, but that is an argument, not a proof.
+- The timed phase runs still start from random states only and do not
+  simulate scan mode.
+
+Release 1.0
+-----------
+
+Release 1.0 is the front end as built from commit 8839b47
+(``git checkout 8839b47``): the RTL frozen at commit 02f9f5c, both levels routed to GDS (runs lane-route-12
 and top-route-7), and their hand-off views. One ``make signoff
 SIGNOFF_FLAGS=--release`` run from a clean checkout of that commit, with
 ``build/`` linked to an empty folder, rebuilt every result from the
 committed files and judged it (run release-1).
 
 Verdicts
---------
+~~~~~~~~
 
 ================ ====================================================
 item             result
@@ -25,7 +151,7 @@ top-route-7, on which the runs lane-signoff-4, top-signoff-5 and
 flat-route-6 were recorded. The figures are in run release-1.
 
 Contents
---------
+~~~~~~~~
 
 =================== =====================================================
 item                where
@@ -44,7 +170,7 @@ run records         ``runs/``, indexed in ``runs/runs.rst``
 =================== =====================================================
 
 Listed exceptions
------------------
+~~~~~~~~~~~~~~~~~
 
 These stand in the sign-off configurations with their reasons, and every
 check passes with them:
@@ -60,7 +186,7 @@ check passes with them:
   register depends on it in that mode.
 
 Open items and known weaknesses
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pending list is empty. These are not misses of any limit, but the
 integration team should know them:

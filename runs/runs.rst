@@ -86,6 +86,10 @@ lane-signoff-5 dfe_lane   sign-off  +22.0   0       +10.2   0         0     2,58
 top-signoff-6  panaca_dfe sign-off  0.0     0       +10.3   0         0     2,751   1.1, FAIL on levels only
                                                                                     (a partial lane run read)
 checks-3       both       checks    -0.0    \-      +10.6   \-        \-    \-      every 1.1 check passes
+release-2      both       sign-off  +22.0   0       +10.2   0         0     2,589   1.1 clean rebuild, --release:
+                                                                                    31 steps passed, 2 failed
+                                                                                    (record, missing view); both
+                                                                                    passed again on that build
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
