@@ -105,7 +105,7 @@ define bench_recipe
 	@passed=0; failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  if $(SIM) -f $(2) --top $(1) --seed 1 $$args > build/sim/$$name.log 2>&1 \
+	  if $(call bench_sim,$(1),$(2),1) $$args > build/sim/$$name.log 2>&1 \
 	    && [ "$$(tail -1 build/sim/$$name.log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "bench $$name passed"; \
 	  else \
@@ -115,6 +115,10 @@ define bench_recipe
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 endef
+
+# $(call bench_sim,TOP,FILE LIST,SEED) runs the bench once, with its plusargs
+# after it.
+bench_sim = $(SIM) -f $(2) --top $(1) --seed $(3)
 
 # PROJECT CHECK SIMULATIONS
 # $(call check_sim,TOP,FILE LIST,SEED,OPTIONS) runs one testbench of the
