@@ -171,7 +171,8 @@ signoff:
 # line counts them.
 CHECKS := function-lane function-top bench-random bench-bound-bad lane-place lane-check-floorplan \
   lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top \
-  function-lane-1.1 function-top-1.1 bench-random-1.1 bench-monitor-bad-1.1
+  function-lane-1.1 function-top-1.1 bench-random-1.1 bench-monitor-bad-1.1 \
+  bench-monitor-reset-bad-1.1
 
 .PHONY: check
 check:

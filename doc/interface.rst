@@ -757,11 +757,12 @@ only when the response-time check fails on a lane whose log reads wait one
 clk_q cycle too many (tests/cases).
 
 Release 1.1 adds a twelfth run, monitor, and reads SAT_COUNT and SAT_FLAGS
-in the workload, registers, reset_smp, reset_cfg and mixed runs. ``make
+in the workload, registers, gaps, reset_smp, reset_cfg and mixed runs. ``make
 bench-1.1`` and ``make bench-random-1.1`` run the list on the patched copy
 of the tree, and ``make bench-monitor-bad-1.1`` passes only when the monitor
 run fails on a lane whose flag clear also wins over a clipped row on its
-edge.
+edge. ``make bench-monitor-reset-bad-1.1`` passes only when the gaps run
+fails on a lane whose SAT_FLAGS is not cleared by rst_smp.
 
 The runs at 5 ns see clk_cfg in four fixed phases against clk_q. The log run
 uses a clk_cfg period of 4.95 ns, within 1% of the specified one, so that
@@ -843,7 +844,9 @@ each cycle of a transfer between clocks         reset_smp: rst_n in each of 60 c
                                                 of a log read; reset_cfg: rst_cfg_n in
                                                 each of 16 clk_cfg cycles of a write and
                                                 of a log read; reset_both: both in each
-                                                of 16 clk_cfg cycles of a write
+                                                of 16 clk_cfg cycles of a write; gaps and
+                                                mixed: rst_n in each of 56 clk_smp cycles
+                                                of a monitor write and of a monitor read
 =============================================== =========================================
 
 Gaps:
@@ -920,6 +923,24 @@ unmapped 0x009 to 0x00F beside the monitor      monitor: all ones written to eac
                                                 back as 0, the monitor unchanged
 rst_n in the middle of a write                  reset_smp: every fourth of the 60 writes
                                                 goes to SAT_COUNT of lane 3 or 7
+rst_n against SAT_COUNT and SAT_FLAGS writes    gaps: 56 writes, loads and clears in turn,
+while rows clip                                 with rst_n in clk_smp cycle 1 to 56 after
+                                                the request; lane 0 and the target lane
+                                                clip at the offset clamp before each reset,
+                                                and afterwards both registers read 0, or
+                                                the written count where cfg_ack came after
+                                                the drain
+read against rst_n while rows clip              mixed: 56 reads of SAT_COUNT and SAT_FLAGS
+                                                with rst_n in clk_smp cycle 1 to 56 after
+                                                the request; a read acknowledged in the
+                                                drain returns the value held before the
+                                                lane took it (SAT_FLAGS 0x1), a read
+                                                acknowledged after it returns 0
+request raised during the drain, hold or        gaps: 12 SAT_COUNT loads requested 2, 30,
+release                                         66, 80 and 95 cycles after rst_n falls and
+                                                as it rises, after pulses of 72 and 8
+                                                cycles, read back as written; mixed: 12
+                                                reads requested the same way return 0
 rst_cfg_n alone                                 reset_cfg: every SAT_COUNT holds a written
                                                 value and lane 3 counts through 32 cuts
 clip bits from a random start state             ``make bench-random-1.1``
@@ -933,10 +954,18 @@ trial, which then reads 0x2. The monitor run fails if none does.
 
 Gaps:
 
-- No run counts from zero past all ones, which takes 2^32 rows. Saturation
-  is reached only from a loaded value.
-- No read is aimed at the drain after rst_n, where rows that the lane
-  counts already leave the top with out_valid low. The registers are
-  cleared at the end of the drain.
-- rst_n meets SAT_COUNT writes only while no row clips, and never meets a
-  SAT_FLAGS write.
+- No run counts from zero past all ones, because that takes 2^32 valid rows,
+  4.3 s of simulated time at one row per cycle, where all runs together
+  simulate about 0.3 ms. Saturation is reached only from a loaded value.
+- No read shows a row that the lane counts in the drain, where it already
+  leaves the top with out_valid low. In the sweep of the mixed run, every
+  read that cfg_ack returned within the drain was taken by the lane 9 to 47
+  clk_smp edges before the first edge that sampled rst_n low, and every read
+  taken later was repeated after reset_done. Such a row is therefore not
+  visible at the ports, and the model counts it as the lane's valid rule
+  says.
+- No write reaches the monitor on the first clk_smp edge after the lane's
+  rst_smp is released. A load requested during the reset waits until the
+  bridge has seen reset_done, and in the gaps run such loads reach lane 0
+  26 to 34 clk_smp edges after the last edge of rst_smp. The reset value of
+  the SAT_COUNT edge detector is therefore not seen at the ports.

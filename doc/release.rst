@@ -24,8 +24,11 @@ What changed
 - Lane constraints (patch): the scan_in setup multicycle is gone, because
   every chain now begins on a clk_smp flop.
 - Model and bench (patches): the monitor in the model, a twelfth run
-  (monitor) and monitor reads in the workload, registers, reset and mixed
-  runs.
+  (monitor), monitor reads in the workload, registers, reset and mixed
+  runs, and rst_n against monitor writes and reads in the gaps and mixed
+  runs. The 1.0 bench files are unchanged. The recipe of the 1.0 failing
+  case ``make bench-bound-bad`` now calls the simulator through the tool
+  include's bench macro, with the same command.
 - Lane layout: 1,626 cells added and 221 removed by the ECO, none moved or
   resized (run lane-eco-1). Spare cells are 2.04% of the lane's logic cells
   on a 10.4 x 12.9 um grid.
@@ -114,13 +117,22 @@ leaf per tree in two lanes. Added in 1.1:
 - The changed registers of the ECO are given by hand
   (``eco/changed_registers.txt``). The equivalence proof of the imported
   lane, and sign-off's equiv check, catch a register missing from it.
-- Bench gaps on the monitor: no run counts from zero past all ones, no read
-  is aimed at the rst_n drain, and rst_n meets SAT_COUNT writes only while
-  no row clips and never meets a SAT_FLAGS write (interface notes, test
-  plan).
+- Bench gaps on the monitor: no run counts from zero past all ones (2^32
+  rows), and no read can show a row that the lane counts in the rst_n
+  drain (interface notes, test plan). The gaps and mixed runs now put
+  rst_n in each of 56 cycles of SAT_COUNT and SAT_FLAGS writes and reads
+  while rows clip, and ``make bench-monitor-reset-bad-1.1`` fails them on a
+  monitor whose flags survive rst_n.
+- The bench's response-time check cannot place the release of reset_done
+  when no valid row follows a read acknowledged in the drain, and then
+  fails a correct access. The reset phases of the gaps and mixed runs wait
+  106 clk_smp cycles after rst_n falls before their next request, so that
+  no run meets it.
 - A mutant that gives count_seen a reset value of 1 survives one extra
-  draw (seed 2). It looks unreachable, because no access can start before
-  both resets have ended, but that is an argument, not a proof.
+  draw (seed 2). It differs only when a SAT_COUNT strobe meets the first
+  clk_smp edge after rst_smp is released, and in the gaps run loads
+  requested during a reset reach the lane 26 to 34 edges after it. That is
+  a measurement and an argument, not a proof.
 - The timed phase runs still start from random states only and do not
   simulate scan mode.
 

@@ -151,7 +151,17 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
  
-@@ -1237,6 +1286,10 @@
+@@ -1212,6 +1261,9 @@
+     adapt_all(8'h00);
+     wait_smp(300);
+     for (int k = 0; k < 8; k++) cfg_check(lane_reg(k, 16 + 7 - k));
++
++    // monitor writes against rst_n
++    monitor_writes_reset();
+   endtask
+ 
+   // RST_N IN EVERY PHASE OF A TRANSFER
+@@ -1237,6 +1289,10 @@
      for (int d = 0; d < 60; d++) begin
        target = (d % 2 == 0) ? 16'h0004 : lane_reg(d % 8, 4);
        reset_value = (d % 2 == 0) ? 32'h0 : 32'h0040_0000;
@@ -162,7 +172,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        value = 32'h0123_4567 + 32'(d);
        fork
          cfg_write(target, value);
-@@ -1302,6 +1355,10 @@
+@@ -1302,6 +1358,10 @@
      wait_released();
      adapt_all(8'h03);
      cfg_write(16'h0004, 32'h5a5a_5a5a);
@@ -173,7 +183,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      for (int d = 0; d < 16; d++) begin
        case (d % 4)
          0: target = 16'h0004;
-@@ -1325,6 +1382,7 @@
+@@ -1325,6 +1385,7 @@
        join
        keep_request = 0;
        cfg_check(target);
@@ -181,7 +191,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        cfg_check(16'h0004);
        cfg_check(lane_reg((d + 3) % 8, 2));
        cfg_check(lane_reg((d + 5) % 8, 4));
-@@ -1347,6 +1405,16 @@
+@@ -1347,6 +1408,16 @@
        log_word(d % 8, (d * 13 + 5) % 256, 0);
      end
      for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l % 2));
@@ -198,11 +208,162 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // BOTH RESETS
-@@ -1488,6 +1556,256 @@
+@@ -1488,6 +1559,407 @@
      adapt_all(8'h00);
      wait_smp(300);
      for (int k = 0; k < LANES; k++) cfg_check(lane_reg(k, 16 + k));
 +    for (int k = 0; k < LANES; k++) monitor_check(k);
++
++    // monitor reads aimed at the reset and the drain
++    monitor_reads_reset();
++  endtask
++
++  // MONITOR AGAINST RST_N
++  // The coefficients go back to their reset values with every rst_n, so each step first makes
++  // the offset clamp of lane 0 and of the target lane clip every row whose I is at least 0. Those
++  // rows set SAT_FLAGS bit 0 and nothing else, and no row clips after the next reset.
++  int request_delay [5] = '{2, 30, 66, 80, 95};   // clk_smp cycles from the fall of rst_n
++
++  task automatic monitor_clip_on(int l);
++    quiet_on();
++    cfg_write(lane_reg(0, 16 + C_OFF_I), 32'h0000_8000);
++    if (l != 0) cfg_write(lane_reg(l, 16 + C_OFF_I), 32'h0000_8000);
++    quiet_off();
++    wait_smp(40);
++  endtask
++
++  // rst_n falls in clk_smp cycle `phase` after the request. An access acknowledged before the
++  // drain ends took place before the register reset, one acknowledged after it took place after.
++  task automatic monitor_meets_reset(bit wr, int l, int offset, bit [31:0] value, int phase,
++                                     output logic [31:0] rdata, output real fall_time, output real ack_time);
++    bit known;
++    fork
++      cfg_access(wr, lane_reg(l, offset), value, rdata, known);
++      begin
++        @(negedge clk_cfg);
++        wait_smp(phase);
++        fall_time = $realtime + 1.5 * period;
++        pulse_rst_n((phase % 6 == 0) ? 72 : 8 + phase % 5);
++      end
++    join
++    ack_time = last_ack_time;
++    if (!wr && !known) fail_now($sformatf("read of 0x%04h not predicted", lane_reg(l, offset)));
++
++    // An access acknowledged in the drain returns before reset_done falls. The next request
++    // waits for the latest release, because the quiet stretch that follows leaves no valid row
++    // to show the model when reset_done rose.
++    while ($realtime < fall_time + 106.0 * period) @(negedge clk_smp);
++  endtask
++
++  // SAT_COUNT loads and SAT_FLAGS clears, alternately, with rst_n in each clk_smp cycle of the
++  // transfer while rows clip. Lane 0 clips in every step, so its registers are cleared from a
++  // live count each time.
++  task automatic monitor_writes_reset();
++    logic [31:0] rdata;
++    real fall_time;
++    real ack_time;
++    bit load;
++    int target;
++    bit [31:0] value;
++    bit [31:0] after;
++    int late;
++    late = 0;
++    for (int d = 0; d < 56; d++) begin
++      target = (d / 2) % LANES;
++      load = (d % 2 == 0);
++      value = load ? 32'hc000_0000 + 32'(d) : ((d % 4 == 1) ? 32'h0000_0001 : 32'hffff_ffff);
++      monitor_clip_on(target);
++      monitor_meets_reset(1, target, load ? SAT_COUNT : SAT_FLAGS, value, d + 1, rdata, fall_time, ack_time);
++      wait_released();
++      after = (load && ack_time > fall_time + 72.0 * period) ? value : 32'h0;
++      if (ack_time > fall_time) late++;
++      if (load && ack_time > fall_time + 60.0 * period && ack_time < fall_time + 72.0 * period) begin
++        cfg_check(lane_reg(target, SAT_COUNT));
++      end else begin
++        cfg_check_value(lane_reg(target, SAT_COUNT), after);
++      end
++      cfg_check_value(lane_reg(target, SAT_FLAGS), 32'h0);
++      if (target != 0) begin
++        cfg_check_value(lane_reg(0, SAT_COUNT), 32'h0);
++        cfg_check_value(lane_reg(0, SAT_FLAGS), 32'h0);
++      end
++    end
++    $display("%0d of 56 monitor writes met rst_n before their cfg_ack", late);
++
++    // SAT_COUNT loads requested during the drain, the hold and the release are performed once
++    // reset_done has risen, so the first clk_smp edges after the lane's reset see the load
++    for (int k = 0; k < 12; k++) begin
++      target = (k % 3 == 0) ? 0 : k % LANES;
++      value = 32'h3c00_0000 + 32'(k);
++      monitor_clip_on(target);
++      fork
++        pulse_rst_n((k < 6) ? 72 : 8);
++        begin
++          if (k % 6 == 5) begin
++            @(posedge rst_n);
++            request_now = 1;
++          end else begin
++            wait_smp(request_delay[k % 6]);
++          end
++          cfg_write(lane_reg(target, SAT_COUNT), value);
++        end
++      join
++      wait_released();
++      cfg_check_value(lane_reg(target, SAT_COUNT), value);
++      cfg_check_value(lane_reg(target, SAT_FLAGS), 32'h0);
++    end
++  endtask
++
++  // SAT_COUNT and SAT_FLAGS reads with rst_n in each clk_smp cycle of the transfer while rows
++  // clip. A read acknowledged in the drain returns the registers as they stood before the lane
++  // took it, rows counted in the drain included. Any later read returns the reset values.
++  task automatic monitor_reads_reset();
++    logic [31:0] rdata;
++    real fall_time;
++    real ack_time;
++    bit flags;
++    int target;
++    int early;
++    bit known;
++    early = 0;
++    for (int d = 0; d < 56; d++) begin
++      target = (d % 3 == 0) ? 0 : d % LANES;
++      flags = (d % 2 == 1);
++      monitor_clip_on(target);
++      monitor_meets_reset(0, target, flags ? SAT_FLAGS : SAT_COUNT, 32'h0, d + 1, rdata, fall_time, ack_time);
++      if (ack_time < fall_time + 60.0 * period) begin
++        early++;
++        if (flags && rdata !== 32'h1)
++          fail_now($sformatf("SAT_FLAGS of lane %0d acknowledged in the drain reads 0x%08h", target, rdata));
++      end
++      if (ack_time > fall_time + 72.0 * period && rdata !== 32'h0)
++        fail_now($sformatf("read of lane %0d acknowledged after the drain gave 0x%08h, not the reset value",
++                           target, rdata));
++      wait_released();
++    end
++    $display("%0d of 56 monitor reads were acknowledged before the drain ended", early);
++
++    // reads requested during the drain, the hold and the release wait for reset_done
++    for (int k = 0; k < 12; k++) begin
++      target = (k % 3 == 0) ? 0 : k % LANES;
++      monitor_clip_on(target);
++      fork
++        pulse_rst_n((k < 6) ? 72 : 8);
++        begin
++          if (k % 6 == 5) begin
++            @(posedge rst_n);
++            request_now = 1;
++          end else begin
++            wait_smp(request_delay[k % 6]);
++          end
++          cfg_read(lane_reg(target, (k % 2 == 0) ? SAT_COUNT : SAT_FLAGS), rdata, known);
++        end
++      join
++      if (!known) fail_now($sformatf("read of lane %0d requested in reset not predicted", target));
++      if (rdata !== 32'h0)
++        fail_now($sformatf("read of lane %0d requested in reset gave 0x%08h, not the reset value", target, rdata));
++      wait_released();
++    end
 +  endtask
 +
 +  // SATURATION MONITOR
@@ -458,7 +619,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 diff -ruN a/designs/dfe_lane.json b/designs/dfe_lane.json
 --- a/designs/dfe_lane.json
 +++ b/designs/dfe_lane.json
-@@ -52,7 +52,7 @@
+@@ -51,7 +51,7 @@
      "data": [],
      "seconds": 40,
      "instance": "dut.u_lane0",
@@ -470,7 +631,7 @@ diff -ruN a/designs/dfe_lane.json b/designs/dfe_lane.json
 diff -ruN a/designs/panaca_dfe.json b/designs/panaca_dfe.json
 --- a/designs/panaca_dfe.json
 +++ b/designs/panaca_dfe.json
-@@ -50,7 +50,7 @@
+@@ -49,7 +49,7 @@
      "inc": [],
      "data": [],
      "seconds": 40,

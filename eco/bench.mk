@@ -33,7 +33,7 @@ r11_bench_run = $(MAKE) --no-print-directory -C $(1) -f $(CURDIR)/tools/tools.mk
 r11-bench-runs:
 	$(call bench_recipe,$(R11_RUN_TOP),files.f,$(R11_RUN_ARGS))
 
-.PHONY: bench-1.1 bench-random-1.1 bench-monitor-bad-1.1
+.PHONY: bench-1.1 bench-random-1.1 bench-monitor-bad-1.1 bench-monitor-reset-bad-1.1
 bench-1.1: $(R11_SRC)/applied
 	@mkdir -p $(R11_BENCH)/build/sim
 	$(call r11_bench_files,$(R11_SRC)/designs/panaca_dfe.json,$(R11_BENCH)/files.f)
@@ -67,8 +67,37 @@ bench-monitor-bad-1.1: $(R11_SRC)/applied
 	sed "s|.*/rtl/lane/sat_monitor.sv$$|$(abspath $(MONITOR_BAD_DIR))/sat_monitor.sv|" $(MONITOR_BAD_DIR)/files.f.all \
 	  > $(MONITOR_BAD_DIR)/files.f
 	@grep -q '^$(abspath $(MONITOR_BAD_DIR))/sat_monitor.sv$$' $(MONITOR_BAD_DIR)/files.f
-	$(SIM) -f $(MONITOR_BAD_DIR)/files.f --top $(call r11_bench_top,$(R11_SRC)/designs/panaca_dfe.json) --seed 1 \
+	$(call bench_sim,$(call r11_bench_top,$(R11_SRC)/designs/panaca_dfe.json),$(MONITOR_BAD_DIR)/files.f,1) \
 	  +test=monitor > $(MONITOR_BAD_DIR)/run.log 2>&1 || true
 	@grep -m1 'read 0x[89][048c]08 gave 0x00000002, model 0x00000003$$' $(MONITOR_BAD_DIR)/run.log
 	@grep -q '^BENCH FAIL$$' $(MONITOR_BAD_DIR)/run.log
 	@echo "bench-monitor-bad-1.1: the monitor run failed on the flag clear that beat a clipped row, as required"
+
+# FAILING CASE OF THE MONITOR WRITES AGAINST RST_N
+# A monitor whose SAT_FLAGS survives rst_n keeps the offset flag that the
+# gaps run sets before each reset. The copy still clears its flags in the
+# power-up reset, because the four-state simulator would otherwise show an
+# unknown value and not the kept flag. The target passes only when the gaps
+# run fails on a SAT_FLAGS read that returns the kept flag after a reset.
+MONITOR_RESET_BAD_DIR := $(R11_DIR)/bench_monitor_reset_bad
+
+bench-monitor-reset-bad-1.1: $(R11_SRC)/applied
+	@mkdir -p $(MONITOR_RESET_BAD_DIR)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  old = "  always_ff @(posedge clk_smp) begin\n    if (rst_smp)\n      sat_flags"; \
+	  new = "  logic first_reset;\n  initial first_reset = 1;\n\n  always @(posedge clk_smp) begin\n" \
+	        "    if (rst_smp === 1'"'"'b0)\n      first_reset <= 0;\n  end\n\n" \
+	        "  always_ff @(posedge clk_smp) begin\n    if (rst_smp && first_reset)\n      sat_flags"; \
+	  open(sys.argv[2], "w").write(text.replace(old, new))' \
+	  $(R11_SRC)/rtl/lane/sat_monitor.sv $(MONITOR_RESET_BAD_DIR)/sat_monitor.sv
+	@if cmp -s $(R11_SRC)/rtl/lane/sat_monitor.sv $(MONITOR_RESET_BAD_DIR)/sat_monitor.sv; then \
+	  echo "bench-monitor-reset-bad-1.1: the flag reset of sat_monitor.sv was not found"; exit 1; fi
+	$(call r11_bench_files,$(R11_SRC)/designs/panaca_dfe.json,$(MONITOR_RESET_BAD_DIR)/files.f.all)
+	sed "s|.*/rtl/lane/sat_monitor.sv$$|$(abspath $(MONITOR_RESET_BAD_DIR))/sat_monitor.sv|" $(MONITOR_RESET_BAD_DIR)/files.f.all \
+	  > $(MONITOR_RESET_BAD_DIR)/files.f
+	@grep -q '^$(abspath $(MONITOR_RESET_BAD_DIR))/sat_monitor.sv$$' $(MONITOR_RESET_BAD_DIR)/files.f
+	$(call bench_sim,$(call r11_bench_top,$(R11_SRC)/designs/panaca_dfe.json),$(MONITOR_RESET_BAD_DIR)/files.f,1) \
+	  +test=gaps > $(MONITOR_RESET_BAD_DIR)/run.log 2>&1 || true
+	@grep -m1 'read 0x[89][048c]08 gave 0x00000001, expected 0x00000000$$' $(MONITOR_RESET_BAD_DIR)/run.log
+	@grep -q '^BENCH FAIL$$' $(MONITOR_RESET_BAD_DIR)/run.log
+	@echo "bench-monitor-reset-bad-1.1: the gaps run failed on SAT_FLAGS kept across rst_n, as required"

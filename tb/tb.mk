@@ -37,7 +37,7 @@ bench-bound-bad:
 	patch -s $(BOUND_BAD_DIR)/coef_log.sv tests/cases/log_read_wait.patch
 	printf '%s\n' $(patsubst rtl/lane/coef_log.sv,$(BOUND_BAD_DIR)/coef_log.sv, \
 	  $(wildcard rtl/macros/*.sv tb/cells/*.sv) $(TOP_RTL) $(BENCH_FILES)) > $(BOUND_BAD_DIR)/files.f
-	$(SIM) -f $(BOUND_BAD_DIR)/files.f --top $(BENCH_TOP) --seed 1 +test=log +cfg_period_ns=4.95 \
+	$(call bench_sim,$(BENCH_TOP),$(BOUND_BAD_DIR)/files.f,1) +test=log +cfg_period_ns=4.95 \
 	  > $(BOUND_BAD_DIR)/run.log 2>&1 || true
 	@grep -m1 'cfg_ack of a log low-half access .* bound 9$$' $(BOUND_BAD_DIR)/run.log
 	@grep -q '^BENCH FAIL$$' $(BOUND_BAD_DIR)/run.log
