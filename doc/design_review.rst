@@ -426,4 +426,5 @@ release run (release-1) repeats every check on the released layouts.
 On the release 1.1 layouts every check has a 1.1 target, and all of them
 and their failing cases passed in run checks-3, with both 1.1 sign-off
 configurations in runs lane-signoff-5 and top-signoff-6. The release run of
-1.1 (release-2) repeats them from a clean checkout.
+1.1 (release-4, commit 748b6cc) repeats them from a clean checkout, and
+all passed there.

@@ -8,7 +8,8 @@ empty folder and running ``make signoff SIGNOFF_FLAGS=--release``.
 Release 1.1
 -----------
 
-Release 1.1 adds a saturation monitor to every lane (SAT_COUNT, SAT_FLAGS
+Release 1.1 is commit 748b6cc (``git checkout 748b6cc``), judged by run
+release-4. It adds a saturation monitor to every lane (SAT_COUNT, SAT_FLAGS
 and LANE_INFO REVISION, in the interface notes) and spare cells for later
 metal-only fixes. It is a functional ECO on the routed 1.0 lane, so the 1.0
 sources are unchanged and the 1.1 changes are patches in ``eco/`` that make
@@ -42,13 +43,12 @@ Verdicts
 ================ =======================================================
 item             result
 ================ =======================================================
-dfe_lane_1_1     SIGNOFF PASS with --release, 30 checks (release-2)
-panaca_dfe_1_1   SIGNOFF PASS with --release, 31 checks, in a second
-                 run on the clean build of release-2 once the recorded
-                 power was corrected
-project checks   every 1.1 check and failing case passes (release-2,
-                 the arc check on a second run)
-1.0 layouts      rebuilt byte for byte (release-2)
+dfe_lane_1_1     SIGNOFF PASS with --release, 30 checks (release-4)
+panaca_dfe_1_1   SIGNOFF PASS with --release, 31 checks (release-4)
+project checks   all 27 checks and failing cases on the 1.1 layouts
+                 pass (release-4), and the bench steps of ``make
+                 check`` pass on the same commit
+1.0 layouts      rebuilt byte for byte (release-4)
 pending list     empty
 ================ =======================================================
 
@@ -103,8 +103,10 @@ The clean run of commit 3095815 (release-2) failed two of its 33 steps.
 The top's record check failed because its recorded power had left the
 lanes out (run top-signoff-6), and the register-bus arc check failed on a
 1.0 view that no 1.1 step built. Both were mended and passed again on the
-same build. A whole clean run of the commit that holds both fixes has not
-been made.
+same build. The whole clean run was then repeated twice: on commit
+7edbc4b (release-3) and on commit 748b6cc, which adds the monitor's
+bench phases against rst_n (release-4, 73 minutes). Both passed all 33
+steps with SIGNOFF PASS at both levels.
 
 Open items and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

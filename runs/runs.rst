@@ -93,6 +93,9 @@ release-2      both       sign-off  +22.0   0       +10.2   0         0     2,58
 release-3      both       sign-off  +22.0   0       +10.2   0         0     2,589   1.1 clean rebuild of 7edbc4b,
                                                                                     --release: SIGNOFF PASS at
                                                                                     both levels, 33 steps passed
+release-4      both       sign-off  +22.0   0       +10.2   0         0     2,589   release 1.1, commit 748b6cc,
+                                                                                    --release: SIGNOFF PASS at
+                                                                                    both levels, 33 steps passed
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
