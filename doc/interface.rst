@@ -371,13 +371,14 @@ Lane registers
 
 Offsets are on cfg_addr[9:0], which the lane sees as reg_addr. The last
 column gives the first release that has the register or field. In release
-1.0, offsets 0x007 and 0x008 are unmapped and LANE_INFO[15:12] reads 0.
+1.0, offsets 0x007 to 0x009 are unmapped and LANE_INFO[15:12] reads 0. In
+release 1.1, offset 0x009 is unmapped and LANE_INFO[15:12] reads 1.
 
 ================= ============= ====== ========== ============================================ =======
 offset            name          access reset      fields                                       release
 ================= ============= ====== ========== ============================================ =======
 0x000             LANE_INFO     RO     constant   [2:0] lane_id, [11:8] DERIV_TAPS,            1.0
-                                                  [15:12] REVISION (1)                         1.1
+                                                  [15:12] REVISION (1 in 1.1, 2 in 1.2)        1.1
 0x001             EST_FREEZE    RW     0xFF       [7:0] bit j freezes coefficient j            1.0
 0x002             MU_A          RW     0x10101010 MU_0 [4:0], MU_1 [12:8], MU_2 [20:16],       1.0
                                                   MU_3 [28:24]
@@ -390,6 +391,9 @@ offset            name          access reset      fields                        
                                                   a write loads it
 0x008             SAT_FLAGS     RW1C   0          [0] offset, [1] gain, [2] skew, [3] I/Q,     1.1
                                                   sticky, write 1 to clear
+0x009             SAT_MASK      RW     0xF        [3:0] bit j lets clamp j (the order of       1.2
+                                                  SAT_FLAGS) count in SAT_COUNT; [31:4] read
+                                                  0 and ignore writes
 0x010 to 0x017    COEF_0 to     RW     note 1     [15:0] coefficient j at offset 0x010 + j,    1.0
                   COEF_7                          read sign-extended to 32 bits
 0x200 to 0x3FF    LOG window    RO     none       addr[8:1] selects the word, addr[0] the half 1.0
@@ -433,6 +437,49 @@ rst_n while a write is under way                the drain lets the access comple
                                                 is lost; a request that is withdrawn and issued
                                                 again after reset_done loads as usual
 rst_cfg_n alone                                 no effect on SAT_COUNT or SAT_FLAGS
+=============================================== =====================================================
+
+Count mask
+~~~~~~~~~~
+
+From release 1.2 a row is counted only when it clipped at a clamp whose
+SAT_MASK bit is 1. With the reset value 0xF every clamp counts, as in
+release 1.1. Firmware can set 0x3 to count ADC overloads (offset and gain
+clamps) apart from digital clipping (0xC, skew and I/Q clamps). SAT_FLAGS is
+not masked, and a row that clipped only at masked clamps still sets their
+flags. Accesses to SAT_MASK take the response times of any lane register.
+
+The mask is a clk_smp register. A write to 0x009 travels on the same strobe
+as a SAT_FLAGS write, and the lane tells the two offsets apart by the
+request's address bit 0, which it holds on clk_q. The edges below count as
+in the monitor table above, and no rule of that table moves: a row is
+counted on the same edge as in release 1.1.
+
+=============================================== =====================================================
+case                                            outcome
+=============================================== =====================================================
+read of 0x009                                   {28'h0, SAT_MASK} as held just before E
+write to SAT_MASK                               SAT_MASK takes reg_wdata[3:0] on edge E+1,
+                                                reg_wdata[31:4] is ignored, no flag is cleared
+write to SAT_FLAGS                              clears flags as in release 1.1, SAT_MASK keeps its
+                                                value
+counted row                                     judged with SAT_MASK as held just before the edge
+                                                on which it is counted
+counted row on edge E+1 of a SAT_MASK write     judged with the old mask, the row on E+2 with the
+                                                new one
+row that clipped at masked clamps alone         not counted, sets its flags
+SAT_MASK 0                                      no row is counted, every flag still sets
+SAT_MASK write and SAT_FLAGS write one after    each acts on edge E+1 of its own access, the mask
+the other, in either order                      write clears no flag and the flags write changes
+                                                no mask bit
+mask change while SAT_COUNT is 0xFFFFFFFF       SAT_COUNT stays 0xFFFFFFFF
+SAT_COUNT written while SAT_MASK is 0           SAT_COUNT holds the written value until the mask
+                                                lets a clamp count again
+rst_n while a SAT_MASK write is under way       the drain lets the access complete, then rst_smp
+                                                sets SAT_MASK to 0xF, so the written value is
+                                                lost; a request that is withdrawn and issued again
+                                                after reset_done loads as usual
+rst_cfg_n alone                                 no effect on SAT_MASK
 =============================================== =====================================================
 
 Reading SAT_COUNT and then writing 0 to it loses the rows counted between
