@@ -759,3 +759,234 @@ RTL's first synthesized area at 54% starting utilization: 51.786 x
 and a 60.5 um spine, is 259.200 x 287.280 um (74,463 um2). An RTL change
 after the freeze needs a reason from a report, a review or a failing test,
 and the outline stays as it is unless such a change outgrows it.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds SAT_MASK and REVISION 2 to the routed 1.1 lane by
+rewiring spare cells in metal. No cell is added, removed, resized or moved.
+The fix is a list of connections in flow/lane_eco_1_2/rewire.txt that the
+ECO stage applies to a copy of the 1.1 final database. It connects 147 pins
+of 49 spare cells, moves 12 pins of existing cells and creates 45 nets. The
+1.2 RTL patch describes the same function and is proved equal to the
+rewired lane.
+
+Logic
+~~~~~
+
+The mask sits in the four usable spare flops nearest the monitor. The flop
+of group 5, 3 is not used, because its QN net has M6 wiring. Each flop
+keeps its clock, scan enable and place, and its QN net stays on the chain
+and gains the mask loads. D takes the complement of the next value, so D is
+low while rst_smp is asserted and the mask resets to 0xF. The RTL holds the
+register as its complement (mask_off, reset 0) for the same reason.
+
+Signals in the table:
+
+- mask[j] is the QN net of the flop of bit j, clip[j] the inverse of the
+  dout_clip[j] QN net, strobe and seen the flags strobe and its clk_smp
+  copy, idx0 the register u_regs.coef_wr_index[0], and a the request's
+  reg_addr.
+- read_value[j] is the existing read multiplexer term of reg_rdata bit j
+  ahead of the log window select.
+- AOI21 with both A inputs on one net acts as a two-input NOR and OAI21
+  wired the same way as a NAND. A NOR2 whose B input stays on the tie net
+  is an inverter. AO22 with B1 and B2 on one net is an AND-OR and, with B1
+  and B2 on the tie, an AND.
+
+=============== ===== ========== ====================================================
+cell            group place (um) function
+=============== ===== ========== ====================================================
+spare_5_2_flop  5, 2  26.7, 70.7 holds !mask[0], QN = mask[0]
+spare_5_1_inv   5, 1  14.0, 71.0 !mask[0]
+spare_5_1_oai21 5, 1  14.9, 71.0 rst_smp | !load & mask[0]
+spare_5_1_buf   5, 1  14.2, 71.0 strobe_data[0], hold delay
+spare_5_1_aoi21 5, 1  14.5, 71.0 D = !(rst_smp ? 1 : load ? strobe_data[0] : mask[0])
+spare_4_3_flop  4, 3  36.6, 58.0 holds !mask[1], QN = mask[1]
+spare_4_4_inv   4, 4  45.1, 58.6 !mask[1]
+spare_4_3_oai21 4, 3  36.2, 58.9 rst_smp | !load & mask[1]
+spare_4_3_buf   4, 3  35.0, 57.5 strobe_data[1], hold delay
+spare_4_3_aoi21 4, 3  35.3, 57.5 D = !(rst_smp ? 1 : load ? strobe_data[1] : mask[1])
+spare_4_2_flop  4, 2  22.0, 58.6 holds !mask[2], QN = mask[2]
+spare_5_3_inv   5, 3  34.8, 71.3 !mask[2]
+spare_5_2_oai21 5, 2  25.3, 71.3 rst_smp | !load & mask[2]
+spare_4_2_buf   4, 2  24.6, 58.0 strobe_data[2], hold delay
+spare_4_2_aoi21 4, 2  24.2, 57.0 D = !(rst_smp ? 1 : load ? strobe_data[2] : mask[2])
+spare_4_1_flop  4, 1  20.0, 56.2 holds !mask[3], QN = mask[3]
+spare_4_1_nor2  4, 1  14.0, 57.5 !mask[3]
+spare_4_1_oai21 4, 1  15.0, 57.5 rst_smp | !load & mask[3]
+spare_4_1_buf   4, 1  14.3, 57.5 strobe_data[3], hold delay
+spare_4_1_aoi21 4, 1  14.3, 58.3 D = !(rst_smp ? 1 : load ? strobe_data[3] : mask[3])
+spare_5_2_aoi21 5, 2  24.8, 71.0 strobe & idx0
+spare_5_2_mux2  5, 2  26.7, 71.0 load = strobe & idx0 & !seen
+spare_5_2_nor2  5, 2  24.1, 70.7 strobe & !idx0, to eco_16828 B
+spare_4_3_inv   4, 3  35.4, 58.3 !rst_smp
+spare_4_3_nor2  4, 3  34.6, 57.8 clip[0]
+spare_4_3_nand2 4, 3  34.8, 58.3 !(clip[0] & mask[0]), to eco_16980 A
+spare_5_3_nor2  5, 3  34.5, 70.5 clip[1]
+spare_5_3_nand2 5, 3  34.1, 70.5 !(clip[1] & mask[1]), to eco_16980 B
+spare_5_2_inv   5, 2  24.4, 71.0 clip[2]
+spare_5_2_nand2 5, 2  23.8, 70.7 !(clip[2] & mask[2]), to eco_16980 C
+spare_4_2_inv   4, 2  24.2, 57.5 clip[3]
+spare_4_2_nand2 4, 2  24.3, 57.8 !(clip[3] & mask[3]), to eco_16980 D
+spare_4_2_nor2  4, 2  22.7, 57.2 !a2 & !a1
+spare_4_4_nand2 4, 4  44.7, 57.5 !(a[9:4] == 0)
+spare_4_4_nor2  4, 4  45.0, 57.5 a[9:4] == 0 & a3
+spare_4_4_oai21 4, 4  46.0, 57.5 !(a[9:1] == 4)
+spare_5_3_oai21 5, 3  36.0, 71.3 !(reg_sel & reg_wr & !rst_q)
+spare_5_3_aoi21 5, 3  35.0, 71.3 write & a[9:1] == 4, to flags_strobe D
+spare_3_3_nor2  3, 3  34.8, 45.6 a == 0x009
+spare_4_3_mux2  4, 3  36.7, 58.3 read_value[0] | is 0x009 & mask[0]
+spare_3_2_mux2  3, 2  26.9, 44.8 read_value[1] | is 0x009 & mask[1]
+spare_3_3_mux2  3, 3  35.9, 45.1 read_value[2] | is 0x009 & mask[2]
+spare_4_2_mux2  4, 2  25.4, 53.5 read_value[3] | is 0x009 & mask[3]
+spare_3_3_nand2 3, 3  34.1, 45.9 !(a[9:2] == 0)
+spare_4_2_oai21 4, 2  24.5, 58.3 a1 | a0
+spare_3_3_oai21 3, 3  35.6, 45.9 !(read_value[12] & a != 0)
+spare_3_3_inv   3, 3  34.8, 45.9 read_value[12] & a != 0
+spare_3_2_inv   3, 2  24.2, 45.4 !read_value[13]
+spare_3_2_oai21 3, 2  24.7, 46.7 read_value[13] | a == 0
+=============== ===== ========== ====================================================
+
+The counted row keeps its 1.1 gates. The AND4 eco_16980 takes
+!(clip[j] & mask[j]) instead of !clip[j], so the net eco_net_03579 at
+eco_16985 A3 becomes the masked clip and the count enable keeps its shape.
+Bit 12 of LANE_INFO loses the offset 0 term and bit 13 gains it, which
+turns REVISION from 1 to 2.
+
+Write path
+~~~~~~~~~~
+
+Every spare flop is a clk_smp flop, so there is no third clk_q strobe. A
+SAT_MASK write rides the SAT_FLAGS strobe instead.
+
+#. The strobe decode widens to a[9:1] = 4, offsets 0x008 and 0x009. The
+   spare decode drives flags_strobe D, and the old AND2 eco_27539 is left
+   without a load.
+#. u_regs.coef_wr_index[0] loads reg_addr[0] on the same clk_q edge as the
+   strobe and holds it for the clk_q cycle.
+#. On the first clk_smp edge after that clk_q edge, the pulse
+   strobe & !seen loads the mask from strobe_data[3:0] when idx0 is 1 and
+   clears flags when idx0 is 0. The clear net eco_net_03426 keeps its seven
+   loads, and only the AND2 eco_16828 that drives it moves its B input.
+
+No lane input pin gains a clk_smp endpoint. The address and write decodes
+end at flags_strobe and at reg_rdata, both clk_q registers, and the mask
+read is a clk_smp to clk_q path like the SAT_FLAGS read.
+
+Spares left
+~~~~~~~~~~~
+
+============== ===== ==== ====
+kind           total used left
+============== ===== ==== ====
+NAND2          34    6    28
+NOR2           34    7    27
+inverter       34    8    26
+buffer         34    4    30
+AOI21          34    6    28
+OAI21          34    9    25
+XOR2           34    0    34
+AO22           34    5    29
+scan flop      34    4    30
+============== ===== ==== ====
+
+Groups 4, 2 and 4, 3 have only their buffer and XOR2 left, and groups 5, 2,
+5, 3 and 3, 3 are close to that. A later fix near the monitor should look
+to groups 3, 2, 4, 4, 5, 1, 5, 4, 6, 2 and 6, 3.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The 1.1 figures come from the router's timing with the 1.1 final database,
+its extracted SPEF and the 1.1 constraints, which carry the 5% derates and
+the crossing uncertainty (47 ps of FF hold between clk_q and clk_smp). For
+1.2 the list is applied to a scratch copy of the database, the 44 existing
+changed nets lose their SPEF entries, and every changed net is estimated
+from placement. The unchanged nets keep their extracted parasitics. Where
+the worst path of an endpoint starts at a lane input pin (the register bus
+rows, and hold on the read rows), the figures are the 1.1 sign-off slacks
+plus the change that this estimate gives, because the router's own run
+has no port budgets. Setup is SS func and hold the worse of FF func
+and FF shift. Slacks are in ps, and the wire is the longest new or
+lengthened net of the path in Manhattan length between pins.
+
+======================== ========= ========= ============================== ======== ========= =========
+path                     1.1 setup 1.1 hold  spares on the path             wire, um 1.2 setup 1.2 hold
+======================== ========= ========= ============================== ======== ========= =========
+clip to count enable     +451.9    +102.0    NOR2 or INV, NAND2             13.3     +381.7    +117.4
+mask flop to sat_count   none      none      NAND2                          38.8     +381.7    +117.4
+clk_q to mask D          none      none      AOI21, AO22, OAI21, AOI21,     36.2     +485.0    +19.7
+                                             BUF
+flags clear to sat_flags +512.4    +44.7     NOR2                           15.2     +456.0    +51.0
+flags_seen D             +589.4    +42.7     (load on net3424)              3.5      +545.4    +58.8
+reg bus to flags_strobe  +2897.6   +33.4     NOR2, NAND2, NOR2, OAI21,      36.8     +2906.7   +22.5
+                                             OAI21, AOI21
+mask read, reg_rdata[0]  +261.7    +40.4     NOR2, AO22                     24.8     +207.5    +40.4
+mask read, reg_rdata[1]  +369.2    +39.0     AO22                           12.0     +321.1    +39.0
+mask read, reg_rdata[2]  +399.3    +38.6     AO22                           3.3      +357.8    +38.6
+mask read, reg_rdata[3]  +419.6    +38.6     AO22                           12.5     +357.4    +38.6
+REVISION, reg_rdata[12]  +392.6    +44.7     NAND2, OAI21, OAI21, INV       23.5     +357.3    +44.7
+REVISION, reg_rdata[13]  +354.2    +39.2     NAND2, OAI21, INV, OAI21       23.5     +287.2    +39.2
+coef_wr_index D          +3110.7   +21.2     (loads on the held bits)       2.5      +3093.5   +21.2
+through the mask QN nets +822.6    +15.9     (mask loads on the chain)      38.8     +381.7    +25.9
+======================== ========= ========= ============================== ======== ========= =========
+
+- The count enable is the path from dout_clip through eco_16985 A3 to
+  sat_count. The spare gates cost 70 ps on it, against 452 ps of
+  slack, so the mask gates the enable combinationally and no count timing
+  moves. The worst enable path now starts at the mask flop of bit 2, whose
+  QN net is the longest of the fix.
+- The mask flops' D paths from clk_q held only 9 ps of FF hold in shift
+  with the strobe data taken straight to the AOI21. Each bit therefore
+  takes its data through the buffer of its group, which gives 19.7 ps.
+- The read figures for reg_rdata[0] to [3], [12] and [13] are the worst
+  paths into those registers, which start at coefficient registers, not at
+  the mask. No hold path into them gets shorter, so their 1.2 hold is given
+  as the 1.1 figure.
+- Through the mask QN nets, 1.1 had only the scan path to the next SI, and
+  1.2 adds the count and read paths. The QN net of bit 2 is the longest net
+  of the fix.
+- Routed wires will be longer than these estimates, which costs setup
+  margin and gives hold margin. The sign-off run at 1.2 takes over from
+  this table.
+
+Routing
+~~~~~~~
+
+The 1.1 route step cannot hold other wires, because the detailed router
+moves neighbors and clock trunks on every layer. The fix is therefore
+routed in a scratch session read from the 1.1 DEF. The list is applied
+there, every other net becomes special wiring that the router treats as
+fixed shapes, and only the changed nets are routed, on M2 to M5 with pin
+access on M1. Held clock wires lose their double-spacing rule as special
+wiring, and a first trial put fix wires on the tracks beside clock trunks
+(clk_q insertion 7.3 ps later at SS). The fix nets are routed under a rule
+of three times the minimum spacing, which is dropped from their wiring
+before the splice, since their width is the default one. Their entries are
+then spliced into a copy of the 1.1 DEF, and the stage checks that every
+other line of the DEF is unchanged.
+
+Layers and goals
+~~~~~~~~~~~~~~~~
+
+The fix changes wiring on M1 to M5 and the vias V1 to V4. M6 and V5 hold
+their 1.1 shapes, and so does every clock net. Every tap of the list is on
+a net that has no M6 or V5 wiring in the 1.1 DEF, which is why the strobe
+is taken behind its hold buffer (net3424) and the reset from eco_net_03423.
+
+========================= ====== =================================================
+figure                    goal   derivation
+========================= ====== =================================================
+cells changed             0      none is added, removed, resized or moved, and only
+                                 spare pins and 12 pins of existing cells move
+nets rerouted             89     the changed nets of the list: 45 new nets and 44
+                                 existing nets that gain or lose a pin, tie nets
+                                 included
+========================= ====== =================================================
+
+The equivalence check proves the rewired lane equal to the 1.2
+synthesized netlist with scan_en held at 0. The checker pairs registers by
+name, so its copy of the netlist gives the four mask flops the names of
+the synthesized mask register. The same check finds the lane unequal once
+the AO22 that reads mask bit 1 takes bit 2 instead.
