@@ -811,6 +811,21 @@ run fails on a lane whose flag clear also wins over a clipped row on its
 edge. ``make bench-monitor-reset-bad-1.1`` passes only when the gaps run
 fails on a lane whose SAT_FLAGS is not cleared by rst_smp.
 
+Release 1.2 keeps the twelve runs, the most that sign-off takes. The mask
+cases join the monitor run, and its rst_n sweeps join the gaps and mixed
+runs. Every monitor read of the workload, registers, reset_cfg, mixed and
+monitor runs also reads SAT_MASK. ``make bench-1.2`` and ``make
+bench-random-1.2`` run the list on the 1.2 copy of the tree. Three failing
+cases edit that copy's monitor, and each passes only when the named run
+fails on the expected read:
+
+- ``make bench-mask-bad-1.2``, monitor run, a SAT_MASK write that also
+  clears the flags named by its data,
+- ``make bench-mask-count-bad-1.2``, monitor run, a count that ignores the
+  mask,
+- ``make bench-mask-reset-bad-1.2``, gaps run, a mask that rst_smp does not
+  set to 0xF.
+
 The runs at 5 ns see clk_cfg in four fixed phases against clk_q. The log run
 uses a clk_cfg period of 4.95 ns, within 1% of the specified one, so that
 the phase slides through every value. There a log read that waits twice for
@@ -1016,3 +1031,79 @@ Gaps:
   bridge has seen reset_done, and in the gaps run such loads reach lane 0
   26 to 34 clk_smp edges after the last edge of rst_smp. The reset value of
   the SAT_COUNT edge detector is therefore not seen at the ports.
+
+Count mask
+~~~~~~~~~~
+
+Every SAT_MASK read is compared with the model, and the mask cases also
+expect their own values. In the first mask phases of the monitor run each
+lane clips at one clamp on every valid row, and masks, clears and counts
+change only in quiet stretches, so that a lane's count equals the rows that
+left with out_valid high while its mask let its clamp count.
+
+=============================================== =========================================
+rule                                            test
+=============================================== =========================================
+each mask bit alone, against a clip at each     monitor: two settings with one clamp per
+clamp in I and in Q                             lane (offset, gain and skew clamps in I
+                                                and in Q, the I/Q clamp from s_q and from
+                                                s_i), in which every lane takes each
+                                                single-bit mask for 100 cycles
+SAT_MASK 0, flags still set                     monitor: the first mask phase of each
+                                                setting, flags cleared before it and read
+                                                after
+reset value counts as in release 1.1            monitor: the last mask phase of each
+                                                setting; every 1.1 case on the 1.2 copy
+read of 0x009, reg_wdata[31:4] ignored          registers: 0xF in every lane at reset,
+                                                0x0 and 0xFFFFFFF5 written to lanes 0 and
+                                                7 read back as 0x0 and 0x5; monitor
+REVISION reads 2                                registers, monitor
+unmapped 0x00A to 0x00F                         registers (0x00A, 0x00F); monitor: all
+                                                six in every lane with every flag set
+counted row on edge E+1 of a SAT_MASK write     monitor: 48 writes that stop or start the
+                                                count of a lane whose every row clips,
+                                                read at once and again in a quiet stretch
+mask write, then flags write, and the reverse   monitor: both orders in every lane, the
+                                                second request raised as the first ends
+                                                and each write after an access whose
+                                                address bit 0 differs; then both orders
+                                                while every row clips
+mask change while SAT_COUNT is all ones         monitor: lanes 2 and 6 climb to all ones
+                                                and read 0xFFFFFFFF after each of six
+                                                masks
+SAT_COUNT written while SAT_MASK is 0           monitor: lane 5 holds the written value
+                                                over four reads while its rows clip, then
+                                                counts once its mask opens
+rst_n in the middle of a SAT_MASK write         gaps: 56 writes with rst_n in clk_smp
+                                                cycle 1 to 56 after the request, read
+                                                back as 0xF, or as written where cfg_ack
+                                                came after the drain; every fourth step
+                                                then counts offset clips under the reset
+                                                value
+SAT_MASK read against rst_n                     mixed: 28 reads with rst_n in cycles 1 to
+                                                55, 0x6 in the drain and 0xF after it
+SAT_MASK write requested during the drain,      gaps: six writes requested 2, 30, 66, 80
+hold or release                                 and 95 cycles after rst_n falls and as it
+                                                rises, read back as written
+rst_cfg_n alone                                 reset_cfg: every lane keeps its own mask
+                                                through 32 cuts; 16 SAT_MASK writes of
+                                                lane 3 cut in each clk_cfg cycle, each
+                                                performed once or not at all
+workload                                        workload: lanes 4 to 7 count with 0x3
+                                                through the full-scale rows, every lane
+                                                read at the end
+mask from a random start state                  ``make bench-random-1.2``
+=============================================== =========================================
+
+The response-time check can fail a correct access that follows a read
+acknowledged in the drain when no valid row comes after it, because the
+scoreboard then cannot tell when reset_done rose. Every step of the reset
+sweeps in the gaps and mixed runs therefore waits until 106 clk_smp
+cycles after rst_n fell before it makes the next request.
+
+Gaps:
+
+- In the rst_n sweep of SAT_MASK writes the written lane has no clipping
+  rows before the reset, so a mask write that meets a counted row is never
+  cut by rst_n.
+- The random accesses of the mixed run write no SAT_MASK.
