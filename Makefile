@@ -90,16 +90,27 @@ bench:
 # GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF of each
 # corner and the constraints of each mode, for the lane in
 # build/handoff/dfe_lane and for the top in build/handoff/panaca_dfe, and
-# the views of release 1.1 in build/handoff/r1_1. handoff-check compares each view with what it describes, and
+# the views of releases 1.1 and 1.2 in build/handoff/r1_1 and r1_2.
+# handoff-check compares each view with what it describes, and
 # handoff-check-bad runs the checks on their failing cases.
 .PHONY: handoff
 handoff: lane-handoff top-handoff lane-eco top-1.1
 	$(MAKE) --no-print-directory handoff-1.1
+	$(MAKE) --no-print-directory lane-eco-1.2 top-1.2
+	$(MAKE) --no-print-directory handoff-1.2
 
 include scripts/handoff/handoff.mk
 
 # RELEASE 1.1
 include eco/eco.mk
+
+# RELEASE 1.2
+include eco/r1_2/r1_2.mk
+include flow/lane_eco_1_2/logic.mk
+include flow/lane_eco_1_2/lane_eco_1_2.mk
+include eco/r1_2/bench.mk
+include eco/r1_2/checks/checks.mk
+include eco/r1_2/count_seen/count_seen.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
@@ -119,8 +130,14 @@ function-top:
 	$(SIGNOFF) run signoff/panaca_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/panaca_dfe.function
 
-# The same on the patched 1.1 copy.
-.PHONY: function-lane-1.1 function-top-1.1
+# The same on the patched 1.1 and 1.2 copies.
+.PHONY: function-lane-1.1 function-top-1.1 function-lane-1.2 function-top-1.2
+function-lane-1.2: eco-src-1.2
+	$(SIGNOFF) run signoff/dfe_lane_1_2.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/dfe_lane_1_2.function
+function-top-1.2: eco-src-1.2
+	$(SIGNOFF) run signoff/panaca_dfe_1_2.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/panaca_dfe_1_2.function
 function-lane-1.1: eco-src
 	$(SIGNOFF) run signoff/dfe_lane_1_1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/dfe_lane_1_1.function
@@ -152,16 +169,37 @@ signoff-1.0:
 # lane ECO runs on a copy of the 1.0 lane, and both levels' 1.1
 # configurations are signed off, then every project check runs on the 1.1
 # layouts with its failing case.
-SIGNOFF_STEPS := release-1.0-rebuilt lane-eco-start-bad lane-eco-logic-equiv lane-eco-logic-equiv-bad \
+SIGNOFF_STEPS_1_1 := release-1.0-rebuilt lane-eco-start-bad lane-eco-logic-equiv lane-eco-logic-equiv-bad \
   signoff-lane-1.1 signoff-top-1.1 $(R11_CHECK_STEPS)
 
-.PHONY: release-1.0-rebuilt signoff-lane-1.1 signoff-top-1.1 signoff
+.PHONY: release-1.0-rebuilt signoff-lane-1.1 signoff-top-1.1 signoff-1.1
 release-1.0-rebuilt: build/dfe_lane/pnr/5_final.def build/panaca_dfe/pnr/5_final.def
 	sha256sum -c eco/release_1_0.sha256
 signoff-lane-1.1: lane-eco
 	$(SIGNOFF) run signoff/dfe_lane_1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-top-1.1: top-1.1 lane-eco
 	$(SIGNOFF) run signoff/panaca_dfe_1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-1.1:
+	@$(call count_steps,$(SIGNOFF_STEPS_1_1))
+
+# RELEASE 1.2 SIGN-OFF
+# The 1.0 layouts and the 1.1 lane are rebuilt and checked against their
+# release records, the metal-only ECO runs on a copy of the 1.1 lane, and
+# both levels' 1.2 configurations are signed off, then every project check
+# runs on the 1.2 layouts with its failing case.
+SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt lane-eco-start-bad lane-eco-logic-equiv \
+  lane-eco-logic-equiv-bad lane-eco-1.2 lane-eco-1.2-start-bad lane-eco-1.2-held-bad lane-eco-1.2-route-bad \
+  lane-eco-1.2-splice-bad lane-eco-1.2-final-bad lane-eco-1.2-equiv lane-eco-1.2-equiv-bad \
+  count-seen-proof count-seen-proof-bad signoff-lane-1.2 signoff-top-1.2 $(R12_CHECK_STEPS)
+
+.PHONY: release-1.1-rebuilt signoff-lane-1.2 signoff-top-1.2 signoff
+release-1.1-rebuilt: build/r1_1/dfe_lane/pnr/5_final.def
+	sha256sum -c eco/release_1_1.sha256
+signoff-lane-1.2: lane-eco-1.2
+	$(SIGNOFF) run signoff/dfe_lane_1_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-top-1.2: top-1.2 lane-eco-1.2
+	$(SIGNOFF) run signoff/panaca_dfe_1_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
@@ -172,7 +210,8 @@ signoff:
 CHECKS := function-lane function-top bench-random bench-bound-bad lane-place lane-check-floorplan \
   lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top \
   function-lane-1.1 function-top-1.1 bench-random-1.1 bench-monitor-bad-1.1 \
-  bench-monitor-reset-bad-1.1
+  bench-monitor-reset-bad-1.1 function-lane-1.2 function-top-1.2 bench-random-1.2 bench-mask-bad-1.2 \
+  bench-mask-count-bad-1.2 bench-mask-reset-bad-1.2 count-seen-proof count-seen-proof-bad
 
 .PHONY: check
 check:

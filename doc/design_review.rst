@@ -368,6 +368,102 @@ also closes.
      - ``make phase-1.1``, and ``make phase-bad-1.1`` with a late gated
        branch.
 
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (a count mask and revision 2, made as a metal-only
+ECO on the routed 1.1 lane) was read against the requirements and the 1.1
+project before any 1.2 work. G1 to G5 are its findings. H1 to H3 are
+findings of a review of the 1.1 release that the 1.2 work also closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A SAT_MASK write needs a clk_q strobe, but every one of the 34 spare
+       flops hangs on a clk_smp leaf. Moving one to clk_q changes a sink
+       under a kept clock tree, and decoding the bus pins into a clk_smp
+       spare gives them clk_smp endpoints in a top closed against clk_q.
+     - high
+     - A mask write rides the SAT_FLAGS strobe, whose decode takes 0x008
+       and 0x009. The clk_q register u_regs.coef_wr_index[0], loaded with
+       the request's address bit 0 on the strobe's edge, tells the two
+       apart at the clk_smp pulse. A write to 0x009 clears no flag.
+     - ``make regbus-arcs-1.2`` compares the register-bus pin arcs of the
+       1.0 and 1.2 lane views. The bench's mask cases write SAT_MASK and
+       SAT_FLAGS alone, one after the other and against counted rows.
+   * - G2
+     - The 1.1 build applies every eco/*.patch, so a 1.2 patch there would
+       turn the 1.1 copy into 1.2 and the 1.1 lane DEF would no longer be
+       the release.
+     - high
+     - The 1.2 patches sit in eco/r1_2/, which the 1.1 glob does not
+       reach, and make applies them to a copy of the 1.1 tree. The 1.2 ECO
+       has stage scripts and view names of its own, and the 1.1 lane DEF
+       checksum is recorded beside 1.0's.
+     - ``make release-1.1-rebuilt`` checks the rebuilt 1.1 lane DEF in the
+       release run, and ``make lane-eco-1.2-start-bad`` refuses a changed
+       start.
+   * - G3
+     - The 1.1 route step destroys the changed nets and runs the detailed
+       router, which also moves neighbors and clock trunks on every layer
+       (478 neighbors in lane-eco-1). M6, V5 and the clock wiring would
+       move.
+     - high
+     - The fix is routed in a scratch session from the 1.1 DEF in which
+       every other net is held as special wiring, on M1 to M5 only, and
+       its wiring is spliced into a copy of the 1.1 DEF. The fix taps only
+       nets without M6 or V5 wiring in 1.1.
+     - Sign-off's frozen check of dfe_lane_1_2 with base_layers and layers
+       M6 and V5, and ``make timing-clocks-1.2`` against the 1.1 clock
+       figures.
+   * - G4
+     - A metal-only change has no resizing and no repair, and spare paths
+       of x1 gates on a 10 um grid have no timing budget.
+     - medium
+     - The specification takes the 1.1 extracted slacks at every touched
+       endpoint and net and budgets each spare path before the rewiring is
+       fixed (the specification, section Release 1.2 ECO).
+     - SS and FF timing of the 1.2 lane in its sign-off and flat, against
+       the budget table.
+   * - G5
+     - A spare SDFHx1 has only QN, which is already the next flop's scan
+       input, so rewiring its output cuts the chain.
+     - medium
+     - The mask logic takes a new load on the QN net, which stays on the
+       chain, and D takes the complement of the next value, so reset to
+       0xF is D low while rst_smp is asserted.
+     - ``make scan-1.2`` shifts through the chains with the mask flops on
+       them, and ``make xprop-1.2`` reads SAT_MASK 0xF after every reset.
+   * - H1
+     - The committed ratio report was built on the 1.0 layouts, and the
+       1.1 report of the release run was not kept.
+     - medium
+     - Each release commits its ratio report, generated from its own
+       layouts and naming its databases and run.
+     - doc/ratio_report_1_1.rst and doc/ratio_report_1_2.rst, written by
+       the ratio-report targets of each release.
+   * - H2
+     - The count_seen reset-value mutant survives, with an argument and no
+       test or proof.
+     - medium
+     - A test that reaches the first clk_smp edges after rst_smp, or a
+       proof at the ports that no request can.
+     - ``make count-seen-proof`` and its failing case.
+   * - H3
+     - ``make check`` took 62 minutes at four sign-off cores in release-4,
+       and each release adds a function sign-off.
+     - low
+     - CI's own time is recorded with each release and kept under 90
+       minutes.
+     - The release run record gives CI's time.
+
 Return path
 -----------
 

@@ -11,8 +11,9 @@ SoC places two copies, one per polarization.
 
 The figures below come from the layouts of runs lane-route-12 and
 top-route-7, timed flat in run flat-route-6, and the sign-off status is that
-of the release notes. Release 1.1 changes the lane alone (section Release
-1.1 below), and its own figures are in run checks-3 and the release notes.
+of the release notes. Releases 1.1 and 1.2 change the lane alone (sections
+Release 1.1 and Release 1.2 below), and their own figures are in the
+release notes.
 
 Two copies in the SoC
 ---------------------
@@ -416,6 +417,32 @@ inside, so their tables differ from 1.0's, and ``make handoff-check-1.1``
 compares them with the 1.1 layouts (run checks-3). reg_wdata[31:29] at the lane pins now end at clk_q flops, as
 the other bits of the bus do. In the lane, 34 groups of spare cells
 (specification, Spare cells) allow a later fix in the metal layers only.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a count mask (SAT_MASK) and revision 2 to every lane as a
+metal-only ECO on the routed 1.1 lane. Every cell of the lane keeps its
+master and place, the spares and fill included, so the lane's base layers
+are those of 1.1, and its LEF, ports, pins, pin order, outline and M6 bands
+do not change. M6, V5 and every clock net's wiring are those of 1.1. The
+top's own placement and wiring are unchanged. An SoC built on the 1.1 base
+masks must take again:
+
+- the lane's metal and via masks up to M5 and V4 (the layers that the
+  rewiring uses, listed in the specification, section Release 1.2 ECO),
+  with the top's GDS, which now holds the 1.2 lane, from ``make handoff``
+  in ``build/handoff/r1_2/``;
+- the lane's Liberty at SS, TT and FF, netlist and SPEF of 1.2, and the
+  top's Liberty views written again with them;
+- the top's netlist for flat timing, unchanged, linked with the 1.2 lane
+  netlist;
+- one lane register for software, SAT_MASK at lane offset 0x009, and
+  LANE_INFO[15:12], which reads 2 (interface notes, Count mask).
+
+The lane LEF, the lane constraints and the top's LEF, netlist and
+constraints are those of 1.1. Software that leaves SAT_MASK at its reset
+value 0xF sees the counts of 1.1.
 
 Typical-only SRAM views
 -----------------------
