@@ -5,6 +5,60 @@ Releases are named by commit. A release is rebuilt by checking out its
 commit (``git checkout COMMIT``) in a fresh clone, linking ``build/`` to an
 empty folder and running ``make signoff SIGNOFF_FLAGS=--release``.
 
+Release 1.2 (not signed off)
+----------------------------
+
+Release 1.2 adds SAT_MASK (lane offset 0x009, reset 0xF) and REVISION 2 to
+every lane as a metal-only ECO on the routed 1.1 lane (interface notes,
+Count mask; specification, Release 1.2 ECO). It has no release commit yet,
+because the release run has not been made.
+
+What changed:
+
+- 49 spare cells and 12 pins of existing cells are rewired, and 89 nets are
+  routed on M2 to M5 with pin access on M1 (run lane-eco-2). Every cell
+  keeps its master and place, fill included, and M6, V5 and every clock net
+  keep their 1.1 wiring. The lane LEF is byte for byte that of 1.1.
+- Spares left: 28 NAND2, 27 NOR2, 26 inverters, 30 buffers, 28 AOI21, 25
+  OAI21, 34 XOR2, 29 AO22 and 30 scan flops.
+- The SoC takes again the lane's masks of M1 to M5 and V1 to V4, its
+  Liberty, netlist and SPEF, and the top's GDS and Liberty (integration
+  notes, Release 1.2).
+
+What was run on it:
+
+========================================= =====================================================
+item                                      result
+========================================= =====================================================
+bench-1.2, bench-random-1.2               12 and 36 runs passed
+mask failing cases (3)                    each fails the bench on its read, as it must
+function sign-off of both 1.2 configs     lock, design, bench, coverage and mutants passed;
+                                          lane 29 of 30 mutants killed, top 28 of 30, no
+                                          survivor on the 1.2 logic (survivors lane 22 and 92,
+                                          top 4 and 26, as in 1.1); the lane run used an
+                                          earlier form of the RTL patch
+proof of the rewired lane                 EQUIVALENT to the 1.2 synthesized netlist
+                                          (scan_en 0); planted fault NOT-EQUIVALENT
+count_seen reset proof                    proved for the first 2 clk_smp edges after rst_smp
+                                          (bounds of 24 and 27 edges undecided in 5 minutes)
+lane slack and electrical, frozen, goals  passed on a route of an earlier list (85 nets)
+1.2 checks on the layouts                 28 of 32 on that earlier route; the clock and LEF
+                                          checks were then fixed, and the endpoint check needs
+                                          the top's 1.2 sign-off
+========================================= =====================================================
+
+Open:
+
+- The release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+  clone) has not been made, so neither 1.2 configuration has a SIGNOFF
+  PASS, and the 1.2 checks have not all run on the final route.
+- The clock figures of 1.2 differ from 1.1 by up to 1.8 ps through coupling
+  of the fix wires, and the check allows 3.0 ps, chosen after that
+  measurement (run lane-eco-2).
+- The bench has no SAT_MASK write cut by rst_n while its own lane's rows
+  clip, and the mixed run's random accesses never write SAT_MASK.
+- CI's time with the 1.2 additions is not yet recorded.
+
 Release 1.1
 -----------
 

@@ -96,6 +96,9 @@ release-3      both       sign-off  +22.0   0       +10.2   0         0     2,58
 release-4      both       sign-off  +22.0   0       +10.2   0         0     2,589   release 1.1, commit 748b6cc,
                                                                                     --release: SIGNOFF PASS at
                                                                                     both levels, 33 steps passed
+lane-eco-2     dfe_lane   5_final   +21.9   0       +10.0   0         0     2,589   release 1.2 metal-only ECO:
+                                                                                    0 cells changed, 89 nets
+                                                                                    routed, slack,electrical only
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
