@@ -184,8 +184,8 @@ signoff-1.1:
 	@$(call count_steps,$(SIGNOFF_STEPS_1_1))
 
 # RELEASE 1.2 SIGN-OFF
-# The 1.0 layouts and the 1.1 lane are rebuilt and checked against their
-# release records, the metal-only ECO runs on a copy of the 1.1 lane, and
+# The 1.0 layouts and the 1.1 lane with its abstract are rebuilt and checked
+# against their release records, the metal-only ECO runs on a copy of the 1.1 lane, and
 # both levels' 1.2 configurations are signed off, then every project check
 # runs on the 1.2 layouts with its failing case.
 SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt lane-eco-start-bad lane-eco-logic-equiv \
@@ -194,7 +194,7 @@ SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt lane-eco-start-bad lane
   count-seen-proof count-seen-proof-bad signoff-lane-1.2 signoff-top-1.2 $(R12_CHECK_STEPS)
 
 .PHONY: release-1.1-rebuilt signoff-lane-1.2 signoff-top-1.2 signoff
-release-1.1-rebuilt: build/r1_1/dfe_lane/pnr/5_final.def
+release-1.1-rebuilt: build/r1_1/dfe_lane/pnr/5_final.def build/r1_1/dfe_lane/pnr/dfe_lane_1_1.lef
 	sha256sum -c eco/release_1_1.sha256
 signoff-lane-1.2: lane-eco-1.2
 	$(SIGNOFF) run signoff/dfe_lane_1_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

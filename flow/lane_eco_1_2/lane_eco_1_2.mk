@@ -14,7 +14,8 @@ RELEASE_SUMS_1_1  := eco/release_1_1.sha256
 LANE_R12_START_RECORD := build/r1_1/dfe_lane/pnr/5_final.def
 
 # The signed-off 1.1 files are named by their absolute paths, so that make never looks
-# for a rule to remake them. The 1.1 lane must be built before this ECO runs.
+# for a rule to remake them. The 1.1 lane DEF and abstract must be built and checked
+# against the release record (make release-1.1-rebuilt) before this ECO runs.
 LANE_R11_DIR      := $(abspath build/r1_1/dfe_lane/pnr)
 LANE_R12_START_DEF := $(LANE_R11_DIR)/5_final.def
 LANE_R12_START_ODB := $(LANE_R11_DIR)/5_final.odb
