@@ -211,7 +211,7 @@ CHECKS := function-lane function-top bench-random bench-bound-bad lane-place lan
   lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top \
   function-lane-1.1 function-top-1.1 bench-random-1.1 bench-monitor-bad-1.1 \
   bench-monitor-reset-bad-1.1 function-lane-1.2 function-top-1.2 bench-random-1.2 bench-mask-bad-1.2 \
-  bench-mask-count-bad-1.2 bench-mask-reset-bad-1.2 count-seen-proof count-seen-proof-bad
+  bench-mask-count-bad-1.2 bench-mask-reset-bad-1.2 bench-mask-write-bad-1.2 count-seen-proof count-seen-proof-bad
 
 .PHONY: check
 check:

@@ -815,7 +815,7 @@ Release 1.2 keeps the twelve runs, the most that sign-off takes. The mask
 cases join the monitor run, and its rst_n sweeps join the gaps and mixed
 runs. Every monitor read of the workload, registers, reset_cfg, mixed and
 monitor runs also reads SAT_MASK. ``make bench-1.2`` and ``make
-bench-random-1.2`` run the list on the 1.2 copy of the tree. Three failing
+bench-random-1.2`` run the list on the 1.2 copy of the tree. Four failing
 cases edit that copy's monitor, and each passes only when the named run
 fails on the expected read:
 
@@ -824,7 +824,8 @@ fails on the expected read:
 - ``make bench-mask-count-bad-1.2``, monitor run, a count that ignores the
   mask,
 - ``make bench-mask-reset-bad-1.2``, gaps run, a mask that rst_smp does not
-  set to 0xF.
+  set to 0xF,
+- ``make bench-mask-write-bad-1.2``, mixed run, a mask that no write loads.
 
 The runs at 5 ns see clk_cfg in four fixed phases against clk_q. The log run
 uses a clk_cfg period of 4.95 ns, within 1% of the specified one, so that
@@ -1080,6 +1081,19 @@ rst_n in the middle of a SAT_MASK write         gaps: 56 writes with rst_n in cl
                                                 came after the drain; every fourth step
                                                 then counts offset clips under the reset
                                                 value
+rst_n in a SAT_MASK write to a clipping lane    gaps: 13 writes to a lane whose offset
+                                                clamp clips on valid rows, rst_n in
+                                                clk_cfg cycle 0 to 12 after the request;
+                                                the mask reads 0xF, or as written where
+                                                cfg_ack came after the drain, SAT_FLAGS
+                                                and SAT_COUNT read 0, and the offset
+                                                clips that follow count under the mask
+                                                held
+random SAT_MASK writes                          mixed: random values on random lanes
+                                                while rows flow, half of them on a lane
+                                                whose offset clamp clips, each read back
+                                                with SAT_COUNT read at once and again in
+                                                a quiet stretch
 SAT_MASK read against rst_n                     mixed: 28 reads with rst_n in cycles 1 to
                                                 55, 0x6 in the drain and 0xF after it
 SAT_MASK write requested during the drain,      gaps: six writes requested 2, 30, 66, 80
@@ -1099,11 +1113,14 @@ The response-time check can fail a correct access that follows a read
 acknowledged in the drain when no valid row comes after it, because the
 scoreboard then cannot tell when reset_done rose. Every step of the reset
 sweeps in the gaps and mixed runs therefore waits until 106 clk_smp
-cycles after rst_n fell before it makes the next request.
+cycles after rst_n fell before it makes the next request, and so does the
+mixed run after each of its random rst_n pulses.
 
 Gaps:
 
-- In the rst_n sweep of SAT_MASK writes the written lane has no clipping
-  rows before the reset, so a mask write that meets a counted row is never
-  cut by rst_n.
-- The random accesses of the mixed run write no SAT_MASK.
+- How many of the mixed run's random SAT_MASK writes meet a counted row
+  depends on the simulator's random sequence (nine writes a run in ``make
+  bench-1.2``), so that meeting is likely but not certain in any one run.
+- Where cfg_ack of a cut SAT_MASK write comes 60 to 72 clk_smp cycles after
+  rst_n fell, the gaps run takes the mask that it then expects from a read
+  that the model checks, not from a value of its own.

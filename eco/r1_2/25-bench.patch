@@ -23,11 +23,12 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      if ($value$plusargs("skew_cycles=%d", skew_cycles)) watchdog_ns += skew_cycles * period;
      sb = new(period, test_name == "corr" || test_name == "registers");
      verbose = $test$plusargs("verbose");
-@@ -546,16 +550,20 @@
+@@ -546,16 +550,21 @@
    // SATURATION MONITOR REGISTERS
    localparam int SAT_COUNT = 7;
    localparam int SAT_FLAGS = 8;
 +  localparam int SAT_MASK = 9;
++  bit [3:0] mask_now [LANES];   // mask that the test expects in each lane
  
    task automatic monitor_check(int l);
      logic [31:0] count;
@@ -45,7 +46,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // RESETS
-@@ -734,6 +742,9 @@
+@@ -734,6 +743,9 @@
      adapt_all(8'h00);
      cfg_write(16'h0002, 32'h3);
      for (int l = 0; l < LANES; l++) cfg_write(lane_reg(l, 5), 32'h0000_0300);
@@ -55,7 +56,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      quiet_off();
      wait_smp(40);
      start_edge = edge_count;
-@@ -794,6 +805,7 @@
+@@ -794,6 +806,7 @@
        cfg_expect(lane_reg(l, 6), 32'h0);
        cfg_check_value(lane_reg(l, SAT_COUNT), 32'h0);
        cfg_check_value(lane_reg(l, SAT_FLAGS), 32'h0);
@@ -63,7 +64,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        for (int j = 0; j < COEFS; j++) cfg_check(lane_reg(l, 16 + j));
        if (l == 0 || l == LANES - 1) begin
          for (int r = 1; r < 6; r++) begin
-@@ -804,11 +816,16 @@
+@@ -804,11 +817,16 @@
          cfg_check_value(lane_reg(l, SAT_COUNT), 32'hffff_ffff);
          cfg_write(lane_reg(l, SAT_FLAGS), 32'hffff_ffff);
          cfg_check_value(lane_reg(l, SAT_FLAGS), 32'h0);
@@ -81,15 +82,16 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
          cfg_expect(lane_reg(l, 6), 32'h0);
          foreach (unmapped_lane[a]) cfg_expect(lane_reg(l, unmapped_lane[a]), 32'h0);
          cfg_write(lane_reg(l, 5), 32'h1);
-@@ -1264,6 +1281,7 @@
+@@ -1264,6 +1282,8 @@
  
      // monitor writes against rst_n
      monitor_writes_reset();
++    mask_writes_clipping();
 +    mask_writes_reset();
    endtask
  
    // RST_N IN EVERY PHASE OF A TRANSFER
-@@ -1346,6 +1364,8 @@
+@@ -1346,6 +1366,8 @@
      for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
    endtask
  
@@ -98,7 +100,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    // RST_CFG_N IN EVERY CYCLE OF A TRANSFER
    // Every other cut keeps the request up across the reset, so that the bridge meets it on the
    // first edge that samples rst_cfg_n high. After the other cuts a new request starts on that edge.
-@@ -1359,8 +1379,10 @@
+@@ -1359,8 +1381,10 @@
      adapt_all(8'h03);
      cfg_write(16'h0004, 32'h5a5a_5a5a);
  
@@ -110,7 +112,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      quiet_write(lane_reg(3, 16 + C_OFF_I), 32'h0000_8000);
      for (int d = 0; d < 16; d++) begin
        case (d % 4)
-@@ -1386,6 +1408,7 @@
+@@ -1386,6 +1410,7 @@
        keep_request = 0;
        cfg_check(target);
        cfg_check(lane_reg(d % 8, SAT_COUNT));
@@ -118,7 +120,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        cfg_check(16'h0004);
        cfg_check(lane_reg((d + 3) % 8, 2));
        cfg_check(lane_reg((d + 5) % 8, 4));
-@@ -1417,6 +1440,27 @@
+@@ -1417,6 +1442,27 @@
          cfg_check_value(lane_reg(l, SAT_COUNT), 32'h5a00_0000 + 32'(l));
          cfg_check_value(lane_reg(l, SAT_FLAGS), 32'h0);
        end
@@ -146,7 +148,47 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      end
    endtask
  
-@@ -1563,6 +1607,7 @@
+@@ -1531,8 +1577,9 @@
+     gen_amp = 1500;
+     power_up(72, 4);
+     wait_released();
++    foreach (mask_now[m]) mask_now[m] = 4'hf;
+     for (int k = 0; k < 60; k++) begin
+-      action = $urandom_range(9);
++      action = $urandom_range(12);
+       l = $urandom_range(LANES - 1);
+       case (action)
+         0: quiet_write(lane_reg(l, 1), $urandom_range(255));
+@@ -1548,12 +1595,27 @@
+         7: cfg_check(lane_reg(l, $urandom_range(5)));
+         8: if (k % 20 == 8) begin
+           pulse_rst_n(8 + $urandom_range(30));
++          while ($realtime < rst_fall_time + 106.0 * period) @(negedge clk_smp);
+           wait_released();
++          foreach (mask_now[m]) mask_now[m] = 4'hf;
+         end
+-        default: begin
++        9: begin
+           cfg_write(16'h0004, $urandom());
+           cfg_check(16'h0004);
+         end
++
++        // A random mask while rows flow, half the time on a lane whose offset clamp clips every
++        // row with I of at least 0. The count read in a quiet stretch settles the write's timing.
++        10, 11: begin
++          if ($urandom_range(1)) quiet_write(lane_reg(l, 16 + C_OFF_I), 32'h0000_8000);
++          mask_write(l, $urandom());
++          cfg_check(lane_reg(l, SAT_COUNT));
++          quiet_on();
++          cfg_check_value(lane_reg(l, SAT_MASK), {28'd0, mask_now[l]});
++          cfg_check(lane_reg(l, SAT_COUNT));
++          quiet_off();
++        end
++        default: cfg_check(lane_reg(l, SAT_COUNT + $urandom_range(2)));
+       endcase
+     end
+     adapt_all(8'h00);
+@@ -1563,6 +1625,7 @@
  
      // monitor reads aimed at the reset and the drain
      monitor_reads_reset();
@@ -154,7 +196,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // MONITOR AGAINST RST_N
-@@ -1782,7 +1827,7 @@
+@@ -1782,7 +1845,7 @@
      power_up(72, 4);
      wait_released();
      gen_mode = GEN_FIXED;
@@ -163,7 +205,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
  
      // ONE CLAMP PER LANE
      // Offset and gain in I and in Q, skew in I and in Q, I/Q from s_q and from s_i. A large I
-@@ -1864,9 +1909,9 @@
+@@ -1864,9 +1927,9 @@
  
      // unmapped offsets beside the monitor, with every count and flag set
      for (int l = 0; l < LANES; l++)
@@ -175,7 +217,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      monitor_expect(mark, flags_gaps);
  
      // ALL ONES
-@@ -1951,6 +1996,9 @@
+@@ -1951,6 +2014,9 @@
        quiet_off();
      end
  
@@ -185,14 +227,13 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      // one estimator, so that the loop bound is checked in this run too
      quiet_on();
      monitor_restore();
-@@ -1962,4 +2010,284 @@
+@@ -1962,4 +2028,365 @@
      for (int l = 0; l < LANES; l++) monitor_check(l);
    endtask
  
 +  // COUNT MASK
 +  // Each lane clips at one clamp on every valid row, as in the monitor run, and SAT_MASK decides
 +  // whether those rows count. Masks, clears and expected counts change only in quiet stretches.
-+  bit [3:0] mask_now [LANES];
 +  longint   mask_expected [LANES];
 +
 +  task automatic mask_write(int l, bit [31:0] value);
@@ -441,6 +482,88 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +      wait_released();
 +      cfg_check_value(lane_reg(target, SAT_MASK), {28'd0, value[3:0]});
 +    end
++  endtask
++
++  // MASK WRITES TO A CLIPPING LANE AGAINST RST_N
++  // Lane 0 and the written lane clip at the offset clamp on valid rows while the write is under
++  // way, and rst_n is first sampled low in clk_cfg cycle c after the edge that takes the request.
++  // Every value leaves the offset bit clear, so a mask that survived the reset would also stop
++  // the count that follows it.
++  localparam int CLIPPING_CYCLES = 13;
++
++  task automatic mask_writes_clipping();
++    int target;
++    bit [31:0] value;
++    logic [31:0] rdata;
++    bit known;
++    real request_time;
++    real fall_time;
++    real ack_time;
++    bit [3:0] after;
++    bit [CLIPPING_CYCLES-1:0] cycles_hit;
++    int cycle;
++    int late;
++    int loaded;
++    longint mark;
++    shortint rows_i [LANES];
++    shortint rows_q [LANES];
++    late = 0;
++    loaded = 0;
++    cycles_hit = '0;
++    for (int c = 0; c < CLIPPING_CYCLES; c++) begin
++      target = (c * 5 + 2) % LANES;
++      value = 32'h5a5a_5a50 | 32'((c % 7) * 2);
++      monitor_clip_on(target);
++      cfg_check_value(lane_reg(target, SAT_FLAGS), 32'h1);
++      @(negedge clk_cfg);
++      request_time = $realtime + 1.5 * cfg_period;
++      monitor_meets_reset(1, target, SAT_MASK, value, 5 * c + 2 + c % 4, rdata, fall_time, ack_time);
++      wait_released();
++      if (ack_time > fall_time) late++;
++      cycle = int'($floor((fall_time - request_time) / cfg_period));
++      if (cycle >= 0 && cycle < CLIPPING_CYCLES) cycles_hit[cycle] = 1;
++
++      // mask, flags and count after the reset
++      if (ack_time > fall_time + 60.0 * period && ack_time < fall_time + 72.0 * period) begin
++        cfg_read(lane_reg(target, SAT_MASK), rdata, known);
++        if (!known) fail_now($sformatf("SAT_MASK of lane %0d not predicted", target));
++        after = rdata[3:0];
++        if (after != 4'hf) loaded++;
++      end else begin
++        after = (ack_time > fall_time + 72.0 * period) ? value[3:0] : 4'hf;
++        if (after != 4'hf) loaded++;
++        cfg_check_value(lane_reg(target, SAT_MASK), {28'd0, after});
++      end
++      cfg_check_value(lane_reg(target, SAT_FLAGS), 32'h0);
++      cfg_check_value(lane_reg(target, SAT_COUNT), 32'h0);
++      if (target != 0) begin
++        cfg_check_value(lane_reg(0, SAT_COUNT), 32'h0);
++        cfg_check_value(lane_reg(0, SAT_FLAGS), 32'h0);
++      end
++
++      // every valid row of the lane clips at the offset clamp and counts under the mask it holds
++      quiet_on();
++      for (int l = 0; l < LANES; l++) begin
++        rows_i[l] = (l == target) ? 16'sd2000 : 16'sd100;
++        rows_q[l] = 16'sd100;
++      end
++      monitor_inputs(rows_i, rows_q);
++      gen_mode = GEN_FIXED;
++      monitor_set(target, C_OFF_I, 16'hf9c0);
++      mark = valid_rows;
++      quiet_off();
++      wait_smp(60);
++      quiet_on();
++      cfg_check_value(lane_reg(target, SAT_COUNT), after[0] ? 32'(valid_rows - mark) : 32'h0);
++      cfg_check_value(lane_reg(target, SAT_FLAGS), 32'h1);
++      monitor_restore();
++      gen_mode = GEN_RANDOM;
++      quiet_off();
++    end
++    $display("%0d of %0d mask writes to clipping lanes met rst_n before their cfg_ack, %0d loaded after the reset",
++             late, CLIPPING_CYCLES, loaded);
++    if (cycles_hit != '1)
++      fail_now($sformatf("rst_n missed clk_cfg cycles of the mask write, hit 0b%b", cycles_hit));
 +  endtask
 +
 +  // MASK READS AGAINST RST_N

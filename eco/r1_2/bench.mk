@@ -57,7 +57,7 @@ endef
 # lane 0 is lost to the first mask write of the paired writes.
 MASK_BAD_DIR := $(R12_DIR)/bench_mask_bad
 
-.PHONY: bench-mask-bad-1.2 bench-mask-count-bad-1.2 bench-mask-reset-bad-1.2
+.PHONY: bench-mask-bad-1.2 bench-mask-count-bad-1.2 bench-mask-reset-bad-1.2 bench-mask-write-bad-1.2
 bench-mask-bad-1.2: $(R12_SRC)/applied
 	@mkdir -p $(MASK_BAD_DIR)
 	sed 's/^\(  *assign flags_clear = \).*;$$/\1flags_strobe \&\& !flags_seen;/' \
@@ -93,3 +93,14 @@ bench-mask-reset-bad-1.2: $(R12_SRC)/applied
 	  $(R12_SRC)/rtl/lane/sat_monitor.sv $(MASK_RESET_BAD_DIR)/sat_monitor.sv
 	$(call r12_bad_run,$(MASK_RESET_BAD_DIR),gaps,read 0x[89][048c]09 gave 0x0000000[0-9a-e]$(comma) model 0x0000000f$$)
 	@echo "$@: the gaps run failed on SAT_MASK kept across rst_n, as required"
+
+# A mask that never loads keeps 0xF, which the mixed run's random mask writes
+# read back against the value written.
+MASK_WRITE_BAD_DIR := $(R12_DIR)/bench_mask_write_bad
+
+bench-mask-write-bad-1.2: $(R12_SRC)/applied
+	@mkdir -p $(MASK_WRITE_BAD_DIR)
+	sed 's/^\(  *assign mask_load = \).*;$$/\11'"'"'b0;/' \
+	  $(R12_SRC)/rtl/lane/sat_monitor.sv > $(MASK_WRITE_BAD_DIR)/sat_monitor.sv
+	$(call r12_bad_run,$(MASK_WRITE_BAD_DIR),mixed,read 0x[89][048c]09 gave 0x0000000f$(comma) model 0x0000000[0-9a-e]$$)
+	@echo "$@: the mixed run failed on a SAT_MASK write that did not load, as required"
