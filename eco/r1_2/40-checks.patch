@@ -139,15 +139,15 @@ diff -ruN a/tests/cases/xprop_mask_reset.sv b/tests/cases/xprop_mask_reset.sv
 --- a/tests/cases/xprop_mask_reset.sv
 +++ b/tests/cases/xprop_mask_reset.sv
 @@ -0,0 +1,12 @@
-+// Fault for the four-state check: lane 6's SAT_MASK resets to 0xB, its skew bit low.
++// Fault for the four-state check: lane 6's SAT_MASK resets to 0xB, its skew bit low (mask_off holds the complement).
 +module xprop_fault;
 +
 +  always begin
 +    wait (xprop_tb.rst_n === 1'b0);
-+    force xprop_tb.dut.u_lane6.u_monitor.sat_mask = 4'hB;
++    force xprop_tb.dut.u_lane6.u_monitor.mask_off = 4'h4;
 +    wait (xprop_tb.rst_n === 1'b1);
 +    wait (xprop_tb.reset_done === 1'b1);
-+    release xprop_tb.dut.u_lane6.u_monitor.sat_mask;
++    release xprop_tb.dut.u_lane6.u_monitor.mask_off;
 +  end
 +
 +endmodule
