@@ -28,6 +28,20 @@ dfe_lane_1_1,setup_slack_ns,0.021959
 dfe_lane_1_1,synth_cells,14200
 dfe_lane_1_1,timed_endpoints,11112
 dfe_lane_1_1,wire_length_um,91300.4
+dfe_lane_1_2,bench_cycles,4656
+dfe_lane_1_2,bench_throughput_gsps,8
+dfe_lane_1_2,cell_area_um2,2588.88
+dfe_lane_1_2,core_area_um2,5341.21
+dfe_lane_1_2,die_area_um2,5341.21
+dfe_lane_1_2,excepted_endpoints,0
+dfe_lane_1_2,exceptions,2
+dfe_lane_1_2,hold_slack_ns,0.010169
+dfe_lane_1_2,period_ns,1
+dfe_lane_1_2,power_mw,9.41091
+dfe_lane_1_2,setup_slack_ns,0.021922
+dfe_lane_1_2,synth_cells,14285
+dfe_lane_1_2,timed_endpoints,11120
+dfe_lane_1_2,wire_length_um,92181.3
 panaca_dfe,bench_cycles,4386
 panaca_dfe,bench_throughput_gsps,8
 panaca_dfe,cell_area_um2,2750.58
