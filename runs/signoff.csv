@@ -72,3 +72,18 @@ panaca_dfe_1_1,setup_slack_ns,0
 panaca_dfe_1_1,synth_cells,7575
 panaca_dfe_1_1,timed_endpoints,14472
 panaca_dfe_1_1,wire_length_um,338591
+panaca_dfe_1_2,bench_cycles,4656
+panaca_dfe_1_2,bench_throughput_gsps,8
+panaca_dfe_1_2,cell_area_um2,2750.58
+panaca_dfe_1_2,core_area_um2,73873.9
+panaca_dfe_1_2,die_area_um2,74463
+panaca_dfe_1_2,excepted_endpoints,342
+panaca_dfe_1_2,exceptions,10
+panaca_dfe_1_2,hold_slack_ns,0.010296
+panaca_dfe_1_2,max_delays_ns,2
+panaca_dfe_1_2,period_ns,1
+panaca_dfe_1_2,power_mw,95.6847
+panaca_dfe_1_2,setup_slack_ns,0
+panaca_dfe_1_2,synth_cells,7575
+panaca_dfe_1_2,timed_endpoints,14472
+panaca_dfe_1_2,wire_length_um,338591
