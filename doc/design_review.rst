@@ -399,7 +399,7 @@ findings of a review of the 1.1 release that the 1.2 work also closes.
        1.0 and 1.2 lane views. The bench's mask cases write SAT_MASK and
        SAT_FLAGS alone, one after the other and against counted rows.
    * - G2
-     - The 1.1 build applies every eco/*.patch, so a 1.2 patch there would
+     - The 1.1 build applies every ``eco/*.patch``, so a 1.2 patch there would
        turn the 1.1 copy into 1.2 and the 1.1 lane DEF would no longer be
        the release.
      - high
@@ -463,6 +463,15 @@ findings of a review of the 1.1 release that the 1.2 work also closes.
      - CI's own time is recorded with each release and kept under 90
        minutes.
      - The release run record gives CI's time.
+
+All eight rows are closed. Every test and run named in them passed in the
+release run release-6 (commit b5f0e00), and the ratio reports of 1.1 and
+1.2 are committed from their release runs. CI's own run of ``make check``
+took 2,574 s (43 minutes) at commit 9c30f52. The bench phases added after
+it run in the 1.2 function sign-off, whose lane run took 14 minutes alone.
+The clock-figure bound of G3's run (3.0 ps against 1.1) was chosen after
+the 1.8 ps difference was measured, and the count_seen proof of H2 covers
+the first two clk_smp edges after each release of rst_smp.
 
 Return path
 -----------

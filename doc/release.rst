@@ -5,59 +5,145 @@ Releases are named by commit. A release is rebuilt by checking out its
 commit (``git checkout COMMIT``) in a fresh clone, linking ``build/`` to an
 empty folder and running ``make signoff SIGNOFF_FLAGS=--release``.
 
-Release 1.2 (not signed off)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds SAT_MASK (lane offset 0x009, reset 0xF) and REVISION 2 to
-every lane as a metal-only ECO on the routed 1.1 lane (interface notes,
-Count mask; specification, Release 1.2 ECO). It has no release commit yet,
-because the release run has not been made.
+Release 1.2 is commit b5f0e00 (``git checkout b5f0e00``), judged by run
+release-6. It adds SAT_MASK (lane offset 0x009, reset 0xF) and REVISION 2
+to every lane as a metal-only ECO on the routed 1.1 lane (interface notes,
+Count mask; specification, Release 1.2 ECO). The 1.0 and 1.1 sources,
+patches and stage scripts are unchanged. The 1.2 changes are patches in
+``eco/r1_2/`` that make applies to a copy of the 1.1 tree, and the ECO has
+a stage of its own in ``flow/lane_eco_1_2/``.
 
-What changed:
+What changed
+~~~~~~~~~~~~
 
-- 49 spare cells and 12 pins of existing cells are rewired, and 89 nets are
-  routed on M2 to M5 with pin access on M1 (run lane-eco-2). Every cell
-  keeps its master and place, fill included, and M6, V5 and every clock net
-  keep their 1.1 wiring. The lane LEF is byte for byte that of 1.1.
+- RTL (patch): the mask register in sat_monitor, held as its complement
+  mask_off so that its reset value 0xF is D low on the spare scan flops, a
+  write on the SAT_FLAGS strobe told apart by the clk_q register
+  u_regs.coef_wr_index[0], the count gated by the mask, the SAT_MASK read
+  and REVISION 2. No port changes.
+- Model and bench (patches): the mask in the model, mask cases in the
+  monitor run, SAT_MASK reads in every monitor read, rst_n against mask
+  writes in the gaps run (also to a lane whose rows clip), random mask
+  writes in the mixed run, and four failing cases.
+- Lane layout: 49 spare cells and 12 pins of existing cells are rewired,
+  and 89 nets (45 new) are routed on M2 to M5 with pin access on M1 (run
+  lane-eco-2). Every cell keeps its master and place, fill included, and
+  M6, V5 and every clock net keep their 1.1 wiring. The lane LEF is byte
+  for byte that of 1.1.
 - Spares left: 28 NAND2, 27 NOR2, 26 inverters, 30 buffers, 28 AOI21, 25
   OAI21, 34 XOR2, 29 AO22 and 30 scan flops.
 - The SoC takes again the lane's masks of M1 to M5 and V1 to V4, its
   Liberty, netlist and SPEF, and the top's GDS and Liberty (integration
   notes, Release 1.2).
+- The release record gains the 1.1 lane DEF and LEF checksums, and the
+  release run rebuilds and checks both before the ECO starts.
 
-What was run on it:
+Verdicts
+~~~~~~~~
 
-========================================= =====================================================
-item                                      result
-========================================= =====================================================
-bench-1.2, bench-random-1.2               12 and 36 runs passed
-mask failing cases (3)                    each fails the bench on its read, as it must
-function sign-off of both 1.2 configs     lock, design, bench, coverage and mutants passed;
-                                          lane 29 of 30 mutants killed, top 28 of 30, no
-                                          survivor on the 1.2 logic (survivors lane 22 and 92,
-                                          top 4 and 26, as in 1.1); the lane run used an
-                                          earlier form of the RTL patch
-proof of the rewired lane                 EQUIVALENT to the 1.2 synthesized netlist
-                                          (scan_en 0); planted fault NOT-EQUIVALENT
-count_seen reset proof                    proved for the first 2 clk_smp edges after rst_smp
-                                          (bounds of 24 and 27 edges undecided in 5 minutes)
-lane slack and electrical, frozen, goals  passed on a route of an earlier list (85 nets)
-1.2 checks on the layouts                 28 of 32 on that earlier route; the clock and LEF
-                                          checks were then fixed, and the endpoint check needs
-                                          the top's 1.2 sign-off
-========================================= =====================================================
+================ =======================================================
+item             result
+================ =======================================================
+dfe_lane_1_2     SIGNOFF PASS with --release, 30 checks (release-6)
+panaca_dfe_1_2   SIGNOFF PASS with --release, 31 checks (release-6)
+project checks   every check and failing case on the 1.2 layouts passes
+                 (release-6), 49 steps in all
+1.0 and 1.1      the 1.0 DEFs of both levels and the 1.1 lane DEF and LEF
+layouts          rebuilt byte for byte (release-6)
+CI               ``make check`` passed in 2,574 s (43 minutes) at its own
+                 settings on commit 9c30f52; the bench patch and one
+                 failing case were added after it
+pending list     empty
+================ =======================================================
 
-Open:
+ECO figures
+~~~~~~~~~~~
 
-- The release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  clone) has not been made, so neither 1.2 configuration has a SIGNOFF
-  PASS, and the 1.2 checks have not all run on the final route.
-- The clock figures of 1.2 differ from 1.1 by up to 1.8 ps through coupling
-  of the fix wires, and the check allows 3.0 ps, chosen after that
-  measurement (run lane-eco-2).
-- The bench has no SAT_MASK write cut by rst_n while its own lane's rows
-  clip, and the mixed run's random accesses never write SAT_MASK.
-- CI's time with the 1.2 additions is not yet recorded.
+============== ======= ============ ============ ========
+figure         lane    lane goal    top          top goal
+============== ======= ============ ============ ========
+cells added    0       0            0            0
+cells removed  0       0            0            0
+cells resized  0       0            0            0
+cells moved    0       0            DEF equal    \-
+nets rerouted  89      at most 89   DEF equal    \-
+layers changed M1 to   M6 and V5    none         \-
+               M5, V1  held
+               to V4
+============== ======= ============ ============ ========
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=================================== ================ ================
+figure                              release 1.1      release 1.2
+=================================== ================ ================
+lane setup, SS                      +22.0 ps         +21.9 ps
+lane hold, FF                       +10.2 ps         +10.2 ps
+top setup at flops and SRAMs, SS    +71.9 ps         +71.9 ps
+top hold, FF                        +10.3 ps         +10.3 ps
+flat hold, FF and SS                +10.6, +33.5 ps  +10.6, +33.5 ps
+skew clk_smp, SS                    37.8 ps          38.4 ps
+insertion clk_smp, clk_h, clk_q, SS 523.6, 498.7,    524.3, 500.1,
+                                    521.8 ps         523.6 ps
+lane synthesized cells              14,200           14,285
+lane placed cells and cell area     2,588.9 um2      2,588.9 um2 (same
+                                                     cells)
+lane wire length                    91,300 um        92,181 um
+lane power                          9.36 mW          9.41 mW
+lane static IR drop                 0.42%            0.42%
+lane mutants, all                   29/30            29/30
+top mutants, all                    28/30            28/30
+=================================== ================ ================
+
+The fix's own paths have SS setup +190.6 ps and FF hold +18.4 ps at
+worst over their 584 endpoints (run lane-eco-2). Skew and insertion are
+0.4 to 1.8 ps above 1.1's at every corner, with the same sinks, through
+coupling of the new wires, since no clock wire moved.
+
+Runs
+~~~~
+
+Run release-5 was the first release run of 1.2. It found three faults:
+the 1.1 abstract that the ECO compares with was built by no release step,
+the sign-off record had no 1.2 rows, and the four-state failing case of
+the mask forced a wire that the RTL drives again, so the check passed it.
+All three were fixed, and the record rows were written by --record runs
+on that build. Run release-6 is the whole release run on the release
+commit, from a fresh clone with an empty build folder.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 stand, except the count_seen mutant: a proof at the
+ports now shows that no SAT_COUNT strobe reaches the first two clk_smp
+edges after any lane's rst_smp is released (``make count-seen-proof``).
+Added in 1.2:
+
+- The clock-figure check allows 3.0 ps against 1.1, a bound chosen after
+  the 1.8 ps difference was measured (run lane-eco-2).
+- The count_seen proof covers two edges. Bounds of 24 and 27 edges were
+  left undecided after 5 minutes.
+- How many of the mixed run's random SAT_MASK writes meet a counted row
+  depends on the simulator's random sequence, and in one window of the
+  gaps run the expected mask comes from a read that the model checks
+  (interface notes, test plan).
+- The mixed run waits out the drain after each random rst_n pulse,
+  because the model marks the reset only after the drain and a quiet
+  request could then meet the response-time check's blind spot. The frozen
+  1.1 bench has the same sequence without the wait, and could fail a
+  correct access under another random sequence.
+- The 1.2 checks' targets depend on the patched copy of the tree but do
+  not remake it: in a working build ``make build/r1_2/src/applied`` must
+  run after a patch changes. A release run starts from an empty build and
+  is not affected.
+- The mutant survivors stand: lane 22 and 92, top 4 and 26, as in 1.1.
+- The locked cell limits (46,000 and 26,000) are twice the requirements'
+  estimates (23,000 and 13,000), bind nothing and may misstate the
+  requirements.
 
 Release 1.1
 -----------

@@ -99,6 +99,13 @@ release-4      both       sign-off  +22.0   0       +10.2   0         0     2,58
 lane-eco-2     dfe_lane   5_final   +21.9   0       +10.0   0         0     2,589   release 1.2 metal-only ECO:
                                                                                     0 cells changed, 89 nets
                                                                                     routed, slack,electrical only
+release-5      both       sign-off  +21.9   0       +10.2   0         0     2,589   1.2 clean rebuild of df2d904,
+                                                                                    --release: 46 steps passed,
+                                                                                    3 failed (record, levels,
+                                                                                    a mask failing case)
+release-6      both       sign-off  +21.9   0       +10.2   0         0     2,589   release 1.2, commit b5f0e00,
+                                                                                    --release: SIGNOFF PASS at
+                                                                                    both levels, 49 steps passed
 ============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
