@@ -69,3 +69,81 @@ patches of this commit, the function sign-off of the lane (``make
 function-lane-1.2``, 14 minutes, 29 of 30 mutants) and of the top (28 of
 30 mutants), ``make bench-1.2``, ``make bench-random-1.2`` and the four
 mask failing cases were run on their own and passed.
+
+Sign-off excerpts
+-----------------
+
+.. code-block:: text
+
+   signoff 1.6d: dfe_lane_1_2 (block, asap7); logs in build/signoff/dfe_lane_1_2
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 14 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  frozen       7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 50 s
+   PASS  macros       7 of 7 items passed, 55 s
+   PASS  parasitics   3 of 3 items passed, 58 s
+   PASS  electrical   13 of 13 items passed, 59 s
+   PASS  slack        36 of 36 items passed, 60 s
+   PASS  corners      11 of 11 items passed, 72 s
+   PASS  crossings    2 of 2 items passed, 76 s
+   PASS  lvs          7 of 7 items passed, 103 s
+   PASS  exceptions   3 of 3 items passed, 169 s
+   PASS  constrained  19 of 19 items passed, 169 s
+   PASS  clocks       22 of 22 items passed, 169 s
+   PASS  sdc          22 of 22 items passed, 169 s
+   PASS  rtl          7 of 7 items passed, 698 s
+   PASS  equiv        6 of 6 items passed, 1067 s
+   PASS  routing      6 of 6 items passed, 1094 s
+   PASS  bench        17 of 17 items passed, 1138 s
+   PASS  coverage     3 of 3 items passed, 1146 s
+   PASS  power        5 of 5 items passed, 1392 s
+   PASS  ir           2 of 2 items passed, 1475 s
+   PASS  drc          3 of 3 items passed, 1540 s
+   PASS  mutants      2 of 2 items passed, 1699 s
+   PASS  gatesim      24 of 24 items passed, 1706 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dfe_lane_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff 1.6d: panaca_dfe_1_2 (block, asap7); logs in build/signoff/panaca_dfe_1_2
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  frozen       4 of 4 items passed, 49 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  parasitics   3 of 3 items passed, 89 s
+   PASS  electrical   13 of 13 items passed, 91 s
+   PASS  slack        36 of 36 items passed, 94 s
+   PASS  corners      11 of 11 items passed, 98 s
+   PASS  crossings    5 of 5 items passed, 152 s
+   PASS  clocks       13 of 13 items passed, 249 s
+   PASS  constrained  19 of 19 items passed, 249 s
+   PASS  exceptions   3 of 3 items passed, 249 s
+   PASS  sdc          22 of 22 items passed, 250 s
+   PASS  lvs          7 of 7 items passed, 257 s
+   PASS  grid         7 of 7 items passed, 600 s
+   PASS  routing      6 of 6 items passed, 1121 s
+   PASS  power        5 of 5 items passed, 1162 s
+   PASS  coverage     3 of 3 items passed, 1456 s
+   PASS  ir           2 of 2 items passed, 1548 s
+   PASS  macros       11 of 11 items passed, 1570 s
+   PASS  bench        17 of 17 items passed, 1583 s
+   PASS  gatesim      24 of 24 items passed, 1689 s
+   PASS  equiv        6 of 6 items passed, 1857 s
+   PASS  rtl          7 of 7 items passed, 2156 s
+   PASS  mutants      2 of 2 items passed, 2197 s
+   PASS  drc          3 of 3 items passed, 2212 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS panaca_dfe_1_2: 31 passed; not applicable: antenna, rebuilt, faults
