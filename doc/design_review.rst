@@ -466,9 +466,9 @@ findings of a review of the 1.1 release that the 1.2 work also closes.
 
 All eight rows are closed. Every test and run named in them passed in the
 release run release-6 (commit b5f0e00), and the ratio reports of 1.1 and
-1.2 are committed from their release runs. CI's own run of ``make check``
-took 2,574 s (43 minutes) at commit 9c30f52. The bench phases added after
-it run in the 1.2 function sign-off, whose lane run took 14 minutes alone.
+1.2 are committed from their release runs. ``.ci/run`` from a fresh clone
+of commit 95ea58f, which holds them all, took 2,650 s (44 minutes) at CI's
+own settings (run release-6).
 The clock-figure bound of G3's run (3.0 ps against 1.1) was chosen after
 the 1.8 ps difference was measured, and the count_seen proof of H2 covers
 the first two clk_smp edges after each release of rst_smp.

@@ -53,9 +53,9 @@ project checks   every check and failing case on the 1.2 layouts passes
                  (release-6), 49 steps in all
 1.0 and 1.1      the 1.0 DEFs of both levels and the 1.1 lane DEF and LEF
 layouts          rebuilt byte for byte (release-6)
-CI               ``make check`` passed in 2,574 s (43 minutes) at its own
-                 settings on commit 9c30f52; the bench patch and one
-                 failing case were added after it
+CI               ``.ci/run`` (``make check`` at CI's settings) passed 25
+                 of 25 in 2,650 s (44 minutes) from a fresh clone of
+                 95ea58f, the release commit with its documents
 pending list     empty
 ================ =======================================================
 

@@ -60,11 +60,19 @@ Results
   new clock.
 - The ratio report of this run is committed as the 1.2 ratio report.
 
+CI
+--
+
+After this run, ``.ci/run`` ran from a fresh clone of commit 95ea58f
+(the release commit with its documents), with an empty HOME and CI's own
+settings (SIGNOFF_CORES=12, eight threads for synthesis, layout and
+equivalence): 25 passed, 0 failed, in 2,650 s (44 minutes). CI's run at
+stop on commit 9c30f52, before the bench's new mask phases, took 2,574 s.
+
 Not run here
 ------------
 
-``make check`` did not run beside this run. CI ran it on commit 9c30f52,
-before the bench's new mask phases, and passed in 2,574 s. With the
+``make check`` did not run beside this run. With the
 patches of this commit, the function sign-off of the lane (``make
 function-lane-1.2``, 14 minutes, 29 of 30 mutants) and of the top (28 of
 30 mutants), ``make bench-1.2``, ``make bench-random-1.2`` and the four
