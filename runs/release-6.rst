@@ -66,8 +66,8 @@ CI
 After this run, ``.ci/run`` ran from a fresh clone of commit 95ea58f
 (the release commit with its documents), with an empty HOME and CI's own
 settings (SIGNOFF_CORES=12, eight threads for synthesis, layout and
-equivalence): 25 passed, 0 failed, in 2,650 s (44 minutes). CI's run at
-stop on commit 9c30f52, before the bench's new mask phases, took 2,574 s.
+equivalence): 25 passed, 0 failed, in 2,650 s (44 minutes). CI's previous run,
+on commit 9c30f52, before the bench's new mask phases, took 2,574 s.
 
 Not run here
 ------------
