@@ -112,6 +112,9 @@ include eco/r1_2/bench.mk
 include eco/r1_2/checks/checks.mk
 include eco/r1_2/count_seen/count_seen.mk
 
+# RELEASE 2.0
+include eco/r2_0/r2_0.mk
+
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
 # top, which CI does not place, on its synthesized netlist.

@@ -1,0 +1,106 @@
+include = "signoff/panaca_dfe_2_0.limits.toml"
+design = "build/r2_0/src/designs/panaca_dfe.json"
+
+# The 1.2 layouts of both levels, which a trial may take from copies (-D layouts=FOLDER).
+[vars]
+layouts = "build/r2_0"
+
+[files]
+synth = "$layouts/panaca_dfe/synth/panaca_dfe.v"
+def = "$layouts/panaca_dfe/pnr/5_final.def"
+gds = "$layouts/panaca_dfe/pnr/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/r2_0/src/constraints/panaca_dfe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/r2_0/src/constraints/panaca_dfe.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/r2_0/src/rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/r2_0/src/rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "dfe_lane"
+lef = "$layouts/dfe_lane/pnr/dfe_lane_2_0.lef"
+gds = "$layouts/dfe_lane/pnr/5_final.gds"
+lib = { slow = "$layouts/dfe_lane/pnr/dfe_lane_2_0.ss.lib", typical = "$layouts/dfe_lane/pnr/dfe_lane_2_0.tt.lib", fast = "$layouts/dfe_lane/pnr/dfe_lane_2_0.ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement; the RTL ties scan_out low"
+
+# PORTS
+# Budgets that the specification sets for ports outside the locked prefixes,
+# then the drivers and loads that the constraints assume for every port.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rst_cfg_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+# CROSSINGS
+# All of them lie in cfg_bridge. The resets are synchronous inputs with port
+# delays and need no entry.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.req_level", "u_cfg_bridge.ack_level", "u_clk_rst.reset_done"]
+reason = "the bridge's request and acknowledge levels and reset_done, each into a two-flop synchronizer in cfg_bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.pay_addr", "u_cfg_bridge.pay_wr", "u_cfg_bridge.pay_wdata"]
+reason = "address, direction and write data are held while the request level is up, and reg_hub reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_hub.host_rdata"]
+reason = "read data is held from the acknowledge until the request falls, and cfg_bridge loads cfg_rdata only on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that stitching puts where a top scan chain passes from one clock tree to the next, or from a lane's chain to the top's segment"
+
+# SOC VIEW
+# Release 2.0 is a speed grade of release 1.2, so the SoC floorplan takes
+# the top as it is: its pins keep their shapes, edges and order, and the die
+# and core their outline.
+[frozen]
+start = "build/r1_2/panaca_dfe/pnr/5_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 keeps the pins and outline of the release 1.2 top"
