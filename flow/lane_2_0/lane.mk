@@ -20,13 +20,16 @@ R20_LANE_MAKE = $(MAKE) --no-print-directory LANE_FLOW=flow/lane_2_0 LANE_PNR_DI
   LANE_SDC_SHIFT=$(R20_LANE_SDC_SHIFT)
 
 R20_LANE_STAGES := floorplan place cts groute route eco final gds abstract
-.PHONY: $(foreach stage,$(R20_LANE_STAGES),lane-$(stage)-2.0) lane-picture-2.0 lane-picture-groute-2.0 \
+.PHONY: $(foreach stage,$(R20_LANE_STAGES),lane-$(stage)-2.0) lane-picture-2.0 lane-picture-groute-2.0 lane-picture-final-2.0 \
   lane-check-floorplan-2.0 lane-check-floorplan-bad-2.0
 $(foreach stage,$(R20_LANE_STAGES),lane-$(stage)-2.0): lane-%-2.0: synth-lane-2.0
 	$(R20_LANE_MAKE) lane-$*
 
 lane-picture-2.0: lane-place-2.0
 	$(R20_LANE_MAKE) LANE_PICTURE=$(R20_LANE_PNR)/2_place.png lane-picture
+
+lane-picture-final-2.0: lane-final-2.0
+	$(R20_LANE_MAKE) lane-picture-final
 
 lane-picture-groute-2.0: lane-groute-2.0
 	LANE_FLOW=flow/lane_2_0 LANE_PICTURE_FROM=$(R20_LANE_PNR)/4_groute.def LANE_PICTURE=$(R20_LANE_PNR)/4_groute.png \

@@ -6,8 +6,9 @@ import sys
 PS = 1e12
 CLOCKS = {"clk_smp": 908, "clk_h": 1816, "clk_q": 3632}
 FANOUT_LIMIT = 16
-WIRE_SHARE = 0.30
-SLVT_SPEEDUP = 0.20
+WIRE_SHARE = 0.20
+DEPTH_LIMIT = 15
+SLVT_SPEEDUP = 0.15
 NEAR_PS = 50.0
 
 
@@ -18,45 +19,45 @@ def load(path):
         return json.load(handle).get("checks", [])
 
 
-def describe(check):
+def describe(check, fanouts):
     points = check["source_path"]
-    start_arrival = points[0]["arrival"]
+    start_is_port = "/" not in check["startpoint"]
+    end_is_port = "/" not in check["endpoint"]
     cells = []
     wire = 0.0
     fanout = 0
     previous = None
     for point in points:
+        fanout = max(fanout, fanouts.get(point.get("net", ""), 0))
         if previous is not None:
             delay = (point["arrival"] - previous["arrival"]) * PS
             if point.get("instance") and point.get("instance") == previous.get("instance"):
                 cells.append((point["cell"], delay))
             else:
                 wire += delay
-        fanout = max(fanout, point.get("fanout", 0) or 0)
         previous = point
-    data = (points[-1]["arrival"] - start_arrival) * PS
-    start_is_port = "/" not in check["startpoint"]
+    data = (points[-1]["arrival"] - points[0]["arrival"]) * PS
     logic = cells if start_is_port else cells[1:]
     lvt_delay = sum(delay for cell, delay in logic if cell.endswith("_L"))
     start_cell = points[1]["cell"] if len(points) > 1 else ""
     end_cell = points[-1].get("cell", "")
-    end_is_port = "/" not in check["endpoint"]
+    kinds = []
     if "fakeram" in start_cell or "fakeram" in end_cell:
-        kind = "SRAM"
-    elif start_is_port or end_is_port:
-        kind = "port"
-    elif end_cell.startswith("ICG"):
-        kind = "clock gate"
-    elif fanout >= FANOUT_LIMIT:
-        kind = "fanout"
-    elif data > 0 and wire / data >= WIRE_SHARE:
-        kind = "wire"
-    elif data > 0 and lvt_delay / data >= 0.5:
-        kind = "Vt"
-    else:
-        kind = "logic depth"
+        kinds.append("SRAM")
+    if start_is_port or end_is_port:
+        kinds.append("port")
+    if end_cell.startswith("ICG"):
+        kinds.append("clock gate")
+    if fanout >= FANOUT_LIMIT:
+        kinds.append("fanout")
+    if data > 0 and wire / data >= WIRE_SHARE:
+        kinds.append("wire")
+    if data > 0 and lvt_delay / data >= 0.5:
+        kinds.append("Vt")
+    if len(logic) >= DEPTH_LIMIT:
+        kinds.append("logic depth")
     return {
-        "kind": kind,
+        "kinds": kinds,
         "slack": check["slack"] * PS,
         "start": check["startpoint"],
         "end": check["endpoint"],
@@ -70,19 +71,21 @@ def describe(check):
     }
 
 
-def classes(checks):
+# A path counts in every class that it shows, so each class gives its own worst path.
+def classes(checks, fanouts):
     found = {}
     for check in checks:
         if "source_path" not in check:
             continue
-        path = describe(check)
-        entry = found.setdefault(path["kind"], {"worst": path, "near": 0, "failing": 0})
-        if path["slack"] < entry["worst"]["slack"]:
-            entry["worst"] = path
-        if path["slack"] < NEAR_PS:
-            entry["near"] += 1
-        if path["slack"] < 0:
-            entry["failing"] += 1
+        path = describe(check, fanouts)
+        for kind in path["kinds"]:
+            entry = found.setdefault(kind, {"worst": path, "near": 0, "failing": 0})
+            if path["slack"] < entry["worst"]["slack"]:
+                entry["worst"] = path
+            if path["slack"] < NEAR_PS:
+                entry["near"] += 1
+            if path["slack"] < 0:
+                entry["failing"] += 1
     return found
 
 
@@ -100,12 +103,17 @@ def setup_distance(launch, capture):
 
 def main():
     folder = sys.argv[1]
+    fanouts = {}
+    with open(os.path.join(folder, "fanout.txt")) as handle:
+        for line in handle:
+            net, loads = line.rsplit(None, 1)
+            fanouts[net] = int(loads)
     lines = []
     for title, name in (("setup SS func", "setup_ss_func"), ("hold FF func", "hold_ff_func"),
                         ("setup SS shift", "setup_ss_shift"), ("hold FF shift", "hold_ff_shift")):
         checks = load(os.path.join(folder, name + ".json"))
         lines.append(f"== {title}: {len(checks)} endpoints")
-        for kind, entry in sorted(classes(checks).items(), key=lambda item: item[1]["worst"]["slack"]):
+        for kind, entry in sorted(classes(checks, fanouts).items(), key=lambda item: item[1]["worst"]["slack"]):
             path = entry["worst"]
             gain = ""
             if kind == "Vt":

@@ -27,9 +27,9 @@ if {$stage eq "4_groute"} {
 # WORST PATHS
 # One path per endpoint, for the classes that trial_classes.py sorts them into.
 report_checks -path_delay max -scenes ss_func -group_path_count 2000 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew} -format json > $reports/setup_ss_func.json
+  -format json > $reports/setup_ss_func.json
 report_checks -path_delay min -scenes ff_func -group_path_count 2000 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew} -format json > $reports/hold_ff_func.json
+  -format json > $reports/hold_ff_func.json
 report_checks -path_delay min -scenes ff_shift -group_path_count 200 -endpoint_path_count 1 \
   -format json > $reports/hold_ff_shift.json
 report_checks -path_delay max -scenes ss_shift -group_path_count 200 -endpoint_path_count 1 \
@@ -84,6 +84,25 @@ foreach scene {ss_func ff_func} {
   set_mode $scene
   report_power -scene $scene > $reports/power_$scene.txt
 }
+
+# FANOUT
+# Nets of 16 loads or more, for the fanout class.
+set fanouts [open $reports/fanout.txt w]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= 16} {
+    puts $fanouts "[$net getName] $loads"
+  }
+}
+close $fanouts
 
 # SIZE AND THRESHOLD VOLTAGES
 set sizes [open $reports/size.txt w]
