@@ -78,7 +78,7 @@ early-lane-2.0: lane-place-2.0
 
 # PLACED TRIAL
 # Worst paths by class, every clock pair, port paths, power and size of one
-# stage (R20_TRIAL_STAGE: 2_place, 3_cts or 4_groute), at SS and FF.
+# stage (R20_TRIAL_STAGE: 2_place, 3_cts, 4_groute or 5_final), at SS and FF.
 R20_TRIAL_STAGE ?= 2_place
 .PHONY: lane-trial-2.0
 lane-trial-2.0:

@@ -15,8 +15,10 @@ NEAR_PS = 50.0
 def load(path):
     if not os.path.exists(path) or os.path.getsize(path) == 0:
         return []
+    # The timer can print a message into the report ahead of the JSON.
     with open(path) as handle:
-        return json.load(handle).get("checks", [])
+        text = handle.read()
+    return json.loads(text[text.index("{"):]).get("checks", [])
 
 
 def describe(check, fanouts):
@@ -140,7 +142,7 @@ def main():
             lines.append(" | ".join(row))
 
     lines.append("== u_lms.acc by launching clock")
-    for launch in ("clk_q", "clk_h", "clk_smp"):
+    for launch in ("clk_q", "clk_h", "clk_smp", "write"):
         row = [f"{launch:8s}"]
         for corner in ("ss", "ff"):
             checks = load(os.path.join(folder, f"acc_from_{launch}_{corner}.json"))

@@ -14,9 +14,12 @@ if {$stage ne "2_place"} {
 source $::env(LANE_FLOW)/timing.tcl
 
 # PARASITICS
-# The global routes are not kept in the database, so a routed stage is routed
-# again here with the stage's own adjustment, only for this report.
-if {$stage eq "4_groute"} {
+# The global routes are not kept in the database, so a global-routed stage is
+# routed again here with the stage's own adjustment, only for this report. The
+# final stage has its extracted wires. ASAP7 has one set of extraction rules.
+if {$stage eq "5_final"} {
+  read_spef $out/dfe_lane.ss.spef
+} elseif {$stage eq "4_groute"} {
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
   global_route
   estimate_parasitics -global_routing
@@ -56,6 +59,14 @@ foreach launch {clk_q clk_h clk_smp} {
   report_checks -from [get_clocks $launch] -to [get_cells u_lms.acc*] -path_delay min -scenes ff_func \
     -format json > $reports/acc_from_${launch}_ff.json
 }
+
+# The register write into the accumulators, launched by clk_q.
+set_mode ss_func
+report_checks -from [get_cells u_regs.coef_wr*] -to [get_cells u_lms.acc*] -path_delay max -scenes ss_func \
+  -format json > $reports/acc_from_write_ss.json
+set_mode ff_func
+report_checks -from [get_cells u_regs.coef_wr*] -to [get_cells u_lms.acc*] -path_delay min -scenes ff_func \
+  -format json > $reports/acc_from_write_ff.json
 
 # PORTS
 # Each port group against its budget, inputs to the first register and outputs
