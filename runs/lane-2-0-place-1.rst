@@ -130,6 +130,12 @@ Checks
   NOT-EQUIVALENT (22 s).
 - Early sign-off gave SIGNOFF PARTIAL with lock, placement (taps), sdc,
   constrained and exceptions passed, in 89 s.
+- From a fresh clone with an empty build folder, ``make
+  lane-check-floorplan-2.0 lane-check-floorplan-bad-2.0 equiv-lane-2.0
+  equiv-lane-bad-2.0 early-lane-2.0`` took 1 minute 40 seconds with four
+  threads, synthesis and placement included, and gave the same results
+  (lock is not applicable there, since the clone has no shared lock
+  folder beside it).
 
 Before and after
 ----------------

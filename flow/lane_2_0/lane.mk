@@ -20,8 +20,8 @@ R20_LANE_MAKE = $(MAKE) --no-print-directory LANE_FLOW=flow/lane_2_0 LANE_PNR_DI
   LANE_SDC_SHIFT=$(R20_LANE_SDC_SHIFT)
 
 R20_LANE_STAGES := floorplan place cts groute route eco final gds abstract
-.PHONY: $(foreach stage,$(R20_LANE_STAGES),lane-$(stage)-2.0) lane-picture-2.0 lane-picture-groute-2.0 lane-picture-final-2.0 \
-  lane-check-floorplan-2.0 lane-check-floorplan-bad-2.0
+.PHONY: $(foreach stage,$(R20_LANE_STAGES),lane-$(stage)-2.0) lane-picture-2.0 lane-picture-groute-2.0 \
+  lane-picture-final-2.0 lane-check-floorplan-2.0 lane-check-floorplan-bad-2.0
 $(foreach stage,$(R20_LANE_STAGES),lane-$(stage)-2.0): lane-%-2.0: synth-lane-2.0
 	$(R20_LANE_MAKE) lane-$*
 
@@ -47,7 +47,8 @@ lane-check-floorplan-bad-2.0: lane-place-2.0
 # The placed 2.0 lane, scan chains stitched, against the 2.0 RTL. The RTL list
 # is read from the copy's design description, which exists only once the copy
 # is made, so the proof runs in a make of its own after that.
-R20_LANE_RTL = $(if $(wildcard $(R20_SRC)/designs/dfe_lane.json),$(call design_list,$(R20_SRC)/designs/dfe_lane.json,files))
+R20_LANE_DESIGN := $(R20_SRC)/designs/dfe_lane.json
+R20_LANE_RTL = $(if $(wildcard $(R20_LANE_DESIGN)),$(call design_list,$(R20_LANE_DESIGN),files))
 
 $(R20_LANE_PNR)/2_place.v: $(R20_LANE_PNR)/2_place.odb
 	$(call pnr_netlist,$<,$@,$(R20_LANE_PNR)/logs/2_place_netlist.log)
