@@ -114,6 +114,7 @@ include eco/r1_2/count_seen/count_seen.mk
 
 # RELEASE 2.0
 include eco/r2_0/r2_0.mk
+include flow/top_2_0/top.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the

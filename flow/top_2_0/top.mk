@@ -1,0 +1,127 @@
+# TOP OF RELEASE 2.0
+# The 1.x top variables are exported for the 1.x scripts, so every command
+# here names its own values in front of it.
+T20_FLOW      := flow/top_2_0
+T20_SYNTH_DIR := $(R20_DIR)/panaca_dfe/synth
+T20_NETLIST   := $(T20_SYNTH_DIR)/panaca_dfe.v
+T20_PNR_DIR   := $(R20_DIR)/panaca_dfe/pnr
+T20_SDC_FUNC  := $(R20_SRC)/constraints/panaca_dfe.func.sdc
+T20_SDC_SHIFT := $(R20_SRC)/constraints/panaca_dfe.shift.sdc
+T20_LOGS      := $(T20_PNR_DIR)/logs
+T20_REPORTS   := $(T20_PNR_DIR)/reports
+
+# Until the 2.0 lane is built, the top is laid out on the 1.2 lane's views,
+# which have the 2.0 lane's pins and outline.
+T20_LANE_DIR    ?= $(R12_DIR)/dfe_lane/pnr
+T20_LANE_VIEW   ?= dfe_lane_1_2
+T20_LANE_LEF    ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).lef
+T20_LANE_LIB    ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).ss.lib
+T20_LANE_LIB_FF ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).ff.lib
+
+# Pinned, so that a rebuild repeats the layout exactly
+T20_THREADS := 4
+
+T20_ENV := TOP_PNR_DIR=$(T20_PNR_DIR) TOP_NETLIST=$(T20_NETLIST) TOP_SDC_FUNC=$(T20_SDC_FUNC) \
+  TOP_SDC_SHIFT=$(T20_SDC_SHIFT) LANE_LEF=$(T20_LANE_LEF) LANE_LIB=$(T20_LANE_LIB) \
+  LANE_LIB_FF=$(T20_LANE_LIB_FF) TOP_THREADS=$(T20_THREADS)
+T20_PNR = $(T20_ENV) $(PNR)
+
+# SYNTHESIS
+$(eval $(call synth_copy_rule,$(T20_SYNTH_DIR),panaca_dfe,$(T20_SDC_FUNC), \
+  $(LANE_SRAM_LIB) $(TOP_SRAM_LIB),dfe_lane,$(R20_SRC)/designs/panaca_dfe.json,$(R20_SRC)/applied))
+
+.PHONY: synth-top-2.0
+synth-top-2.0: $(T20_NETLIST)
+
+# The constraints come from the patched copy, so they must exist before a
+# stamp sums them.
+$(T20_SDC_FUNC) $(T20_SDC_SHIFT): $(R20_SRC)/applied
+
+# CONTENT STAMPS
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/1_floorplan.sum,$(T20_NETLIST) $(T20_LANE_LEF) \
+  $(addprefix $(T20_FLOW)/,libraries.tcl 1_floorplan.tcl grid.tcl scan_swap.tcl),$(T20_PNR)))
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/2_place.sum,$(T20_PNR_DIR)/1_floorplan.odb $(T20_SDC_FUNC) \
+  $(T20_LANE_LIB) $(addprefix $(T20_FLOW)/,libraries.tcl 2_place.tcl scan_stitch.tcl),$(T20_PNR)))
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/3_cts.sum,$(T20_PNR_DIR)/2_place.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl),$(T20_PNR)))
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/4_groute.sum,$(T20_PNR_DIR)/3_cts.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_groute.tcl clock_report.tcl),$(T20_PNR)))
+
+# STAGES
+.PHONY: top-floorplan-2.0 top-place-2.0 top-cts-2.0 top-groute-2.0
+top-floorplan-2.0: $(T20_PNR_DIR)/1_floorplan.odb
+top-place-2.0: $(T20_PNR_DIR)/2_place.odb
+top-cts-2.0: $(T20_PNR_DIR)/3_cts.odb
+top-groute-2.0: $(T20_PNR_DIR)/4_groute.odb
+
+$(T20_PNR_DIR)/1_floorplan.odb: $(T20_PNR_DIR)/1_floorplan.sum
+	@mkdir -p $(T20_LOGS)
+	$(T20_PNR) $(T20_FLOW)/1_floorplan.tcl > $(T20_LOGS)/1_floorplan.log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/1_floorplan.log; exit 1; }
+	@grep '^FLOORPLAN' $(T20_LOGS)/1_floorplan.log
+
+$(T20_PNR_DIR)/2_place.odb: $(T20_PNR_DIR)/2_place.sum
+	@mkdir -p $(T20_LOGS)
+	TOP_SDC=$(T20_SDC_FUNC) $(T20_PNR) $(T20_FLOW)/2_place.tcl > $(T20_LOGS)/2_place.log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/2_place.log; exit 1; }
+	@grep -E '^(FENCE|PLACE|SCAN: [0-9]+ top)|GPL-1019' $(T20_LOGS)/2_place.log
+
+$(T20_PNR_DIR)/3_cts.odb: $(T20_PNR_DIR)/3_cts.sum
+	@mkdir -p $(T20_LOGS)
+	$(T20_PNR) $(T20_FLOW)/3_cts.tcl > $(T20_LOGS)/3_cts.log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/3_cts.log; exit 1; }
+	@grep -E '^(LATENCY|CLOCK|SLACK)' $(T20_LOGS)/3_cts.log
+
+$(T20_PNR_DIR)/4_groute.odb: $(T20_PNR_DIR)/4_groute.sum
+	@mkdir -p $(T20_LOGS)
+	$(T20_PNR) $(T20_FLOW)/4_groute.tcl > $(T20_LOGS)/4_groute.log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/4_groute.log; exit 1; }
+	@grep -E '^(GROUTE|CLOCK|SLACK)' $(T20_LOGS)/4_groute.log
+
+$(T20_PNR_DIR)/2_place.def: $(T20_PNR_DIR)/2_place.odb
+$(T20_PNR_DIR)/4_groute.def: $(T20_PNR_DIR)/4_groute.odb
+
+# TRIAL REPORTS
+# A session for each corner and stage: setup is judged at SS, hold at FF.
+# The placement is timed with ideal clocks, later stages with their tree.
+T20_TRIAL_STAGES := 2_place 3_cts 4_groute
+T20_TRIAL_CORNERS := ss ff
+
+define t20_trial_rule
+$(eval $(call stamp_rule,$(T20_REPORTS)/$(1)_trial_$(2).sum,$(T20_PNR_DIR)/$(1).odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl trial_report.tcl),$(T20_PNR)))
+$(T20_REPORTS)/$(1)_trial_$(2).rpt: $(T20_REPORTS)/$(1)_trial_$(2).sum
+	@mkdir -p $(T20_LOGS)
+	TRIAL_STAGE=$(1) TRIAL_CORNER=$(2) $(T20_PNR) $(T20_FLOW)/trial_report.tcl > $(T20_LOGS)/$(1)_trial_$(2).log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/$(1)_trial_$(2).log; exit 1; }
+	@grep '^TRIAL' $(T20_LOGS)/$(1)_trial_$(2).log
+endef
+$(foreach stage,$(T20_TRIAL_STAGES),$(foreach corner,$(T20_TRIAL_CORNERS),$(eval $(call t20_trial_rule,$(stage),$(corner)))))
+
+.PHONY: top-place-trial-2.0 top-cts-trial-2.0 top-groute-trial-2.0
+top-place-trial-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/2_place_trial_$(corner).rpt)
+top-cts-trial-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/3_cts_trial_$(corner).rpt)
+top-groute-trial-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/4_groute_trial_$(corner).rpt)
+
+# PICTURE
+# The placement, or the latest stage given by T20_PICTURE_STAGE.
+T20_PICTURE_STAGE ?= 2_place
+T20_PICTURE ?= $(T20_PNR_DIR)/$(T20_PICTURE_STAGE).png
+
+.PHONY: top-picture-2.0
+top-picture-2.0: $(T20_PNR_DIR)/$(T20_PICTURE_STAGE).def
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(T20_PICTURE)) LANE_LEF=$(T20_LANE_LEF) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash $(T20_FLOW)/picture.tcl \
+	  > $(T20_LOGS)/picture.log 2>&1 || { tail -20 $(T20_LOGS)/picture.log; exit 1; }
+	@test -s $(T20_PICTURE) || { grep -i image $(T20_LOGS)/picture.log; exit 1; }
+
+# EARLY SIGN-OFF
+# Constraints and exceptions on the synthesized netlist, as for release 1.0,
+# so that CI need not place the top.
+.PHONY: early-top-2.0
+early-top-2.0: $(T20_NETLIST)
+	$(SIGNOFF) run signoff/panaca_dfe_2_0.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/panaca_dfe_2_0.early
+
+.PHONY: top-clean-2.0
+top-clean-2.0:
+	rm -rf $(T20_PNR_DIR)
