@@ -251,15 +251,15 @@ foreach class $ordered {
 # Port paths have their own table below, and scan stitching, which func mode
 # times too, is listed apart. The launch clock path starts at its port a
 # driver's delay after the edge, and every edge of clk_smp, clk_h and clk_q
-# lies on the 454 ps grid (clk_cfg on 2,500 ps), so the launch edge is that
-# arrival rounded to the grid.
+# lies on a grid of half the clk_smp period (clk_cfg on 2,500 ps), so the
+# launch edge is that arrival rounded to the grid.
 proc edge_distance {path_end delay launch} {
   with_output_to_variable text [list report_checks -from [get_property $path_end startpoint] \
     -to [get_property $path_end endpoint] -path_delay $delay -scenes func -format json]
   if {![regexp {"source_clock_path": \[\s*\{[^\}]*?"arrival": ([-0-9.e+]+)} $text -> head]} {
     error "no launch clock path to [get_full_name [get_property $path_end endpoint]]"
   }
-  set grid [expr {$launch eq "clk_cfg" ? 2500.0 : 454.0}]
+  set grid [expr {$launch eq "clk_cfg" ? 2500.0 : [get_property [get_clocks clk_smp] period] / 2.0}]
   set edge [expr {$grid * round($head * 1e12 / $grid)}]
   return [expr {[$path_end target_clk_time] * 1e12 - $edge}]
 }
@@ -317,9 +317,9 @@ puts $report [join $stitch_lines \n]
 
 # PORT AND HOP PATHS
 # Each budget inside the top is the period less the outside delay and the
-# setup uncertainty; the path uses that budget less its slack.
+# setup uncertainty of 3%, and the path uses that budget less its slack.
 set period [get_property [get_clocks clk_smp] period]
-set uncertainty 27.24
+set uncertainty [expr {0.03 * $period}]
 set groups [list \
   "ADC capture" [list -from [get_ports {adc_valid adc_data*}]] [expr {$period - 450 - $uncertainty}] \
   "rst_n" [list -from [get_ports rst_n]] [expr {$period - 450 - $uncertainty}] \
