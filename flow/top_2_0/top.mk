@@ -46,13 +46,16 @@ $(eval $(call stamp_rule,$(T20_PNR_DIR)/3_cts.sum,$(T20_PNR_DIR)/2_place.odb $(T
   $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/4_groute.sum,$(T20_PNR_DIR)/3_cts.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
   $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_groute.tcl clock_report.tcl),$(T20_PNR)))
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/4_route.sum,$(T20_PNR_DIR)/4_groute.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_route.tcl clock_report.tcl),$(T20_PNR)))
 
 # STAGES
-.PHONY: top-floorplan-2.0 top-place-2.0 top-cts-2.0 top-groute-2.0
+.PHONY: top-floorplan-2.0 top-place-2.0 top-cts-2.0 top-groute-2.0 top-route-2.0
 top-floorplan-2.0: $(T20_PNR_DIR)/1_floorplan.odb
 top-place-2.0: $(T20_PNR_DIR)/2_place.odb
 top-cts-2.0: $(T20_PNR_DIR)/3_cts.odb
 top-groute-2.0: $(T20_PNR_DIR)/4_groute.odb
+top-route-2.0: $(T20_PNR_DIR)/4_route.odb
 
 $(T20_PNR_DIR)/1_floorplan.odb: $(T20_PNR_DIR)/1_floorplan.sum
 	@mkdir -p $(T20_LOGS)
@@ -78,17 +81,26 @@ $(T20_PNR_DIR)/4_groute.odb: $(T20_PNR_DIR)/4_groute.sum
 	  || { tail -20 $(T20_LOGS)/4_groute.log; exit 1; }
 	@grep -E '^(GROUTE|CLOCK|SLACK)' $(T20_LOGS)/4_groute.log
 
+$(T20_PNR_DIR)/4_route.odb: $(T20_PNR_DIR)/4_route.sum
+	@mkdir -p $(T20_LOGS)
+	$(T20_PNR) $(T20_FLOW)/4_route.tcl > $(T20_LOGS)/4_route.log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/4_route.log; exit 1; }
+	@grep -E '^(ROUTE|ECO|CLOCK|SLACK)|DRT-9910' $(T20_LOGS)/4_route.log
+
 $(T20_PNR_DIR)/2_place.def: $(T20_PNR_DIR)/2_place.odb
 $(T20_PNR_DIR)/4_groute.def: $(T20_PNR_DIR)/4_groute.odb
+$(T20_PNR_DIR)/4_route.def $(T20_PNR_DIR)/4_route.spef: $(T20_PNR_DIR)/4_route.odb
 
 # TRIAL REPORTS
 # A session for each corner and stage: setup is judged at SS, hold at FF.
-# The placement is timed with ideal clocks, later stages with their tree.
-T20_TRIAL_STAGES := 2_place 3_cts 4_groute
+# The placement is timed with ideal clocks, later stages with their tree,
+# and the routed stage with its extracted wires.
+T20_TRIAL_STAGES := 2_place 3_cts 4_groute 4_route
 T20_TRIAL_CORNERS := ss ff
 
 define t20_trial_rule
-$(eval $(call stamp_rule,$(T20_REPORTS)/$(1)_trial_$(2).sum,$(T20_PNR_DIR)/$(1).odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
+$(eval $(call stamp_rule,$(T20_REPORTS)/$(1)_trial_$(2).sum,$(T20_PNR_DIR)/$(1).odb \
+  $(if $(filter 4_route,$(1)),$(T20_PNR_DIR)/4_route.spef) $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
   $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl trial_report.tcl),$(T20_PNR)))
 $(T20_REPORTS)/$(1)_trial_$(2).rpt: $(T20_REPORTS)/$(1)_trial_$(2).sum
 	@mkdir -p $(T20_LOGS)
@@ -98,10 +110,11 @@ $(T20_REPORTS)/$(1)_trial_$(2).rpt: $(T20_REPORTS)/$(1)_trial_$(2).sum
 endef
 $(foreach stage,$(T20_TRIAL_STAGES),$(foreach corner,$(T20_TRIAL_CORNERS),$(eval $(call t20_trial_rule,$(stage),$(corner)))))
 
-.PHONY: top-place-trial-2.0 top-cts-trial-2.0 top-groute-trial-2.0
+.PHONY: top-place-trial-2.0 top-cts-trial-2.0 top-groute-trial-2.0 top-route-trial-2.0
 top-place-trial-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/2_place_trial_$(corner).rpt)
 top-cts-trial-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/3_cts_trial_$(corner).rpt)
 top-groute-trial-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/4_groute_trial_$(corner).rpt)
+top-route-trial-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/4_route_trial_$(corner).rpt)
 
 # PICTURE
 # The placement, or the latest stage given by T20_PICTURE_STAGE.

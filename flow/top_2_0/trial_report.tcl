@@ -25,7 +25,9 @@ foreach mode {func shift} {
 set_mode func
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "4_groute"} {
+if {$stage eq "4_route"} {
+  read_spef $out/4_route.spef
+} elseif {$stage eq "4_groute"} {
   set_routing_layers -signal M2-M7 -clock M5-M6
   global_route
   estimate_parasitics -global_routing
@@ -41,7 +43,8 @@ file mkdir $out/reports
 set report [open $out/reports/${stage}_trial_[string tolower $corner].rpt w]
 puts $report "Trial report of $stage at $corner: $check slack in ps, func mode unless named"
 puts $report [expr {$tree_built ? "Clocks propagated through the built tree" : "Ideal clocks"}]
-puts $report [expr {$stage eq "4_groute" ? "Wires estimated from global routes" : "Wires estimated from placement"}]
+puts $report [dict get {2_place "Wires estimated from placement" 3_cts "Wires estimated from placement"
+  4_groute "Wires estimated from global routes" 4_route "Wires extracted from detailed routes"} $stage]
 if {!$lane_timed} {
   puts $report "dfe_lane has no timing view: paths into and out of the lanes are not judged"
 }
