@@ -67,7 +67,7 @@ $(T20_PNR_DIR)/2_place.odb: $(T20_PNR_DIR)/2_place.sum
 	@mkdir -p $(T20_LOGS)
 	TOP_SDC=$(T20_SDC_FUNC) $(T20_PNR) $(T20_FLOW)/2_place.tcl > $(T20_LOGS)/2_place.log 2>&1 \
 	  || { tail -20 $(T20_LOGS)/2_place.log; exit 1; }
-	@grep -E '^(FENCE|PLACE|SCAN: [0-9]+ top)|GPL-1019' $(T20_LOGS)/2_place.log
+	@grep -E '^(FENCE|PLACE|SCAN: [0-9]+ top)' $(T20_LOGS)/2_place.log
 
 $(T20_PNR_DIR)/3_cts.odb: $(T20_PNR_DIR)/3_cts.sum
 	@mkdir -p $(T20_LOGS)
@@ -85,7 +85,7 @@ $(T20_PNR_DIR)/4_route.odb: $(T20_PNR_DIR)/4_route.sum
 	@mkdir -p $(T20_LOGS)
 	$(T20_PNR) $(T20_FLOW)/4_route.tcl > $(T20_LOGS)/4_route.log 2>&1 \
 	  || { tail -20 $(T20_LOGS)/4_route.log; exit 1; }
-	@grep -E '^(ROUTE|ECO|CLOCK|SLACK)|DRT-9910' $(T20_LOGS)/4_route.log
+	@grep -E '^(ROUTE|ECO|CLOCK|SLACK)' $(T20_LOGS)/4_route.log
 
 $(T20_PNR_DIR)/2_place.def: $(T20_PNR_DIR)/2_place.odb
 $(T20_PNR_DIR)/4_groute.def: $(T20_PNR_DIR)/4_groute.odb
