@@ -990,3 +990,180 @@ synthesized netlist with scan_en held at 0. The checker pairs registers by
 name, so its copy of the netlist gives the four mask flops the names of
 the synthesized mask register. The same check finds the lane unequal once
 the AO22 that reads mask bit 1 takes bit 2 instead.
+
+Release 2.0
+-----------
+
+Release 2.0 is a second speed grade of release 1.2, for converters that
+sample at 1.1 GS/s per sub-ADC. Function, register map, ports, lane
+outline and the top's pins and outline are those of 1.2, so firmware and
+the SoC floorplan take it as it is. Both levels are implemented afresh from
+synthesis, in build/r2_0, from the 1.2 source with the 2.0 patches
+(eco/r2_0), and signed off as dfe_lane_2_0 and panaca_dfe_2_0. Release 1.2
+stays the 1.0 GHz grade and stays buildable from the same checkout.
+
+Clocks of 2.0
+~~~~~~~~~~~~~
+
+clk_smp is timed at 0.908 ns, the longest period at or below 1/1.1 GHz whose
+half is a whole picosecond, so the testbench clock, the scoreboard's edge
+times, the constraints and Liberty agree at 1 ps. The dividers, their phase
+rule and the modes are those of 1.x.
+
+========= ========= ========= ================= ================
+clock     1.x       2.0       setup uncertainty hold uncertainty
+========= ========= ========= ================= ================
+clk_smp   1.000 ns  0.908 ns  27.24 ps          10 ps
+clk_h     2.000 ns  1.816 ns  54.48 ps          10 ps
+clk_q     4.000 ns  3.632 ns  108.96 ps         10 ps
+clk_cfg   5.0 ns    5.0 ns    150 ps            10 ps
+scan_clk  10.0 ns   10.0 ns   300 ps            10 ps
+========= ========= ========= ================= ================
+
+Budgets of 2.0
+~~~~~~~~~~~~~~
+
+The port budgets outside the block are absolute and do not scale with the
+clock. What is left inside:
+
+================================ ============================== ============ ==========
+path                             derivation                     2.0          1.x
+================================ ============================== ============ ==========
+ADC pin to capture register      908 - 450 - 27.2               430.8 ps     520 ps
+output register to pin           908 - 500 - 27.2               380.8 ps     470 ps
+lane pin to its register         908 - 600 - 27.2               280.8 ps     370 ps
+register port on clk_cfg         2.5 ns in and out              unchanged    unchanged
+================================ ============================== ============ ==========
+
+- A path from one clk_smp edge to the next has 880.8 ps before derates,
+  against 970 ps at 1.0 GHz. A path that spans two clk_smp periods (clk_q
+  or clk_h into clk_h) loses 2 x 92 = 184 ps of edge distance and gains
+  5.5 ps of uncertainty back, 178.5 ps in all. The 1.2 ratio report had
+  clk_q to clk_h into u_lms.acc at +157.1 to +168.0 ps in seven lanes at
+  SS, so that write path must be closed within its cycle, and its edges
+  stay as the interface notes give them.
+- No stage may be added anywhere in the LMS loop, from the lane input
+  register to the coefficient register and the first product that uses it.
+  Lanes 0 and 7 count 23 cycles to the coefficient register and the
+  product is registered one cycle later, which takes the 24 allowed. The
+  lane closes by Vt, sizing, placement and restructuring within the cycle.
+  Pipelining is open only outside the loop: the top's capture and output
+  stages, the monitor, the coefficient log, the register path and the
+  correlation engine.
+- Throughput is eight samples per clk_smp cycle with no stall, 8.81 GS/s
+  at 0.908 ns, against the goal of at least 8.8 GS/s.
+- Skew, crossing difference, insertion, SLVT share and the LMS loop bound
+  keep their 1.x limits.
+- IR drop: the 3% per rail is shared as 0.8% in the lane and 2.2% at the
+  top. The lane read 0.42% at 1.0 GHz with 11.3% SLVT (release 1.2), and
+  its power rises at least with the clock (1.10) before any Vt swap, so
+  the 1.x share of 0.5% left no room. The top read 1.13%. For IR each
+  fakeram_256x64 draws 2.21 mW and each fakeregfile_128x64 1.66 mW, the
+  1.x figures scaled by 1.0/0.908 and rounded up.
+
+Placed trial
+~~~~~~~~~~~~
+
+The 1.2 RTL was synthesized at the 2.0 clocks and laid out on the 1.2
+floorplans with scan, clock gates, 5% derates and the 2.0 uncertainties
+(runs lane-2-0-place-1, lane-2-0-groute-1, top-2-0-place-1 and
+top-2-0-route-1). Both levels went on to detailed routing so that power
+and IR could be read, which sign-off does only on routed nets. The top
+used the 1.2 lane views, which were built at 1.0 ns. Slacks are in ps, at
+SS for setup and FF for hold.
+
+============================== ============ ============ ==============================
+figure                         lane         top          note
+============================== ============ ============ ==============================
+setup, placement               +28.9        +50.8        ideal clocks
+setup, global route            +0.6         \-           lane's own stage report
+setup, routed                  +2.8         0.0          top: a borrowing lockup latch
+hold, routed (FF)              -16.4        +11.7        lane: 57 nb_data endpoints
+SLVT share                     13.4%        4.3%         limit 28%
+cells                          17,581       22,819       top without taps or lanes
+power                          10.29 mW     105.06 mW    lanes at 10.36 mW in the top
+IR drop                        0.385%       0.95%        shares 0.8% and 2.2%
+============================== ============ ============ ==============================
+
+- Every ordered pair of clk_smp, clk_h and clk_q meets at lane level. Into
+  u_lms.acc the worst path from clk_q has +104.1 ps and the one from clk_h
+  +137.4 ps at global route. The COEF write itself keeps +936.7 ps at SS
+  and +29.4 ps at FF. At the top the two-period pairs keep over 680 ps.
+- The ADC capture uses 413.5 of its 430.8 ps (+17.3 ps, at
+  u_adc_capture.smp_valid[3]) and the output path 326.4 of 380.8 ps
+  (+54.3 ps, at out_data[26]) on the routed top. The exchange from the top
+  into the lanes keeps +125.4 ps and nb_data +159.5 ps.
+- The lane's hold miss is nb_data and nb_valid into the estimator capture
+  (u_lms.cap_lower, cap_upper, cap_valid), clk_smp to clk_h. With the 600
+  ps hop and the 1.x lag range its window is 152.8 ps at SS, while hold
+  needs 66.3 ps at FF, and FF delays on these paths are 0.35 to 0.45 of
+  SS. Hold repair stops on them, because each buffer takes setup slack
+  that cannot be won back.
+- At 0.908 ns a clk_cfg lockup latch that feeds a clk_h register is timed
+  over 4 ps, since 5 ns and 0.908 ns meet only after 1,135 ns. The 2.0
+  stitching puts every clk_cfg group of a top chain between its clk_smp
+  and clk_q groups, which removes those paths, and stops if it cannot.
+- Power and IR rest on the SRAMs' typical-only views and the stated macro
+  powers, so they are estimates. The top's IR drop reads lower than in 1.2
+  (1.13% at 95.7 mW) at more power, which is not yet explained.
+
+Fix plan
+~~~~~~~~
+
+The fixes go by class, each with the gain that the trial gives for it. No
+fix adds a stage between the lane input register and the coefficient
+register or the first product that uses it.
+
+- Port, lane hold. The nb_data hold window is the one failure. Vt and
+  size of the port buffers gain about 15 ps at SS, which leaves about 6 ps
+  more at FF, and placement gains nothing (under 1 ps of wire). The rest
+  needs a budget: the top guarantees a least nb_data arrival at the lane
+  pins (about 30 ps at FF), given as the -min input delay and in the
+  lane's 2.0 configuration, or the 2.0 flat timing gives a lag range
+  below the 1.x 56 ps (SS) and 37 ps (FF). A register ahead of the capture
+  would add a stage to the loop and is not open.
+- Vt and size, lane. The coefficient products (u_iq, u_skew,
+  u_offset_gain) and the derivative filter have +20.9 to +28.4 ps routed,
+  with 384 to 400 ps of LVT delay each. SLVT on them gains about 55 to
+  60 ps a path, and the lane has room for about 2,500 more SLVT cells
+  under 28%.
+- Fanout, lane. Each u_lms.coef bit drives 20 to 35 partial-product
+  loads. A register copy for each consumer keeps every cycle and gains
+  about 15 to 20 ps.
+- Wire, lane. The xo_data outputs (+58.0 ps at global route, 38 of 112 ps
+  in wire) gain about 13 ps from registers placed along their pins.
+- Chain tails, lane. scan_out[1] and scan_out[2] end on clk_h and clk_q
+  registers and keep only +1.7 and +2.2 ps in func. Ending each chain on a
+  clk_smp register beside the scan pins, as the heads already begin,
+  removes the lag range from these paths.
+- Restructuring within the cycle, lane. The coefficient products end in
+  ripple chains of 8 to 10 full adders. A carry-save tree with a prefix
+  adder would gain 100 ps or more, as an RTL patch in eco/r2_0/rtl that
+  keeps every register's cycle and is proved equal to the 1.2 RTL. It is
+  held back until flat timing shows that the Vt swap falls short.
+- Vt and size, top (4.3% SLVT). A setup margin of about 30 ps in repair
+  after the tree gives SLVT to the exchange hop (about +70 ps), nb_data
+  (+50), the ADC capture (+30) and the divider fanout (+25), for 2 to 4
+  points of SLVT.
+- Placement, top. Each column's ADC valid registers go at the inner end of
+  its capture fence, about +30 to +50 ps, with the pins in place.
+- Output registers, top (K4). Copies in the north strip, with the spine
+  copies still feeding nb_data, gain about 240 ps on the output path. A
+  patch (10-out-stage-copy) keeps every register's cycle, is proved equal,
+  and is needed only if sign-off takes the present +54.3 ps.
+- Exchange hop, top (in the loop, +125.4 ps at u_lane7/xi_data[38]). Vt
+  first, then one register copy for each half of the die (about +100 ps,
+  192 registers), a patch (20-xchg-copies) that keeps every cycle and adds
+  no stage.
+- Divider count into the correlation engine (outside the loop, +119.1 ps
+  at u_corr_engine.stage_data[95]). Vt first, then a registered snapshot
+  enable computed from the counter's next value (about +150 ps), a patch
+  (30-corr-phase) that keeps every register's cycle.
+- Clock pairs. Every pair meets at lane level and the two-period pairs
+  into u_lms.acc keep over 100 ps. Nothing is planned until flat timing
+  with the 2.0 lane and top.
+
+No capture or output pipelining is planned, because it would add a cycle
+and change the model. The SRAM (+209.4 ps), logic depth (+246.1 ps), clock
+gate (+150.8 ps) and register bus (+681.9 ps) classes at the top need no
+action.
