@@ -116,6 +116,7 @@ include eco/r1_2/count_seen/count_seen.mk
 include eco/r2_0/r2_0.mk
 include flow/lane_2_0/lane.mk
 include flow/top_2_0/top.mk
+include eco/r2_0/bench.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
