@@ -75,3 +75,25 @@ bench-edge-bad-2.0: $(R20_SRC)/applied
 	  $(EDGE_BAD_DIR)/run.log
 	@grep -q '^BENCH FAIL$$' $(EDGE_BAD_DIR)/run.log
 	@echo "bench-edge-bad-2.0: the workload run stopped at the clk_smp edge check at 0.909 ns, as required"
+
+# FAILING CASE OF THE DERIVED RESPONSE BOUNDS
+# The log run at 0.908 ns with every log read made to wait one clk_q cycle,
+# as bench-bound-bad does at 1.0 ns. A read of a frozen log then takes 9
+# clk_cfg edges against the bound of 8 that the bench derives for clk_q at
+# 3.632 ns, and the target passes only when the run fails on that bound.
+BOUND_BAD_2_0_DIR := $(R20_DIR)/bench_bound_bad
+
+.PHONY: bench-bound-bad-2.0
+bench-bound-bad-2.0: $(R20_SRC)/applied
+	@mkdir -p $(BOUND_BAD_2_0_DIR)
+	cp $(R20_SRC)/rtl/lane/coef_log.sv $(BOUND_BAD_2_0_DIR)/coef_log.sv
+	patch -s $(BOUND_BAD_2_0_DIR)/coef_log.sv tests/cases/log_read_wait.patch
+	$(call r11_bench_files,$(R20_DESIGN),$(BOUND_BAD_2_0_DIR)/files.f.all)
+	sed "s|.*/rtl/lane/coef_log.sv$$|$(abspath $(BOUND_BAD_2_0_DIR))/coef_log.sv|" $(BOUND_BAD_2_0_DIR)/files.f.all \
+	  > $(BOUND_BAD_2_0_DIR)/files.f
+	@grep -q '^$(abspath $(BOUND_BAD_2_0_DIR))/coef_log.sv$$' $(BOUND_BAD_2_0_DIR)/files.f
+	$(call bench_sim,$(call r11_bench_top,$(R20_DESIGN)),$(BOUND_BAD_2_0_DIR)/files.f,1) +test=log +cfg_period_ns=4.95 \
+	  +period_ns=$(call r20_design_period,$(R20_DESIGN)) > $(BOUND_BAD_2_0_DIR)/run.log 2>&1 || true
+	@grep -m1 'cfg_ack of a log low-half access .* after 9 clk_cfg edges, bound 8$$' $(BOUND_BAD_2_0_DIR)/run.log
+	@grep -q '^BENCH FAIL$$' $(BOUND_BAD_2_0_DIR)/run.log
+	@echo "bench-bound-bad-2.0: the response-time check failed on the slow log read at the 2.0 period, as required"
