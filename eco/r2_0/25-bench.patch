@@ -341,32 +341,48 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        fork
          cfg_read(lane_reg((d / 2) % 8, 16'h200 + 2 * d), rdata, known);
          begin
-@@ -1416,6 +1503,24 @@
+@@ -1368,6 +1455,27 @@
+ 
+   bit [3:0] cut_mask [LANES] = '{4'h0, 4'h1, 4'h2, 4'h9, 4'h4, 4'h8, 4'h6, 4'hc};   // lane 3 counts offset clips
+ 
++  // A cut MU_A or PREF write, or a cut COEF write, to a lane that adapts leaves timings that differ
++  // only in the low accumulator bits of GAIN_I and GAIN_Q, or of the written coefficient. No port
++  // shows those bits and no later row removes them, so they would multiply with every later cut
++  // past the scoreboard's limit. In a quiet stretch the lane is frozen, each such coefficient is
++  // written back with the value that it reads, which gives every timing the same accumulator, and
++  // the lane adapts again.
++  task automatic settle_lane(int l, bit [7:0] coefs);
++    logic [31:0] rdata;
++    bit known;
++    quiet_on();
++    cfg_write(lane_reg(l, 1), 32'hff);
++    for (int j = 0; j < COEFS; j++) begin
++      if (!coefs[j]) continue;
++      cfg_read(lane_reg(l, 16 + j), rdata, known);
++      if (!known) fail_now($sformatf("COEF_%0d of lane %0d not predicted", j, l));
++      cfg_write(lane_reg(l, 16 + j), rdata);
++    end
++    cfg_write(lane_reg(l, 1), 32'h03);
++    quiet_off();
++  endtask
++
+   // RST_CFG_N IN EVERY CYCLE OF A TRANSFER
+   // Every other cut keeps the request up across the reset, so that the bridge meets it on the
+   // first edge that samples rst_cfg_n high. After the other cuts a new request starts on that edge.
+@@ -1414,8 +1522,12 @@
+       cfg_check(16'h0004);
+       cfg_check(lane_reg((d + 3) % 8, 2));
        cfg_check(lane_reg((d + 5) % 8, 4));
++      if (d % 4 == 1 || d % 4 == 2) settle_lane(d % 8, 8'h0c);
++      if (d % 4 == 3) settle_lane(d % 8, 8'h40);
      end
  
-+    // A cut MU, PREF or coefficient write while the estimators adapt can leave timings that
-+    // differ only in the low accumulator bits, which no port shows and no later row removes.
-+    // Each coefficient that adapts (OFF_I and OFF_Q stay frozen) is frozen and written back with the
-+    // value that it reads, which gives every timing the same accumulators, so the cuts below do not multiply them past the scoreboard's
-+    // limit. The estimators then adapt again as before.
-+    freeze_all();
-+    back_to_back = 1;
-+    for (int l = 0; l < LANES; l++)
-+      for (int j = 2; j < COEFS; j++) begin
-+        cfg_read(lane_reg(l, 16 + j), rdata, known);
-+        if (!known) fail_now($sformatf("COEF_%0d of lane %0d not predicted", j, l));
-+        cfg_write(lane_reg(l, 16 + j), rdata);
-+      end
-+    back_to_back = 0;
-+    wait_smp(40);
-+    if (!sb.settled()) fail_now($sformatf("%0d timings left after the coefficients were written back", sb.hyp.size()));
-+    adapt_all(8'h03);
++    if (!sb.settled()) fail_now($sformatf("%0d timings left after the cuts of adapting lanes", sb.hyp.size()));
 +
      // log reads, which can wait for the SRAM port, cut in each cycle while every lane logs
      log_since = sb.latest_release();
      for (int l = 0; l < LANES; l++) cfg_write(lane_reg(l, 5), 32'h0000_0000);
-@@ -1678,7 +1783,7 @@
+@@ -1678,7 +1790,7 @@
      bit [31:0] after;
      int late;
      late = 0;
@@ -375,7 +391,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        target = (d / 2) % LANES;
        load = (d % 2 == 0);
        value = load ? 32'hc000_0000 + 32'(d) : ((d % 4 == 1) ? 32'h0000_0001 : 32'hffff_ffff);
-@@ -1698,7 +1803,7 @@
+@@ -1698,7 +1810,7 @@
          cfg_check_value(lane_reg(0, SAT_FLAGS), 32'h0);
        end
      end
@@ -384,7 +400,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
  
      // SAT_COUNT loads requested during the drain, the hold and the release are performed once
      // reset_done has risen, so the first clk_smp edges after the lane's reset see the load
-@@ -1736,7 +1841,7 @@
+@@ -1736,7 +1848,7 @@
      int early;
      bit known;
      early = 0;
@@ -393,7 +409,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        target = (d % 3 == 0) ? 0 : d % LANES;
        flags = (d % 2 == 1);
        monitor_clip_on(target);
-@@ -1751,7 +1856,7 @@
+@@ -1751,7 +1863,7 @@
                             target, rdata));
        wait_released();
      end
@@ -402,7 +418,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
  
      // reads requested during the drain, the hold and the release wait for reset_done
      for (int k = 0; k < 12; k++) begin
-@@ -2242,7 +2347,7 @@
+@@ -2242,7 +2354,7 @@
      bit [3:0] after;
      int late;
      late = 0;
@@ -411,7 +427,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        target = (d * 3) % LANES;
        value = 32'hffff_fff0 | 32'(d % 15);
        monitor_meets_reset(1, target, SAT_MASK, value, d + 1, rdata, fall_time, ack_time);
-@@ -2258,7 +2363,7 @@
+@@ -2258,7 +2370,7 @@
          monitor_check(target);
        end
      end
@@ -420,7 +436,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
  
      // mask writes requested during the drain, the hold and the release load once reset_done rises
      for (int k = 0; k < 6; k++) begin
-@@ -2299,6 +2404,8 @@
+@@ -2299,6 +2411,8 @@
      bit [3:0] after;
      bit [CLIPPING_CYCLES-1:0] cycles_hit;
      int cycle;
@@ -429,7 +445,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      int late;
      int loaded;
      longint mark;
-@@ -2314,7 +2421,14 @@
+@@ -2314,7 +2428,14 @@
        cfg_check_value(lane_reg(target, SAT_FLAGS), 32'h1);
        @(negedge clk_cfg);
        request_time = $realtime + 1.5 * cfg_period;
@@ -445,7 +461,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        wait_released();
        if (ack_time > fall_time) late++;
        cycle = int'($floor((fall_time - request_time) / cfg_period));
-@@ -2373,7 +2487,7 @@
+@@ -2373,7 +2494,7 @@
      real ack_time;
      int early;
      early = 0;
@@ -454,7 +470,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        target = (d * 5) % LANES;
        quiet_write(lane_reg(target, SAT_MASK), 32'h6);
        monitor_meets_reset(0, target, SAT_MASK, 32'h0, 2 * d + 1, rdata, fall_time, ack_time);
-@@ -2386,7 +2500,7 @@
+@@ -2386,7 +2507,7 @@
          fail_now($sformatf("SAT_MASK of lane %0d acknowledged after the drain reads 0x%08h", target, rdata));
        wait_released();
      end
