@@ -151,6 +151,19 @@ function-top-1.1: eco-src
 	$(SIGNOFF) run signoff/panaca_dfe_1_1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/panaca_dfe_1_1.function
 
+# FROZEN RELEASES
+# The function sign-offs, bench cases and early checks of releases 1.0, 1.1
+# and 1.2, which the release run makes and CI leaves out.
+FROZEN_CHECKS := function-lane function-top bench-random bench-bound-bad lane-place lane-check-floorplan \
+  lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top \
+  function-lane-1.1 function-top-1.1 bench-random-1.1 bench-monitor-bad-1.1 bench-monitor-reset-bad-1.1 \
+  function-lane-1.2 function-top-1.2 bench-random-1.2 bench-mask-bad-1.2 bench-mask-count-bad-1.2 \
+  bench-mask-reset-bad-1.2 bench-mask-write-bad-1.2
+
+.PHONY: check-frozen
+check-frozen:
+	@$(call count_steps,$(FROZEN_CHECKS))
+
 # RELEASE 1.0 SIGN-OFF
 # The whole sign-off of the 1.0 layouts, lane first because the top reads
 # its views, then the project's own checks and their failing cases.
@@ -197,7 +210,7 @@ signoff-1.1:
 SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt lane-eco-start-bad lane-eco-logic-equiv \
   lane-eco-logic-equiv-bad lane-eco-1.2 lane-eco-1.2-start-bad lane-eco-1.2-held-bad lane-eco-1.2-route-bad \
   lane-eco-1.2-splice-bad lane-eco-1.2-final-bad lane-eco-1.2-equiv lane-eco-1.2-equiv-bad \
-  count-seen-proof count-seen-proof-bad signoff-lane-1.2 signoff-top-1.2 $(R12_CHECK_STEPS)
+  count-seen-proof count-seen-proof-bad signoff-lane-1.2 signoff-top-1.2 $(R12_CHECK_STEPS) $(FROZEN_CHECKS)
 
 .PHONY: release-1.1-rebuilt signoff-lane-1.2 signoff-top-1.2 signoff
 release-1.1-rebuilt: build/r1_1/dfe_lane/pnr/5_final.def build/r1_1/dfe_lane/pnr/dfe_lane_1_1.lef
@@ -211,13 +224,18 @@ signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
 
 # CI SET
-# Each step runs alone, so one failure does not hide the others. The closing
-# line counts them.
-CHECKS := function-lane function-top bench-random bench-bound-bad lane-place lane-check-floorplan \
-  lane-check-floorplan-bad equiv-lane equiv-lane-bad early-lane early-top \
-  function-lane-1.1 function-top-1.1 bench-random-1.1 bench-monitor-bad-1.1 \
-  bench-monitor-reset-bad-1.1 function-lane-1.2 function-top-1.2 bench-random-1.2 bench-mask-bad-1.2 \
-  bench-mask-count-bad-1.2 bench-mask-reset-bad-1.2 bench-mask-write-bad-1.2 count-seen-proof count-seen-proof-bad
+# The grade in work, release 2.0: function sign-off of both levels, the bench
+# at 1.0 ns as well and its failing cases, lane synthesis and placement with
+# the floorplan and scan check, the proof of the placed lane and the early
+# sign-off of both levels. Each step runs alone, so one failure does not
+# hide the others. The closing line counts them.
+CHECKS := function-lane-2.0 function-top-2.0 bench-random-2.0 bench-2.0-at-1.0 bench-edge-bad-2.0 \
+  bench-bound-bad-2.0 lane-place-2.0 lane-check-floorplan-2.0 lane-check-floorplan-bad-2.0 equiv-lane-2.0 \
+  equiv-lane-bad-2.0 early-lane-2.0 early-top-2.0
+
+.PHONY: bench-2.0-at-1.0
+bench-2.0-at-1.0:
+	$(MAKE) --no-print-directory bench-2.0-at PERIOD=1.0
 
 .PHONY: check
 check:
