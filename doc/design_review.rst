@@ -473,6 +473,103 @@ The clock-figure bound of G3's run (3.0 ps against 1.1) was chosen after
 the 1.8 ps difference was measured, and the count_seen proof of H2 covers
 the first two clk_smp edges after each release of rst_smp.
 
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (a 1.1 GHz speed grade of release 1.2) was read
+against the requirements, the 2.0 limits and the release 1.2 project, and
+its budgets and release steps were recomputed. K1 to K5 are its findings.
+K1 was shown by running the 1.2 bench on the 1.2 RTL at other clk_smp
+periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - The bench toggles clk_smp every period/2 at 1 ps resolution, while
+       the scoreboard places edge t at period/2 + t x period. At 0.909 ns
+       the two drift 1 ps per edge and 11 of the 12 runs fail. At 0.908 ns
+       (exact half period) gaps ("rst_n missed clk_cfg cycles of the mask
+       write") and reset_cfg ("420 timing hypotheses open") still fail,
+       because their schedules were written for 1.0 ns.
+     - high
+     - clk_smp is timed at 0.908 ns. A 2.0 bench patch derives every run's
+       timing from the clock periods and checks that the clk_smp edges are
+       where the scoreboard places them, with no check dropped. The bench
+       and its three patches are locked before RTL work starts.
+     - The 2.0 bench patch (run bench-2-0): on the 1.2 RTL every run
+       passes at 1.0, 0.95 and 0.908 ns in both simulators, and ``make
+       bench-edge-bad-2.0`` stops at 0.909 ns on the edge check. The 2.0
+       function sign-offs pass (mutants 29 of 30 and 28 of 30) and the 1.2
+       ones pass unchanged. ``make check`` runs the 2.0 bench, at 1.0 ns
+       too. Closed once the bench and its three patches are locked.
+   * - K2
+     - The plan let one stage into the LMS loop, but lanes 0 and 7 count
+       23 cycles to the coefficient register and the product that uses it
+       is registered one cycle later, so a stage would give 25 of the 24
+       allowed.
+     - high
+     - No stage anywhere from the lane input register to the coefficient
+       register and the first product that uses it. The lane closes by Vt,
+       sizing, placement and restructuring within the cycle, and pipelining
+       is open only outside the loop.
+     - The trial fix plan (the specification, section Release 2.0)
+       adds no stage in the loop. The loop assertion and the bench's loop
+       figure on the 2.0 layouts come with the 2.0 sign-off. Open.
+   * - K3
+     - Pairs two clk_smp periods apart lose 178.5 ps. In the 1.2 ratio
+       report at SS, clk_q to clk_h into u_lms.acc had +157.1 to +168.0 ps
+       in seven lanes, about -21 to -11 ps at 0.908 ns. The launch is the
+       COEF write, whose edges the interface notes fix, and the endpoint
+       cannot be deepened.
+     - high
+     - The trial reports every ordered pair of clk_smp, clk_h and clk_q
+       with its own edge distance, and the write path is closed within its
+       cycle (decode from clk_q registers, the write multiplexer last before
+       the accumulator, Vt and size). The write edges stay as specified.
+     - Runs lane-2-0-groute-1 and top-2-0-route-1 report every
+       ordered pair at SS and FF: into u_lms.acc +104.1 ps from clk_q and
+       +137.4 ps from clk_h at lane level, the COEF write +936.7 ps (SS)
+       and +29.4 ps (FF). Flat timing and the 2.0 ratio report come with
+       the 2.0 layouts. Open.
+   * - K4
+     - At 0.908 ns the output path has 908 - 500 - 27.2 = 380.8 ps inside
+       the top, against 470 ps at 1.0 GHz. Its worst path in top-place-3
+       (u_out_stage.out_data[25] to its north pin) had +86.6 ps, about
+       -3 ps at 2.0, and the pins are frozen.
+     - medium
+     - A risk with its budget. The output registers may be duplicated near
+       the north pins, with the spine copy kept for the exchange and the
+       equivalence proof showing the copies equal.
+     - Run top-2-0-route-1: the output path uses 326.4 of its 380.8 ps
+       (+54.3 ps at out_data[26]) and the ADC capture 413.5 of 430.8 ps
+       (+17.3 ps), with the 1.2 lane views. Sign-off of the 2.0 top takes
+       over. Open.
+   * - K5
+     - The lane read 0.42% of its 0.5% IR share at 9.41 mW in release 1.2,
+       and the clock ratio alone takes it to about 0.46% before any SLVT or
+       upsizing.
+     - medium
+     - The 3% per rail is shared for 2.0 as 0.8% in the lane and 2.2% at
+       the top (1.13% read in 1.2). The requirement is unchanged.
+     - Scratch sign-off runs on the routed trials (estimates on the
+       SRAMs' typical views): lane 0.385% at 10.29 mW, top 0.95% at
+       105.06 mW, 1.34% together. The ir check of both 2.0 configurations
+       takes over. Open.
+
+None of the five rows is closed yet. The K1 patch passes every run asked
+of it, and the row closes when the bench is locked with it. K2 to K5 are
+measured by the placed trials and close with the 2.0 sign-off. The lane
+trial also showed a hold miss that no row names: nb_data into the
+estimator capture at FF (-16.4 ps in a scratch sign-off of the routed
+trial lane), which the fix plan takes up.
+
 Return path
 -----------
 
