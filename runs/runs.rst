@@ -8,105 +8,115 @@ global routing after. Area is the level's own placed cell area in um2,
 without macros, lanes and tap cells. A dash marks a figure that the stage
 does not give yet.
 
-============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
-run            level      stage     WNS     TNS     hold    overflow  DRC   area    note
-============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
-top-place-1    panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290   lane floorplan abstract,
-                                                                                    no lane timing view
-lane-place-1   dfe_lane   2_place   -55.7   -156.8  -12.3   0.100     \-    1,995   nb_data pins into the
-                                                                                    lms_est capture
-top-place-2    panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,808   lane floorplan abstract,
-                                                                                    lane slow view
-flat-place-1   flat       2_place   +69.7   0       +7.9    \-        \-    \-      ideal clocks, FF hold
-                                                                                    -24.1 at SRAM data pins
-top-place-3    panaca_dfe 2_place   +86.6   0       +16.4   0.093     \-    2,019   routed lane abstract,
-                                                                                    spine 60 um, 16 chains
-top-route-1    panaca_dfe 5_final   -0.0    0       +37.2   0         21    2,621   markers at two lane pins,
-                                                                                    FF hold +12.3
-lane-place-2   dfe_lane   2_place   +42.1   0       -12.3   0.099     \-    2,238   11 taps, ideal clocks,
-                                                                                    hold at ports
-lane-route-1   dfe_lane   5_final   +43.6   0       +28.9   0         0     2,385   extracted wires, FF hold
-                                                                                    +7.4
-lane-route-2   dfe_lane   5_final   +35.4   0       +20.5   0         0     2,362   M5 pins off the straps,
-                                                                                    FF hold +6.9
-lane-signoff-1 dfe_lane   sign-off  +42.0   0       +17.7   0         0     2,362   SIGNOFF PASS, FF hold
-                                                                                    +5.3
-top-signoff-1  panaca_dfe sign-off  0.0     0       +36.7   0         5     2,602   FF hold +12.0, latches,
-                                                                                    lane pins, gatesim
-top-signoff-2  panaca_dfe sign-off  0.0     0       +37.0   0         5     2,621   FF hold +12.2, latches and
-                                                                                    lane pins open
-top-route-2    panaca_dfe 5_final   -0.0    0       +33.6   0         0     2,699   lane pins clear of straps,
-                                                                                    FF hold +11.6
-top-signoff-3  panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   FF hold +10.3, only stale
-                                                                                    pending rows failed
-top-signoff-4  panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   SIGNOFF PASS
-flat-route-1   flat       5_final   -0.0    0       -22.0   \-        \-    \-      FF hold, clk_smp into
-                                                                                    clk_h and clk_q in lanes
-lane-route-3   dfe_lane   5_final   -0.6    \-      -132.5  0         0     \-      top's lag as source latency;
-                                                                                    shift budgets fell back to
-                                                                                    the ideal clock
-lane-route-4   dfe_lane   5_final   +5.7    0       +8.7    0         0     \-      constraints read again once
-                                                                                    every scene exists
-top-route-3    panaca_dfe 5_final   -0.0    0       +8.8    0         0     \-      on lane-route-4
-flat-route-2   flat       5_final   -0.0    0       -3.6    \-        \-    \-      clk_q into clk_h in lanes
-                                                                                    1 and 5 at FF
-lane-route-5   dfe_lane   5_final   +7.5    0       +7.5    0         0     2,415   range on all six crossings
-top-route-4    panaca_dfe 5_final   -0.0    0       +12.6   0         0     \-      on lane-route-5
-flat-route-3   flat       5_final   -0.0    0       +7.4    \-        \-    \-      every flat check passes
-lane-signoff-2 dfe_lane   sign-off  +9.5    0       +5.4    0         0     2,415   FAIL: sdc (shift latency on
-                                                                                    ports), die goal, record
-lane-route-6   dfe_lane   5_final   +14.8   0       +6.0    0         0     \-      outline fixed, scan_clk per
-                                                                                    pin; smp_i port hold
-lane-route-7   dfe_lane   5_final   +14.8   0       +11.3   0         0     \-      routed repair under 9 ps
-top-route-5    panaca_dfe 5_final   -0.0    0       +12.2   0         0     \-      on lane-route-7
-flat-route-4   flat       5_final   -0.0    0       +11.3   \-        \-    \-      lag check fails: lag moved
-                                                                                    up to 7 ps
-lane-route-8   dfe_lane   5_final   +6.3    0       +3.2    0         0     \-      four-run lag; scan_in
-                                                                                    squeezed in func
-lane-route-9   dfe_lane   5_final   +11.6   0       +11.0   0         0     2,449   scan_in setup dropped
-top-route-6    panaca_dfe 5_final   -0.0    0       +12.5   0         0     2,647   on lane-route-9
-flat-route-5   flat       5_final   -0.0    0       +11.3   \-        \-    \-      every flat check passes
-lane-signoff-3 dfe_lane   sign-off  +13.5   0       +11.2   0         0     2,449   FAIL: scan_in crossing
-                                                                                    without a bound
-lane-route-10  dfe_lane   3_cts     \-      \-      \-      \-        \-    \-      max delay on scan_in: stage
-                                                                                    check finds 3 endpoints
-lane-route-11  dfe_lane   5_final   +14.2   \-      -3044   0         0     \-      hold multicycle on the
-                                                                                    launch clock
-lane-route-12  dfe_lane   5_final   +24.6   0       +11.6   0         0     2,431   scan_in setup multicycle 2
-lane-signoff-4 dfe_lane   sign-off  +24.9   0       +9.9    0         0     2,431   SIGNOFF PASS, recorded
-top-route-7    panaca_dfe 5_final   -0.0    0       +10.6   0         0     \-      on lane-route-12
-flat-route-6   flat       5_final   -0.0    0       +10.6   \-        \-    \-      every flat check passes
-top-signoff-5  panaca_dfe sign-off  0.0     0       +10.3   0         0     2,751   SIGNOFF PASS, recorded
-release-1      both       sign-off  +24.9   0       +9.9    0         0     2,431   clean rebuild, --release,
-                                                                                    SIGNOFF PASS at both levels,
-                                                                                    25 steps passed
-lane-eco-1     dfe_lane   5_final   +22.0   0       +10.2   0         0     2,589   release 1.1 ECO, 1,626 cells
-                                                                                    added, 221 removed
-lane-signoff-5 dfe_lane   sign-off  +22.0   0       +10.2   0         0     2,589   1.1, SIGNOFF PASS, recorded
-top-signoff-6  panaca_dfe sign-off  0.0     0       +10.3   0         0     2,751   1.1, FAIL on levels only
-                                                                                    (a partial lane run read)
-checks-3       both       checks    -0.0    \-      +10.6   \-        \-    \-      every 1.1 check passes
-release-2      both       sign-off  +22.0   0       +10.2   0         0     2,589   1.1 clean rebuild, --release:
-                                                                                    31 steps passed, 2 failed
-                                                                                    (record, missing view); both
-                                                                                    passed again on that build
-release-3      both       sign-off  +22.0   0       +10.2   0         0     2,589   1.1 clean rebuild of 7edbc4b,
-                                                                                    --release: SIGNOFF PASS at
-                                                                                    both levels, 33 steps passed
-release-4      both       sign-off  +22.0   0       +10.2   0         0     2,589   release 1.1, commit 748b6cc,
-                                                                                    --release: SIGNOFF PASS at
-                                                                                    both levels, 33 steps passed
-lane-eco-2     dfe_lane   5_final   +21.9   0       +10.0   0         0     2,589   release 1.2 metal-only ECO:
-                                                                                    0 cells changed, 89 nets
-                                                                                    routed, slack,electrical only
-release-5      both       sign-off  +21.9   0       +10.2   0         0     2,589   1.2 clean rebuild of df2d904,
-                                                                                    --release: 46 steps passed,
-                                                                                    3 failed (record, levels,
-                                                                                    a mask failing case)
-release-6      both       sign-off  +21.9   0       +10.2   0         0     2,589   release 1.2, commit b5f0e00,
-                                                                                    --release: SIGNOFF PASS at
-                                                                                    both levels, 49 steps passed
-============== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+run                level      stage     WNS     TNS     hold    overflow  DRC   area    note
+================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
+top-place-1        panaca_dfe 2_place   +116.6  0       +15.9   0.096     \-    1,290   lane floorplan abstract,
+                                                                                        no lane timing view
+lane-place-1       dfe_lane   2_place   -55.7   -156.8  -12.3   0.100     \-    1,995   nb_data pins into the
+                                                                                        lms_est capture
+top-place-2        panaca_dfe 2_place   +116.2  0       +8.3    0.095     \-    1,808   lane floorplan abstract,
+                                                                                        lane slow view
+flat-place-1       flat       2_place   +69.7   0       +7.9    \-        \-    \-      ideal clocks, FF hold
+                                                                                        -24.1 at SRAM data pins
+top-place-3        panaca_dfe 2_place   +86.6   0       +16.4   0.093     \-    2,019   routed lane abstract,
+                                                                                        spine 60 um, 16 chains
+top-route-1        panaca_dfe 5_final   -0.0    0       +37.2   0         21    2,621   markers at two lane pins,
+                                                                                        FF hold +12.3
+lane-place-2       dfe_lane   2_place   +42.1   0       -12.3   0.099     \-    2,238   11 taps, ideal clocks,
+                                                                                        hold at ports
+lane-route-1       dfe_lane   5_final   +43.6   0       +28.9   0         0     2,385   extracted wires, FF hold
+                                                                                        +7.4
+lane-route-2       dfe_lane   5_final   +35.4   0       +20.5   0         0     2,362   M5 pins off the straps,
+                                                                                        FF hold +6.9
+lane-signoff-1     dfe_lane   sign-off  +42.0   0       +17.7   0         0     2,362   SIGNOFF PASS, FF hold
+                                                                                        +5.3
+top-signoff-1      panaca_dfe sign-off  0.0     0       +36.7   0         5     2,602   FF hold +12.0, latches,
+                                                                                        lane pins, gatesim
+top-signoff-2      panaca_dfe sign-off  0.0     0       +37.0   0         5     2,621   FF hold +12.2, latches and
+                                                                                        lane pins open
+top-route-2        panaca_dfe 5_final   -0.0    0       +33.6   0         0     2,699   lane pins clear of straps,
+                                                                                        FF hold +11.6
+top-signoff-3      panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   FF hold +10.3, only stale
+                                                                                        pending rows failed
+top-signoff-4      panaca_dfe sign-off  0.0     0       +30.7   0         0     2,699   SIGNOFF PASS
+flat-route-1       flat       5_final   -0.0    0       -22.0   \-        \-    \-      FF hold, clk_smp into
+                                                                                        clk_h and clk_q in lanes
+lane-route-3       dfe_lane   5_final   -0.6    \-      -132.5  0         0     \-      top's lag as source latency;
+                                                                                        shift budgets fell back to
+                                                                                        the ideal clock
+lane-route-4       dfe_lane   5_final   +5.7    0       +8.7    0         0     \-      constraints read again once
+                                                                                        every scene exists
+top-route-3        panaca_dfe 5_final   -0.0    0       +8.8    0         0     \-      on lane-route-4
+flat-route-2       flat       5_final   -0.0    0       -3.6    \-        \-    \-      clk_q into clk_h in lanes
+                                                                                        1 and 5 at FF
+lane-route-5       dfe_lane   5_final   +7.5    0       +7.5    0         0     2,415   range on all six crossings
+top-route-4        panaca_dfe 5_final   -0.0    0       +12.6   0         0     \-      on lane-route-5
+flat-route-3       flat       5_final   -0.0    0       +7.4    \-        \-    \-      every flat check passes
+lane-signoff-2     dfe_lane   sign-off  +9.5    0       +5.4    0         0     2,415   FAIL: sdc (shift latency on
+                                                                                        ports), die goal, record
+lane-route-6       dfe_lane   5_final   +14.8   0       +6.0    0         0     \-      outline fixed, scan_clk per
+                                                                                        pin; smp_i port hold
+lane-route-7       dfe_lane   5_final   +14.8   0       +11.3   0         0     \-      routed repair under 9 ps
+top-route-5        panaca_dfe 5_final   -0.0    0       +12.2   0         0     \-      on lane-route-7
+flat-route-4       flat       5_final   -0.0    0       +11.3   \-        \-    \-      lag check fails: lag moved
+                                                                                        up to 7 ps
+lane-route-8       dfe_lane   5_final   +6.3    0       +3.2    0         0     \-      four-run lag; scan_in
+                                                                                        squeezed in func
+lane-route-9       dfe_lane   5_final   +11.6   0       +11.0   0         0     2,449   scan_in setup dropped
+top-route-6        panaca_dfe 5_final   -0.0    0       +12.5   0         0     2,647   on lane-route-9
+flat-route-5       flat       5_final   -0.0    0       +11.3   \-        \-    \-      every flat check passes
+lane-signoff-3     dfe_lane   sign-off  +13.5   0       +11.2   0         0     2,449   FAIL: scan_in crossing
+                                                                                        without a bound
+lane-route-10      dfe_lane   3_cts     \-      \-      \-      \-        \-    \-      max delay on scan_in: stage
+                                                                                        check finds 3 endpoints
+lane-route-11      dfe_lane   5_final   +14.2   \-      -3044   0         0     \-      hold multicycle on the
+                                                                                        launch clock
+lane-route-12      dfe_lane   5_final   +24.6   0       +11.6   0         0     2,431   scan_in setup multicycle 2
+lane-signoff-4     dfe_lane   sign-off  +24.9   0       +9.9    0         0     2,431   SIGNOFF PASS, recorded
+top-route-7        panaca_dfe 5_final   -0.0    0       +10.6   0         0     \-      on lane-route-12
+flat-route-6       flat       5_final   -0.0    0       +10.6   \-        \-    \-      every flat check passes
+top-signoff-5      panaca_dfe sign-off  0.0     0       +10.3   0         0     2,751   SIGNOFF PASS, recorded
+release-1          both       sign-off  +24.9   0       +9.9    0         0     2,431   clean rebuild, --release,
+                                                                                        SIGNOFF PASS at both levels,
+                                                                                        25 steps passed
+lane-eco-1         dfe_lane   5_final   +22.0   0       +10.2   0         0     2,589   release 1.1 ECO, 1,626 cells
+                                                                                        added, 221 removed
+lane-signoff-5     dfe_lane   sign-off  +22.0   0       +10.2   0         0     2,589   1.1, SIGNOFF PASS, recorded
+top-signoff-6      panaca_dfe sign-off  0.0     0       +10.3   0         0     2,751   1.1, FAIL on levels only
+                                                                                        (a partial lane run read)
+checks-3           both       checks    -0.0    \-      +10.6   \-        \-    \-      every 1.1 check passes
+release-2          both       sign-off  +22.0   0       +10.2   0         0     2,589   1.1 clean rebuild, --release:
+                                                                                        31 steps passed, 2 failed
+                                                                                        (record, missing view); both
+                                                                                        passed again on that build
+release-3          both       sign-off  +22.0   0       +10.2   0         0     2,589   1.1 clean rebuild of 7edbc4b,
+                                                                                        --release: SIGNOFF PASS at
+                                                                                        both levels, 33 steps passed
+release-4          both       sign-off  +22.0   0       +10.2   0         0     2,589   release 1.1, commit 748b6cc,
+                                                                                        --release: SIGNOFF PASS at
+                                                                                        both levels, 33 steps passed
+lane-eco-2         dfe_lane   5_final   +21.9   0       +10.0   0         0     2,589   release 1.2 metal-only ECO:
+                                                                                        0 cells changed, 89 nets
+                                                                                        routed, slack,electrical only
+release-5          both       sign-off  +21.9   0       +10.2   0         0     2,589   1.2 clean rebuild of df2d904,
+                                                                                        --release: 46 steps passed,
+                                                                                        3 failed (record, levels,
+                                                                                        a mask failing case)
+release-6          both       sign-off  +21.9   0       +10.2   0         0     2,589   release 1.2, commit b5f0e00,
+                                                                                        --release: SIGNOFF PASS at
+                                                                                        both levels, 49 steps passed
+lane-2-0-place-1   dfe_lane   2_place   +28.9   0       -116.8  0.099     \-    2,368   release 2.0 trial, 0.908 ns,
+                                                                                        1.2 floorplan, ideal clocks
+lane-2-0-groute-1  dfe_lane   4_groute  +0.6    0       -21.1   0         \-    2,532   FF hold -22.0: 57 nb_data
+                                                                                        endpoints, window too narrow
+lane-2-0-route-1   dfe_lane   5_final   +2.8    0       -9.7    0         0     2,551   scratch sign-off: FF hold
+                                                                                        -16.4, 10.29 mW, IR 0.385%
+top-2-0-place-1    panaca_dfe 2_place   +50.8   0       +16.8   0.097     \-    1,999   2.0 clocks, 1.2 lane views,
+                                                                                        clk_cfg stitching mended
+top-2-0-route-1    panaca_dfe 4_route   -0.0    0       +36.7   0         0     2,672   2.0 clocks, FF hold +11.7,
+                                                                                        SLVT 4.3%, IR 0.95%
+================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
 run or sign-off that judged them: lane-route-4 and top-route-3 in
@@ -114,7 +124,8 @@ flat-route-2, lane-route-5 and top-route-4 in flat-route-3, lane-route-6,
 lane-route-7 and top-route-5 in lane-signoff-2 and flat-route-4,
 lane-route-9 and top-route-6 in lane-route-8 and flat-route-5,
 lane-route-10 to lane-route-12 in lane-signoff-3, and top-route-7 in
-flat-route-6.
+flat-route-6. lane-2-0-route-1 is described in the record of
+lane-2-0-groute-1.
 
 Other records
 -------------
@@ -127,3 +138,5 @@ Other records
 - setup-endpoints-1: the top's setup at flops and SRAMs without latch
   borrowing.
 - handoff-1: the hand-off views of both levels and their checks.
+- bench-2-0: the 1.2 bench at other clk_smp periods and the release 2.0
+  bench patch.
