@@ -141,6 +141,9 @@ Added in 1.2:
   run after a patch changes. A release run starts from an empty build and
   is not affected.
 - The mutant survivors stand: lane 22 and 92, top 4 and 26, as in 1.1.
+- The 1.2 ECO's stamps name the 1.1 lane by its absolute path, so a build
+  folder copied to another checkout runs the 1.2 ECO again. A release run
+  starts from an empty build and is not affected.
 - The locked cell limits (46,000 and 26,000) are twice the requirements'
   estimates (23,000 and 13,000), bind nothing and may misstate the
   requirements.
