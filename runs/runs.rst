@@ -140,3 +140,6 @@ Other records
 - handoff-1: the hand-off views of both levels and their checks.
 - bench-2-0: the 1.2 bench at other clk_smp periods and the release 2.0
   bench patch.
+- ci-1: CI of the 2.0 check set.
+- release-7: ``make signoff`` of release 1.2 with the frozen releases'
+  checks, all 72 steps passed.
