@@ -508,7 +508,9 @@ periods.
        bench-edge-bad-2.0`` stops at 0.909 ns on the edge check. The 2.0
        function sign-offs pass (mutants 29 of 30 and 28 of 30) and the 1.2
        ones pass unchanged. ``make check`` runs the 2.0 bench, at 1.0 ns
-       too. Closed once the bench and its three patches are locked.
+       too. The bench, the model and the 1.1, 1.2 and 2.0 bench patches
+       are now locked, and the lock check of every configuration passes.
+       Closed.
    * - K2
      - The plan let one stage into the LMS loop, but lanes 0 and 7 count
        23 cycles to the coefficient register and the product that uses it
@@ -524,8 +526,8 @@ periods.
        figure on the 2.0 layouts come with the 2.0 sign-off. Open.
    * - K3
      - Pairs two clk_smp periods apart lose 178.5 ps. In the 1.2 ratio
-       report at SS, clk_q to clk_h into u_lms.acc had +157.1 to +168.0 ps
-       in seven lanes, about -21 to -11 ps at 0.908 ns. The launch is the
+       report at SS, clk_q to clk_h into u_lms.acc had +156.5 to +168.0 ps
+       in seven lanes, about -22.0 to -10.5 ps at 0.908 ns. The launch is the
        COEF write, whose edges the interface notes fix, and the endpoint
        cannot be deepened.
      - high
@@ -563,12 +565,69 @@ periods.
        105.06 mW, 1.34% together. The ir check of both 2.0 configurations
        takes over. Open.
 
-None of the five rows is closed yet. The K1 patch passes every run asked
-of it, and the row closes when the bench is locked with it. K2 to K5 are
-measured by the placed trials and close with the 2.0 sign-off. The lane
-trial also showed a hold miss that no row names: nb_data into the
-estimator capture at FF (-16.4 ps in a scratch sign-off of the routed
-trial lane), which the fix plan takes up.
+K1 is closed. K2 to K5 are measured by the placed trials and close with
+the 2.0 sign-off. The lane trial also showed a hold miss that no row
+names: nb_data into the estimator capture at FF (-16.4 ps in a scratch
+sign-off of the routed trial lane), which the review of the fix plan
+below takes up as L1.
+
+Review of the 2.0 fix plan
+--------------------------
+
+The fix plan of the specification (section Release 2.0) was read with the
+records of the four trials, and the budgets it relies on were recomputed.
+L1 to L4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The lane's nb_data hold fix rested on a least arrival of 30 ps from
+       the top that nothing derived or checked. The top's registers clock
+       29 to 93 ps ahead of the lane flops' mean at SS, and the plan's top
+       fixes (SLVT on nb_data, an output-stage copy) would shorten the path
+       further.
+     - high
+     - The least nb_data and nb_valid arrival at every lane pin, per corner
+       and mode, is measured flat against that lane's mean clk_smp
+       arrival, the lane constraints' -min is set from it less a margin,
+       and the project's lag check fails where the 2.0 flat timing gives
+       less. nb_data stays out of the top's Vt swap.
+     - Run nb-arrival-1 measured the figure on the 1.2 layouts (least
+       40.7 ps at FF, 52.9 at TT, 72.4 at SS, all in lane 4). Both lane
+       constraints now take 20, 28 and 40 ps. The 2.0 lag check and flat
+       hold on every lane's u_lms.cap_* endpoints come with the 2.0
+       layouts. Open.
+   * - L2
+     - Setup repair with a 30 ps margin reaches only the ADC capture, so
+       the exchange hop, nb_data and the divider fanout would keep LVT.
+     - medium
+     - The top swaps named cells (the exchange repeater chains and the
+       divider fanout) in a scripted step with its reason, and reports the
+       SLVT share per class. nb_data stays out.
+     - The top's closure records. Open.
+   * - L3
+     - A Vt swap that gains 15 ps at SS removes about 6 ps of FF delay
+       from the same path, so its net gain for the nb_data hold window at
+       FF is 0 to 2 ps, not 6.
+     - medium
+     - No Vt credit is counted for the window. The least-arrival budget of
+       L1 covers the whole miss and the 4 to 6 ps by which hold inside a
+       block reads worse in flat timing.
+     - As L1. Open.
+   * - L4
+     - The 1.2 ratio report has lane 7 at +156.5 ps into u_lms.acc, so the
+       range scaled to 0.908 ns is -22.0 to -10.5 ps, not the one quoted.
+     - low
+     - The figure is corrected here and in K3.
+     - No run; the 2.0 lane reads +104.1 ps (run lane-2-0-groute-1).
+       Closed.
 
 Return path
 -----------

@@ -1039,7 +1039,7 @@ register port on clk_cfg         2.5 ns in and out              unchanged    unc
   against 970 ps at 1.0 GHz. A path that spans two clk_smp periods (clk_q
   or clk_h into clk_h) loses 2 x 92 = 184 ps of edge distance and gains
   5.5 ps of uncertainty back, 178.5 ps in all. The 1.2 ratio report had
-  clk_q to clk_h into u_lms.acc at +157.1 to +168.0 ps in seven lanes at
+  clk_q to clk_h into u_lms.acc at +156.5 to +168.0 ps in seven lanes at
   SS, so that write path must be closed within its cycle, and its edges
   stay as the interface notes give them.
 - No stage may be added anywhere in the LMS loop, from the lane input
