@@ -1050,6 +1050,17 @@ register port on clk_cfg         2.5 ns in and out              unchanged    unc
   Pipelining is open only outside the loop: the top's capture and output
   stages, the monitor, the coefficient log, the register path and the
   correlation engine.
+- nb_data and nb_valid have a least arrival at the lane pins, counted
+  from the lane's mean clk_smp register arrival: 40 ps at SS, 28 ps at TT
+  and 20 ps at FF, in both modes. Every other lane input may arrive at
+  0 ps. These inputs end at the estimator capture, a clk_h register whose
+  hold window at 0.908 ns is too short for hold delay alone (run
+  lane-2-0-route-1). The figures are the least flat arrival on the 1.2
+  layouts (72.4, 52.9 and 40.7 ps, run nb-arrival-1) less about 9 ps at FF
+  for the shorter 2.0 clk_smp tree at the top and a margin of 10 ps at FF,
+  both scaled by corner. The top's out_stage registers and the hop to the
+  lane pins keep LVT for that reason, and the lag check of the 2.0 layouts
+  fails where a lane reads less.
 - Throughput is eight samples per clk_smp cycle with no stall, 8.81 GS/s
   at 0.908 ns, against the goal of at least 8.8 GS/s.
 - Skew, crossing difference, insertion, SLVT share and the LMS loop bound

@@ -61,6 +61,18 @@ uncertainty_ns = [0.010, 0.300]
 # Every port is launched or captured on the top's spine, whose part of each
 # hop is 600 ps in either mode. lane_id is tied at the pin and has only the
 # tie cell's delay.
+# nb_data and nb_valid come from the out_stage registers, whose least
+# arrival at any lane's pins was measured flat (specification, section
+# Release 2.0, Budgets of 2.0). The constraints give 40 ps at SS, 28 at TT
+# and 20 at FF, and the project's lag check holds the 2.0 layouts to them.
+[[timing.port]]
+name = "nb_data*"
+input_ns = [0.04, 0.6]
+
+[[timing.port]]
+name = "nb_valid"
+input_ns = [0.04, 0.6]
+
 [[timing.port]]
 name = "lane_id*"
 modes = ["func"]

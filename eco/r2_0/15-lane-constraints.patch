@@ -57,12 +57,22 @@
  source /opt/signoff/sdc.tcl
  
  # clk_smp ports
-@@ -86,8 +92,9 @@
+@@ -86,8 +92,19 @@
  set_output_delay {*}$smp -max 600 $smp_outputs
  set_output_delay {*}$smp -min 0 $smp_outputs
  
 -# scan_in reaches only the SI pins of the chains' first flops, which are
 -# clk_smp flops, so it is timed like every other clk_smp input.
++# nb_data and nb_valid come from the out_stage registers on the top's spine.
++# Their hold counts from the least arrival at any lane's pins after that
++# lane's mean clk_smp register arrival, measured flat on the 1.2 layouts in
++# run nb-arrival-1 (SS 72.4 ps, TT 52.9, FF 40.7, all in lane 4), less the
++# earlier launch of the shorter 2.0 clk_smp tree at the top (9 ps at FF,
++# scaled by corner) and a margin of 10 ps at FF. The lag check of the 2.0
++# layouts fails where a lane's own flat figure falls below these.
++set nb_least_arrival [dict create SS 40 TT 28 FF 20]
++set_input_delay {*}$smp -min [dict get $nb_least_arrival $pin_arrival_corner] [get_ports {nb_valid nb_data*}]
++
 +# scan_in reaches only the SI pins of the chains' first flops. Stitching
 +# starts every chain on a clk_smp flop, so it is timed like every other
 +# clk_smp input.
@@ -83,3 +93,15 @@
  set pin_arrival_corner SS
  if {[info exists ::SIGNOFF_CORNER]} {
    set pin_arrival_corner $::SIGNOFF_CORNER
+@@ -60,6 +61,11 @@
+ set smp_inputs [get_ports {rst_smp lane_id* smp_valid smp_i* smp_q* xi_data* nb_valid nb_data* scan_in*}]
+ set_input_delay {*}$scan -max 600 $smp_inputs
+ set_input_delay {*}$scan -min 0 $smp_inputs
++
++# nb_data and nb_valid keep the least arrival of func, measured in the same
++# run from the shift sessions, where it was 1 to 6 ps later.
++set nb_least_arrival [dict create SS 40 TT 28 FF 20]
++set_input_delay {*}$scan -min [dict get $nb_least_arrival $pin_arrival_corner] [get_ports {nb_valid nb_data*}]
+ set smp_outputs [get_ports {xo_data* dout_valid dout_i* dout_q* scan_out*}]
+ set_output_delay {*}$scan -max 600 $smp_outputs
+ set_output_delay {*}$scan -min 0 $smp_outputs

@@ -88,3 +88,18 @@ lane-trial-2.0:
 	  $(PNR) flow/lane_2_0/trial_report.tcl > $(R20_LANE_PNR)/logs/trial_$(R20_TRIAL_STAGE).log 2>&1 \
 	  || { tail -20 $(R20_LANE_PNR)/logs/trial_$(R20_TRIAL_STAGE).log; exit 1; }
 	python3 flow/lane_2_0/trial_classes.py $(R20_LANE_PNR)/reports/trial_$(R20_TRIAL_STAGE)
+
+# VIEWS FOR THE TOP
+# The abstract, the GDS and the timing views of each corner, each view written in a
+# session of its own, then copied under the 2.0 grade's names, which the top's
+# configuration and flow read. A copy is made only when its content changes.
+R20_LANE_VIEW := $(R20_LANE_PNR)/dfe_lane_2_0
+R20_LANE_VIEW_FILES := lef ss.lib tt.lib ff.lib
+
+.PHONY: lane-views-2.0
+lane-views-2.0: synth-lane-2.0
+	$(R20_LANE_MAKE) lane-abstract lane-gds lane-views
+	@for file in $(R20_LANE_VIEW_FILES); do \
+	  cmp -s $(R20_LANE_PNR)/dfe_lane.$$file $(R20_LANE_VIEW).$$file \
+	    || { cp $(R20_LANE_PNR)/dfe_lane.$$file $(R20_LANE_VIEW).$$file && echo "copied $(R20_LANE_VIEW).$$file"; }; \
+	done
