@@ -2,7 +2,7 @@ nb-arrival-1: least nb_data arrival at the lane pins, 1.2 layouts
 ==================================================================
 
 Run with ``make nb-arrival-1.2`` (script eco/r2_0/nb/nb_arrival.tcl) at
-commit c8c572f with the changes of the next commit, on the release 1.2
+commit c8c572f with the changes that commit ac3ee24 made, on the release 1.2
 layouts that ``make lane-eco-1.2 top-1.2`` builds. Each session times the
 whole design flat (both extracted netlists, the top's constraints, one
 corner) and reports, for every lane, the least arrival of nb_data and
@@ -28,8 +28,13 @@ Per lane at FF in func (ps): 62.5, 55.8, 86.8, 59.9, 40.7, 80.8, 80.4 and
 50.7 for lanes 0 to 7. Lanes 4 and 7 read least.
 
 In shift the mean takes every register that scan_clk reaches, those behind
-the clk_h and clk_q pins too, which arrive later. The figure is therefore
-a few ps below the lane's own reference, which is on the safe side.
+the clk_h and clk_q pins too. The lane's divided-clock trees are shorter,
+so these registers arrive earlier on the whole, and the shift figures
+read 1.3 to 2.1 ps later than a mean over the clk_smp pin's registers
+alone gives. They are slightly optimistic. The 2.0 lag check (run
+checks-2-0-1) takes the clk_smp pin's registers alone, and its shift
+figures equal the func figures here, which the budget below is taken
+from.
 
 From this, both 2.0 lane constraints give nb_data and nb_valid a -min of
 40 ps at SS, 28 ps at TT and 20 ps at FF: the least figure less the
