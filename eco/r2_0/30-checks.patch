@@ -32,19 +32,21 @@ diff -ruN a/scripts/phase/phase_tb.sv b/scripts/phase/phase_tb.sv
 diff -ruN a/scripts/timing/flat.tcl b/scripts/timing/flat.tcl
 --- a/scripts/timing/flat.tcl
 +++ b/scripts/timing/flat.tcl
-@@ -170,6 +170,79 @@
+@@ -170,6 +170,88 @@
      [tcl::mathfunc::min {*}$early_lags] [tcl::mathfunc::max {*}$late_lags]]
  }
  
 +# NEIGHBOR SAMPLES AT THE LANE PINS
 +# The least arrival of nb_data and nb_valid at each lane's pins, early rise
-+# or fall, after that lane's mean register arrival on the clock of its
-+# clk_smp pin. The mean is taken midway between early and late, over the
-+# registers that the lane's own constraints count from (latches included,
-+# SRAM and clock gates left out), so the figure is comparable with the
-+# lane's nb_data -min input delay. The mean of the early arrivals is given
-+# too. In shift scan_clk reaches every register, so the registers are found
-+# by a walk from the lane's clk_smp pin.
++# or fall, after the mean early arrival of that lane's registers on the
++# clock of its clk_smp pin, which are the registers that the lane's own
++# constraints count from (latches included, SRAM and clock gates left out).
++# Early against early, because the lane's hold analysis starts its -min
++# input delay from the early arrival of its reference register, and the lag
++# check bounds the divided clocks' spread. The midway mean and the early
++# arrival of the register nearest it, which at_mean_arrival takes as the
++# reference, are given too. In shift scan_clk reaches every register, so the
++# registers are found by a walk from the lane's clk_smp pin.
 +proc clock_arrivals {pin clock} {
 +  with_output_to_variable text [list report_arrival -digits 3 $pin]
 +  return [regexp -all -inline "\\($clock \[\\^v\]\\) r (\[-0-9.\]+):\[-0-9.\]+ f (\[-0-9.\]+):\[-0-9.\]+" $text]
@@ -58,7 +60,7 @@ diff -ruN a/scripts/timing/flat.tcl b/scripts/timing/flat.tcl
 +}
 +set nb_clock [expr {$mode eq "func" ? "clk_smp" : "scan_clk"}]
 +foreach lane $lanes {
-+  set registers {}
++  set arrivals {}
 +  foreach pin [get_fanout -from [get_pins u_lane$lane/clk_smp] -endpoints_only -trace_arcs all] {
 +    if {![get_property $pin is_register_clock]} continue
 +    set cell [get_cells -of_objects $pin]
@@ -69,25 +71,32 @@ diff -ruN a/scripts/timing/flat.tcl b/scripts/timing/flat.tcl
 +        set drives_clock 1
 +      }
 +    }
-+    if {!$drives_clock} {
-+      lappend registers $pin
++    if {$drives_clock} continue
++    set arrival [register_arrival $pin $nb_clock]
++    if {$arrival ne {}} {
++      dict set arrivals [get_full_name $pin] $arrival
 +    }
++  }
++  if {[dict size $arrivals] == 0} {
++    error "$nb_clock reaches no register of u_lane$lane through its clk_smp pin"
 +  }
 +  set early_sum 0.0
 +  set middle_sum 0.0
-+  set counted 0
-+  foreach pin $registers {
-+    set arrival [register_arrival $pin $nb_clock]
-+    if {$arrival eq {}} continue
++  dict for {pin arrival} $arrivals {
 +    lassign $arrival early late
 +    set early_sum [expr {$early_sum + $early}]
 +    set middle_sum [expr {$middle_sum + ($early + $late) / 2}]
-+    incr counted
 +  }
-+  if {$counted == 0} {
-+    error "$nb_clock reaches no register of u_lane$lane through its clk_smp pin"
++  set early_mean [expr {$early_sum / [dict size $arrivals]}]
++  set middle_mean [expr {$middle_sum / [dict size $arrivals]}]
++  set reference {}
++  dict for {pin arrival} $arrivals {
++    lassign $arrival early late
++    set off [expr {abs(($early + $late) / 2 - $middle_mean)}]
++    if {$reference eq {} || $off < [lindex $reference 0]} {
++      set reference [list $off $pin $early]
++    }
 +  }
-+  set mean [expr {$middle_sum / $counted}]
 +
 +  set least {}
 +  set pins [get_pins [list u_lane$lane/nb_data* u_lane$lane/nb_valid]]
@@ -104,9 +113,9 @@ diff -ruN a/scripts/timing/flat.tcl b/scripts/timing/flat.tcl
 +      set least [list $time [get_full_name $pin]]
 +    }
 +  }
-+  puts $results [format "nb u_lane%s mean %.1f early %.1f registers %d least %.1f at %s pins %d figure %.1f" \
-+    $lane $mean [expr {$early_sum / $counted}] $counted [lindex $least 0] [lindex $least 1] [llength $pins] \
-+    [expr {[lindex $least 0] - $mean}]]
++  puts $results [format "nb u_lane%s early_mean %.1f mean %.1f reference %s early %.1f registers %d least %.1f at %s pins %d figure %.1f" \
++    $lane $early_mean $middle_mean [lindex $reference 1] [lindex $reference 2] [dict size $arrivals] \
++    [lindex $least 0] [lindex $least 1] [llength $pins] [expr {[lindex $least 0] - $early_mean}]]
 +}
 +
  # CLOCKS AND RATIOS
@@ -136,7 +145,7 @@ diff -ruN a/scripts/timing/lag_check.py b/scripts/timing/lag_check.py
  
  
  def sdc_dict(text, name):
-@@ -18,8 +19,27 @@
+@@ -18,8 +19,30 @@
      return found
  
  
@@ -151,10 +160,13 @@ diff -ruN a/scripts/timing/lag_check.py b/scripts/timing/lag_check.py
 +    return {words[i]: float(words[i + 1]) for i in range(0, len(words), 2)}
 +
 +
-+# An nb line: u_laneN, then pairs of a word and its value.
++# An nb line: u_laneN, then pairs of a word and its value, where the
++# reference register has its name and then its early arrival.
 +def nb_row(words):
-+    fields = dict(zip(words[1::2], words[2::2]))
-+    for key in ("mean", "least", "figure"):
++    fields = dict(zip(words[1:5:2], words[2:5:2]))
++    fields["reference"] = words[6]
++    fields.update(zip(words[7::2], words[8::2]))
++    for key in ("early_mean", "mean", "least", "figure"):
 +        fields[key] = float(fields[key])
 +    return words[0], fields
 +
@@ -165,7 +177,7 @@ diff -ruN a/scripts/timing/lag_check.py b/scripts/timing/lag_check.py
      with open(path) as handle:
          for line in handle:
              words = line.split()
-@@ -27,6 +47,9 @@
+@@ -27,6 +50,9 @@
                  found[words[0]] = words[1]
              elif words[:1] == ["lag"]:
                  found[words[1]] = dict(zip(words[2::2], map(float, words[3::2])))
@@ -175,7 +187,7 @@ diff -ruN a/scripts/timing/lag_check.py b/scripts/timing/lag_check.py
              elif words[:1] == ["end"]:
                  found["end"] = True
      return found
-@@ -49,6 +72,12 @@
+@@ -49,6 +75,12 @@
      texts = {"func": open(args.func_sdc).read(), "shift": open(args.shift_sdc).read()}
      lags = {mode: sdc_dict(text, "pin_lag") for mode, text in texts.items()}
      ranges = {mode: sdc_dict(text, "lag_range") for mode, text in texts.items()}
@@ -188,7 +200,7 @@ diff -ruN a/scripts/timing/lag_check.py b/scripts/timing/lag_check.py
      for path in args.results:
          session = results(path)
          if not session.get("end") or "corner" not in session or "mode" not in session:
-@@ -69,6 +98,24 @@
+@@ -69,6 +101,24 @@
              item(measured["early"] >= low and measured["late"] <= high,
                   f"{corner} {mode} {clock}: flat lag {measured['early']:.1f} to {measured['late']:.1f} ps "
                   f"(mean {measured['mean']:.1f}), constraints {low:.1f} to {high:.1f} ps")
@@ -207,8 +219,8 @@ diff -ruN a/scripts/timing/lag_check.py b/scripts/timing/lag_check.py
 +                item(False, f"{corner} {mode} nb {lane}: no least arrival in {path}")
 +                continue
 +            item(row["figure"] >= bound,
-+                 f"{corner} {mode} nb {lane}: least arrival {row['figure']:.1f} ps after the mean clock arrival "
-+                 f"at the registers ({row['least']:.1f} at {row['at']}, mean {row['mean']:.1f}), "
++                 f"{corner} {mode} nb {lane}: least arrival {row['figure']:.1f} ps after the registers' mean early "
++                 f"clock arrival ({row['least']:.1f} at {row['at']}, mean {row['early_mean']:.1f}), "
 +                 f"constraints -min {bound:.1f} ps")
      print(f"lag: {failures} failed")
      return 1 if failures else 0
@@ -281,14 +293,14 @@ diff -ruN a/tests/cases/timing_lag_late.txt b/tests/cases/timing_lag_late.txt
  gaps 0 
  lag clk_h mean 36.3 min 31.8 max 41.9 early 8.8 late 80.0
  lag clk_q mean 36.3 min 28.9 max 39.2 early 6.1 late 61.5
-+nb u_lane0 mean 254.8 early 236.1 registers 1799 least 317.4 at u_lane0/nb_data[2] pins 57 figure 62.6
-+nb u_lane1 mean 266.5 early 247.0 registers 1799 least 322.3 at u_lane1/nb_valid pins 57 figure 55.8
-+nb u_lane2 mean 254.7 early 236.0 registers 1799 least 341.4 at u_lane2/nb_data[41] pins 57 figure 86.7
-+nb u_lane3 mean 260.4 early 241.3 registers 1799 least 320.3 at u_lane3/nb_data[55] pins 57 figure 59.9
-+nb u_lane4 mean 252.4 early 233.8 registers 1799 least 293.2 at u_lane4/nb_data[2] pins 57 figure 40.8
-+nb u_lane5 mean 282.9 early 262.7 registers 1799 least 343.4 at u_lane5/nb_data[5] pins 57 figure 60.5
-+nb u_lane6 mean 255.9 early 237.1 registers 1799 least 336.3 at u_lane6/nb_data[46] pins 57 figure 80.4
-+nb u_lane7 mean 254.8 early 236.1 registers 1799 least 305.5 at u_lane7/nb_data[29] pins 57 figure 50.7
++nb u_lane0 early_mean 254.8 mean 274.4 reference u_lane0/u_skew.delayed[10][16]$_DFF_P_/CLK early 254.8 registers 1799 least 317.4 at u_lane0/nb_data[2] pins 57 figure 62.6
++nb u_lane1 early_mean 266.5 mean 286.1 reference u_lane1/u_skew.delayed[10][16]$_DFF_P_/CLK early 266.5 registers 1799 least 322.3 at u_lane1/nb_valid pins 57 figure 55.8
++nb u_lane2 early_mean 254.7 mean 274.3 reference u_lane2/u_skew.delayed[10][16]$_DFF_P_/CLK early 254.7 registers 1799 least 341.4 at u_lane2/nb_data[41] pins 57 figure 86.7
++nb u_lane3 early_mean 260.4 mean 280.0 reference u_lane3/u_skew.delayed[10][16]$_DFF_P_/CLK early 260.4 registers 1799 least 320.3 at u_lane3/nb_data[55] pins 57 figure 59.9
++nb u_lane4 early_mean 252.4 mean 272.0 reference u_lane4/u_skew.delayed[10][16]$_DFF_P_/CLK early 252.4 registers 1799 least 293.2 at u_lane4/nb_data[2] pins 57 figure 40.8
++nb u_lane5 early_mean 282.9 mean 302.5 reference u_lane5/u_skew.delayed[10][16]$_DFF_P_/CLK early 282.9 registers 1799 least 343.4 at u_lane5/nb_data[5] pins 57 figure 60.5
++nb u_lane6 early_mean 255.9 mean 275.5 reference u_lane6/u_skew.delayed[10][16]$_DFF_P_/CLK early 255.9 registers 1799 least 336.3 at u_lane6/nb_data[46] pins 57 figure 80.4
++nb u_lane7 early_mean 254.8 mean 274.4 reference u_lane7/u_skew.delayed[10][16]$_DFF_P_/CLK early 254.8 registers 1799 least 305.5 at u_lane7/nb_data[29] pins 57 figure 50.7
  constraints constraints/panaca_dfe.func.sdc
  derate early 0.95 late 1.05
  end
@@ -310,12 +322,12 @@ diff -ruN a/tests/cases/timing_nb_early.txt b/tests/cases/timing_nb_early.txt
 +gaps 0 
 +lag clk_h mean 35.3 min 26.1 max 42.3 early 3.3 late 64.9
 +lag clk_q mean 37.2 min 30.5 max 41.6 early 7.6 late 63.9
-+nb u_lane0 mean 254.8 early 236.1 registers 1799 least 317.4 at u_lane0/nb_data[2] pins 57 figure 62.6
-+nb u_lane1 mean 266.5 early 247.0 registers 1799 least 322.3 at u_lane1/nb_valid pins 57 figure 55.8
-+nb u_lane2 mean 254.7 early 236.0 registers 1799 least 341.4 at u_lane2/nb_data[41] pins 57 figure 86.7
-+nb u_lane3 mean 260.4 early 241.3 registers 1799 least 320.3 at u_lane3/nb_data[55] pins 57 figure 59.9
-+nb u_lane4 mean 252.4 early 233.8 registers 1799 least 293.2 at u_lane4/nb_data[2] pins 57 figure 40.8
-+nb u_lane5 mean 282.9 early 262.7 registers 1799 least 287.9 at u_lane5/nb_data[5] pins 57 figure 5.0
-+nb u_lane6 mean 255.9 early 237.1 registers 1799 least 336.3 at u_lane6/nb_data[46] pins 57 figure 80.4
-+nb u_lane7 mean 254.8 early 236.1 registers 1799 least 305.5 at u_lane7/nb_data[29] pins 57 figure 50.7
++nb u_lane0 early_mean 254.8 mean 274.4 reference u_lane0/u_skew.delayed[10][16]$_DFF_P_/CLK early 254.8 registers 1799 least 317.4 at u_lane0/nb_data[2] pins 57 figure 62.6
++nb u_lane1 early_mean 266.5 mean 286.1 reference u_lane1/u_skew.delayed[10][16]$_DFF_P_/CLK early 266.5 registers 1799 least 322.3 at u_lane1/nb_valid pins 57 figure 55.8
++nb u_lane2 early_mean 254.7 mean 274.3 reference u_lane2/u_skew.delayed[10][16]$_DFF_P_/CLK early 254.7 registers 1799 least 341.4 at u_lane2/nb_data[41] pins 57 figure 86.7
++nb u_lane3 early_mean 260.4 mean 280.0 reference u_lane3/u_skew.delayed[10][16]$_DFF_P_/CLK early 260.4 registers 1799 least 320.3 at u_lane3/nb_data[55] pins 57 figure 59.9
++nb u_lane4 early_mean 252.4 mean 272.0 reference u_lane4/u_skew.delayed[10][16]$_DFF_P_/CLK early 252.4 registers 1799 least 293.2 at u_lane4/nb_data[2] pins 57 figure 40.8
++nb u_lane5 early_mean 282.9 mean 302.5 reference u_lane5/u_skew.delayed[10][16]$_DFF_P_/CLK early 282.9 registers 1799 least 287.9 at u_lane5/nb_data[5] pins 57 figure 5.0
++nb u_lane6 early_mean 255.9 mean 275.5 reference u_lane6/u_skew.delayed[10][16]$_DFF_P_/CLK early 255.9 registers 1799 least 336.3 at u_lane6/nb_data[46] pins 57 figure 80.4
++nb u_lane7 early_mean 254.8 mean 274.4 reference u_lane7/u_skew.delayed[10][16]$_DFF_P_/CLK early 254.8 registers 1799 least 305.5 at u_lane7/nb_data[29] pins 57 figure 50.7
 +end
