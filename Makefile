@@ -117,6 +117,7 @@ include eco/r2_0/r2_0.mk
 include flow/lane_2_0/lane.mk
 include flow/top_2_0/top.mk
 include eco/r2_0/bench.mk
+include eco/r2_0/checks/checks.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
