@@ -32,7 +32,7 @@ diff -ruN a/scripts/phase/phase_tb.sv b/scripts/phase/phase_tb.sv
 diff -ruN a/scripts/timing/flat.tcl b/scripts/timing/flat.tcl
 --- a/scripts/timing/flat.tcl
 +++ b/scripts/timing/flat.tcl
-@@ -170,6 +170,88 @@
+@@ -170,6 +170,115 @@
      [tcl::mathfunc::min {*}$early_lags] [tcl::mathfunc::max {*}$late_lags]]
  }
  
@@ -118,13 +118,77 @@ diff -ruN a/scripts/timing/flat.tcl b/scripts/timing/flat.tcl
 +    [lindex $least 0] [lindex $least 1] [llength $pins] [expr {[lindex $least 0] - $early_mean}]]
 +}
 +
++# PORT PATHS
++# The worst setup and hold path of each group of the top's ports, with the
++# port budgets of the top's constraints. A group without a path reads a dash.
++set port_groups {
++  adc from {adc_valid adc_data*}
++  rst_n from {rst_n}
++  output to {out_valid out_data*}
++  register_in from {cfg_req cfg_wr cfg_addr* cfg_wdata* rst_cfg_n}
++  register_out to {cfg_ack cfg_rdata*}
++  scan_in from {scan_in*}
++  scan_out to {scan_out*}
++}
++foreach {group side ports} $port_groups {
++  set row "port $group"
++  foreach delay {max min} check {setup hold} {
++    set paths [find_timing_paths -$side [get_ports $ports] -path_delay $delay -group_path_count 1]
++    if {[llength $paths] == 0} {
++      append row " $check - -"
++      continue
++    }
++    set path [lindex $paths 0]
++    set far [expr {$side eq "from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
++    append row [format " %s %.1f %s" $check [get_property $path slack] [get_full_name $far]]
++  }
++  puts $results $row
++}
++
  # CLOCKS AND RATIOS
  # Only the functional mode has the synchronous family. Register clock pins are
  # sorted by the clocks that reach them, since all_registers -clock also
 diff -ruN a/scripts/timing/judge.py b/scripts/timing/judge.py
 --- a/scripts/timing/judge.py
 +++ b/scripts/timing/judge.py
-@@ -190,7 +190,8 @@
+@@ -145,6 +145,36 @@
+     return verdict
+ 
+ 
++# Port groups that func mode must time. In shift every port is timed on
++# scan_clk, and a group without a path there is noted.
++PORT_GROUPS = ("adc", "rst_n", "output", "register_in", "register_out", "scan_in", "scan_out")
++FUNC_PORT_GROUPS = ("adc", "rst_n", "output", "register_in", "register_out")
++
++
++def judge_ports(paths):
++    verdict = Verdict()
++    for session in verdict.sessions(paths):
++        describe(session)
++        rows = {row[0]: row for row in session.rows("port") if len(row) == 7}
++        for group in PORT_GROUPS:
++            row = rows.get(group)
++            if row is None:
++                verdict.item(False, f"{session.name()} port {group}: missing")
++                continue
++            for check, value, far in ((row[1], row[2], row[3]), (row[4], row[5], row[6])):
++                if value == "-":
++                    if session.mode == "func" and group in FUNC_PORT_GROUPS:
++                        verdict.item(False, f"{session.name()} port {group} {check}: no path")
++                    else:
++                        print(f"NOTE {session.name()} port {group} {check}: no path")
++                    continue
++                slack = number(value)
++                verdict.item(slack is not None and slack >= 0,
++                             f"{session.name()} port {group} {check}: worst {value} ps at {far}")
++        verdict.problems(session)
++    return verdict
++
++
+ # A ratio entry: the worst slack and its endpoint, or None for no path.
+ def ratio_entry(words):
+     value, endpoint = words
+@@ -190,7 +220,8 @@
          "=" * len(title),
          "",
          textwrap.fill(
@@ -134,6 +198,24 @@ diff -ruN a/scripts/timing/judge.py b/scripts/timing/judge.py
              "top divides from it by 2 and by 4. This report gives the worst setup and hold slack of every "
              "ordered pair of these clocks, from launch to capture and with the same-clock pairs, for each "
              "lane instance u_lane0 to u_lane7 and for the top's own registers, at the "
+@@ -321,7 +352,7 @@
+ 
+ def main():
+     parser = argparse.ArgumentParser(description="Judges the results of the flat timing sessions.")
+-    parser.add_argument("check", choices=("flat", "clocks", "ratio"))
++    parser.add_argument("check", choices=("flat", "clocks", "ratio", "ports"))
+     parser.add_argument("results", nargs="+", help="results files of the flat sessions")
+     parser.add_argument("--table", help="where the ratio table goes")
+     parser.add_argument("--target", help="the make target that writes the ratio table")
+@@ -335,6 +366,8 @@
+         verdict = judge_flat(arguments.results)
+     elif arguments.check == "clocks":
+         verdict = judge_clocks(arguments.results)
++    elif arguments.check == "ports":
++        verdict = judge_ports(arguments.results)
+     else:
+         if not arguments.table:
+             parser.error("the ratio check needs --table")
 diff -ruN a/scripts/timing/lag_check.py b/scripts/timing/lag_check.py
 --- a/scripts/timing/lag_check.py
 +++ b/scripts/timing/lag_check.py
@@ -238,7 +320,19 @@ diff -ruN a/scripts/timing.mk b/scripts/timing.mk
  TIMING_LAG_RESULTS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(TIMING_DIR)/flat_$(corner)_$(mode).txt))
  TIMING_LAG_CHECK := python3 $(TIMING_SCRIPTS)/lag_check.py --func-sdc $(LANE_SDC_FUNC) --shift-sdc $(LANE_SDC_SHIFT)
  timing-lag: $(TIMING_LAG_RESULTS)
-@@ -138,9 +139,22 @@
+@@ -85,6 +86,11 @@
+ timing-clocks: $(TIMING_FUNC_RESULTS)
+ 	$(TIMING_JUDGE) clocks $^
+ 
++# The worst path of each group of the top's ports, in each corner and mode.
++.PHONY: timing-ports timing-ports-bad
++timing-ports: $(TIMING_LAG_RESULTS)
++	$(TIMING_JUDGE) ports $^
++
+ timing-ratio: $(TIMING_FUNC_RESULTS)
+ 	$(TIMING_JUDGE) ratio $^ --table $(TIMING_DIR)/ratio.rst
+ 
+@@ -138,9 +144,28 @@
  	$(call timing_expect_failure,$(TIMING_LOGS)/case_flat.log,^FAIL SS func setup,$(TIMING_JUDGE) flat $<)
  
  # FF func results whose clk_h reaches the lane pins 80 ps after clk_smp at
@@ -260,6 +354,12 @@ diff -ruN a/scripts/timing.mk b/scripts/timing.mk
 +timing-nb-bad:
 +	$(call timing_expect_failure,$(TIMING_LOGS)/case_nb.log,^FAIL FF func nb u_lane5: ,$(TIMING_LAG_CHECK) $(TIMING_CASES)/timing_nb_early.txt)
 +	$(call timing_fails_alone,$(TIMING_LOGS)/case_nb.log,^FAIL FF func nb u_lane5: )
++
++# SS func results whose output path misses setup by 3 ps, which must fail on
++# that group alone.
++timing-ports-bad:
++	$(call timing_expect_failure,$(TIMING_LOGS)/case_ports.log,^FAIL SS func port output setup,$(TIMING_JUDGE) ports $(TIMING_CASES)/timing_port_late.txt)
++	$(call timing_fails_alone,$(TIMING_LOGS)/case_ports.log,^FAIL SS func port output setup)
  
  # Results of a session with late lane clocks, and of one that stopped early.
  timing-clocks-bad:
@@ -330,4 +430,26 @@ diff -ruN a/tests/cases/timing_nb_early.txt b/tests/cases/timing_nb_early.txt
 +nb u_lane5 early_mean 282.9 mean 302.5 reference u_lane5/u_skew.delayed[10][16]$_DFF_P_/CLK early 282.9 registers 1799 least 287.9 at u_lane5/nb_data[5] pins 57 figure 5.0
 +nb u_lane6 early_mean 255.9 mean 275.5 reference u_lane6/u_skew.delayed[10][16]$_DFF_P_/CLK early 255.9 registers 1799 least 336.3 at u_lane6/nb_data[46] pins 57 figure 80.4
 +nb u_lane7 early_mean 254.8 mean 274.4 reference u_lane7/u_skew.delayed[10][16]$_DFF_P_/CLK early 254.8 registers 1799 least 305.5 at u_lane7/nb_data[29] pins 57 figure 50.7
++end
+diff -ruN a/tests/cases/timing_port_late.txt b/tests/cases/timing_port_late.txt
+--- a/tests/cases/timing_port_late.txt
++++ b/tests/cases/timing_port_late.txt
+@@ -0,0 +1,18 @@
++corner SS
++mode func
++stage dfe_lane 5_final
++stage panaca_dfe 5_final
++parasitics dfe_lane extracted
++parasitics panaca_dfe extracted
++clocks propagated
++cells 439494
++unannotated 0 
++gaps 0 
++port adc setup 24.8 u_adc_capture.smp_valid[7]$_SDFF_PP0_/D hold 126.7 u_adc_capture.row_data[191]$_DFF_P_/D
++port rst_n setup 86.6 u_clk_rst.rst_pin_q$_DFF_P_/D hold 139.2 u_clk_rst.rst_pin_q$_DFF_P_/D
++port output setup -3.0 u_out_stage.out_data[172]$_DFF_P_/QN hold 138.6 u_out_stage.out_data[130]$_DFF_P_/QN
++port register_in setup 1798.5 u_cfg_bridge.state[1]$_SDFFE_PP0P_/D hold 190.0 u_cfg_bridge.cfg_ack$_SDFFE_PP0P_/D
++port register_out setup 2058.3 u_cfg_bridge.cfg_rdata[25]$_DFFE_PP_/QN hold 156.7 u_cfg_bridge.cfg_ack$_SDFFE_PP0P_/QN
++port scan_in setup 75.7 u_lane3/u_deriv.minus[4][15]$_DFF_P_/SI hold 118.6 u_lane0/u_deriv.minus[4][15]$_DFF_P_/SI
++port scan_out setup 198.7 u_out_stage.out_data[138]$_DFF_P_/QN hold 93.9 u_clk_rst.lane_rst_smp[0]$_DFF_P_/QN
 +end

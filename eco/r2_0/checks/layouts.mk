@@ -71,7 +71,7 @@ TIMING_SIZE_CASE_SCRIPT := $(R20_SRC)/tests/cases/timing_lane_spoiled.tcl
 override RATIO_REPORT := $(R20_CHECKS)/ratio_report.rst
 RATIO_RELEASE := 2.0
 RATIO_RUN := $(R20_RUN)
-RATIO_TARGET := ratio-report-2.0
+RATIO_TARGET := ratio-report-doc-2.0
 override RATIO_COMMIT = $$(git rev-parse --short HEAD)$$([ -z "$$(git status --porcelain -- scripts/timing constraints eco)" ] \
   || echo ' with changes to the timing scripts$(comma) the constraints or the patches of eco/')
 ENDPOINT_SIGNOFF ?= build/signoff/panaca_dfe_2_0
@@ -81,6 +81,8 @@ HANDOFF_DIR := $(R20_HANDOFF)
 LANE_HANDOFF := $(HANDOFF_DIR)/dfe_lane
 TOP_HANDOFF := $(HANDOFF_DIR)/panaca_dfe
 TOP_HANDOFF_WORK := $(HANDOFF_DIR)/work/panaca_dfe
+R20_VIEWS_SDC_NAME ?= dfe_lane
+override HANDOFF_VIEWS_SDC_dfe_lane = $(R20_LANE_PNR)/$(R20_VIEWS_SDC_NAME).views_$(1).sdc
 
 include $(R20_SRC)/scripts/checks.mk
 include $(R20_SRC)/scripts/timing.mk
