@@ -10,7 +10,23 @@ diff -ruN a/scripts/phase/phase_tb.sv b/scripts/phase/phase_tb.sv
    localparam realtime CFG_PERIOD = 5.0;
    localparam int      RST_MIN = 72;         // the specification's minimum rst_n length, clk_smp cycles
    localparam int      RST_CFG_MIN = 4;      // the same for rst_cfg_n, clk_cfg cycles
-@@ -186,7 +186,6 @@
+@@ -98,12 +98,14 @@
+   assign h_buffer = dut.\u_clk_rst.u_h_buf.u_cell .Y;
+   assign q_buffer = dut.\u_clk_rst.u_q_buf.u_cell .Y;
+   assign reset_done = !dut.\u_clk_rst.reset_done$_DFFE_PP_ .QN;
++  // Synthesis of the 2.0 lane gives the log counter flops a synchronous
++  // reset, which their names carry.
+ `define LANE_LEAVES(lane) \
+   assign lane_smp_flop[lane] = dut.u_lane``lane``.\u_reset.smp_stage[2]$_DFF_P_ .CLK; \
+   assign lane_h_flop[lane] = dut.u_lane``lane``.\u_reset.h_stage[2]$_DFF_P_ .CLK; \
+   assign lane_q_flop[lane] = dut.u_lane``lane``.\u_reset.q_stage[2]$_DFF_P_ .CLK; \
+   assign lane_est_flop[lane] = dut.u_lane``lane``.\u_lms.cap_i[0]$_DFF_P_ .CLK; \
+-  assign lane_log_flop[lane] = dut.u_lane``lane``.\u_log.count[0]$_DFFE_PP_ .CLK;
++  assign lane_log_flop[lane] = dut.u_lane``lane``.\u_log.count[0]$_SDFFE_PP0P_ .CLK;
+ `else
+   assign smp_root = dut.u_clk_rst.u_smp_mux.u_cell.Y;
+   assign h_root = dut.u_clk_rst.u_h_mux.u_cell.Y;
+@@ -186,7 +188,6 @@
    initial $assertoff(0, dut);
  
    // CLOCKS
@@ -18,7 +34,7 @@ diff -ruN a/scripts/phase/phase_tb.sv b/scripts/phase/phase_tb.sv
    initial begin
      clk_smp = 1'b0;
      forever #(SMP_PERIOD / 2.0) clk_smp = !clk_smp;
-@@ -194,7 +193,9 @@
+@@ -194,7 +195,9 @@
  
    initial begin
      clk_cfg = 1'b0;
