@@ -6,9 +6,10 @@ eco/r2_0/checks/checks.mk) were built and tried before the final 2.0 top
 existed. The runs below are trials on the layouts that stood: the 1.2
 layouts, the closed 2.0 lane of run lane-2-0-close-1 with the 1.2 top, and
 that lane with a 2.0 top still in work. None of them is the 2.0 result,
-which needs the final 2.0 top and its sign-off run. Every figure names
-the run that made it. Commit dacf487 with the 30-checks patch of the next
-commit, unless a run says otherwise.
+which needs the final 2.0 top and its sign-off run. The trial on the 1.2
+layouts ran at commit e7b7fdf with the lane constraints of e3fd6d5 in the
+2.0 copy, the other two at commit dacf487, and the phase steps of the last
+again with the patch of commit 21a7902.
 
 Each record under ``R20_CHECKS/records`` opens with the checksum of every
 database, view and constraint file that its check read.
