@@ -3,7 +3,7 @@ Lane 2.0 closure, run 1
 
 The lane at the 2.0 clocks from synthesis to its timing views, with the
 nb_data least arrival in both constraints (run nb-arrival-1), then a full
-sign-off run. Commit 8b13aa8 with the changes of the next commit, with
+sign-off run, on 8b13aa8 with the changes that commit e3fd6d5 made:
 
 .. code-block:: text
 
@@ -74,3 +74,17 @@ The 40/28/20 ps least arrival is a budget for the top. Only flat timing of
 the 2.0 layouts shows that the top meets it and that hold on every lane's
 u_lms.cap_* endpoints holds there, where hold inside a block read 4 to
 6 ps worse than alone in 1.x. FF hold in shift keeps 5.8 ps here.
+
+Record run
+----------
+
+With the port budget in the configuration, ``signoff run
+signoff/dfe_lane_2_0.toml --record -j 4`` on the same layout wrote the
+lane's row of runs/signoff.csv and passed:
+
+.. code-block:: text
+
+   figures: bench_throughput_gsps=8.811 bench_cycles=4811 synth_cells=14349 die_area_um2=5341.2
+   core_area_um2=5341.2 cell_area_um2=2552.4 wire_length_um=86196 power_mw=10.308 period_ns=0.908
+   setup_slack_ns=0.001365 hold_slack_ns=0.005824 timed_endpoints=11058 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS dfe_lane_2_0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -118,8 +118,8 @@ top-2-0-route-1    panaca_dfe 4_route   -0.0    0       +36.7   0         0     
                                                                                         SLVT 4.3%, IR 0.95%
 nb-arrival-1       flat       5_final   \-      \-      \-      \-        \-    \-      1.2 layouts: least nb_data
                                                                                         arrival 40.7 ps at FF
-lane-2-0-close-1   dfe_lane   sign-off  +1.4    0       +5.8    0         0     2,552   nb_data -min 40/28/20 ps,
-                                                                                        all but sdc, record pass
+lane-2-0-close-1   dfe_lane   sign-off  +1.4    0       +5.8    0         0     2,552   SIGNOFF PASS with --record,
+                                                                                        nb_data -min 40/28/20 ps
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat

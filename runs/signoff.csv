@@ -42,6 +42,20 @@ dfe_lane_1_2,setup_slack_ns,0.021922
 dfe_lane_1_2,synth_cells,14285
 dfe_lane_1_2,timed_endpoints,11120
 dfe_lane_1_2,wire_length_um,92181.3
+dfe_lane_2_0,bench_cycles,4811
+dfe_lane_2_0,bench_throughput_gsps,8.811
+dfe_lane_2_0,cell_area_um2,2552.45
+dfe_lane_2_0,core_area_um2,5341.21
+dfe_lane_2_0,die_area_um2,5341.21
+dfe_lane_2_0,excepted_endpoints,0
+dfe_lane_2_0,exceptions,2
+dfe_lane_2_0,hold_slack_ns,0.005824
+dfe_lane_2_0,period_ns,0.908
+dfe_lane_2_0,power_mw,10.3085
+dfe_lane_2_0,setup_slack_ns,0.001365
+dfe_lane_2_0,synth_cells,14349
+dfe_lane_2_0,timed_endpoints,11058
+dfe_lane_2_0,wire_length_um,86196.4
 panaca_dfe,bench_cycles,4386
 panaca_dfe,bench_throughput_gsps,8
 panaca_dfe,cell_area_um2,2750.58
