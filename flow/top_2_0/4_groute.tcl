@@ -1,5 +1,6 @@
 set top_corners {SS FF}
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] vt_classes.tcl]
 set platform $::env(PLATFORM_DIR)
 set out $::env(TOP_PNR_DIR)
 
@@ -37,11 +38,16 @@ global_route -congestion_report_file $out/reports/4_congestion.rpt -verbose
 # SLVT for setup repair alone, as after the clock tree
 estimate_parasitics -global_routing
 repair_design
+source [file join [file dirname [info script]] vt_swap.tcl]
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
+vt_hold 1
 repair_timing -setup -setup_margin 5
+vt_hold 0
+vt_nb_lvt "VT GROUTE"
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 10
+vt_report [vt_classes] "VT GROUTE"
 detailed_placement
 check_placement
 global_connect

@@ -1,5 +1,6 @@
 set top_corners {SS FF}
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] vt_classes.tcl]
 set platform $::env(PLATFORM_DIR)
 set out $::env(TOP_PNR_DIR)
 
@@ -84,7 +85,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
+vt_hold 1
 repair_timing -setup -setup_margin 5
+vt_hold 0
+vt_nb_lvt "VT ROUTE"
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -10,10 +10,9 @@ T20_SDC_SHIFT := $(R20_SRC)/constraints/panaca_dfe.shift.sdc
 T20_LOGS      := $(T20_PNR_DIR)/logs
 T20_REPORTS   := $(T20_PNR_DIR)/reports
 
-# Until the 2.0 lane is built, the top is laid out on the 1.2 lane's views,
-# which have the 2.0 lane's pins and outline.
-T20_LANE_DIR    ?= $(R12_DIR)/dfe_lane/pnr
-T20_LANE_VIEW   ?= dfe_lane_1_2
+# The 2.0 lane's views, which lane-views-2.0 writes
+T20_LANE_DIR    ?= $(R20_DIR)/dfe_lane/pnr
+T20_LANE_VIEW   ?= dfe_lane_2_0
 T20_LANE_LEF    ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).lef
 T20_LANE_LIB    ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).ss.lib
 T20_LANE_LIB_FF ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).ff.lib
@@ -43,19 +42,32 @@ $(eval $(call stamp_rule,$(T20_PNR_DIR)/1_floorplan.sum,$(T20_NETLIST) $(T20_LAN
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/2_place.sum,$(T20_PNR_DIR)/1_floorplan.odb $(T20_SDC_FUNC) \
   $(T20_LANE_LIB) $(addprefix $(T20_FLOW)/,libraries.tcl 2_place.tcl scan_stitch.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/3_cts.sum,$(T20_PNR_DIR)/2_place.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
-  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl),$(T20_PNR)))
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl \
+  vt_classes.tcl vt_swap.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/4_groute.sum,$(T20_PNR_DIR)/3_cts.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
-  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_groute.tcl clock_report.tcl),$(T20_PNR)))
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_groute.tcl clock_report.tcl \
+  vt_classes.tcl vt_swap.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/4_route.sum,$(T20_PNR_DIR)/4_groute.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
-  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_route.tcl clock_report.tcl),$(T20_PNR)))
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_route.tcl clock_report.tcl \
+  vt_classes.tcl),$(T20_PNR)))
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/4_eco.sum,$(T20_PNR_DIR)/4_route.odb $(T20_PNR_DIR)/4_route.spef \
+  $(T20_SDC_FUNC) $(T20_SDC_SHIFT) $(T20_LANE_LIB) $(T20_LANE_LIB_FF) \
+  $(addprefix $(T20_FLOW)/,libraries.tcl 4_eco.tcl clock_report.tcl vt_classes.tcl),$(T20_PNR)))
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/5_final.sum,$(T20_PNR_DIR)/4_eco.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 5_final.tcl clock_report.tcl \
+  vt_classes.tcl),$(T20_PNR)))
 
 # STAGES
-.PHONY: top-floorplan-2.0 top-place-2.0 top-cts-2.0 top-groute-2.0 top-route-2.0
+.PHONY: top-floorplan-2.0 top-place-2.0 top-cts-2.0 top-groute-2.0 top-route-2.0 top-eco-2.0 top-final-2.0 \
+  top-gds-2.0
 top-floorplan-2.0: $(T20_PNR_DIR)/1_floorplan.odb
 top-place-2.0: $(T20_PNR_DIR)/2_place.odb
 top-cts-2.0: $(T20_PNR_DIR)/3_cts.odb
 top-groute-2.0: $(T20_PNR_DIR)/4_groute.odb
 top-route-2.0: $(T20_PNR_DIR)/4_route.odb
+top-eco-2.0: $(T20_PNR_DIR)/4_eco.odb
+top-final-2.0: $(T20_PNR_DIR)/5_final.odb
+top-gds-2.0: $(T20_PNR_DIR)/5_final.gds
 
 $(T20_PNR_DIR)/1_floorplan.odb: $(T20_PNR_DIR)/1_floorplan.sum
 	@mkdir -p $(T20_LOGS)
@@ -87,9 +99,65 @@ $(T20_PNR_DIR)/4_route.odb: $(T20_PNR_DIR)/4_route.sum
 	  || { tail -20 $(T20_LOGS)/4_route.log; exit 1; }
 	@grep -E '^(ROUTE|ECO|CLOCK|SLACK)' $(T20_LOGS)/4_route.log
 
+# The ECO stage repairs what is left failing on the routed database and
+# routes only the nets that it changes.
+$(T20_PNR_DIR)/4_eco.odb: $(T20_PNR_DIR)/4_eco.sum
+	@mkdir -p $(T20_LOGS)
+	$(T20_PNR) $(T20_FLOW)/4_eco.tcl > $(T20_LOGS)/4_eco.log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/4_eco.log; exit 1; }
+	@grep -E '^(ECO|VT|CLOCK|SLACK)' $(T20_LOGS)/4_eco.log
+
+$(T20_PNR_DIR)/5_final.odb: $(T20_PNR_DIR)/5_final.sum
+	@mkdir -p $(T20_LOGS)
+	$(T20_PNR) $(T20_FLOW)/5_final.tcl > $(T20_LOGS)/5_final.log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/5_final.log; exit 1; }
+	@grep -E '^(VT|CLOCK|SLACK)' $(T20_LOGS)/5_final.log
+
 $(T20_PNR_DIR)/2_place.def: $(T20_PNR_DIR)/2_place.odb
 $(T20_PNR_DIR)/4_groute.def: $(T20_PNR_DIR)/4_groute.odb
 $(T20_PNR_DIR)/4_route.def $(T20_PNR_DIR)/4_route.spef: $(T20_PNR_DIR)/4_route.odb
+$(T20_PNR_DIR)/4_eco.def $(T20_PNR_DIR)/4_eco.spef: $(T20_PNR_DIR)/4_eco.odb
+$(T20_PNR_DIR)/5_final.def $(T20_PNR_DIR)/5_final.spef $(T20_PNR_DIR)/5_final.v: $(T20_PNR_DIR)/5_final.odb
+
+# GDS
+# The routed top with the cell layouts and the 2.0 lane's own. The SRAMs
+# have no layout and stay empty. The merge script is the one of 1.x.
+T20_LANE_GDS ?= $(T20_LANE_DIR)/5_final.gds
+T20_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+T20_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(T20_LANE_LEF))
+
+$(eval $(call stamp_rule,$(T20_PNR_DIR)/gds.sum,$(T20_PNR_DIR)/5_final.def $(T20_LANE_GDS) $(T20_LANE_LEF) \
+  $(T20_CELL_GDS) flow/top/merge_gds.py,$(KLAYOUT)))
+$(T20_PNR_DIR)/5_final.gds: $(T20_PNR_DIR)/gds.sum
+	$(KLAYOUT) -zz -r flow/top/merge_gds.py -rd design_def=$(T20_PNR_DIR)/5_final.def -rd top=panaca_dfe \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(T20_GDS_LEFS)" \
+	  -rd gds="$(abspath $(T20_LANE_GDS)) $(T20_CELL_GDS)" -rd allow_empty='fakeregfile_128x64|fakeram_256x64' \
+	  -rd out=$@ > $(T20_LOGS)/gds.log 2>&1 || { tail -20 $(T20_LOGS)/gds.log; exit 1; }
+	@grep '^GDS' $(T20_LOGS)/gds.log
+
+# SLVT SHARE AND NB_DATA
+# The share of SLVT in each class of the final top, and a check that no
+# cell on an nb_data or nb_valid path is SLVT. The failing case gives one
+# such cell its SLVT twin and must fail.
+$(eval $(call stamp_rule,$(T20_REPORTS)/vt_check.sum,$(T20_PNR_DIR)/5_final.odb $(T20_SDC_FUNC) \
+  $(addprefix $(T20_FLOW)/,libraries.tcl vt_classes.tcl vt_check.tcl),$(T20_PNR)))
+$(T20_REPORTS)/vt_check.txt: $(T20_REPORTS)/vt_check.sum
+	VT_CHECK_DB=$(T20_PNR_DIR)/5_final.odb $(T20_PNR) $(T20_FLOW)/vt_check.tcl > $(T20_LOGS)/vt_check.log 2>&1 \
+	  || { grep '^VT' $(T20_LOGS)/vt_check.log; tail -5 $(T20_LOGS)/vt_check.log; exit 1; }
+	grep '^VT' $(T20_LOGS)/vt_check.log > $@
+
+.PHONY: top-vt-check-2.0 top-vt-check-bad-2.0
+top-vt-check-2.0: $(T20_REPORTS)/vt_check.txt
+	@cat $<
+
+top-vt-check-bad-2.0: $(T20_PNR_DIR)/5_final.odb
+	@mkdir -p $(T20_LOGS)
+	@if VT_CHECK_DB=$(T20_PNR_DIR)/5_final.odb VT_CHECK_SPOIL=1 $(T20_PNR) $(T20_FLOW)/vt_check.tcl \
+	  > $(T20_LOGS)/vt_check_bad.log 2>&1; then \
+	  echo "the SLVT check passed a top with an SLVT cell on an nb_data path"; exit 1; fi
+	@grep -E '^VT CHECK( FAIL|:)' $(T20_LOGS)/vt_check_bad.log
 
 # TRIAL REPORTS
 # A session for each corner and stage: setup is judged at SS, hold at FF.
@@ -127,6 +195,11 @@ top-picture-2.0: $(T20_PNR_DIR)/$(T20_PICTURE_STAGE).def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash $(T20_FLOW)/picture.tcl \
 	  > $(T20_LOGS)/picture.log 2>&1 || { tail -20 $(T20_LOGS)/picture.log; exit 1; }
 	@test -s $(T20_PICTURE) || { grep -i image $(T20_LOGS)/picture.log; exit 1; }
+
+# The final layout, for the run records
+.PHONY: top-picture-final-2.0
+top-picture-final-2.0: $(T20_PNR_DIR)/5_final.odb
+	$(MAKE) --no-print-directory top-picture-2.0 T20_PICTURE_STAGE=5_final
 
 # EARLY SIGN-OFF
 # Constraints and exceptions on the synthesized netlist, as for release 1.0,
