@@ -1,7 +1,7 @@
 include = "signoff/panaca_dfe_2_0.limits.toml"
 design = "build/r2_0/src/designs/panaca_dfe.json"
 
-# The 1.2 layouts of both levels, which a trial may take from copies (-D layouts=FOLDER).
+# The 2.0 layouts of both levels, which a trial may take from copies (-D layouts=FOLDER).
 [vars]
 layouts = "build/r2_0"
 
@@ -31,6 +31,12 @@ name = "dfe_lane"
 lef = "$layouts/dfe_lane/pnr/dfe_lane_2_0.lef"
 gds = "$layouts/dfe_lane/pnr/5_final.gds"
 lib = { slow = "$layouts/dfe_lane/pnr/dfe_lane_2_0.ss.lib", typical = "$layouts/dfe_lane/pnr/dfe_lane_2_0.tt.lib", fast = "$layouts/dfe_lane/pnr/dfe_lane_2_0.ff.lib" }
+
+# Each lane counts in the top's power and IR at its own sign-off figure,
+# here 10.29 mW from the lane's sign-off on the routed trial lane (run
+# lane-2-0-groute-1).
+[power]
+macro_mw.dfe_lane = 10.29
 
 [[inserted]]
 hold = { scan_en = 0 }
