@@ -43,7 +43,7 @@ $(eval $(call stamp_rule,$(T20_PNR_DIR)/2_place.sum,$(T20_PNR_DIR)/1_floorplan.o
   $(T20_LANE_LIB) $(addprefix $(T20_FLOW)/,libraries.tcl 2_place.tcl scan_stitch.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/3_cts.sum,$(T20_PNR_DIR)/2_place.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
   $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl \
-  vt_classes.tcl vt_swap.tcl),$(T20_PNR)))
+  lane_tree.tcl vt_classes.tcl vt_swap.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/4_groute.sum,$(T20_PNR_DIR)/3_cts.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
   $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_groute.tcl clock_report.tcl \
   vt_classes.tcl vt_swap.tcl),$(T20_PNR)))
@@ -195,6 +195,24 @@ top-picture-2.0: $(T20_PNR_DIR)/$(T20_PICTURE_STAGE).def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash $(T20_FLOW)/picture.tcl \
 	  > $(T20_LOGS)/picture.log 2>&1 || { tail -20 $(T20_LOGS)/picture.log; exit 1; }
 	@test -s $(T20_PICTURE) || { grep -i image $(T20_LOGS)/picture.log; exit 1; }
+
+# LEAST NB_DATA ARRIVAL
+# The earliest nb_data and nb_valid arrival at each lane against the lane's
+# mean clk_smp register arrival, at SS and FF in both modes, for the lanes'
+# -min input delay on those pins.
+define t20_nb_rule
+$(eval $(call stamp_rule,$(T20_REPORTS)/nb_arrival_$(1).sum,$(T20_PNR_DIR)/5_final.odb $(T20_PNR_DIR)/5_final.spef \
+  $(T20_SDC_FUNC) $(T20_SDC_SHIFT) $(T20_LANE_LIB) $(T20_LANE_LIB_FF) \
+  $(addprefix $(T20_FLOW)/,libraries.tcl lane_tree.tcl nb_arrival.tcl),$(T20_PNR)))
+$(T20_REPORTS)/nb_arrival_$(1).rpt: $(T20_REPORTS)/nb_arrival_$(1).sum
+	NB_CORNER=$(shell echo $(1) | tr a-z A-Z) $(T20_PNR) $(T20_FLOW)/nb_arrival.tcl > $(T20_LOGS)/nb_arrival_$(1).log 2>&1 \
+	  || { tail -20 $(T20_LOGS)/nb_arrival_$(1).log; exit 1; }
+	@grep '^NB' $(T20_LOGS)/nb_arrival_$(1).log
+endef
+$(foreach corner,$(T20_TRIAL_CORNERS),$(eval $(call t20_nb_rule,$(corner))))
+
+.PHONY: top-nb-arrival-2.0
+top-nb-arrival-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/nb_arrival_$(corner).rpt)
 
 # The final layout, for the run records
 .PHONY: top-picture-final-2.0
