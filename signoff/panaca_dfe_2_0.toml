@@ -33,10 +33,9 @@ gds = "$layouts/dfe_lane/pnr/5_final.gds"
 lib = { slow = "$layouts/dfe_lane/pnr/dfe_lane_2_0.ss.lib", typical = "$layouts/dfe_lane/pnr/dfe_lane_2_0.tt.lib", fast = "$layouts/dfe_lane/pnr/dfe_lane_2_0.ff.lib" }
 
 # Each lane counts in the top's power and IR at its own sign-off figure,
-# here 10.29 mW from the lane's sign-off on the routed trial lane (run
-# lane-2-0-groute-1).
+# 10.31 mW from the sign-off of the closed 2.0 lane (run lane-2-0-close-1).
 [power]
-macro_mw.dfe_lane = 10.29
+macro_mw.dfe_lane = 10.31
 
 [[inserted]]
 hold = { scan_en = 0 }
