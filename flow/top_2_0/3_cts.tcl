@@ -34,6 +34,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set segment_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+set fine_buffer BUFx2_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # FLOORPLAN FIGURES
@@ -369,21 +370,76 @@ proc pad_ahead {head_pin pins target scene master name} {
   return [list $start $latency $added]
 }
 
+# LAG OF THE DIVIDED CLOCKS AT THE LANE PINS
+# The lane's constraints take clk_h and clk_q at its pins a fixed lag after
+# clk_smp (pin_lag in the lane's SDC) with a range around it, and the lane
+# is closed on those figures. The divider's gate, buffer and multiplexer
+# make the top's lag about 13 ps longer than that at SS. The clk_smp trunk
+# buffer therefore takes the size, of those listed, whose mean lag of the
+# two divided clocks over the eight lanes comes nearest the lane's mean
+# figure at SS. A buffer in front of the trunk would add about 23 ps, which
+# overshoots. The top's own registers follow, because the segments below
+# are padded to the lanes' arrival, and shift mode sees the same trunk.
+set lane_sdc [open $::env(LANE_SDC)]
+set lane_sdc_text [read $lane_sdc]
+close $lane_sdc
+if {![regexp {set pin_lag \[dict create ([^\]]*)\]} $lane_sdc_text -> pin_lag]} {
+  error "$::env(LANE_SDC) gives no pin_lag"
+}
+set lane_lag [expr {([dict get $pin_lag SS clk_h] + [dict get $pin_lag SS clk_q]) / 2.0}]
+
+proc clock_lag {clock scene} {
+  set sum 0.0
+  set pins [get_pins u_lane*/$clock]
+  foreach pin $pins {
+    regsub {/clk_[hq]$} [get_full_name $pin] /clk_smp smp_pin
+    set sum [expr {$sum + [rise_arrival $pin $scene] - [rise_arrival [get_pins $smp_pin] $scene]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc divided_lag {scene} {
+  set sum 0.0
+  set count 0
+  foreach clock {clk_h clk_q} {
+    foreach pin [get_pins u_lane*/$clock] {
+      regsub {/clk_[hq]$} [get_full_name $pin] /clk_smp smp_pin
+      set sum [expr {$sum + [rise_arrival $pin $scene] - [rise_arrival [get_pins $smp_pin] $scene]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set trunk_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set best {}
+foreach size $trunk_sizes {
+  replace_cell [get_cells clk_smp_trunk] [lindex [get_lib_cells */$size] 0]
+  set lag_now [divided_lag $measure_scene]
+  puts [format "LATENCY divided clocks at the lane pins with a %s clk_smp trunk: %.1f ps behind clk_smp" $size $lag_now]
+  if {$best eq {} || abs($lag_now - $lane_lag) < abs([lindex $best 1] - $lane_lag)} {
+    set best [list $size $lag_now]
+  }
+}
+replace_cell [get_cells clk_smp_trunk] [lindex [get_lib_cells */[lindex $best 0]] 0]
+puts [format "LATENCY divided clocks at the lane pins: %.1f ps behind clk_smp with a %s clk_smp trunk, lane's figure %.1f ps" \
+  [lindex $best 1] [lindex $best 0] $lane_lag]
+
 # SCAN CLOCK INTO THE DIVIDED ROOTS
 # In func mode clk_h and clk_q reach their root multiplexers through the
 # divider's gate and buffer, and both the lanes and the top registers are
 # balanced with that delay in. In shift scan_clk enters the three
 # multiplexers directly, which would leave the divided trees 70 ps early and
 # split the registers into two groups. Buffers ahead of the scan input of the
-# clk_h and clk_q multiplexers give scan_clk the same lag there, so every
-# tree keeps its func balance in shift.
+# clk_h and clk_q multiplexers give scan_clk the same lag at the lane pins
+# as in func, so every tree keeps its func balance in shift and the lanes
+# see one lag in both modes.
 set shift_scene [lsearch -inline $scenes *_shift]
-set smp_root [get_pins u_clk_rst.u_smp_mux.u_cell/Y]
 foreach clock {clk_h clk_q} {
   set mux [dict get $roots $clock]
-  set lag [expr {[rise_arrival [get_pins $mux/Y] $measure_scene] - [rise_arrival $smp_root $measure_scene]}]
+  set lag [clock_lag $clock $measure_scene]
   set head_pin [[$block findInst $mux] findITerm B1]
-  set shift_lag [expr {[rise_arrival [get_pins $mux/Y] $shift_scene] - [rise_arrival $smp_root $shift_scene]}]
+  set shift_lag [clock_lag $clock $shift_scene]
   set start $shift_lag
   set step 0.0
   set added 0
@@ -395,14 +451,38 @@ foreach clock {clk_h clk_q} {
     set head_pin [[$block findInst [get_full_name $buffer]] findITerm A]
     estimate_parasitics -placement
     set previous $shift_lag
-    set shift_lag [expr {[rise_arrival [get_pins $mux/Y] $shift_scene] - [rise_arrival $smp_root $shift_scene]}]
+    set shift_lag [clock_lag $clock $shift_scene]
     set step [expr {$shift_lag - $previous}]
     incr added
     if {$added > 20} {
       error "$clock: 20 delay buffers bring its scan clock lag only to $shift_lag ps"
     }
   }
-  puts [format "LATENCY %s root behind clk_smp: %.1f ps in func, %.1f ps in shift with %d delay buffers (%.1f ps before)" \
+
+  # The last step is about a quarter of the lag, which the lanes' window
+  # cannot spare in shift. A smaller buffer is added where it brings the lag
+  # nearer to that of func mode, and taken out again where it does not.
+  lassign [$head_pin getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $fine_buffer -load_pins [get_pins $mux/B1] \
+    -location [list [microns $x] [expr {[microns $y] - 0.27 * ($added + 1)}]] \
+    -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay_out]
+  estimate_parasitics -placement
+  set fine_lag [clock_lag $clock $shift_scene]
+  if {abs($fine_lag - $lag) < abs($shift_lag - $lag)} {
+    set head_pin [[$block findInst [get_full_name $buffer]] findITerm A]
+    set shift_lag $fine_lag
+    incr added
+  } else {
+    set inst [$block findInst [get_full_name $buffer]]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    [[$block findInst $mux] findITerm B1] disconnect
+    [[$block findInst $mux] findITerm B1] connect $in_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    estimate_parasitics -placement
+  }
+  puts [format "LATENCY %s at the lane pins behind clk_smp: %.1f ps in func, %.1f ps in shift with %d delay buffers (%.1f ps before)" \
     $clock $lag $shift_lag $added $start]
 }
 
@@ -421,6 +501,36 @@ foreach clock {clk_smp clk_h clk_q} {
       $lane_arrival($clock) $slew $lane_tree($clock)]
   }
   set target($clock) [expr {$lane_arrival($clock) + $lane_tree($clock)}]
+
+  # Sign-off holds the registers on port paths within 5% of the period of
+  # their clock's mean arrival, and that mean counts the lockup latches at
+  # the lane taps as well. clk_h has as many of those as segment registers,
+  # so its segments are held at most that far above the mean of both, less
+  # 20 ps for the last padding step and the routed wires. The lane's rst_h
+  # pins, which these registers drive, keep more than a clk_h period of
+  # setup slack.
+  set lockups {}
+  set registers 0
+  for {set column 0} {$column < 4} {incr column} {
+    foreach iterm $lane_sinks($clock,$column) {
+      if {[string match scan_lockup_lane_* [[$iterm getInst] getName]]} {
+        lappend lockups [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[info exists segment_net($clock,$column)]} {
+      incr registers [llength [register_clock_pins $segment_net($clock,$column)]]
+    }
+  }
+  if {[llength $lockups] > 0 && $registers > 0} {
+    set allowed [expr {0.05 * [get_property [get_clocks $clock] period] - 20.0}]
+    set ceiling [expr {[mean_arrival $lockups $measure_scene] \
+      + $allowed * ($registers + [llength $lockups]) / double([llength $lockups])}]
+    if {$ceiling < $target($clock)} {
+      puts [format "LATENCY %s segments held at %.1f ps, under the lanes' %.1f ps, for %d lockup latches at the taps" \
+        $clock $ceiling $target($clock) [llength $lockups]]
+      set target($clock) $ceiling
+    }
+  }
   for {set column 0} {$column < 4} {incr column} {
     if {![info exists segment_net($clock,$column)]} {
       continue

@@ -20,9 +20,11 @@ T20_LANE_LIB_FF ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).ff.lib
 # Pinned, so that a rebuild repeats the layout exactly
 T20_THREADS := 4
 
+T20_LANE_SDC  := $(R20_SRC)/constraints/dfe_lane.func.sdc
+
 T20_ENV := TOP_PNR_DIR=$(T20_PNR_DIR) TOP_NETLIST=$(T20_NETLIST) TOP_SDC_FUNC=$(T20_SDC_FUNC) \
   TOP_SDC_SHIFT=$(T20_SDC_SHIFT) LANE_LEF=$(T20_LANE_LEF) LANE_LIB=$(T20_LANE_LIB) \
-  LANE_LIB_FF=$(T20_LANE_LIB_FF) TOP_THREADS=$(T20_THREADS)
+  LANE_LIB_FF=$(T20_LANE_LIB_FF) LANE_SDC=$(T20_LANE_SDC) TOP_THREADS=$(T20_THREADS)
 T20_PNR = $(T20_ENV) $(PNR)
 
 # SYNTHESIS
@@ -34,7 +36,7 @@ synth-top-2.0: $(T20_NETLIST)
 
 # The constraints come from the patched copy, so they must exist before a
 # stamp sums them.
-$(T20_SDC_FUNC) $(T20_SDC_SHIFT): $(R20_SRC)/applied
+$(T20_SDC_FUNC) $(T20_SDC_SHIFT) $(T20_LANE_SDC): $(R20_SRC)/applied
 
 # CONTENT STAMPS
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/1_floorplan.sum,$(T20_NETLIST) $(T20_LANE_LEF) \
@@ -42,7 +44,7 @@ $(eval $(call stamp_rule,$(T20_PNR_DIR)/1_floorplan.sum,$(T20_NETLIST) $(T20_LAN
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/2_place.sum,$(T20_PNR_DIR)/1_floorplan.odb $(T20_SDC_FUNC) \
   $(T20_LANE_LIB) $(addprefix $(T20_FLOW)/,libraries.tcl 2_place.tcl scan_stitch.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/3_cts.sum,$(T20_PNR_DIR)/2_place.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
-  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl \
+  $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(T20_LANE_SDC) $(addprefix $(T20_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl \
   lane_tree.tcl vt_classes.tcl vt_swap.tcl),$(T20_PNR)))
 $(eval $(call stamp_rule,$(T20_PNR_DIR)/4_groute.sum,$(T20_PNR_DIR)/3_cts.odb $(T20_SDC_FUNC) $(T20_SDC_SHIFT) \
   $(T20_LANE_LIB) $(T20_LANE_LIB_FF) $(addprefix $(T20_FLOW)/,libraries.tcl 4_groute.tcl clock_report.tcl \
@@ -213,6 +215,26 @@ $(foreach corner,$(T20_TRIAL_CORNERS),$(eval $(call t20_nb_rule,$(corner))))
 
 .PHONY: top-nb-arrival-2.0
 top-nb-arrival-2.0: $(foreach corner,$(T20_TRIAL_CORNERS),$(T20_REPORTS)/nb_arrival_$(corner).rpt)
+
+# LAG OF THE DIVIDED CLOCKS
+# clk_h and clk_q at every lane pin after clk_smp, at SS, TT and FF in both
+# modes, for the window that the lane's constraints give them.
+T20_LANE_LIB_TT ?= $(T20_LANE_DIR)/$(T20_LANE_VIEW).tt.lib
+T20_LAG_CORNERS := ss tt ff
+
+define t20_lag_rule
+$(eval $(call stamp_rule,$(T20_REPORTS)/lane_lag_$(1).sum,$(T20_PNR_DIR)/5_final.odb $(T20_PNR_DIR)/5_final.spef \
+  $(T20_SDC_FUNC) $(T20_SDC_SHIFT) $(T20_LANE_LIB) $(T20_LANE_LIB_TT) $(T20_LANE_LIB_FF) \
+  $(addprefix $(T20_FLOW)/,libraries.tcl lane_lag.tcl),$(T20_PNR)))
+$(T20_REPORTS)/lane_lag_$(1).rpt: $(T20_REPORTS)/lane_lag_$(1).sum
+	LAG_CORNER=$(shell echo $(1) | tr a-z A-Z) LANE_LIB_TT=$(T20_LANE_LIB_TT) $(T20_PNR) $(T20_FLOW)/lane_lag.tcl \
+	  > $(T20_LOGS)/lane_lag_$(1).log 2>&1 || { tail -20 $(T20_LOGS)/lane_lag_$(1).log; exit 1; }
+	@grep '^LAG' $(T20_LOGS)/lane_lag_$(1).log
+endef
+$(foreach corner,$(T20_LAG_CORNERS),$(eval $(call t20_lag_rule,$(corner))))
+
+.PHONY: top-lane-lag-2.0
+top-lane-lag-2.0: $(foreach corner,$(T20_LAG_CORNERS),$(T20_REPORTS)/lane_lag_$(corner).rpt)
 
 # The final layout, for the run records
 .PHONY: top-picture-final-2.0
