@@ -208,18 +208,38 @@ signoff-1.1:
 # against their release records, the metal-only ECO runs on a copy of the 1.1 lane, and
 # both levels' 1.2 configurations are signed off, then every project check
 # runs on the 1.2 layouts with its failing case.
-SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt lane-eco-start-bad lane-eco-logic-equiv \
+SIGNOFF_STEPS_1_2 := release-1.0-rebuilt release-1.1-rebuilt lane-eco-start-bad lane-eco-logic-equiv \
   lane-eco-logic-equiv-bad lane-eco-1.2 lane-eco-1.2-start-bad lane-eco-1.2-held-bad lane-eco-1.2-route-bad \
   lane-eco-1.2-splice-bad lane-eco-1.2-final-bad lane-eco-1.2-equiv lane-eco-1.2-equiv-bad \
   count-seen-proof count-seen-proof-bad signoff-lane-1.2 signoff-top-1.2 $(R12_CHECK_STEPS) $(FROZEN_CHECKS)
 
-.PHONY: release-1.1-rebuilt signoff-lane-1.2 signoff-top-1.2 signoff
+.PHONY: release-1.1-rebuilt signoff-lane-1.2 signoff-top-1.2 signoff-1.2
 release-1.1-rebuilt: build/r1_1/dfe_lane/pnr/5_final.def build/r1_1/dfe_lane/pnr/dfe_lane_1_1.lef
 	sha256sum -c eco/release_1_1.sha256
 signoff-lane-1.2: lane-eco-1.2
 	$(SIGNOFF) run signoff/dfe_lane_1_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-top-1.2: top-1.2 lane-eco-1.2
 	$(SIGNOFF) run signoff/panaca_dfe_1_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-1.2:
+	@$(call count_steps,$(SIGNOFF_STEPS_1_2))
+
+# RELEASE 2.0 SIGN-OFF
+# The 1.0, 1.1 and 1.2 layouts are rebuilt and checked against their release
+# records, both 2.0 levels are implemented from synthesis and signed off, the
+# top on the 2.0 lane's views, then every project check runs on the 2.0
+# layouts with its failing case.
+SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt signoff-lane-2.0 signoff-top-2.0 \
+  top-vt-check-2.0 top-vt-check-bad-2.0 \
+  $(R20_CHECK_STEPS)
+
+.PHONY: release-1.2-rebuilt signoff-lane-2.0 signoff-top-2.0 signoff
+release-1.2-rebuilt: lane-eco-1.2 top-1.2
+	sha256sum -c eco/release_1_2.sha256
+signoff-lane-2.0: lane-views-2.0
+	$(SIGNOFF) run signoff/dfe_lane_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-top-2.0: top-gds-2.0 lane-views-2.0
+	$(SIGNOFF) run signoff/panaca_dfe_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
