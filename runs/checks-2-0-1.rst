@@ -5,11 +5,14 @@ The project checks of release 2.0 (``make check-2.0-layouts``, 32 steps in
 eco/r2_0/checks/checks.mk) were built and tried before the final 2.0 top
 existed. The runs below are trials on the layouts that stood: the 1.2
 layouts, the closed 2.0 lane of run lane-2-0-close-1 with the 1.2 top, and
-that lane with a 2.0 top still in work. None of them is the 2.0 result,
-which needs the final 2.0 top and its sign-off run. The trial on the 1.2
+that lane with a 2.0 top still in work. Once the top was final (run
+top-2-0-close-3, DEF sha256 da2bdf54b406) we ran the flat timing checks on
+it. The whole set on the final layouts is the release run's, with the
+top's own sign-off run for the endpoint steps. The trial on the 1.2
 layouts ran at commit e7b7fdf with the lane constraints of e3fd6d5 in the
-2.0 copy, the other two at commit dacf487, and the phase steps of the last
-again with the patch of commit 21a7902.
+2.0 copy, the mixed run and the top in work at commit dacf487 (the phase
+steps of the latter again with the patch of commit 21a7902), and the
+close-3 checks at commit 7a8865f.
 
 Each record under ``R20_CHECKS/records`` opens with the checksum of every
 database, view and constraint file that its check read.
@@ -20,6 +23,7 @@ run          lane database                             top database
 on 1.2       build/r1_2/dfe_lane/pnr (e5a1311fc9f5)    build/r1_2/panaca_dfe/pnr (7ebef015e524)
 mixed        build/r2_0/dfe_lane/pnr (d43225c5f9c9)    build/r1_2/panaca_dfe/pnr (7ebef015e524)
 top in work  build/r2_0/dfe_lane/pnr (d43225c5f9c9)    a copy of a 2.0 top in work (50dbde23ad85)
+close-3      build/r2_0/dfe_lane/pnr (d43225c5f9c9)    a copy of the close-3 top (9ee42abfc9e9)
 ============ ========================================= =========================================
 
 The commands were these, each with ``R20_CHECKS`` set to a folder of its
@@ -32,6 +36,8 @@ own:
      R20_VIEWS_SDC_NAME=dfe_lane_1_2 R20_CHECKS=build/r2_0/checks_on_1_2 ...
    make timing-lag-2.0 R20_CHECK_TOP_PNR=build/r1_2/panaca_dfe/pnr R20_CHECKS=build/r2_0/checks_mixed
    make check-2.0-layouts R20_CHECK_TOP_PNR=build/r2_0/trial_top/pnr R20_CHECKS=build/r2_0/checks_trial_top ...
+   make -k timing-lag-2.0 timing-flat-2.0 timing-clocks-2.0 timing-ports-2.0 \
+     R20_CHECK_TOP_PNR=build/r2_0/close3/pnr R20_CHECKS=build/r2_0/checks_close3
 
 Least nb_data arrival
 ---------------------
@@ -75,22 +81,80 @@ u_lane7   94.8         67.5         50.7         102.0      72.8       55.0
 
 - On the 1.2 layouts the method gives the figures of run nb-arrival-1 in
   func (FF 40.7, TT 52.9, SS 72.4 ps, lane 4) to 0.1 ps.
-- In shift it gives the func figures as well, whose least is 1.3 to 2.1 ps
-  below the shift figures of nb-arrival-1 (FF 40.7 against 42.0 ps). That run took every register
-  that scan_clk reaches, and the registers behind the clk_h and clk_q pins
-  arrive earlier on the whole, because the lane's divided-clock trees are
-  shorter. Its shift figures are therefore slightly optimistic, not on the
-  safe side as its record says.
+- In shift it gives the func figures as well, whose least is 1.3 to 2.1
+  ps below the shift figures of nb-arrival-1 (FF 40.7 against 42.0 ps).
+  That run took every register that scan_clk reaches, and the registers
+  behind the clk_h and clk_q pins arrive earlier on the whole, because the
+  lane's divided-clock trees are shorter. Its shift figures are therefore
+  slightly optimistic.
 - The 2.0 lane's clk_smp tree is shorter, so with the 1.2 top every figure
   rises by 4 to 17 ps. Lane 4 keeps 24.7 ps above the FF -min.
 - With the 2.0 top in work the least figure is FF 41.3, TT 54.9 and SS
   75.5 ps, again lane 4. The lane is the same as in the mixed run, so that
   top brings nb_data to lane 4 3.4 ps earlier at FF than the 1.2 top.
 
+On the final top
+----------------
+
+All 60 lag and nb items pass on close-3, and so do flat timing,
+the clock report and the port paths in every corner and mode. Func and
+shift give the same nb figures.
+
+========= ===== ===== =====
+lane      SS    TT    FF
+========= ===== ===== =====
+u_lane0   106.6 73.9  54.5
+u_lane1   147.4 106.3 81.5
+u_lane2   143.0 103.0 79.0
+u_lane3   97.9  68.6  51.1
+u_lane4   76.1  55.0  41.4
+u_lane5   157.8 111.5 83.5
+u_lane6   147.2 105.0 78.9
+u_lane7   85.9  61.1  46.0
+-min      40    28    20
+========= ===== ===== =====
+
+The least figure is lane 4's, at nb_data[3], 21.4 ps above the FF -min.
+From the midway mean it would read 22.5 ps at FF and 42.3 ps at SS.
+
+Lag of the divided clocks at the lane pins, early to late over the eight
+lanes, against the window of the lane constraints (ps):
+
+====== ===== =========== ============= =========== =============
+corner mode  clk_h       window        clk_q       window
+====== ===== =========== ============= =========== =============
+SS     func  17.9-105.8  9.7-121.7     24.8-113.7  10.7-122.7
+SS     shift 6.1-107.4   -13.9-126.1   13.0-115.2  -12.8-127.2
+TT     func  12.9-79.3   3.7-91.7      18.2-84.9   3.7-91.7
+TT     shift 6.5-81.2    -10.9-95.1    11.8-86.7   -10.8-95.2
+FF     func  10.4-64.3   0.0-74.0      14.7-68.7   -0.5-73.5
+FF     shift 7.6-66.2    -9.2-76.8     11.9-70.6   -9.6-76.4
+====== ===== =========== ============= =========== =============
+
+The closest edge is clk_q at FF func, 4.8 ps inside the window's late end
+(68.7 against 73.5 ps), then 5.8 ps at FF shift and 6.8 ps at TT func.
+
+Other flat figures of close-3, beside those of the top in work (ps, SS
+func unless named). Setup reads 0.0 on the lockup latch that borrows.
+
+=========================================== ================== ==================
+figure                                      top in work        close-3
+=========================================== ================== ==================
+setup, SS                                   0.0                0.0
+hold, SS and FF                             +34.0, +11.1       +34.0, +11.1
+skew of clk_smp, clk_h, clk_q               22.9, 31.8, 47.9   22.9, 54.8, 48.1
+insertion at lane flops, same order         492.5, 511.7,      502.6, 504.9,
+                                            518.2              512.2
+largest crossing difference                 66.7               51.6
+ADC capture and output setup                +103.6, +66.9      +102.2, +67.6
+ADC capture hold, FF                        \-                 +22.8
+=========================================== ================== ==================
+
 Divided clocks at the lane pins
 -------------------------------
 
-The lag part of the check is unchanged. With the 2.0 top in work it fails:
+The lag part of the check is unchanged. With the 2.0 top in work, before
+close-3, it failed:
 
 .. code-block:: text
 
@@ -100,9 +164,9 @@ The lag part of the check is unchanged. With the 2.0 top in work it fails:
 
 clk_q reaches the lane pins up to 6 ps later than the lane's pin_lag and
 lag_range allow, which the lane constraints took from the 1.x layouts.
-clk_h passes with 0.5 ps to spare at SS (121.2 against 121.7 ps). Either
-the final top's clk_q trunk lands inside the range, or the lane
-constraints take the 2.0 top's figures and the lane is timed again.
+clk_h passed with 0.5 ps to spare at SS (121.2 against 121.7 ps). The
+lane stayed as it was, and the close-3 top brought both clocks inside the
+window, as the tables above give.
 
 Trials of the whole set
 -----------------------
@@ -141,24 +205,23 @@ gives the log counter a synchronous reset (``u_log.count[0]$_SDFFE_PP0P_``)
 and the phase bench named the 1.x flop. The 30-checks patch now names the
 2.0 flop, and both steps passed on that top.
 
-Figures of the top in work, for orientation only (SS func, flat): setup
-0.0 ps on the borrowing lockup latch, hold +34.0 ps (FF +11.1 ps), clk_smp
-skew 22.9 ps, insertion 492.5, 511.7 and 518.2 ps for clk_smp, clk_h and
-clk_q, largest crossing difference 66.7 ps (clk_smp to clk_q), ADC capture
-+103.6 ps and output +66.9 ps.
-
 What the set does not cover
 ---------------------------
 
 - timing-endpoints-2.0 and its failing case time the top from the
   database and Liberty list of its 2.0 sign-off run
-  (build/signoff/panaca_dfe_2_0), which no run has made yet. They fail
-  until then.
+  (build/signoff/panaca_dfe_2_0), which none of these runs had. They
+  fail without it.
 - The top's hand-off views read its final database, ``5_final.spef``,
   ``5_final.def`` and ``5_final.gds`` under build/r2_0/panaca_dfe/pnr.
-- No ratio report of release 2.0 is committed, since no final 2.0 top
-  exists. ``make ratio-report-doc-2.0`` writes doc/ratio_report_2_0.rst
-  from the release run's layouts.
+- No ratio report of release 2.0 is committed here. ``make
+  ratio-report-doc-2.0`` writes doc/ratio_report_2_0.rst from the release
+  run's layouts, and that run names itself in it through R20_RUN.
+- On close-3 we ran only the four flat timing steps. Phase, four-state,
+  scan, hand-off, the LMS loop and the failing cases ran on the top in
+  work. The close-3 netlist has the same names for the divider and reset
+  registers that the benches reach, which we checked, and the lane is the
+  same.
 - The timed phase runs start from random states only and do not simulate
   scan mode, as in 1.2. The failing case of the estimator gate still delays
   the gate by 1.000 ns, which is 1.1 clk_smp cycles at 0.908 ns. It fails
