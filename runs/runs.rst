@@ -120,6 +120,19 @@ nb-arrival-1       flat       5_final   \-      \-      \-      \-        \-    
                                                                                         arrival 40.7 ps at FF
 lane-2-0-close-1   dfe_lane   sign-off  +1.4    0       +5.8    0         0     2,552   SIGNOFF PASS with --record,
                                                                                         nb_data -min 40/28/20 ps
+top-2-0-close-1    panaca_dfe sign-off  0.0     0       +34.4   0         0     2,669   trial lane views, SLVT 18.0%
+                                                                                        by name; clk_h port skew
+top-2-0-close-2    panaca_dfe sign-off  0.0     0       +37.1   0         0     2,667   closed lane views; fails clk_h
+                                                                                        port skew, levels, record
+top-2-0-close-3    panaca_dfe sign-off  0.0     0       +37.3   0         0     2,680   final 2.0 top, lag trimmed;
+                                                                                        29 passed, levels and record
+checks-2-0-1       flat       checks    -0.0    0       +11.1   \-        \-    \-      2.0 check set: close-3
+                                                                                        flat, lag, nb pass (nb FF
+                                                                                        41.4, lane 4); trials 26
+                                                                                        of 32 on 1.2, 29 of 32
+                                                                                        on a top in work
+checks-2-0-2       flat       checks    0.0     0       +11.1   \-        \-    \-      every 2.0 check on the
+                                                                                        final layouts: 32 of 32
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
