@@ -522,8 +522,10 @@ periods.
        sizing, placement and restructuring within the cycle, and pipelining
        is open only outside the loop.
      - The trial fix plan (the specification, section Release 2.0)
-       adds no stage in the loop. The loop assertion and the bench's loop
-       figure on the 2.0 layouts come with the 2.0 sign-off. Open.
+       adds no stage in the loop, and release 2.0 has no RTL patch. On the
+       2.0 layouts every bench run counts 22 or 23 cycles (run
+       checks-2-0-2, lms-loop-2.0), and both sign-offs pass the bench.
+       Closed.
    * - K3
      - Pairs two clk_smp periods apart lose 178.5 ps. In the 1.2 ratio
        report at SS, clk_q to clk_h into u_lms.acc had +156.5 to +168.0 ps
@@ -538,8 +540,10 @@ periods.
      - Runs lane-2-0-groute-1 and top-2-0-route-1 report every
        ordered pair at SS and FF: into u_lms.acc +104.1 ps from clk_q and
        +137.4 ps from clk_h at lane level, the COEF write +936.7 ps (SS)
-       and +29.4 ps (FF). Flat timing and the 2.0 ratio report come with
-       the 2.0 layouts. Open.
+       and +29.4 ps (FF). On the 2.0 layouts, timed flat, clk_q to clk_h
+       into u_lms.acc keeps +142.0 to +154.8 ps at SS in every lane, and
+       the 2.0 ratio report has no negative entry (run checks-2-0-2).
+       Closed.
    * - K4
      - At 0.908 ns the output path has 908 - 500 - 27.2 = 380.8 ps inside
        the top, against 470 ps at 1.0 GHz. Its worst path in top-place-3
@@ -551,8 +555,10 @@ periods.
        equivalence proof showing the copies equal.
      - Run top-2-0-route-1: the output path uses 326.4 of its 380.8 ps
        (+54.3 ps at out_data[26]) and the ADC capture 413.5 of 430.8 ps
-       (+17.3 ps), with the 1.2 lane views. Sign-off of the 2.0 top takes
-       over. Open.
+       (+17.3 ps), with the 1.2 lane views. On the final top, sign-off's
+       own report gives the output path +109.6 ps and the ADC capture
+       +102.7 ps (run top-2-0-close-3), and flat timing +67.6 and
+       +102.2 ps (run checks-2-0-2). No output copy was needed. Closed.
    * - K5
      - The lane read 0.42% of its 0.5% IR share at 9.41 mW in release 1.2,
        and the clock ratio alone takes it to about 0.46% before any SLVT or
@@ -562,11 +568,11 @@ periods.
        the top (1.13% read in 1.2). The requirement is unchanged.
      - Scratch sign-off runs on the routed trials (estimates on the
        SRAMs' typical views): lane 0.385% at 10.29 mW, top 0.95% at
-       105.06 mW, 1.34% together. The ir check of both 2.0 configurations
-       takes over. Open.
+       105.06 mW, 1.34% together. The 2.0 sign-offs read 0.387% in the
+       lane (run lane-2-0-close-1) and 0.75% at the top with each lane at
+       its own 10.31 mW (run top-2-0-close-3), 1.14% together. Closed.
 
-K1 is closed. K2 to K5 are measured by the placed trials and close with
-the 2.0 sign-off. The lane trial also showed a hold miss that no row
+All five rows are closed. The lane trial also showed a hold miss that no row
 names: nb_data into the estimator capture at FF (-16.4 ps in a scratch
 sign-off of the routed trial lane), which the review of the fix plan
 below takes up as L1.
@@ -601,9 +607,12 @@ L1 to L4 are its findings.
        less. nb_data stays out of the top's Vt swap.
      - Run nb-arrival-1 measured the figure on the 1.2 layouts (least
        40.7 ps at FF, 52.9 at TT, 72.4 at SS, all in lane 4). Both lane
-       constraints now take 20, 28 and 40 ps. The 2.0 lag check and flat
-       hold on every lane's u_lms.cap_* endpoints come with the 2.0
-       layouts. Open.
+       constraints now take 20, 28 and 40 ps. On the 2.0 layouts the lag
+       check reads at least 41.4 ps at FF, 55.0 at TT and 76.1 at SS
+       (lane 4, both modes), its failing case fails on its one line, and
+       flat hold is at least +11.1 ps at FF and +34.0 ps at SS in both
+       modes over every endpoint, the u_lms.cap_* registers included (run
+       checks-2-0-2). Closed.
    * - L2
      - Setup repair with a 30 ps margin reaches only the ADC capture, so
        the exchange hop, nb_data and the divider fanout would keep LVT.
@@ -611,7 +620,11 @@ L1 to L4 are its findings.
      - The top swaps named cells (the exchange repeater chains and the
        divider fanout) in a scripted step with its reason, and reports the
        SLVT share per class. nb_data stays out.
-     - The top's closure records. Open.
+     - A scripted step gives SLVT to the exchange chains (3,177 of 3,177
+       cells) and the divider fanout (56 of 62), and none of the 1,579
+       nb_data and nb_valid cells is SLVT, which ``make top-vt-check-2.0``
+       checks with its failing case. The top holds 18.0% SLVT (runs
+       top-2-0-close-1 to top-2-0-close-3). Closed.
    * - L3
      - A Vt swap that gains 15 ps at SS removes about 6 ps of FF delay
        from the same path, so its net gain for the nb_data hold window at
@@ -620,7 +633,8 @@ L1 to L4 are its findings.
      - No Vt credit is counted for the window. The least-arrival budget of
        L1 covers the whole miss and the 4 to 6 ps by which hold inside a
        block reads worse in flat timing.
-     - As L1. Open.
+     - As L1: the lane counts no Vt credit, and keeps FF hold +5.8 ps
+       alone and +11.1 ps or more flat. Closed.
    * - L4
      - The 1.2 ratio report has lane 7 at +156.5 ps into u_lms.acc, so the
        range scaled to 0.908 ns is -22.0 to -10.5 ps, not the one quoted.

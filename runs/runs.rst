@@ -125,7 +125,7 @@ top-2-0-close-1    panaca_dfe sign-off  0.0     0       +34.4   0         0     
 top-2-0-close-2    panaca_dfe sign-off  0.0     0       +37.1   0         0     2,667   closed lane views; fails clk_h
                                                                                         port skew, levels, record
 top-2-0-close-3    panaca_dfe sign-off  0.0     0       +37.3   0         0     2,680   final 2.0 top, lag trimmed;
-                                                                                        29 passed, levels and record
+                                                                                        SIGNOFF PASS with --record
 checks-2-0-1       flat       checks    -0.0    0       +11.1   \-        \-    \-      2.0 check set: close-3
                                                                                         flat, lag, nb pass (nb FF
                                                                                         41.4, lane 4); trials 26

@@ -101,3 +101,18 @@ panaca_dfe_1_2,setup_slack_ns,0
 panaca_dfe_1_2,synth_cells,7575
 panaca_dfe_1_2,timed_endpoints,14472
 panaca_dfe_1_2,wire_length_um,338591
+panaca_dfe_2_0,bench_cycles,4811
+panaca_dfe_2_0,bench_throughput_gsps,8.811
+panaca_dfe_2_0,cell_area_um2,2679.82
+panaca_dfe_2_0,core_area_um2,73873.9
+panaca_dfe_2_0,die_area_um2,74463
+panaca_dfe_2_0,excepted_endpoints,342
+panaca_dfe_2_0,exceptions,10
+panaca_dfe_2_0,hold_slack_ns,0.012163
+panaca_dfe_2_0,max_delays_ns,2
+panaca_dfe_2_0,period_ns,0.908
+panaca_dfe_2_0,power_mw,104.553
+panaca_dfe_2_0,setup_slack_ns,0
+panaca_dfe_2_0,synth_cells,7591
+panaca_dfe_2_0,timed_endpoints,14476
+panaca_dfe_2_0,wire_length_um,340552

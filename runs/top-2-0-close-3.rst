@@ -286,3 +286,20 @@ Not checked
 - The ECO stage found nothing to repair in runs 1 to 3, so its repair and
   incremental routing have not run on this design.
 - The drc deck judged 151 of the 754 windows that sign-off drew.
+
+Record run
+----------
+
+The top was built again from the committed files in another build
+(``make top-gds-2.0``, 1 minute 46 seconds), which gave the same final DEF
+(da2bdf54), next to the lane of run lane-2-0-close-1 and its own --record
+sign-off. ``signoff run signoff/panaca_dfe_2_0.toml --record -j 8`` then
+wrote the top's row of runs/signoff.csv and passed, levels included:
+
+.. code-block:: text
+
+   PASS  levels: build/signoff/dfe_lane_2_0.record1/report.json says PASS
+   ir: 0.42914 % (at most 2.2) on VDD, 0.74971 % (at most 2.2) on VSS
+   figures: synth_cells=7591 die_area_um2=74463 cell_area_um2=2679.8 power_mw=104.55 period_ns=0.908
+   setup_slack_ns=0 hold_slack_ns=0.012163 timed_endpoints=14476 exceptions=10 excepted_endpoints=342
+   SIGNOFF PASS panaca_dfe_2_0: 30 passed; not applicable: antenna, rebuilt, faults, record
