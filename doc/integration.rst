@@ -471,3 +471,51 @@ Open items
   mirrored copy.
 - The top's LEF and Liberty have not been read by an SoC flow, only
   compared with the top's own layout and flat timing (run handoff-1).
+
+Release 2.0
+-----------
+
+Release 2.0 is a second speed grade of release 1.2 for ADCs that sample
+at 1.1 GS/s per sub-ADC. Function, register map, ports, the macro's
+outline, its pins and their order are those of 1.2, so the SoC floorplan
+and the firmware take it unchanged. Both levels are laid out afresh, so
+every mask, view and netlist of the macro is new. The hand-off views come
+from ``make handoff-2.0`` in ``build/handoff/r2_0/`` (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and the constraints of both modes, for the
+top and the lane).
+
+================ ========== ===================== ====================================
+clock            period     uncertainty setup,    change against 1.2
+                            hold
+================ ========== ===================== ====================================
+clk_smp          0.908 ns   27.24 ps, 10 ps       1.000 ns in 1.2
+clk_h, clk_q     1.816,     54.48, 108.96 ps,     made inside, as in 1.2
+                 3.632 ns   10 ps
+clk_cfg          5.000 ns   150 ps, 10 ps         unchanged
+scan_clk         10.00 ns   300 ps, 10 ps         unchanged
+================ ========== ===================== ====================================
+
+The port budgets outside the macro are those of 1.2 in picoseconds (ADC
+input 450 ps, channelizer output 500 ps, register port 2.5 ns), so they
+take a larger share of the shorter cycle. Flat timing of the 2.0 layouts
+at SS in func (run checks-2-0-2) gives:
+
+=========================================== ============ ============
+figure                                      SS           FF
+=========================================== ============ ============
+ADC capture slack inside the macro          +102.2 ps    \-
+ADC capture hold                            \-           +22.8 ps
+output path slack inside the macro          +67.6 ps     \-
+insertion at lane flops, clk_smp            502.6 ps     299.5 ps
+insertion at lane flops, clk_h, clk_q       504.9,       297.4,
+                                            512.2 ps     305.0 ps
+skew, worst domain                          54.8 ps      30.5 ps
+                                            (clk_h)      (clk_h)
+=========================================== ============ ============
+
+The macro draws 104.55 mW at TT on the workload, with each lane at
+10.31 mW, against about 96 mW in 1.2, and the top holds 18.0% SLVT cells
+(none in 1.2), so its leakage at SS rises with them. The static IR drop
+is 0.75% at the top and 0.387% in a lane, with the supplies ideal at the
+top's M6 pins, and the SoC's own grid comes on top. Power and IR rest on
+the SRAMs' typical-only views and are estimates, as in 1.2.

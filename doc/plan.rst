@@ -1178,3 +1178,48 @@ No capture or output pipelining is planned, because it would add a cycle
 and change the model. The SRAM (+209.4 ps), logic depth (+246.1 ps), clock
 gate (+150.8 ps) and register bus (+681.9 ps) classes at the top need no
 action.
+
+Closure
+~~~~~~~
+
+Both levels closed without an RTL patch, so eco/r2_0/rtl holds none and
+the LMS loop counts 22 or 23 cycles, as in 1.2. What the fix plan
+expected and what the closure took differ as follows.
+
+- nb_data hold. The lane's constraints take the least nb_data arrival of
+  the section Budgets of 2.0 (run nb-arrival-1), and the lane alone keeps
+  FF hold +5.8 ps with setup +1.4 ps on the same capture (run
+  lane-2-0-close-1). The lag check reads at least 41.4 ps at FF on the
+  2.0 layouts. Vt and size of the lane's port buffers were not needed.
+- Lane Vt, fanout, wire and restructuring. None was needed. The lane flow
+  of the trial met every class with the new constraints, at 13.7% SLVT.
+- Top Vt. A scripted step after setup repair gives SLVT by name to every
+  logic cell between the exchange registers and the lanes' xi_data pins
+  and to the divider count's repeaters and decode, and sets any SLVT cell
+  on an nb_data or nb_valid path back to LVT. Slew repair on global
+  routes adds about 1,000 repeaters to the exchange chains, so the step
+  runs again after it, and the top holds 18.0% SLVT (13.8 points of it on
+  the exchange), far above the 2 to 4 points estimated.
+- Divided-clock lag. The 2.0 top first brought clk_q to the lane pins up
+  to 6 ps later than the lane's constraints allow. The clk_smp trunk
+  buffer ahead of the lanes is now sized so that the mean lag of clk_h and
+  clk_q comes nearest the lane's figure, and the least margin to the
+  lane's window is 4.8 ps (FF, func, clk_q).
+- Output and ADC capture. Sign-off's own reports give +109.6 ps and
+  +102.7 ps (run top-2-0-close-3), so the output-stage copy, the exchange
+  copies and the correlation phase register were not written.
+
+============================== ============ ============ ================
+figure                         lane         top          flat
+============================== ============ ============ ================
+setup SS                       +1.4 ps      0.0 ps       0.0 ps
+hold FF, both modes            +5.8 ps      +12.2 ps     +11.1 ps
+SLVT share                     13.7%        18.0%        \-
+power (TT, workload)           10.31 mW     104.55 mW    \-
+static IR drop                 0.387%       0.75%        1.14% together
+============================== ============ ============ ================
+
+The top's setup of 0.0 ps is a lockup latch that borrows, as in 1.x. The
+figures are those of runs lane-2-0-close-1, top-2-0-close-3 and
+checks-2-0-2. Power and IR rest on the SRAMs' typical-only views and the
+stated macro powers, and are estimates.
