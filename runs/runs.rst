@@ -133,6 +133,9 @@ checks-2-0-1       flat       checks    -0.0    0       +11.1   \-        \-    
                                                                                         on a top in work
 checks-2-0-2       flat       checks    0.0     0       +11.1   \-        \-    \-      every 2.0 check on the
                                                                                         final layouts: 32 of 32
+release-8          both       sign-off  +1.4    0       +5.8    0         0     2,552   release 2.0, commit 55955ff,
+                                                                                        --release: SIGNOFF PASS at
+                                                                                        both levels, 39 steps passed
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
