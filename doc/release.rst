@@ -5,6 +5,120 @@ Releases are named by commit. A release is rebuilt by checking out its
 commit (``git checkout COMMIT``) in a fresh clone, linking ``build/`` to an
 empty folder and running ``make signoff SIGNOFF_FLAGS=--release``.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1 GHz speed grade of release 1.2: clk_smp at
+0.908 ns, clk_h at 1.816 ns and clk_q at 3.632 ns (specification, Release
+2.0). Function, register map, ports, the lane's outline and the top's
+outline, pins and pin order are those of 1.2. Both levels are synthesized
+and laid out afresh in ``build/r2_0`` from the 1.2 tree and the patches of
+``eco/r2_0``, with their own stage scripts (``flow/lane_2_0``,
+``flow/top_2_0``) and sign-off configurations (``dfe_lane_2_0``,
+``panaca_dfe_2_0``). Release 1.2 stays the 1.0 GHz grade and is rebuilt
+byte for byte by the 2.0 release run. Its own sign-off stays available as
+``make signoff-1.2``. Release 2.0 is commit 55955ff (``git checkout
+55955ff``), judged by run release-8.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: nothing. No timing patch was needed, so the LMS loop keeps 22
+  cycles, 23 in lanes 0 and 7.
+- Bench and model (patch, locked): every run takes its schedules, bounds
+  and watchdog from the clock periods, and every clk_smp and clk_cfg edge
+  is checked against the scoreboard's time.
+- Constraints (patches): the 2.0 clocks and uncertainties, the absolute
+  port budgets of 1.2, and a least arrival of nb_data and nb_valid at the
+  lane pins of 40, 28 and 20 ps at SS, TT and FF (run nb-arrival-1).
+- Lane layout: the 1.2 floorplan and the 1.x flow at the 2.0 clocks, with
+  13.7% SLVT.
+- Top layout: SLVT by name on the exchange chains and the divider fanout
+  (18.0% of the top's cells), nb_data paths held at LVT and checked, and
+  the clk_smp trunk ahead of the lanes sized so that the divided clocks
+  reach the lane pins inside the lane's lag window.
+- Project checks: the 2.0 set of ``eco/r2_0/checks`` (32 steps), with the
+  nb_data least arrival in the lag check and a check of the port paths.
+- The release record gains the 1.2 lane and top DEF checksums
+  (``eco/release_1_2.sha256``).
+
+Verdicts
+~~~~~~~~
+
+================ =======================================================
+item             result
+================ =======================================================
+dfe_lane_2_0     SIGNOFF PASS with --release, 29 checks (release-8)
+panaca_dfe_2_0   SIGNOFF PASS with --release, 30 checks (release-8)
+project checks   every check and failing case on the 2.0 layouts passes,
+                 32 steps, and the top's Vt check with its case
+1.0, 1.1 and 1.2 the 1.0 DEFs, the 1.1 lane DEF and LEF and the 1.2 DEFs
+layouts          rebuilt byte for byte (release-8)
+lock             ``signoff lock`` passes in the project's folder; it reads
+                 N/A in the release run's clone outside it
+pending list     empty
+================ =======================================================
+
+Figures
+~~~~~~~
+
+=================================== ================ ================
+figure                              release 1.2      release 2.0
+=================================== ================ ================
+clk_smp period                      1.000 ns         0.908 ns
+lane setup, SS                      +21.9 ps         +1.4 ps
+lane hold, FF                       +10.2 ps         +5.8 ps
+top setup at flops and SRAMs, SS    +71.9 ps         +102.7 ps
+top hold, FF                        +10.3 ps         +12.2 ps
+flat hold, FF and SS                +10.6, +33.5 ps  +11.1, +34.0 ps
+ADC capture, output (flat, SS)      \-               +102.2, +67.6 ps
+skew clk_smp, SS                    38.4 ps          22.9 ps
+insertion clk_smp, clk_h, clk_q, SS 524.3, 500.1,    502.6, 504.9,
+                                    523.6 ps         512.2 ps
+SLVT share, lane and top            11.3%, 0.0%      13.7%, 18.0%
+lane power                          9.41 mW          10.31 mW
+top power, lanes included           95.7 mW          104.55 mW
+static IR drop, lane and top        0.42%, 1.13%     0.387%, 0.75%
+throughput                          8.000 GS/s       8.811 GS/s
+lane mutants, all                   29/30            29/30
+=================================== ================ ================
+
+The 2.0 figures are those of runs lane-2-0-close-1, top-2-0-close-3 and
+checks-2-0-2. The IR limits of 2.0 are 0.8% in the lane and 2.2% at the
+top, the 3% of the requirements shared anew.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.2 stand. Added in 2.0:
+
+- The lane keeps +1.4 ps of setup and +5.8 ps of FF hold alone, both on
+  the estimator capture, because hold repair fills the nb_data window.
+- The divided clocks reach the lane pins 4.8 ps inside the lane's lag
+  window at worst (FF, func, clk_q), under the 5 ps aimed at. A top that
+  moves its clock trunks must pass the lag check again.
+- The least nb_data arrival budget was taken from the 1.2 layouts less
+  an estimate for 2.0. The 2.0 layouts give 41.4 ps at FF against the
+  20 ps budget, and the lag check holds every later layout to it. The
+  check counts from the lane registers' mean early arrival. Counted from
+  the midway mean it would read about 20 ps less.
+- The top's own least nb_data report, which takes the lane's clock tree
+  from its view, reads 32.2 ps at FF where flat timing reads 41.4 ps.
+- The top's routed ECO stage has not had anything to repair, so its
+  repair and re-route steps have never run.
+- The LMS loop check judges each run's worst lane against 24 cycles. It
+  does not show that every lane counts what it counted in 1.2, because the
+  locked bench prints only the worst lane.
+- The top's exchange swap takes 13.8 points of SLVT, and the top's
+  leakage rises with it.
+- The 1.2 checks that compared the scan chains and the top's layout with
+  the previous release have no 2.0 counterpart, because both levels are
+  rebuilt and their chains stitched anew.
+- The phase bench names the netlists' flops as synthesis writes them, so a
+  synthesis that renames one makes the check fail until the bench follows.
+- Power and IR rest on the SRAMs' typical-only views and stated macro
+  powers.
+
 Release 1.2
 -----------
 
