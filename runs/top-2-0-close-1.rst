@@ -102,7 +102,7 @@ Sign-off
 
 ``signoff run signoff/panaca_dfe_2_0.toml -j 4 -D layouts=build/snap/close1
 --only`` with every check but drc, on a copy of the final files, out to
-``build/signoff/panaca_dfe_2_0.top21-close1``. It was stopped after 52
+``build/signoff/panaca_dfe_2_0.close1``. It was stopped after 52
 minutes, once the second set of lane views had replaced these, to keep to
 two jobs. Every check that finished passed but one:
 

@@ -42,7 +42,7 @@ Sign-off
 
 ``signoff run signoff/panaca_dfe_2_0.toml -j 4 -D layouts=build/snap/close2
 --only`` with every check but drc, on a copy of the final files, out to
-``build/signoff/panaca_dfe_2_0.top21-close2``. Each lane counted at
+``build/signoff/panaca_dfe_2_0.close2``. Each lane counted at
 10.29 mW here (the lane trial's figure).
 
 .. code-block:: text

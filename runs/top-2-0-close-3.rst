@@ -74,8 +74,8 @@ FF     shift clk_q   -9.6 to 76.4    15.6 to 74.1    12.0 to 70.6   2.3     5.8
 
 Every item is inside its window now, with 5 ps to spare but for clk_q at
 FF in func (4.7 ps by this report). The checks' lag check
-(timing-lag-2.0), run on this layout by the lead, passes every lag and nb
-line with at least 8 ps inside the windows, by its own flat sessions. The
+(timing-lag-2.0), run on this layout, passes every lag and nb line by its
+own flat sessions, with 4.8 ps to spare at worst (FF, func, clk_q). The
 lanes differ by up to 10 ps on one clock (lane 1 early on clk_h, lanes 2
 and 6 late), which takes that much of each window. Routed, the shift lag
 reads about 5 ps under func at SS, where the tree stage's estimate had
@@ -217,7 +217,7 @@ The whole sign-off, drc included, at commit 5863fda:
 
 .. code-block:: text
 
-   signoff run signoff/panaca_dfe_2_0.toml -j 4 -D layouts=build/snap/close3 --out build/signoff/panaca_dfe_2_0.top21
+   signoff run signoff/panaca_dfe_2_0.toml -j 4 -D layouts=build/snap/close3 --out build/signoff/panaca_dfe_2_0.close3
 
 ``build/snap/close3`` holds copies of the final top files (5_final.def,
 .gds, .odb, synthesized netlist) and of the lane views that
