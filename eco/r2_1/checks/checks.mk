@@ -330,7 +330,7 @@ handoff-check-bad-2.1: src-2.0
 	       'adc_data[30]' 0.064 \
 	  && $(call r20_expect_fail,handoff-check-bad-2.1,$(R21_TOP_LEF_CASE:.lef=.log), \
 	       ^FAIL pin adc_data\[30\]: shapes differ,python3 $(R20_SRC)/scripts/handoff/check_abstract.py \
-	       $(R21_TOP_LEF_CASE) $(R21_TOP_DEF)))
+	       $(R21_TOP_LEF_CASE) $(R21_TOP_DEF),^FAIL .*: [0-9]+ pins against))
 
 # ALL 2.1 CHECKS
 # Each check and failing case in turn, then the count. The release run
