@@ -245,16 +245,21 @@ floorplan-2.1:
 	$(call r21_check,$@,$(R21_FLOORPLAN_READS),$(R21_FLOORPLAN_CHECK) --def $(R21_TOP_DEF))
 
 # Each case is a copy of the 2.1 DEF with one fault, and the check must fail
-# on it with the line of that fault.
+# on it with the line of that fault. The last case is the lane's abstract
+# with one M6 band narrowed, which must fail the share over every lane.
 R21_FLOORPLAN_CASES := \
   adc_moved:'^FAIL ADC pin offsets: .*adc_data\[30\]' \
   output_moved:'^FAIL output pin offsets: .*out_data\[60\]' \
   west_swapped:'^FAIL west pin order: .*cfg_addr\[(3|4)\]' \
   side_changed:'^FAIL pin sides: cfg_ack south' \
+  pin_dropped:'^FAIL pin set: .*missing.*scan_out\[15\]' \
+  pin_on_m8:'^FAIL signal pin layers: .*adc_data\[30\] on M8' \
   lanes_apart:'^FAIL channel u_lane2 to u_lane3: ' \
   pitch_changed:'^FAIL column pitch u_lane1 to u_lane2: ' \
+  lane_flipped:'^FAIL orientation u_lane5: N' \
   m6_crossing:'^FAIL M6 bands over u_lane2: ' \
   m8_signal:'^FAIL signal routing layers: M8' \
+  power_use:'^FAIL M8 and M9 for power only: not power: VSS' \
   die_grown:'^FAIL die area: '
 
 floorplan-bad-2.1:
@@ -272,6 +277,11 @@ floorplan-bad-2.1:
 	      grep -E "$$pattern" $(R21_CHECKS)/floorplan/$$case.log; echo "floorplan case $$case failed on its fault"; \
 	    fi; \
 	  done; \
+	  python3 $(R21_SCRIPTS)/floorplan_case.py $(R21_CHECK_LANE_PNR)/$(R21_CHECK_LANE_VIEW).lef \
+	    $(R21_CHECKS)/floorplan/band_narrowed.lef band_narrowed || exit 1; \
+	  $(call r20_expect_fail,floorplan-bad-2.1,$(R21_CHECKS)/floorplan/band_narrowed.log,^FAIL M6 share over u_lane0: , \
+	    $(R21_FLOORPLAN_CHECK) --def $(R21_TOP_DEF) --lane-lef $(R21_CHECKS)/floorplan/band_narrowed.lef, \
+	    ^FAIL M6 (share over u_lane[1-7]|bands over u_lane[0-7]): ) || failed=1; \
 	  exit $$failed)
 
 # LMS LOOP

@@ -89,8 +89,9 @@ def read_lane_lef(path, macro):
 
 # DEF
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, wires=True):
         self.path = path
+        self.wires = wires
         self.die = None
         self.units = 1000.0
         self.components = {}
@@ -122,6 +123,8 @@ class Def:
             if words[0] in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS") and len(words) == 3:
                 section = words[0]
                 continue
+            if words[0] in ("SPECIALNETS", "NETS") and not self.wires:
+                break
             if words[0] == "END" and len(words) == 2 and words[1] == section:
                 section = None
                 continue
@@ -415,7 +418,7 @@ def main():
     widths, via_layers = read_lef_layers(arguments.tech_lef)
     size, blocked = read_lane_lef(arguments.lane_lef, arguments.lane_macro)
     design = Def(arguments.design)
-    reference = Def(arguments.reference_def)
+    reference = Def(arguments.reference_def, wires=False)
     lanes = lanes_of(design)
     reference_lanes = lanes_of(reference)
     print(f"floorplan of {arguments.design} against {arguments.reference_def}, lane {size[0]} x {size[1]} um")

@@ -2,8 +2,8 @@
 import re
 import sys
 
-CASES = ("adc_moved", "output_moved", "west_swapped", "side_changed", "lanes_apart", "pitch_changed",
-         "m6_crossing", "m8_signal", "die_grown")
+CASES = ("adc_moved", "output_moved", "west_swapped", "side_changed", "pin_dropped", "pin_on_m8", "lanes_apart",
+         "pitch_changed", "lane_flipped", "m6_crossing", "m8_signal", "power_use", "die_grown", "band_narrowed")
 
 
 def pin_place(lines, name):
@@ -30,9 +30,9 @@ def lane_place(lines, lane):
     sys.exit(f"no lane u_lane{lane}")
 
 
-def move_lane(lines, lane, dx):
+def move_lane(lines, lane, dx, dy=0):
     index, x, y = lane_place(lines, lane)
-    lines[index] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x + dx} {y} )", lines[index], count=1)
+    lines[index] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x + dx} {y + dy} )", lines[index], count=1)
 
 
 def add_wire(lines, wire):
@@ -51,6 +51,18 @@ def main():
     if case not in CASES:
         sys.exit(f"unknown case {case}, one of {', '.join(CASES)}")
     lines = open(source).read().split("\n")
+
+    # The lane's abstract with its lowest M6 obstruction raised to 6 um,
+    # which narrows the band above it.
+    if case == "band_narrowed":
+        obstructions = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
+        layer = next(index for index in range(obstructions, len(lines)) if lines[index].split() == ["LAYER", "M6", ";"])
+        band = next(index for index in range(layer, len(lines)) if re.match(r"\s*RECT\s+0 0 ", lines[index]))
+        lines[band] = re.sub(r"RECT\s+0 0 (\S+) \S+ ;", r"RECT  0 0 \1 6 ;", lines[band])
+        open(target, "w").write("\n".join(lines))
+        print(f"floorplan case {case}: {target}")
+        return
+
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(lines[:20])).group(1))
     um = lambda value: int(round(value * units))
 
@@ -68,6 +80,19 @@ def main():
     elif case == "side_changed":
         _, _, y = pin_place(lines, "adc_data[0]")
         set_pin_place(lines, "cfg_ack", um(2.0), y)
+    elif case == "pin_dropped":
+        start = next(index for index, line in enumerate(lines) if line.strip().startswith("- scan_out[15] + NET"))
+        end = next(index for index in range(start, len(lines)) if lines[index].rstrip().endswith(";"))
+        del lines[start:end + 1]
+    elif case == "pin_on_m8":
+        index, _, _ = pin_place(lines, "adc_data[30]")
+        lines[index - 1] = lines[index - 1].replace("LAYER M7", "LAYER M8")
+    elif case == "lane_flipped":
+        index, _, _ = lane_place(lines, 5)
+        lines[index] = lines[index].replace(" ) FS ;", " ) N ;")
+    elif case == "power_use":
+        index = next(index for index, line in enumerate(lines) if line.strip().startswith("- VSS ( PIN VSS )"))
+        lines[index] = lines[index].replace("USE GROUND", "USE SIGNAL")
     elif case == "lanes_apart":
         move_lane(lines, 3, um(2.016))
         move_lane(lines, 4, um(2.016))
