@@ -135,6 +135,35 @@ seconds at three jobs in an earlier call of timing-sessions-2.1, and were
 up to date in this run. From an empty build the set takes about one
 minute more.
 
+Trial on a 2.1 top in work
+--------------------------
+
+The set ran once more, at 8d58fa5, on a copy of a 2.1 top in work (final
+DEF 206807bb412f, die 243.0 x 266.76 um) with the 2.0 lane, with its own
+result folder (``R21_CHECKS=build/r2_1/checks_trial``). No sign-off run of
+that top existed, so both endpoint steps failed on the missing sign-off
+files, as a check that cannot run must. floorplan-bad-2.1 took the new
+cases of 64ed975 halfway through and failed on its M6 share case, which
+shifted lane 1 by half an M6 pitch and still left 538 tracks. That case was
+replaced by the lane's abstract with one band narrowed, and the step then
+passed (``make floorplan-bad-2.1``, all 14 cases). The other 31 steps
+passed in 14 minutes 40 seconds.
+
+============================================= ================================
+figure (2.1 top in work)                      result
+============================================= ================================
+die area                                      64,822.7 um2
+M6 tracks free, south and north lanes         538 and 540 of 1611
+flat hold, FF and SS, both modes              +11.1 and +34.0 ps
+least nb_data arrival, lane 4                 43.0 (FF), 57.3 (TT), 79.3 (SS)
+lane capture hold, nb paths, least            +49.7 ps (FF shift, u_lane4)
+ADC capture, output (SS func)                 +56.9, +30.3 ps
+skew, SS func (clk_smp, clk_h, clk_q)         12.1, 64.4, 20.2 ps
+crossing difference, SS, func and shift       56.0 and 61.2 ps (clk_smp to
+                                              clk_h)
+SLVT share, top                               1.6%
+============================================= ================================
+
 What this does not show
 -----------------------
 
