@@ -229,11 +229,11 @@ signoff-1.2:
 # records, both 2.0 levels are implemented from synthesis and signed off, the
 # top on the 2.0 lane's views, then every project check runs on the 2.0
 # layouts with its failing case.
-SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt signoff-lane-2.0 signoff-top-2.0 \
+SIGNOFF_STEPS_2_0 := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt signoff-lane-2.0 signoff-top-2.0 \
   top-vt-check-2.0 top-vt-check-bad-2.0 \
   $(R20_CHECK_STEPS)
 
-.PHONY: release-1.2-rebuilt signoff-lane-2.0 signoff-top-2.0 signoff
+.PHONY: release-1.2-rebuilt signoff-lane-2.0 signoff-top-2.0 signoff-2.0
 release-1.2-rebuilt: lane-eco-1.2 top-1.2
 	sha256sum -c eco/release_1_2.sha256
 signoff-lane-2.0: lane-views-2.0
@@ -241,8 +241,13 @@ signoff-lane-2.0: lane-views-2.0
 signoff-top-2.0: top-gds-2.0 lane-views-2.0
 	$(SIGNOFF) run signoff/panaca_dfe_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff:
-	@$(call count_steps,$(SIGNOFF_STEPS))
+signoff-2.0:
+	@$(call count_steps,$(SIGNOFF_STEPS_2_0))
+
+# The 2.0 layouts of both levels against the record of release 2.0.
+.PHONY: release-2.0-rebuilt
+release-2.0-rebuilt: lane-views-2.0 top-gds-2.0
+	sha256sum -c eco/release_2_0.sha256
 
 # CI SET
 # The grade in work, release 2.0: function sign-off of both levels, the bench
