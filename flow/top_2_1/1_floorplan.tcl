@@ -1,0 +1,228 @@
+source [file join [file dirname [info script]] libraries.tcl]
+set platform $::env(PLATFORM_DIR)
+set out $::env(TOP_PNR_DIR)
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $::env(LANE_LEF)
+read_verilog $::env(TOP_NETLIST)
+link_design panaca_dfe
+set block [ord::get_db_block]
+
+proc snap_up {microns grid} {
+  set step [ord::microns_to_dbu $grid]
+  set value [ord::microns_to_dbu $microns]
+  return [ord::dbu_to_microns [expr {(($value + $step - 1) / $step) * $step}]]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# DIE FROM THE LANE ABSTRACT
+set lane_master [[ord::get_db] findMaster dfe_lane]
+set lane_w [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_h [ord::dbu_to_microns [$lane_master getHeight]]
+set strip 10.0                ;# rows for port buffers along each die edge
+set channel 10.0
+set spine 60.0                  ;# SRAM height plus room for the buses that cross the center
+set core_margin 0.54
+
+# Lane origins sit on a 0.576 um grid, which every vertical pitch (M3, M5, M7)
+# divides, so lane pins stay on the top's tracks in both orientations.
+set lane_grid 0.576
+set column_x0 [snap_up $strip $lane_grid]
+set column_pitch [snap_up [expr {$lane_w + $channel}] $lane_grid]
+set south_y [snap_up $strip 0.54]
+set north_y [snap_up [expr {$south_y + $lane_h + $spine}] 0.54]
+set die_w [snap_up [expr {$column_x0 + 3 * $column_pitch + $lane_w + $strip}] 0.54]
+set die_h [snap_up [expr {$north_y + $lane_h + $strip}] 0.54]
+set spine_y0 [expr {$south_y + $lane_h}]
+set spine_y1 $north_y
+set channel_w [expr {$column_pitch - $lane_w}]
+if {$channel_w > 12.0} {
+  error "channel of $channel_w um is over the 12 um allowed"
+}
+puts [format "FLOORPLAN: lane %.3f x %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um" \
+  $lane_w $lane_h $channel_w [expr {$spine_y1 - $spine_y0}] $die_w $die_h]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# LANES
+set lanes [instances_of dfe_lane]
+if {[llength $lanes] != 8} {
+  error "expected 8 dfe_lane instances, found [llength $lanes]"
+}
+foreach inst $lanes {
+  if {![regexp {(\d+)$} [$inst getName] -> lane]} {
+    error "lane instance [$inst getName] has no index"
+  }
+  if {$lane < 4} {
+    set column $lane
+    set y $south_y
+    set orient R0
+  } else {
+    set column [expr {7 - $lane}]
+    set y $north_y
+    set orient MX
+  }
+  set x [expr {$column_x0 + $column * $column_pitch}]
+  set column_of($lane) $column
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# PLACEMENT BLOCKAGES
+# No cell of the top goes over a lane, whatever its rows.
+foreach inst $lanes {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# CHANNELS
+# Soft blockages keep the placer's logic out of the channels between lanes,
+# where the center ones would otherwise fill from the spine. Repair and
+# clock buffers may still go there.
+foreach inst $lanes {
+  set box [$inst getBBox]
+  foreach other $lanes {
+    set next [$other getBBox]
+    if {[$next yMin] == [$box yMin] && [$next xMin] > [$box xMax] && [$next xMin] - [$box xMax] < [ord::microns_to_dbu 15]} {
+      set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
+      $blockage setSoft
+    }
+  }
+}
+
+# CORRELATION SRAMS
+# Two on each side of the spine center, pins toward the center, with a gap
+# for each one's adder and hold buffers in front of its pins.
+set rams [instances_of fakeregfile_128x64]
+set ram_master [[ord::get_db] findMaster fakeregfile_128x64]
+set ram_w [ord::dbu_to_microns [$ram_master getWidth]]
+set ram_h [ord::dbu_to_microns [$ram_master getHeight]]
+set center_x [expr {$die_w / 2.0}]
+set center_gap 24.0
+set ram_gap 12.0
+set ram_y [snap_up [expr {($spine_y0 + $spine_y1 - $ram_h) / 2.0}] 0.048]
+if {$ram_y - $spine_y0 < 4.0 || $spine_y1 - $ram_y - $ram_h < 4.0} {
+  error "the spine leaves under 4 um of rows beside the SRAMs"
+}
+set half [expr {[llength $rams] / 2}]
+for {set i 0} {$i < [llength $rams]} {incr i} {
+  set name [[lindex $rams $i] getName]
+  if {$i < $half} {
+    set step [expr {$half - 1 - $i}]
+    set x [expr {$center_x - $center_gap / 2.0 - $ram_w - $step * ($ram_w + $ram_gap)}]
+    set orient MY
+  } else {
+    set step [expr {$i - $half}]
+    set x [expr {$center_x + $center_gap / 2.0 + $step * ($ram_w + $ram_gap)}]
+    set orient R0
+  }
+  set x [snap_up $x 0.432]
+  # On the 0.432 um grid the pins of an unmirrored register file sit right on
+  # an M5 track, beside the ends of its M4 supply pins, and the router
+  # cannot leave them cleanly. A shift of 0.032 um puts them where the
+  # mirrored ones are.
+  if {$orient eq "R0"} {
+    set x [expr {$x + 0.032}]
+  }
+  place_macro -macro_name $name -location [list $x $ram_y] -orientation $orient -exact
+}
+
+# PINS
+proc place_pin_row {pins layer edge from to} {
+  set count [llength $pins]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($to - $from) / double($count)}]
+  set die [[ord::get_db_block] getDieArea]
+  set i 0
+  foreach pin $pins {
+    set along [expr {$from + ($i + 0.5) * $step}]
+    switch $edge {
+      south { set location [list $along 0] }
+      north { set location [list $along [ord::dbu_to_microns [$die yMax]]] }
+      west  { set location [list 0 $along] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    incr i
+  }
+}
+
+proc bus_bits {name from to} {
+  set bits {}
+  for {set b $from} {$b <= $to} {incr b} {
+    lappend bits "$name\[$b\]"
+  }
+  return $bits
+}
+
+# ADC bus under its columns, output bus over them
+for {set column 0} {$column < 4} {incr column} {
+  set x0 [expr {$column_x0 + $column * $column_pitch}]
+  set x1 [expr {$x0 + $lane_w}]
+  set adc {}
+  set result {}
+  foreach lane [list $column [expr {7 - $column}]] {
+    set adc [concat $adc [bus_bits adc_data [expr {24 * $lane}] [expr {24 * $lane + 23}]]]
+    set result [concat $result [bus_bits out_data [expr {28 * $lane}] [expr {28 * $lane + 27}]]]
+  }
+  place_pin_row $adc M7 south $x0 $x1
+  place_pin_row $result M7 north $x0 $x1
+}
+place_pin_row {clk_smp adc_valid} M7 south [expr {$center_x - 1.0}] [expr {$center_x + 1.0}]
+place_pin_row {out_valid} M7 north [expr {$center_x - 0.5}] [expr {$center_x + 0.5}]
+
+# register port, resets and scan beside the spine's west end
+set west [concat [bus_bits scan_in 0 15] {scan_mode scan_en scan_clk rst_n rst_cfg_n clk_cfg cfg_req cfg_wr} \
+  [bus_bits cfg_addr 0 15] [bus_bits cfg_wdata 0 31] cfg_ack [bus_bits cfg_rdata 0 31] [bus_bits scan_out 0 15]]
+place_pin_row $west M6 west [expr {$spine_y0 + 1.0}] [expr {$spine_y1 - 1.0}]
+
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$term getName] has no place on the floorplan"
+  }
+}
+
+# TAPS AND ROW CUTS
+# The halo keeps the lane pin edges and the SRAM pin edges free of cells.
+set halo 1.08
+set tap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+
+# POWER GRID
+source [file join [file dirname [info script]] grid.tcl]
+
+# M6 LEFT TO THE TOP OVER LANES
+set m6 [[ord::get_db_tech] findLayer M6]
+set blocked 0
+foreach obs [$lane_master getObstructions] {
+  if {[$obs getTechLayer] eq $m6} {
+    set blocked [expr {$blocked + [$obs yMax] - [$obs yMin]}]
+  }
+}
+puts [format "FLOORPLAN: M6 over a lane is %.0f%% free for the top" \
+  [expr {100.0 * (1.0 - double($blocked) / [$lane_master getHeight])}]]
+
+# SCAN REGISTERS
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
+
+write_db $out/1_floorplan.odb
+write_def $out/1_floorplan.def
