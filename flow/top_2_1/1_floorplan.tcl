@@ -33,28 +33,44 @@ proc instances_of {master_name} {
 set lane_master [[ord::get_db] findMaster dfe_lane]
 set lane_w [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_h [ord::dbu_to_microns [$lane_master getHeight]]
-set strip 10.0                ;# rows for port buffers along each die edge
-set channel 10.0
-set spine 60.0                  ;# SRAM height plus room for the buses that cross the center
 set core_margin 0.54
+set row_h 0.27
+set halo 1.08                   ;# rows cut around every macro by the tap step
+
+# Each strip is the core margin, the rows its port buffers need, and the
+# halo that cuts the rows along the lanes. One row of a column takes 190
+# BUFx2, against at most 56 port buffers a column, so the south and north
+# strips keep two rows, the second for repair. The west pins lie beside the
+# spine, whose west end takes their buffers, and no pin is on the east
+# edge, so those strips keep one row.
+set strip_south [expr {$core_margin + 2 * $row_h + $halo}]
+set strip_north $strip_south
+set strip_west [expr {$core_margin + $row_h + $halo}]
+set strip_east $strip_west
+set channel 10.0
+set spine 56.0
 
 # Lane origins sit on a 0.576 um grid, which every vertical pitch (M3, M5, M7)
-# divides, so lane pins stay on the top's tracks in both orientations.
+# divides, so lane pins stay on the top's tracks in both orientations. Lane
+# rows start on the 0.54 um grid of two cell rows, so that the rails of both
+# levels agree.
 set lane_grid 0.576
-set column_x0 [snap_up $strip $lane_grid]
+set column_x0 [snap_up $strip_west $lane_grid]
 set column_pitch [snap_up [expr {$lane_w + $channel}] $lane_grid]
-set south_y [snap_up $strip 0.54]
+set south_y [snap_up $strip_south 0.54]
 set north_y [snap_up [expr {$south_y + $lane_h + $spine}] 0.54]
-set die_w [snap_up [expr {$column_x0 + 3 * $column_pitch + $lane_w + $strip}] 0.54]
-set die_h [snap_up [expr {$north_y + $lane_h + $strip}] 0.54]
+set die_w [snap_up [expr {$column_x0 + 3 * $column_pitch + $lane_w + $strip_east}] 0.54]
+set die_h [snap_up [expr {$north_y + $lane_h + $strip_north}] 0.54]
 set spine_y0 [expr {$south_y + $lane_h}]
 set spine_y1 $north_y
 set channel_w [expr {$column_pitch - $lane_w}]
 if {$channel_w > 12.0} {
   error "channel of $channel_w um is over the 12 um allowed"
 }
-puts [format "FLOORPLAN: lane %.3f x %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um" \
-  $lane_w $lane_h $channel_w [expr {$spine_y1 - $spine_y0}] $die_w $die_h]
+puts [format "FLOORPLAN: lane %.3f x %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um (%.1f um2)" \
+  $lane_w $lane_h $channel_w [expr {$spine_y1 - $spine_y0}] $die_w $die_h [expr {$die_w * $die_h}]]
+puts [format "FLOORPLAN: strips west %.3f, east %.3f, south %.3f, north %.3f um" $column_x0 \
+  [expr {$die_w - $column_x0 - 3 * $column_pitch - $lane_w}] $south_y [expr {$die_h - $north_y - $lane_h}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_w $die_h] \
@@ -107,40 +123,29 @@ foreach inst $lanes {
 }
 
 # CORRELATION SRAMS
-# Two on each side of the spine center, pins toward the center, with a gap
-# for each one's adder and hold buffers in front of its pins.
+# In a row at the east end of the spine, off the center crossing that every
+# west to east bus passes, each with its pins toward the center and a gap in
+# front of them for its adder and hold buffers. The engine follows them.
 set rams [instances_of fakeregfile_128x64]
 set ram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set ram_w [ord::dbu_to_microns [$ram_master getWidth]]
 set ram_h [ord::dbu_to_microns [$ram_master getHeight]]
-set center_x [expr {$die_w / 2.0}]
-set center_gap 24.0
 set ram_gap 12.0
 set ram_y [snap_up [expr {($spine_y0 + $spine_y1 - $ram_h) / 2.0}] 0.048]
 if {$ram_y - $spine_y0 < 4.0 || $spine_y1 - $ram_y - $ram_h < 4.0} {
   error "the spine leaves under 4 um of rows beside the SRAMs"
 }
-set half [expr {[llength $rams] / 2}]
-for {set i 0} {$i < [llength $rams]} {incr i} {
+set east_end [expr {$column_x0 + 3 * $column_pitch + $lane_w}]
+set count [llength $rams]
+for {set i 0} {$i < $count} {incr i} {
   set name [[lindex $rams $i] getName]
-  if {$i < $half} {
-    set step [expr {$half - 1 - $i}]
-    set x [expr {$center_x - $center_gap / 2.0 - $ram_w - $step * ($ram_w + $ram_gap)}]
-    set orient MY
-  } else {
-    set step [expr {$i - $half}]
-    set x [expr {$center_x + $center_gap / 2.0 + $step * ($ram_w + $ram_gap)}]
-    set orient R0
-  }
-  set x [snap_up $x 0.432]
+  set x [expr {$east_end - ($count - $i) * $ram_w - ($count - 1 - $i) * $ram_gap}]
   # On the 0.432 um grid the pins of an unmirrored register file sit right on
   # an M5 track, beside the ends of its M4 supply pins, and the router
   # cannot leave them cleanly. A shift of 0.032 um puts them where the
   # mirrored ones are.
-  if {$orient eq "R0"} {
-    set x [expr {$x + 0.032}]
-  }
-  place_macro -macro_name $name -location [list $x $ram_y] -orientation $orient -exact
+  set x [expr {[snap_up [expr {$x - 0.432}] 0.432] + 0.032}]
+  place_macro -macro_name $name -location [list $x $ram_y] -orientation R0 -exact
 }
 
 # PINS
@@ -185,8 +190,11 @@ for {set column 0} {$column < 4} {incr column} {
   place_pin_row $adc M7 south $x0 $x1
   place_pin_row $result M7 north $x0 $x1
 }
-place_pin_row {clk_smp adc_valid} M7 south [expr {$center_x - 1.0}] [expr {$center_x + 1.0}]
-place_pin_row {out_valid} M7 north [expr {$center_x - 0.5}] [expr {$center_x + 0.5}]
+# clk_smp, adc_valid and out_valid keep their 2.0 place against the
+# columns, 119.232 um east of column 0, in the middle channel.
+set pin_center [expr {$column_x0 + 119.232}]
+place_pin_row {clk_smp adc_valid} M7 south [expr {$pin_center - 1.0}] [expr {$pin_center + 1.0}]
+place_pin_row {out_valid} M7 north [expr {$pin_center - 0.5}] [expr {$pin_center + 0.5}]
 
 # register port, resets and scan beside the spine's west end
 set west [concat [bus_bits scan_in 0 15] {scan_mode scan_en scan_clk rst_n rst_cfg_n clk_cfg cfg_req cfg_wr} \
@@ -201,7 +209,6 @@ foreach term [$block getBTerms] {
 
 # TAPS AND ROW CUTS
 # The halo keeps the lane pin edges and the SRAM pin edges free of cells.
-set halo 1.08
 set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo

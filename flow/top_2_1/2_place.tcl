@@ -198,20 +198,35 @@ foreach lane {0 1 2 3} {
 set clock_sites [concat $column_centers [list [expr {([lindex $column_centers 0] + [lindex $column_centers 1]) / 2}] \
   [expr {([lindex $column_centers 2] + [lindex $column_centers 3]) / 2}] [expr {$root_x + [ord::microns_to_dbu 6]}]]]
 # A site that would cover a tap or end cap beside an SRAM moves toward the
-# die center in steps of two sites.
+# die center in steps of two sites. A site over the register files at the
+# east end goes to the rows between them and the output band north of them.
 set fixed_cells {}
+set ram_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
     lappend fixed_cells [$inst getBBox]
   }
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend ram_boxes [$inst getBBox]
+  }
 }
+set ram_halo [ord::microns_to_dbu 1.08]
 foreach x $clock_sites {
+  set y $root_y
+  foreach box $ram_boxes {
+    if {[$box xMax] + $ram_halo > $x - $site_half_w && [$box xMin] - $ram_halo < $x + $site_half_w} {
+      set y [expr {[$box yMax] + $ram_halo + $site_half_h + [ord::microns_to_dbu 0.54]}]
+    }
+  }
+  if {$y + $site_half_h > $spine_y1 - $band} {
+    error "no room for a clock site between the SRAMs and the output band"
+  }
   set step [expr {$x < $root_x ? 108 : -108}]
   for {set tries 0} {$tries < 50} {incr tries} {
     set covered 0
     foreach box $fixed_cells {
       if {[$box xMax] > $x - $site_half_w && [$box xMin] < $x + $site_half_w
-          && [$box yMax] > $root_y - $site_half_h && [$box yMin] < $root_y + $site_half_h} {
+          && [$box yMax] > $y - $site_half_h && [$box yMin] < $y + $site_half_h} {
         set covered 1
         break
       }
@@ -221,8 +236,8 @@ foreach x $clock_sites {
     }
     incr x $step
   }
-  odb::dbBlockage_create $block [expr {$x - $site_half_w}] [expr {$root_y - $site_half_h}] \
-    [expr {$x + $site_half_w}] [expr {$root_y + $site_half_h}]
+  odb::dbBlockage_create $block [expr {$x - $site_half_w}] [expr {$y - $site_half_h}] \
+    [expr {$x + $site_half_w}] [expr {$y + $site_half_h}]
 }
 
 # FIRST PLACEMENT

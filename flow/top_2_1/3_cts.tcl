@@ -48,7 +48,6 @@ set spine_y0 [$lane_box(0) yMax]
 set spine_y1 [$lane_box(7) yMin]
 set die [$block getDieArea]
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set center_y [expr {($spine_y0 + $spine_y1) / 2}]
 for {set column 0} {$column < 4} {incr column} {
   set column_x($column) [expr {([$lane_box($column) xMin] + [$lane_box($column) xMax]) / 2}]
 }
@@ -103,7 +102,7 @@ set clock_sites {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box yMin] > $spine_y0 && [$box yMax] < $spine_y1} {
-    lappend clock_sites [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend clock_sites [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     odb::dbBlockage_destroy $blockage
   }
 }
@@ -111,14 +110,15 @@ if {[llength $clock_sites] != 7} {
   error "expected 7 clock buffer sites in the spine, found [llength $clock_sites]"
 }
 
-proc clock_site {x} {
+# The site nearest to x, and its own y moved by a row offset
+proc clock_site {x offset} {
   set best [lindex $::clock_sites 0]
   foreach site $::clock_sites {
-    if {abs($site - $x) < abs($best - $x)} {
+    if {abs([lindex $site 0] - $x) < abs([lindex $best 0] - $x)} {
       set best $site
     }
   }
-  return $best
+  return [list [lindex $best 0] [expr {[lindex $best 1] + $offset}]]
 }
 
 # CLOCK INPUT
@@ -184,21 +184,21 @@ set west_x [expr {($column_x(0) + $column_x(1)) / 2}]
 set east_x [expr {($column_x(2) + $column_x(3)) / 2}]
 set segment_nets {}
 foreach clock {clk_smp clk_h clk_q} {
-  set y [expr {$center_y + [ord::microns_to_dbu [dict get $trunk_row $clock]]}]
-  set trunk [new_buffer $trunk_buffer ${clock}_trunk [list [clock_site [expr {$center_x + [ord::microns_to_dbu 6]}]] $y]]
+  set row [ord::microns_to_dbu [dict get $trunk_row $clock]]
+  set trunk [new_buffer $trunk_buffer ${clock}_trunk [clock_site [expr {$center_x + [ord::microns_to_dbu 6]}] $row]]
   [$trunk findITerm A] connect $root_net($clock)
   set trunk_net [new_net ${clock}_trunk]
   [$trunk findITerm Y] connect $trunk_net
   lappend trunk_nets $trunk_net
   foreach side {west east} x [list $west_x $east_x] {
-    set branch [new_buffer $trunk_buffer ${clock}_$side [list [clock_site $x] $y]]
+    set branch [new_buffer $trunk_buffer ${clock}_$side [clock_site $x $row]]
     [$branch findITerm A] connect $trunk_net
     set branch_net($side) [new_net ${clock}_$side]
     [$branch findITerm Y] connect $branch_net($side)
     lappend trunk_nets $branch_net($side)
   }
   for {set column 0} {$column < 4} {incr column} {
-    set tap [new_buffer $tap_buffer ${clock}_tap$column [list [clock_site $column_x($column)] $y]]
+    set tap [new_buffer $tap_buffer ${clock}_tap$column [clock_site $column_x($column) $row]]
     [$tap findITerm A] connect $branch_net([expr {$column < 2 ? "west" : "east"}])
     set tap_net($clock,$column) [new_net ${clock}_tap$column]
     [$tap findITerm Y] connect $tap_net($clock,$column)

@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] libraries.tcl]
 set out $::env(TOP_PNR_DIR)
 
 # DESIGN
-# One corner a session, on the final database and its extracted wires.
-read_db $out/5_final.odb
+# One corner a session, on the final database and its extracted wires, or
+# on a trial's clock tree or global routes.
+set stage [expr {[info exists ::env(LAG_STAGE)] ? $::env(LAG_STAGE) : "5_final"}]
+read_db $out/$stage.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(TOP_SDC_FUNC)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
@@ -13,7 +15,17 @@ foreach mode {func shift} {
   define_scene $mode -mode $mode -liberty [dict get $libs_of_corner $corner]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $out/5_final.spef
+if {$stage eq "5_final"} {
+  read_spef $out/5_final.spef
+} elseif {$stage eq "4_groute"} {
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M5-M6
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 read_sdc -mode func $::env(TOP_SDC_FUNC)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
 foreach mode {func shift} {
@@ -35,7 +47,7 @@ proc rising {pin scene} {
 # with the constraints' derates. The lane's constraints take the lag as a
 # mean and a range, which these figures must stay inside.
 file mkdir $out/reports
-set report [open $out/reports/lane_lag_[string tolower $corner].rpt w]
+set report [open $out/reports/[expr {$stage eq "5_final" ? "" : "${stage}_"}]lane_lag_[string tolower $corner].rpt w]
 puts $report [format "%-6s %-6s %4s %10s %10s" mode clock lane least most]
 foreach mode {func shift} {
   set_mode $mode

@@ -2,11 +2,13 @@ set corner $::env(NB_CORNER)
 set top_corners $corner
 source [file join [file dirname [info script]] libraries.tcl]
 set out $::env(TOP_PNR_DIR)
-set view [expr {$corner eq "SS" ? $::env(LANE_LIB) : $::env(LANE_LIB_FF)}]
+set view [dict get [dict create SS $::env(LANE_LIB) TT $::env(LANE_LIB_TT) FF $::env(LANE_LIB_FF)] $corner]
 
 # DESIGN
-# One corner a session, on the final database and its extracted wires.
-read_db $out/5_final.odb
+# One corner a session, on the final database and its extracted wires, or
+# on a trial's clock tree or global routes.
+set stage [expr {[info exists ::env(NB_STAGE)] ? $::env(NB_STAGE) : "5_final"}]
+read_db $out/$stage.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(TOP_SDC_FUNC)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
@@ -14,7 +16,17 @@ foreach mode {func shift} {
   define_scene $mode -mode $mode -liberty [dict get $libs_of_corner $corner]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $out/5_final.spef
+if {$stage eq "5_final"} {
+  read_spef $out/5_final.spef
+} elseif {$stage eq "4_groute"} {
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M5-M6
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 read_sdc -mode func $::env(TOP_SDC_FUNC)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
 foreach mode {func shift} {
@@ -46,7 +58,7 @@ proc earliest {pin scene} {
 # its clk_smp pin plus its own tree. The lanes' -min input delay on these
 # pins must stay below this figure.
 file mkdir $out/reports
-set report [open $out/reports/nb_arrival_[string tolower $corner].rpt w]
+set report [open $out/reports/[expr {$stage eq "5_final" ? "" : "${stage}_"}]nb_arrival_[string tolower $corner].rpt w]
 puts $report [format "%-6s %4s %10s %10s %10s %10s  %s" mode lane arrival "clock pin" "lane tree" least pin]
 foreach mode {func shift} {
   set_mode $mode

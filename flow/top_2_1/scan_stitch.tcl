@@ -134,6 +134,58 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
+# A segment with clk_cfg registers needs a clk_q register to follow them.
+# With the correlation engine at the east end, a west segment can have
+# none, and it then takes the nearest one from a segment that keeps others.
+proc is_tree_of {inst mux} {
+  return [string match *$mux* [clock_tree [$inst findITerm CLK]]]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set cfg_regs [lmap inst $segment($chain) {expr {[is_tree_of $inst u_cfg_mux] ? $inst : [continue]}}]
+  if {[llength $cfg_regs] == 0} {
+    continue
+  }
+  set has_q 0
+  foreach inst $segment($chain) {
+    if {[is_tree_of $inst u_q_mux]} {
+      set has_q 1
+      break
+    }
+  }
+  if {$has_q} {
+    continue
+  }
+  lassign [center [lindex $cfg_regs 0]] x y
+  set best {}
+  for {set other 0} {$other < $chain_count} {incr other} {
+    if {$other == $chain} {
+      continue
+    }
+    set q_regs [lmap inst $segment($other) {expr {[is_tree_of $inst u_q_mux] ? $inst : [continue]}}]
+    if {[llength $q_regs] < 2} {
+      continue
+    }
+    foreach inst $q_regs {
+      if {[string match $::sync_first_stage [$inst getName]]} {
+        continue
+      }
+      lassign [center $inst] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best eq {} || $distance < [lindex $best 2]} {
+        set best [list $inst $other $distance]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "chain $chain: no clk_q register can follow its clk_cfg registers"
+  }
+  lassign $best inst other distance
+  set index [lsearch -exact $segment($other) $inst]
+  set segment($other) [lreplace $segment($other) $index $index]
+  lappend segment($chain) $inst
+  puts [format "SCAN: chain %d takes %s from chain %d to follow its clk_cfg registers" $chain [$inst getName] $other]
+}
+
 # CHAINS
 set lockup [$db findMaster $lockup_master]
 set buffer [$db findMaster $scan_out_buffer]
