@@ -241,13 +241,17 @@ foreach x $clock_sites {
 }
 
 # FIRST PLACEMENT
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+# The spine is about 15% full. At a density of 0.6 the correlation engine
+# packed against the pin edge of the westmost register file, the tightest
+# place of the global route. A lower density spreads it along the spine.
+set density 0.45
+global_placement -density $density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -incremental -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -incremental -density $density -pad_left 1 -pad_right 1
 
 # DESIGN REPAIR
 estimate_parasitics -placement
