@@ -124,8 +124,9 @@ foreach inst $lanes {
 
 # CORRELATION SRAMS
 # In a row at the east end of the spine, off the center crossing that every
-# west to east bus passes, each with its pins toward the center and a gap in
-# front of them for its adder and hold buffers. The engine follows them.
+# west to east bus passes. Each is mirrored, its pins to the east, with a gap
+# there for its adder and hold buffers. Unmirrored, the pin edge of the file
+# nearest the engine was the tightest place of the global route.
 set rams [instances_of fakeregfile_128x64]
 set ram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set ram_w [ord::dbu_to_microns [$ram_master getWidth]]
@@ -139,13 +140,8 @@ set east_end [expr {$column_x0 + 3 * $column_pitch + $lane_w}]
 set count [llength $rams]
 for {set i 0} {$i < $count} {incr i} {
   set name [[lindex $rams $i] getName]
-  set x [expr {$east_end - ($count - $i) * $ram_w - ($count - 1 - $i) * $ram_gap}]
-  # On the 0.432 um grid the pins of an unmirrored register file sit right on
-  # an M5 track, beside the ends of its M4 supply pins, and the router
-  # cannot leave them cleanly. A shift of 0.032 um puts them where the
-  # mirrored ones are.
-  set x [expr {[snap_up [expr {$x - 0.432}] 0.432] + 0.032}]
-  place_macro -macro_name $name -location [list $x $ram_y] -orientation R0 -exact
+  set x [snap_up [expr {$east_end - ($count - $i) * ($ram_w + $ram_gap)}] 0.432]
+  place_macro -macro_name $name -location [list $x $ram_y] -orientation MY -exact
 }
 
 # PINS

@@ -241,10 +241,7 @@ foreach x $clock_sites {
 }
 
 # FIRST PLACEMENT
-# The spine is about 15% full. At a density of 0.6 the correlation engine
-# packed against the pin edge of the westmost register file, the tightest
-# place of the global route. A lower density spreads it along the spine.
-set density 0.45
+set density 0.6
 global_placement -density $density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
