@@ -123,10 +123,12 @@ foreach inst $lanes {
 }
 
 # CORRELATION SRAMS
-# In a row at the east end of the spine, off the center crossing that every
-# west to east bus passes. Each is mirrored, its pins to the east, with a gap
-# there for its adder and hold buffers. Unmirrored, the pin edge of the file
-# nearest the engine was the tightest place of the global route.
+# Two at each end of the spine, off the center crossing that every west to
+# east bus passes, with their pins toward the center and a gap in front of
+# each for its adder and hold buffers. In a row of four at one end, the
+# buses to the farther files crossed the nearest, whose edge was then the
+# tightest place of the global route. The west pair leaves a gap at the die
+# edge for the register port's buffers and cfg_bridge.
 set rams [instances_of fakeregfile_128x64]
 set ram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set ram_w [ord::dbu_to_microns [$ram_master getWidth]]
@@ -136,12 +138,25 @@ set ram_y [snap_up [expr {($spine_y0 + $spine_y1 - $ram_h) / 2.0}] 0.048]
 if {$ram_y - $spine_y0 < 4.0 || $spine_y1 - $ram_y - $ram_h < 4.0} {
   error "the spine leaves under 4 um of rows beside the SRAMs"
 }
+set west_end [expr {$column_x0 + $ram_gap}]
 set east_end [expr {$column_x0 + 3 * $column_pitch + $lane_w}]
-set count [llength $rams]
-for {set i 0} {$i < $count} {incr i} {
+set half [expr {[llength $rams] / 2}]
+for {set i 0} {$i < [llength $rams]} {incr i} {
   set name [[lindex $rams $i] getName]
-  set x [snap_up [expr {$east_end - ($count - $i) * ($ram_w + $ram_gap)}] 0.432]
-  place_macro -macro_name $name -location [list $x $ram_y] -orientation MY -exact
+  if {$i < $half} {
+    set x [snap_up [expr {$west_end + $i * ($ram_w + $ram_gap)}] 0.432]
+    set orient MY
+  } else {
+    set step [expr {[llength $rams] - 1 - $i}]
+    set x [snap_up [expr {$east_end - $ram_w - $step * ($ram_w + $ram_gap) - 0.432}] 0.432]
+    # On the 0.432 um grid the pins of an unmirrored register file sit right
+    # on an M5 track, beside the ends of its M4 supply pins, and the router
+    # cannot leave them cleanly. A shift of 0.032 um puts them where the
+    # mirrored ones are.
+    set x [expr {$x + 0.032}]
+    set orient R0
+  }
+  place_macro -macro_name $name -location [list $x $ram_y] -orientation $orient -exact
 }
 
 # PINS
