@@ -250,7 +250,7 @@ $(foreach corner,$(T21_LAG_CORNERS),$(eval $(call t21_trial_clock_rule,lane_lag,
 top-trial-2.1: top-place-trial-2.1 top-groute-trial-2.1 \
   $(foreach corner,$(T21_NB_CORNERS),$(T21_REPORTS)/4_groute_nb_arrival_$(corner).rpt) \
   $(foreach corner,$(T21_LAG_CORNERS),$(T21_REPORTS)/4_groute_lane_lag_$(corner).rpt)
-	@grep -h -E 'GRT-9011|GRT-9038\] Overflow:' $(T21_LOGS)/4_groute.log
+	@grep -h -A12 'GRT-0096' $(T21_LOGS)/4_groute.log | grep -h -E '^Total|GRT-9011' | tail -2
 	@grep -h -E '^GROUTE' $(T21_LOGS)/4_groute.log
 
 # The final layout, for the run records
