@@ -50,8 +50,10 @@ set strip_east $strip_west
 set channel 10.0
 # The spine holds the register files (33.6 um) with, on each side, a 5.4 um
 # fence band along the lanes, the 1.08 um halo and a clock buffer site of
-# 3.24 um with a row to spare beside a file that it would cover.
-set spine [expr {33.6 + 2 * (5.4 + $halo + 3.24 + 0.54)}]
+# 3.24 um with a row to spare beside a file that it would cover, 54.1 um in
+# all. At that height the global route over the files' edges was tighter
+# than at 56 um, so the spine keeps 56 um.
+set spine 56.0
 
 # Lane origins sit on a 0.576 um grid, which every vertical pitch (M3, M5, M7)
 # divides, so lane pins stay on the top's tracks in both orientations. Lane

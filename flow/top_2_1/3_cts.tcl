@@ -607,18 +607,20 @@ set_propagated_clock [all_clocks]
 
 # REPAIRS
 # Both corners and both modes are loaded, so setup and hold are repaired in
-# every scene at once. SLVT is open to setup repair alone, so that flops,
-# lockup latches, slew repair and hold buffers stay on LVT. The named SLVT
-# swap follows setup repair, which would otherwise size its cells back.
+# every scene at once. Setup repair first works to its margin with LVT
+# alone. SLVT then goes only to paths that still fail, so that flops,
+# lockup latches, slew repair, hold buffers and every path that LVT closes
+# stay on LVT. The nb_data and nb_valid cells are held throughout.
 estimate_parasitics -placement
 repair_design
-unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
 source [file join [file dirname [info script]] vt_classes.tcl]
 vt_hold 1
 repair_timing -setup -setup_margin 10
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 0
 vt_hold 0
-source [file join [file dirname [info script]] vt_swap.tcl]
+vt_nb_lvt "VT CTS"
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 15
 vt_report [vt_classes] "VT CTS"

@@ -35,14 +35,15 @@ file mkdir $out/reports
 global_route -congestion_report_file $out/reports/4_congestion.rpt -verbose
 
 # REPAIRS ON GLOBAL ROUTES
-# SLVT for setup repair alone, as after the clock tree
+# LVT to the margin, then SLVT only where a path still fails, as after the
+# clock tree
 estimate_parasitics -global_routing
 repair_design
-source [file join [file dirname [info script]] vt_swap.tcl]
-unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
 vt_hold 1
 repair_timing -setup -setup_margin 5
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 0
 vt_hold 0
 vt_nb_lvt "VT GROUTE"
 set_dont_use {*_ASAP7_75t_SL}

@@ -83,10 +83,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
 vt_hold 1
 repair_timing -setup -setup_margin 5
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF* ICG* DLL*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 0
 vt_hold 0
 vt_nb_lvt "VT ROUTE"
 set_dont_use {*_ASAP7_75t_SL}

@@ -35,10 +35,10 @@ $(eval $(call stamp_rule,$(T21_PNR_DIR)/2_place.sum,$(T21_PNR_DIR)/1_floorplan.o
   $(T21_LANE_LIB) $(addprefix $(T21_FLOW)/,libraries.tcl 2_place.tcl scan_stitch.tcl),$(T21_PNR)))
 $(eval $(call stamp_rule,$(T21_PNR_DIR)/3_cts.sum,$(T21_PNR_DIR)/2_place.odb $(T21_SDC_FUNC) $(T21_SDC_SHIFT) \
   $(T21_LANE_LIB) $(T21_LANE_LIB_FF) $(T21_LANE_SDC) $(addprefix $(T21_FLOW)/,libraries.tcl 3_cts.tcl clock_report.tcl \
-  lane_tree.tcl vt_classes.tcl vt_swap.tcl),$(T21_PNR)))
+  lane_tree.tcl vt_classes.tcl),$(T21_PNR)))
 $(eval $(call stamp_rule,$(T21_PNR_DIR)/4_groute.sum,$(T21_PNR_DIR)/3_cts.odb $(T21_SDC_FUNC) $(T21_SDC_SHIFT) \
   $(T21_LANE_LIB) $(T21_LANE_LIB_FF) $(addprefix $(T21_FLOW)/,libraries.tcl 4_groute.tcl clock_report.tcl \
-  vt_classes.tcl vt_swap.tcl),$(T21_PNR)))
+  vt_classes.tcl),$(T21_PNR)))
 $(eval $(call stamp_rule,$(T21_PNR_DIR)/4_route.sum,$(T21_PNR_DIR)/4_groute.odb $(T21_SDC_FUNC) $(T21_SDC_SHIFT) \
   $(T21_LANE_LIB) $(T21_LANE_LIB_FF) $(addprefix $(T21_FLOW)/,libraries.tcl 4_route.tcl clock_report.tcl \
   vt_classes.tcl),$(T21_PNR)))

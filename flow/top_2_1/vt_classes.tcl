@@ -96,7 +96,8 @@ proc vt_report {classes tag} {
     [expr {100.0 * $slvt / $cells}]]
 }
 
-# Repair must not size the named SLVT cells back to LVT, as it does for
+# Repair must not size the SLVT cells of the exchange and divider classes
+# back to LVT, as it does for
 # area on paths that meet, nor give SLVT to the nb_data and nb_valid paths,
 # whose least arrival the lanes' hold budget counts on. Both sets of cells
 # are held while setup repair runs. Their nets stay free, so that repair can
