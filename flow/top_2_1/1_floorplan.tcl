@@ -42,7 +42,8 @@ set halo 1.08                   ;# rows cut around every macro by the tap step
 # BUFx2, against at most 56 port buffers a column, so the south and north
 # strips keep two rows, the second for repair. The west pins lie beside the
 # spine, whose west end takes their buffers, and no pin is on the east
-# edge, so those strips keep one row.
+# edge, so those strips keep one row. The lane rows then move up to the M6
+# grid below.
 set strip_south [expr {$core_margin + 2 * $row_h + $halo}]
 set strip_north $strip_south
 set strip_west [expr {$core_margin + $row_h + $halo}]
@@ -60,10 +61,23 @@ set spine 56.0
 # rows start on the 0.54 um grid of two cell rows, so that the rails of both
 # levels agree.
 set lane_grid 0.576
+# The top keeps a third of the M6 tracks over every lane, counted on its
+# own M6 grid of 0.064 um. A lane row more than 16 nm off that grid loses a
+# track in each of the lane's bands and falls under the third, so each row
+# takes the next place on the 0.54 um grid that lies within 12 nm of it.
+proc on_m6_grid {microns} {
+  set value [ord::microns_to_dbu [snap_up $microns 0.54]]
+  set pitch [ord::microns_to_dbu 0.064]
+  while {min($value % $pitch, $pitch - $value % $pitch) > [ord::microns_to_dbu 0.012]} {
+    incr value [ord::microns_to_dbu 0.54]
+  }
+  return [ord::dbu_to_microns $value]
+}
+
 set column_x0 [snap_up $strip_west $lane_grid]
 set column_pitch [snap_up [expr {$lane_w + $channel}] $lane_grid]
-set south_y [snap_up $strip_south 0.54]
-set north_y [snap_up [expr {$south_y + $lane_h + $spine}] 0.54]
+set south_y [on_m6_grid $strip_south]
+set north_y [on_m6_grid [expr {$south_y + $lane_h + $spine}]]
 set die_w [snap_up [expr {$column_x0 + 3 * $column_pitch + $lane_w + $strip_east}] 0.54]
 set die_h [snap_up [expr {$north_y + $lane_h + $strip_north}] 0.54]
 set spine_y0 [expr {$south_y + $lane_h}]

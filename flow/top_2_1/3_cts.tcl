@@ -542,11 +542,20 @@ foreach clock {clk_smp clk_h clk_q} {
       $clock $column [llength $pins] $start $latency $added $target($clock)]
   }
 }
+# The engine's snapshot registers (s_i, s_q) take stage_data from clk_smp
+# registers, a crossing whose clock paths part at the divider. Its derates
+# and hold uncertainty need hold cells whatever the alignment, but the
+# nominal lag between the two trees need not: the gated tree is brought to
+# the mean latency of the stage_data registers, not to that of the lanes'
+# clk_q registers. The padding sits ahead of the gate, so shift mode keeps
+# the same alignment.
+set snapshot_target [mean_arrival [get_pins -of_objects [get_cells u_corr_engine.stage_data*] -filter "name == CLK"] \
+  $measure_scene]
 set pins [register_clock_pins $gated_net]
-lassign [pad_ahead [$gate findITerm CLK] $pins $target(clk_q) $measure_scene $delay_buffer clk_q_gated] \
+lassign [pad_ahead [$gate findITerm CLK] $pins $snapshot_target $measure_scene $delay_buffer clk_q_gated] \
   start latency added
-puts [format "LATENCY clk_q gated: %d registers, %.1f ps from the tree, %.1f ps with %d delay buffers, target %.1f ps" \
-  [llength $pins] $start $latency $added $target(clk_q)]
+puts [format "LATENCY clk_q gated: %d registers, %.1f ps from the tree, %.1f ps with %d delay buffers, target %.1f ps (stage_data), lanes' clk_q %.1f ps" \
+  [llength $pins] $start $latency $added $snapshot_target $target(clk_q)]
 
 # clk_cfg is asynchronous in func mode, but in shift every tree carries
 # scan_clk. Its tree is therefore brought to the mean latency of the clk_smp

@@ -253,6 +253,24 @@ top-trial-2.1: top-place-trial-2.1 top-groute-trial-2.1 \
 	@grep -h -A12 'GRT-0096' $(T21_LOGS)/4_groute.log | grep -h -E '^Total|GRT-9011' | tail -2
 	@grep -h -E '^GROUTE' $(T21_LOGS)/4_groute.log
 
+# HOLD CELLS BY CLASS
+# The hold cells of the final top by the class of the endpoints that they
+# feed, with the 2.0 top's counts beside, read from its final database.
+T21_HOLD_20_DB := $(T20_PNR_DIR)/5_final.odb
+
+$(eval $(call stamp_rule,$(T21_REPORTS)/hold_classes.sum,$(T21_PNR_DIR)/5_final.odb $(T21_HOLD_20_DB) \
+  $(T21_LANE_LIB) $(addprefix $(T21_FLOW)/,libraries.tcl hold_classes.tcl),$(T21_PNR)))
+$(T21_REPORTS)/hold_classes.rpt: $(T21_REPORTS)/hold_classes.sum
+	HOLD_DB=$(T21_HOLD_20_DB) HOLD_REPORT=$(T21_REPORTS)/hold_classes_2_0.rpt $(T21_PNR) $(T21_FLOW)/hold_classes.tcl \
+	  > $(T21_LOGS)/hold_classes_2_0.log 2>&1 || { tail -20 $(T21_LOGS)/hold_classes_2_0.log; exit 1; }
+	HOLD_DB=$(T21_PNR_DIR)/5_final.odb HOLD_REPORT=$@.new $(T21_PNR) $(T21_FLOW)/hold_classes.tcl \
+	  > $(T21_LOGS)/hold_classes.log 2>&1 || { tail -20 $(T21_LOGS)/hold_classes.log; exit 1; }
+	{ echo "2.1 top, then 2.0 top"; cat $@.new; echo; cat $(T21_REPORTS)/hold_classes_2_0.rpt; } > $@ && rm $@.new
+
+.PHONY: top-hold-classes-2.1
+top-hold-classes-2.1: $(T21_REPORTS)/hold_classes.rpt
+	@cat $<
+
 # The final layout, for the run records
 .PHONY: top-picture-final-2.1
 top-picture-final-2.1: $(T21_PNR_DIR)/5_final.odb
