@@ -255,21 +255,36 @@ top-trial-2.1: top-place-trial-2.1 top-groute-trial-2.1 \
 
 # HOLD CELLS BY CLASS
 # The hold cells of the final top by the class of the endpoints that they
-# feed, with the 2.0 top's counts beside, read from its final database.
+# feed, each class with the cells that its paths need and its floor, and the
+# 2.0 top's counts beside, read from its final database.
 T21_HOLD_20_DB := $(T20_PNR_DIR)/5_final.odb
 
-$(eval $(call stamp_rule,$(T21_REPORTS)/hold_classes.sum,$(T21_PNR_DIR)/5_final.odb $(T21_HOLD_20_DB) \
-  $(T21_LANE_LIB) $(addprefix $(T21_FLOW)/,libraries.tcl hold_classes.tcl),$(T21_PNR)))
+$(eval $(call stamp_rule,$(T21_REPORTS)/hold_classes.sum,$(T21_PNR_DIR)/5_final.odb $(T21_PNR_DIR)/5_final.spef \
+  $(T21_HOLD_20_DB) $(T21_SDC_FUNC) $(T21_SDC_SHIFT) $(T21_LANE_LIB) $(T21_LANE_LIB_FF) \
+  $(addprefix $(T21_FLOW)/,libraries.tcl hold_classes.tcl),$(T21_PNR)))
 $(T21_REPORTS)/hold_classes.rpt: $(T21_REPORTS)/hold_classes.sum
 	HOLD_DB=$(T21_HOLD_20_DB) HOLD_REPORT=$(T21_REPORTS)/hold_classes_2_0.rpt $(T21_PNR) $(T21_FLOW)/hold_classes.tcl \
 	  > $(T21_LOGS)/hold_classes_2_0.log 2>&1 || { tail -20 $(T21_LOGS)/hold_classes_2_0.log; exit 1; }
-	HOLD_DB=$(T21_PNR_DIR)/5_final.odb HOLD_REPORT=$@.new $(T21_PNR) $(T21_FLOW)/hold_classes.tcl \
+	HOLD_DB=$(T21_PNR_DIR)/5_final.odb HOLD_SPEF=$(T21_PNR_DIR)/5_final.spef HOLD_REPORT=$@.new $(T21_PNR) \
+	  $(T21_FLOW)/hold_classes.tcl \
 	  > $(T21_LOGS)/hold_classes.log 2>&1 || { tail -20 $(T21_LOGS)/hold_classes.log; exit 1; }
 	{ echo "2.1 top, then 2.0 top"; cat $@.new; echo; cat $(T21_REPORTS)/hold_classes_2_0.rpt; } > $@ && rm $@.new
 
 .PHONY: top-hold-classes-2.1
 top-hold-classes-2.1: $(T21_REPORTS)/hold_classes.rpt
 	@cat $<
+
+# OWN-CELL POWER BY CLASS
+# From the power instance reports of a 2.1 and a 2.0 sign-off run.
+T21_POWER_RUN ?= build/signoff/panaca_dfe_2_1
+T21_POWER_RUN_20 ?= build/signoff/panaca_dfe_2_0
+
+.PHONY: top-power-classes-2.1
+top-power-classes-2.1:
+	@mkdir -p $(T21_REPORTS)
+	python3 $(T21_FLOW)/power_classes.py 2.0=$(T21_POWER_RUN_20)/power/instances.tsv \
+	  2.1=$(T21_POWER_RUN)/power/instances.tsv > $(T21_REPORTS)/power_classes.rpt
+	@cat $(T21_REPORTS)/power_classes.rpt
 
 # The final layout, for the run records
 .PHONY: top-picture-final-2.1
