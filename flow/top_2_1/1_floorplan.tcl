@@ -152,7 +152,7 @@ set rams [instances_of fakeregfile_128x64]
 set ram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set ram_w [ord::dbu_to_microns [$ram_master getWidth]]
 set ram_h [ord::dbu_to_microns [$ram_master getHeight]]
-set ram_gap 16.0
+set ram_gap 12.0
 set ram_y [snap_up [expr {($spine_y0 + $spine_y1 - $ram_h) / 2.0}] 0.048]
 if {$ram_y - $spine_y0 < 4.0 || $spine_y1 - $ram_y - $ram_h < 4.0} {
   error "the spine leaves under 4 um of rows beside the SRAMs"
@@ -176,23 +176,6 @@ for {set i 0} {$i < [llength $rams]} {incr i} {
     set orient R0
   }
   place_macro -macro_name $name -location [list $x $ram_y] -orientation $orient -exact
-}
-
-# The tightest global-route window stood where a file's bus comes down
-# beside its edge. Blockages of one congestion window (2.28 um) along both
-# long edges of every file keep the placer's cells back from them, so the
-# bus and the pin access spread over more gcells. They start past the halo
-# and the end caps that the tap step puts there, and the gaps are 16 um for
-# them. They are soft, since taps stand in their rows.
-set edge_near [ord::microns_to_dbu 1.3]
-set edge_far [ord::microns_to_dbu [expr {1.3 + 2.28}]]
-foreach ram $rams {
-  set box [$ram getBBox]
-  foreach {x0 x1} [list [expr {[$box xMin] - $edge_far}] [expr {[$box xMin] - $edge_near}] \
-      [expr {[$box xMax] + $edge_near}] [expr {[$box xMax] + $edge_far}]] {
-    set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
-    $blockage setSoft
-  }
 }
 
 # PINS

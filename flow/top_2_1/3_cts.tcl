@@ -96,13 +96,12 @@ proc new_net {name} {
 }
 
 # CLOCK BUFFER SITES
-# Placement kept these free in the spine, in blockages 3 um wide, apart from
-# those along the register files. The blockages go, and each buffer
+# Placement kept these free in the spine. The blockages go, and each buffer
 # below takes the site nearest to where the plan puts it.
 set clock_sites {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box yMin] > $spine_y0 && [$box yMax] < $spine_y1 && [$box dx] == [ord::microns_to_dbu 3.0]} {
+  if {[$box yMin] > $spine_y0 && [$box yMax] < $spine_y1} {
     lappend clock_sites [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     odb::dbBlockage_destroy $blockage
   }
