@@ -80,13 +80,17 @@ foreach inst [$block getInsts] {
 proc hold_terms {pin scene} {
   with_output_to_variable text [list report_checks -path_delay min -to $pin -scene $scene \
     -format full_clock_expanded -digits 2]
+  if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end]} {
+    return {}
+  }
   set part launch
   set launch ""
   set capture ""
+  set last_time ""
   set launch_pins [dict create]
   set split_early 0.0
   set split_late 0.0
-  set clock_to_q 0.0
+  set clock_to_q ""
   set hold_delay 0.0
   set arrival ""
   set credit 0.0
@@ -105,23 +109,27 @@ proc hold_terms {pin scene} {
     }
     if {$part eq "launch"} {
       if {$launch eq ""} {
-        dict set launch_pins $point $time
-        if {[string match */CLK $point]} {
+        if {[string match "*external delay*" "$point$rest"]} {
+          set launch $last_time
+          set clock_to_q 0.0
+        } elseif {[string first "$start/" $point] == 0} {
           set launch $time
+        } else {
+          dict set launch_pins $point $time
+          set last_time $time
         }
-      } elseif {[regexp {/(Q|QN)$} $point] && $clock_to_q == 0.0} {
+      } elseif {$clock_to_q eq "" && [string first "$start/" $point] == 0} {
         set clock_to_q $delay
       } elseif {[string match hold* $point]} {
         set hold_delay [expr {$hold_delay + $delay}]
       }
     } else {
       if {$capture eq ""} {
-        if {[dict exists $launch_pins $point] && ![string match */CLK $point]} {
+        if {[string first "$end/" $point] == 0} {
+          set capture $time
+        } elseif {[dict exists $launch_pins $point]} {
           set split_early [dict get $launch_pins $point]
           set split_late $time
-        }
-        if {[string match */CLK $point]} {
-          set capture $time
         }
       } elseif {$point eq "clock" && [string match "*reconvergence*" $rest]} {
         set credit $delay
@@ -132,7 +140,7 @@ proc hold_terms {pin scene} {
       }
     }
   }
-  if {$launch eq "" || $capture eq "" || $arrival eq ""} {
+  if {$launch eq "" || $capture eq "" || $arrival eq "" || $clock_to_q eq ""} {
     return {}
   }
   set data [expr {$arrival - $launch - $clock_to_q - $hold_delay}]
