@@ -116,3 +116,18 @@ panaca_dfe_2_0,setup_slack_ns,0
 panaca_dfe_2_0,synth_cells,7591
 panaca_dfe_2_0,timed_endpoints,14476
 panaca_dfe_2_0,wire_length_um,340552
+panaca_dfe_2_1,bench_cycles,4811
+panaca_dfe_2_1,bench_throughput_gsps,8.811
+panaca_dfe_2_1,cell_area_um2,2752.57
+panaca_dfe_2_1,core_area_um2,64665.2
+panaca_dfe_2_1,die_area_um2,65216.3
+panaca_dfe_2_1,excepted_endpoints,350
+panaca_dfe_2_1,exceptions,10
+panaca_dfe_2_1,hold_slack_ns,0.012357
+panaca_dfe_2_1,max_delays_ns,2
+panaca_dfe_2_1,period_ns,0.908
+panaca_dfe_2_1,power_mw,104.516
+panaca_dfe_2_1,setup_slack_ns,0
+panaca_dfe_2_1,synth_cells,7591
+panaca_dfe_2_1,timed_endpoints,14482
+panaca_dfe_2_1,wire_length_um,348631
