@@ -1223,3 +1223,223 @@ The top's setup of 0.0 ps is a lockup latch that borrows, as in 1.x. The
 figures are those of runs lane-2-0-close-1, top-2-0-close-3 and
 checks-2-0-2. Power and IR rest on the SRAMs' typical-only views and the
 stated macro powers, and are estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 top laid out again in a smaller outline, for SoCs
+that carry two instances. Function, clocks, RTL, constraints and testbench
+are those of 2.0, and every lane instance is the signed-off 2.0 lane
+(dfe_lane_2_0, its GDS, LEF and Liberty as release 2.0 builds them). Only
+the top's layout changes. Its flow is a copy of the 2.0 top flow with the
+changes listed in flow/top_2_1/changes.diff, on the 2.0 synthesized netlist
+and constraints, in build/r2_1. Release 2.0 stays as it is.
+
+The lane's constraints bind the new top as they bound 2.0: the lag window
+of clk_h and clk_q at every lane pin, and the least nb_data and nb_valid
+arrival of 40, 28 and 20 ps at SS, TT and FF (section `Budgets of 2.0`_).
+Every other 2.0 target holds at 0.908 ns. The die area goal is at most
+66,000 um2, 11% under 2.0.
+
+Outline
+~~~~~~~
+
+The 2.0 die spent its area on edge strips that held only port buffers and
+on a spine raised for the global route over the register files at its
+center. The column pitch stays 62.208 um and the ADC and output pins keep
+their 2.0 offsets in each column, because the ADC PHY abuts the south edge
+and the 450 ps input budget assumes that abutment. clk_smp, adc_valid and
+out_valid keep their place against the columns (119.232 um east of column
+0). The west pins keep their 2.0 order, spread over the spine's west end.
+
+Each size below is derived, then rounded as named.
+
+- Lane: 51.786 x 103.14 um, read from the 2.0 lane's LEF.
+- Roundings: lane origins in x on a 0.576 um grid, which the M3, M5 and M7
+  pitches divide, so lane pins stay on the top's tracks in both
+  orientations; rows and lane origins in y on a 0.54 um grid (two cell
+  rows), so the rails of both levels agree; a core margin of 0.54 um; a
+  halo of 1.08 um of cut rows around every macro; and each lane row within
+  12 nm of the top's M6 grid (0.064 um).
+- M6 grid: the top keeps a third of the M6 tracks over every lane, counted
+  on its own M6 grid. A lane row more than 16 nm off that grid loses a
+  track in each of the lane's nine M6 bands (531 of 1,611 tracks, under
+  the third).
+- South and north strips: core margin, two rows and the halo, 2.16 um. A
+  51.786 um row of one column holds about 190 BUFx2, against 49 port
+  buffers a column on the south edge and 57 on the north, so one row takes
+  the port buffers and the second takes repair. The south row then moves
+  up to 2.70 um for the M6 grid.
+- West and east strips: core margin, one row and the halo, 1.89 um. The
+  west pins lie beside the spine, whose west end takes their buffers, and
+  the east edge has no pin. The west strip becomes 2.304 um on the lane
+  grid and the east strip the 2.286 um that the 0.54 um die grid leaves.
+- Spine: the register files take a column of 33.6 um, and each side of it
+  needs a 5.4 um fence band for the capture and output registers along the
+  lanes, the 1.08 um halo and a clock buffer site of 3.24 um with a row to
+  spare, for sites that fall on a file: 54.12 um. The global route across
+  the spine does not bind once the files are off the center. 1,423 nets
+  cross the center of a 56.16 um spine on 41% of its M2, M4 and M6 tracks
+  (run top-2-1-trial-4), which would allow a spine of about 33 um. Nor
+  does nb_data: its least arrival is at lanes 4 and 7, from out_stage
+  registers in the north band beside them through one inverter, a path
+  that does not cross the spine, while the paths into lanes 0 and 3 that
+  do cross it arrive about 20 ps later at FF. At 54.54 um the tightest
+  global-route window rose from 115% to 119% (run top-2-1-trial-5), so the
+  spine is 56 um, which the M6 grid of the north row makes 57.24 um.
+
+================ ============ ============ ====================================
+figure           2.0          2.1          derivation
+================ ============ ============ ====================================
+west strip       10.368 um    2.304 um     1.89 um on the 0.576 um lane grid
+column pitch     62.208 um    62.208 um    kept, channel 10.422 um
+east strip       10.0 um      2.286 um     what the 0.54 um die grid leaves
+die width        259.2 um     243.0 um     2.304 + 3 x 62.208 + 51.786 + 1.89
+south strip      10.26 um     2.70 um      2.16 um, then the M6 grid
+spine            60.48 um     57.24 um     56 um, then the M6 grid
+north strip      10.26 um     2.16 um      margin, two rows, halo
+die height       287.28 um    268.38 um    2.70 + 2 x 103.14 + 57.24 + 2.16
+die area         74,463 um2   65,216 um2   goal at most 66,000 um2
+================ ============ ============ ====================================
+
+Register files
+~~~~~~~~~~~~~~
+
+In 2.0 the four register files sat at the spine center, where every west
+to east bus crosses, and the tightest global-route window lay at the pin
+edge of one of them. In 2.1 two files sit at each end of the spine with
+their pins toward the center: the west pair mirrored, from 12 um inside the
+west edge, which leaves room for the register port's buffers and
+cfg_bridge, and the east pair unmirrored against the east end of column 3.
+Each file has a 12 um gap in front of its pins for its adder and hold
+cells, and the correlation engine places between the pairs. A row of four
+at one end was tried first (runs top-2-1-trial-1 to 3). There the buses to
+the farther files crossed the nearest one, whose edge read 119% to 123%.
+
+No arrangement tried brought every spine window under 100% at global
+route. The tightest window stands on a register file beside an edge that
+its buses reach, 116% in the chosen outline, with 0.2% of the die above
+100%. The 2.0 top had 116% at a file's pin edge and routed without a
+violation, and so does the 2.1 top. A clock buffer site that would fall on
+a file moves to the rows between the file and the output band.
+
+Clocks
+~~~~~~
+
+The clock plan is that of 2.0. The trunks are shorter, and the sizing of
+the clk_smp trunk buffer that brings the mean lag of clk_h and clk_q at the
+lane pins nearest the lane's figure (66.2 ps at SS) is redone on them. It
+now takes a BUFx6f (66.8 ps), where 2.0 took a BUFx8.
+
+The correlation engine's snapshot (stage_data on clk_smp into s_i and s_q
+on the gated clk_q) is a crossing whose clock paths part at the divider.
+In 2.0 the gated tree was padded to the latency of the lanes' clk_q
+registers, 10 to 13 ps after the clk_smp registers at SS. In 2.1 it is
+padded to the mean latency of the stage_data registers instead. That takes
+out the nominal lag and nothing more. The padding sits ahead of the clock
+gate, so shift mode keeps the same alignment, and the engine's registers
+move about 13 ps toward clk_smp, which narrows the crossing difference.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT goes only to cells whose path fails at LVT. Setup repair first works
+to its margin with LVT alone, then SLVT is opened for the paths that still
+fail. The named swap of 2.0 is gone: the exchange chains into the lanes
+(100% SLVT in 2.0 at +238.3 ps, +125.4 ps with LVT) and the divider fanout
+meet with LVT. nb_data and nb_valid cells keep LVT, as in 2.0, and the
+top's own delay was not needed on them.
+
+Hold cells
+~~~~~~~~~~
+
+Each class of hold cells is held to a floor, derived for each endpoint
+from its own earliest path at FF, where hold binds, in both modes
+(``top-hold-classes-2.1``). Without its hold cells, a path needs the
+capture clock (late, derated) with the pessimism credit, the hold time and
+the 10 ps uncertainty, less the launch clock (early, derated), the
+clock-to-output and the data delay. The nominal lag is the difference of
+the two unshared clock paths with the 5% derates taken off, and it is what
+a clock alignment can remove. The floor is the need less a positive
+nominal lag, so it keeps the derates on the unshared paths and the
+uncertainty against the hold time, clock-to-output and data delay. Cells
+are counted at 10 ps each, about one BUFx2 at FF.
+
+For the snapshot the clock paths part at the clk_smp multiplexer, about
+55 ps from the pin at FF, and each side has about 190 ps unshared, whose
+derates give about 19 ps. With the 10 ps uncertainty and 6 ps of hold time
+that is less than the 31 ps clock-to-output and the inverter behind it, so
+its floor is no cell once the nominal lag is out. Taking the gated tree to
+the stage_data registers' latency moved the engine's clk_q registers about
+13 ps toward clk_smp in both modes. 2.0's crossing difference was 51.6 ps
+at SS (run checks-2-0-2), so shift stays well within 100 ps.
+
+====================================== ====== ====== ====== ====== ==========
+class                                  2.0    2.1    need   floor  endpoints
+====================================== ====== ====== ====== ====== ==========
+snapshot, stage_data to s_i and s_q    1,344  449    0      0      224
+ADC capture                            309    859    66     31     200
+cfg_bridge                             677    758    325    92     92
+register files                         439    499    252    252    346
+lane pins                              0      1      0      0      9
+scan inputs                            955    1,064  19     13     1,042
+other                                  644    686    15     4      637
+all                                    4,368  4,316  677    392    \-
+====================================== ====== ====== ====== ====== ==========
+
+The figures are those of run top-2-1-close-1, and 2.0's of its final
+database (run top-2-0-close-3). Need and floor count only the final paths
+at FF, with no repair margin.
+
+- Every class but the register files stands well above its floor. The
+  flow repairs hold with a margin at each stage (15 ps after the clock
+  tree on placement wires, 10 ps on global routes and routed wires, 5 ps
+  in the ECO stage) and no stage takes out a cell that later wires and
+  sizes make needless. The snapshot's 449 cells are all of that kind: at
+  u_corr_engine.s_i[5] the two cells add 24.8 ps to a path that meets hold
+  by 23.1 ps without them.
+- ADC capture: the cells went in on global routes, after slew repair had
+  rebuilt the long ADC nets and setup repair had sized them for the
+  430.8 ps budget. The routed paths are slower again, and
+  u_adc_capture.row_data[100] keeps +78.5 ps at FF with its hold cells,
+  which add about 39 ps.
+- cfg_bridge: in shift every tree carries scan_clk, and the clk_cfg tree is
+  padded with 17 buffers to the clk_smp registers' latency, which puts the
+  bridge's registers about 55 to 70 ps after the reg_hub clk_q registers
+  that feed cfg_rdata and after the scan_clk mean that the cfg_* inputs
+  count from. The hold false paths of the crossing hold in func alone, so
+  in shift these paths need hold delay. That lag, not the derates, is most
+  of the need (325 cells against a floor of 92).
+- Register files: the 50 ps hold time on every data pin is the floor
+  itself.
+
+No hold-cell recovery was run on the final top, so the counts above stand.
+
+Results
+~~~~~~~
+
+The 2.1 top is signed off (run top-2-1-close-1, SIGNOFF PASS in its
+--record run). Sign-off's figures beside the 2.0 top's:
+
+============================== ============ ============ ===================
+figure                         2.0          2.1          note
+============================== ============ ============ ===================
+die area                       74,463 um2   65,216 um2   goal at most 66,000
+setup SS, TT, FF (func)        0.0, +89.6,  0.0, +89.6,  0.0 is a lockup
+                               +145.8 ps    +145.8 ps    latch that borrows
+hold SS, TT, FF, both modes    +37.3, +20.4 +37.1, +20.5 \-
+                               +12.2 ps     +12.4 ps
+ADC capture, output (SS)       +102.7,      +12.7,       budgets 430.8 and
+                               +109.6 ps    +100.7 ps    380.8 ps
+least nb_data arrival (FF)     32.2 ps      31.8 ps      lane -min 20 ps
+least lag spare                4.7 ps       10.6 ps      FF, func, clk_q
+SLVT share                     18.0%        0.9%         limit 28%
+own cells                      23,013       24,546       \-
+own-cell power                 10.45 mW     10.41 mW     repeaters 5.51 mW
+power, with lanes and files    104.55 mW    104.52 mW    TT, workload
+static IR drop                 0.75%        0.65%        share 2.2%
+============================== ============ ============ ===================
+
+Power and IR rest on the register files' typical-only views and the stated
+macro powers, and are estimates. The lane's own drop is 0.387%, so the two
+levels sum to 1.04%.
