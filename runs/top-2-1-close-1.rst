@@ -28,8 +28,17 @@ Sign-off
 
 Run top-2-1-close-1 passed every check but record, which needs the row of
 runs/signoff.csv that only a --record run writes (30 passed; antenna,
-rebuilt and faults not applicable). The --record run is given in the
-section Record run below.
+rebuilt and faults not applicable). The --record run followed on the same
+layout, with the 2.0 lane's own --record run in the same build
+(build/signoff/dfe_lane_2_0.record1, copied from the lane's sign-off):
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS panaca_dfe_2_1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its 15 rows of runs/signoff.csv are committed (commit 87459da).
 
 .. code-block:: text
 
