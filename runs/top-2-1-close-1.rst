@@ -215,6 +215,23 @@ them. Every class but the register files holds far more cells than its
 final paths need, because each stage repairs to a margin on its own wires
 and none takes cells out.
 
+Flow checks
+-----------
+
+- ``top-diff-check-2.1`` passes at this commit. With one blank line added
+  to flow/top_2_1/picture.tcl it failed as it must, and passed again once
+  the line was taken out:
+
+  .. code-block:: text
+
+     flow/top_2_1/changes.diff is stale: make top-diff-2.1
+     make: *** [flow/top_2_1/top.mk:314: top-diff-check-2.1] Error 1
+
+- ``early-top-2.1`` (the early sign-off of panaca_dfe_2_1 on the 2.0
+  synthesized netlist, out build/signoff/panaca_dfe_2_1.early) gave
+  SIGNOFF PARTIAL with its 4 checks passed.
+- The 2.0 top's final DEF was not touched: build/r2_0 was only read.
+
 What is open
 ------------
 
