@@ -253,6 +253,23 @@ signoff-2.0:
 release-2.0-rebuilt: lane-views-2.0 top-gds-2.0
 	sha256sum -c eco/release_2_0.sha256
 
+# RELEASE 2.1 SIGN-OFF
+# The 1.0, 1.1, 1.2 and 2.0 layouts are rebuilt and checked against their
+# release records, the 2.0 lane is signed off again, and the 2.1 top is laid
+# out in its own outline on the 2.0 lane's views and signed off beside it.
+# Then come the top's own reports and every project check on the 2.1
+# layout, each with its failing case.
+SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt release-2.0-rebuilt \
+  signoff-lane-2.0 signoff-top-2.1 top-diff-check-2.1 top-vt-check-2.1 top-vt-check-bad-2.1 top-lane-lag-2.1 \
+  top-nb-arrival-2.1 top-hold-classes-2.1 $(R21_CHECK_STEPS)
+
+.PHONY: signoff-top-2.1 signoff
+signoff-top-2.1: top-gds-2.1 lane-views-2.0
+	$(SIGNOFF) run signoff/panaca_dfe_2_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff:
+	@$(call count_steps,$(SIGNOFF_STEPS))
+
 # CI SET
 # The grade in work, release 2.0: function sign-off of both levels, the bench
 # at 1.0 ns as well and its failing cases, lane synthesis and placement with
