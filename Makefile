@@ -19,6 +19,43 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
+# $(call count_steps_beside,BESIDE,IN TURN,HELD) starts the BESIDE targets
+# in the background, each into its own log under CHECKS_LOGS, and makes the
+# IN TURN targets one after another meanwhile. The makes of the BESIDE
+# targets never remake the stamp HELD. Each step ends with its wall time,
+# the BESIDE logs are printed once their makes end, and the closing line
+# counts every step, as count_steps does.
+CHECKS_LOGS := build/checks
+
+define count_steps_beside
+mkdir -p $(CHECKS_LOGS); \
+for step in $(1); do \
+  rm -f $(CHECKS_LOGS)/$$step.status; \
+  ( start=$$(date +%s); \
+    $(MAKE) --no-print-directory -o $(3) $$step > $(CHECKS_LOGS)/$$step.log 2>&1; \
+    echo "$$? $$(( $$(date +%s) - start ))" > $(CHECKS_LOGS)/$$step.status ) & \
+done; \
+passed=0; failed=0; \
+for step in $(2); do \
+  echo "=== $$step"; start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+  else failed=$$((failed + 1)); result=FAILED; fi; \
+  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+done; \
+wait; \
+for step in $(1); do \
+  echo "=== $$step (beside the others, log $(CHECKS_LOGS)/$$step.log)"; \
+  cat $(CHECKS_LOGS)/$$step.log; \
+  status=1; seconds=unknown; \
+  if [ -f $(CHECKS_LOGS)/$$step.status ]; then read status seconds < $(CHECKS_LOGS)/$$step.status; fi; \
+  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); result=passed; \
+  else failed=$$((failed + 1)); result=FAILED; fi; \
+  echo "=== $$step $$result in $$seconds s"; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
 # DESIGNS
 # $(call design_list,JSON,KEYS) prints the list under those keys.
 design_list = $(shell python3 -c 'import functools, json, sys; \
@@ -263,6 +300,24 @@ CHECKS := function-lane-2.0 function-top-2.0 bench-random-2.0 bench-2.0-at-1.0 b
 bench-2.0-at-1.0:
 	$(MAKE) --no-print-directory bench-2.0-at PERIOD=1.0
 
+# The two function sign-offs take nearly all of CI's time, most of it in
+# compiling the bench, which keeps one core busy for each of their three
+# builds. They read only the 2.0 source copy, so once the copy is made they
+# run beside the other steps, which keep their order. The copy's stamp is
+# held in their makes, because two makes that compare and rewrite one stamp
+# at the same moment can remake the copy while a sign-off reads it. If the
+# copy cannot be made, every step runs in turn and fails on its own.
+CHECKS_BESIDE := function-lane-2.0 function-top-2.0
+CHECKS_SOURCE := src-2.0
+CHECKS_SOURCE_STAMP := $(R20_DIR)/src.sum
+CHECKS_BESIDE_RUN := $(filter $(CHECKS_BESIDE),$(CHECKS))
+CHECKS_IN_TURN := $(filter-out $(CHECKS_BESIDE),$(CHECKS))
+
 .PHONY: check
 check:
-	@$(call count_steps,$(CHECKS))
+	@if $(MAKE) --no-print-directory $(CHECKS_SOURCE); then \
+	  $(call count_steps_beside,$(CHECKS_BESIDE_RUN),$(CHECKS_IN_TURN),$(CHECKS_SOURCE_STAMP)); \
+	else \
+	  echo "=== $(CHECKS_SOURCE) FAILED, so the steps run in turn"; \
+	  $(call count_steps,$(CHECKS)); \
+	fi
