@@ -156,6 +156,9 @@ include flow/top_2_0/top.mk
 include eco/r2_0/bench.mk
 include eco/r2_0/checks/checks.mk
 
+# RELEASE 2.1
+include eco/r2_1/nb/nb.mk
+
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
 # top, which CI does not place, on its synthesized netlist.
