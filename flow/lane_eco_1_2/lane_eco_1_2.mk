@@ -13,10 +13,11 @@ LANE_R12_REWIRE_PROC ?= $(LANE_R12_FLOW)/rewire.tcl
 RELEASE_SUMS_1_1  := eco/release_1_1.sha256
 LANE_R12_START_RECORD := build/r1_1/dfe_lane/pnr/5_final.def
 
-# The signed-off 1.1 files are named by their absolute paths, so that make never looks
-# for a rule to remake them. The 1.1 lane DEF and abstract must be built and checked
-# against the release record (make release-1.1-rebuilt) before this ECO runs.
-LANE_R11_DIR      := $(abspath build/r1_1/dfe_lane/pnr)
+# The signed-off 1.1 files are named by their paths in the build folder, so that the
+# stamps that sum them still hold when the folder moves. Make then reaches them through
+# the 1.1 rules, as release-1.1-rebuilt does, and the start stage checks the 1.1 DEF
+# against the release record before the ECO reads it.
+LANE_R11_DIR      := build/r1_1/dfe_lane/pnr
 LANE_R12_START_DEF := $(LANE_R11_DIR)/5_final.def
 LANE_R12_START_ODB := $(LANE_R11_DIR)/5_final.odb
 

@@ -3,9 +3,9 @@ include tools/eco_tools.mk
 
 LANE_ECO_1_2_LIST := flow/lane_eco_1_2/rewire.txt
 LANE_ECO_1_2_PROCS := flow/lane_eco_1_2/rewire.tcl
-# The signed-off 1.1 database is named by its absolute path, so that make
-# never looks for a rule to remake it.
-LANE_ECO_1_2_START := $(abspath build/r1_1/dfe_lane/pnr/5_final.odb)
+# The signed-off 1.1 database, by its path in the build folder, as the
+# ECO's start stage names it.
+LANE_ECO_1_2_START := build/r1_1/dfe_lane/pnr/5_final.odb
 LANE_ECO_1_2_EQUIV := $(R12_DIR)/dfe_lane/equiv
 LANE_ECO_1_2_REWIRE_DIR := $(R12_DIR)/dfe_lane/rewire
 LANE_ECO_1_2_REWIRED := $(LANE_ECO_1_2_REWIRE_DIR)/dfe_lane.rewired.v
