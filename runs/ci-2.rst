@@ -66,11 +66,12 @@ was held to three cores and three threads a tool. It took 2,302 s, with
 machine at the same time (load up to 11), and some of their processes
 were scheduled on the same three cores, so these times are upper bounds.
 
-For the steps before the change we timed the eleven short steps in turn
-on a fresh clone of f2c5cab, with the same cores and thread counts
-(``make STEP``, one step at a time). We did not run the function
-sign-offs of the old order at three cores. The ci-1 column is from that
-run's log, on the whole machine with CI's thread counts.
+For the order before the change we timed every step in turn on a fresh
+clone of f2c5cab, with the same cores and thread counts (``make STEP``,
+one step at a time, in CHECKS order but for the two sign-offs, which ran
+last), between 12:11 and 14:13 while other builds also ran. The ci-1
+column is from that run's log, on the whole machine with CI's thread
+counts, and its short steps' 243 s include the source copy.
 
 Step times, in seconds:
 
@@ -78,8 +79,8 @@ Step times, in seconds:
 step                          ci-1,      before,     after,
                               15 cores   3 cores     3 cores
 ============================= ========== =========== ===========
-function-lane-2.0             550        \-          1,923 beside
-function-top-2.0              685        \-          2,300 beside
+function-lane-2.0             550        1,599       1,923 beside
+function-top-2.0              685        1,907       2,300 beside
 bench-random-2.0              \-         54          167
 bench-2.0-at-1.0              \-         22          42
 bench-edge-bad-2.0            \-         2           2
@@ -92,13 +93,15 @@ equiv-lane-bad-2.0            \-         20          23
 early-lane-2.0                \-         82          135
 early-top-2.0                 \-         50          68
 eleven short steps together   243        276         511
-whole CI                      1,478      \-          2,302
+whole CI                      1,478      3,783       2,302
 ============================= ========== =========== ===========
 
-In the new order the eleven short steps end after 511 s, well inside the
-sign-offs, so at three cores the whole run is the top's function sign-off
-plus two seconds. At three cores every core is busy in both orders, and
-running side by side gains little there.
+The whole CI before the change at three cores is the sum of its steps,
+3,783 s. After it, the eleven short steps end after 511 s, well inside the
+sign-offs, and the whole run is the top's function sign-off plus two
+seconds, 2,302 s. Running side by side pays even on three cores, because
+one sign-off alone used 1.2 (lane) and 1.6 (top) cores on average: 1,966
+and 3,025 s of processor time in 1,599 and 1,907 s.
 
 On the whole machine the sign-offs' compiles take six cores and the
 short steps at most eight threads, so both fit beside each other. CI
@@ -112,6 +115,9 @@ What was not checked
 
 - The whole CI on fifteen cores, with CI's own thread counts. The next
   landing's CI log gives it: every step now prints its wall time.
-- The old order at three cores, for the two function sign-offs.
-- Memory: the largest process of the run at three cores peaked at 6.5 GB. Two
-  sign-offs side by side on the whole machine were not watched.
+- Memory: the largest process of the run at three cores peaked at 6.5 GB.
+  Two sign-offs side by side on the whole machine were not watched.
+- Each function sign-off still compiles the same top bench three times,
+  and the lane's sign-off tests the lane through that bench, so the two
+  sign-offs repeat each other's largest compile. That work is inside the
+  sign-off command, and CI cannot share it without dropping a check.
