@@ -157,6 +157,7 @@ include eco/r2_0/bench.mk
 include eco/r2_0/checks/checks.mk
 
 # RELEASE 2.1
+include flow/top_2_1/top.mk
 include eco/r2_1/nb/nb.mk
 
 # SIGN-OFF
