@@ -94,7 +94,8 @@ flow/top_2_0 is frozen and stays as it is. Its figure errs on the safe
 side, and 2.0 passes on either reading (least 32.2 ps against a -min of
 20 ps at FF). In 2.1 the shorter spine brings the nb arrival down (N3), so
 a reading 9 to 16 ps low would add delay cells on nb paths that flat
-timing does not need. The 2.1 top flow's nb report should:
+timing does not need. The nb report of flow/top_2_1 (at 9146479) still
+takes the view's mean tree. The 2.1 top flow's nb report should:
 
 - take the lane's reference at the early derate. Multiplying the view's
   mean tree by the lane's early derate (0.95) gives 136.5 ps at FF and
