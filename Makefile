@@ -309,14 +309,16 @@ signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
 
 # CI SET
-# The grade in work, release 2.0: function sign-off of both levels, the bench
-# at 1.0 ns as well and its failing cases, lane synthesis and placement with
-# the floorplan and scan check, the proof of the placed lane and the early
-# sign-off of both levels. Each step runs alone, so one failure does not
-# hide the others. The closing line counts them.
+# The grade in work, releases 2.0 and 2.1, which share their RTL, bench and
+# lane: function sign-off of both levels, the bench at 1.0 ns as well and its
+# failing cases, lane synthesis and placement with the floorplan and scan
+# check, the proof of the placed lane, the early sign-off of the lane and of
+# both tops, and the check that the 2.1 top flow's diff against 2.0 is
+# current. Each step is a make of its own, so one failure does not hide the
+# others. The closing line counts them.
 CHECKS := function-lane-2.0 function-top-2.0 bench-random-2.0 bench-2.0-at-1.0 bench-edge-bad-2.0 \
   bench-bound-bad-2.0 lane-place-2.0 lane-check-floorplan-2.0 lane-check-floorplan-bad-2.0 equiv-lane-2.0 \
-  equiv-lane-bad-2.0 early-lane-2.0 early-top-2.0
+  equiv-lane-bad-2.0 early-lane-2.0 early-top-2.0 early-top-2.1 top-diff-check-2.1
 
 .PHONY: bench-2.0-at-1.0
 bench-2.0-at-1.0:
