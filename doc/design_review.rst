@@ -643,6 +643,87 @@ L1 to L4 are its findings.
      - No run; the 2.0 lane reads +104.1 ps (run lane-2-0-groute-1).
        Closed.
 
+Review of the 2.1 plan
+----------------------
+
+The 2.1 plan of the specification (section Release 2.1, the 2.0 top in a
+smaller outline) was read with the 2.0 records, and its cases were worked
+through at the figures of the 2.0 top. N1 to N4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - N1
+     - The engine's snapshot crossing (stage_data on clk_smp into
+       u_corr_engine.s_i and s_q on clk_q) is almost all unshared clock
+       path, about 520 and 560 ps at SS, because the clocks split at the
+       divider. With 5% derates the hold check keeps about 94 ps that no
+       alignment removes, and advancing clk_q far enough to remove the
+       1,344 hold cells of 2.0 would put the shift-mode crossing
+       difference near -154 ps, past the 100 ps limit. A blanket hold-cell
+       target was therefore not reachable.
+     - medium
+     - No blanket target. Each class of hold cells is held to a floor
+       derived from its unshared clock path, the derates and the hold
+       uncertainty, and only the nominal lag is taken out at the clock
+       (the engine's gated clk_q tree is built to the stage_data
+       registers' latency), with the shift-mode crossing difference kept
+       within 100 ps.
+     - ``make top-hold-classes-2.1`` reports every class against its floor
+       (run top-2-1-close-1): the snapshot fell from 1,344 to 449 cells, and
+       its final paths need none. The crossing difference is 57.5 ps in
+       func and 66.3 ps in shift at SS (run checks-2-1-2). Closed. The
+       other classes stay well above their floors (4,316 cells against a
+       need of 677), which the release notes list.
+   * - N2
+     - Re-spreading adc_data and clk_smp over a narrower die moves the
+       outer column groups 8 to 16 um against the PHY's fixed pins, which
+       the 450 ps ADC input budget, resting on abutment, does not cover.
+     - medium
+     - The ADC and output pins keep their 2.0 offsets within each lane
+       column, and the column pitch stays 62.208 um. The area comes from
+       the edge strips and the spine.
+     - floorplan-2.1 compares every pin of the 2.1 top with the 2.0 top:
+       ADC and output offsets in each column, sides and the west order are
+       equal, with the column pitch 62.208 um, and its failing cases fail
+       (run checks-2-1-2). The die is 65,216 um2 against the 2.1 limits'
+       goal (run top-2-1-close-1). Closed.
+   * - N3
+     - The 2.0 placed trial met setup and failed only FF hold in shift. In
+       a shorter spine each lane's partner across it (lane 7-k) is an nb
+       neighbor, so a trial judged by setup alone could shorten the
+       earliest nb arrival below the lanes' -min unseen, and the lag
+       cannot be read before the trunks exist.
+     - medium
+     - Every trial is judged at global route and also by FF and SS hold in
+       both modes, the earliest nb_data and nb_valid arrival and the lag
+       of clk_h and clk_q at every lane pin, from a clock tree built for
+       that trial. The top meets the -min with its own delay where needed,
+       never by SLVT or a lane change.
+     - Each of the seven trials (runs top-2-1-trial-1 to 7) was judged so.
+       On the routed 2.1 layout, flat timing gives the least nb_data
+       arrival as 41.1 ps at FF, 54.9 at TT and 75.7 at SS (lane 4, whose
+       path does not cross the spine), and every lag inside its window
+       with at least 10.6 ps to spare (run checks-2-1-2). The top needed
+       no delay of its own. Closed.
+   * - N4
+     - The plan's sum of parts (a 51.84 um lane, 10.4 um channels, 10 um
+       strips) missed the 2.0 die by about 0.6 um each way, and 51.84 x
+       103.14 um is not the lane's 5,341.2 um2.
+     - low
+     - The derivation reads the lane (51.786 x 103.14 um) from its LEF
+       and names each rounding: lane grid 0.576 um, row grid 0.54 um, core
+       margin 0.54 um, halo 1.08 um and the top's M6 grid of 0.064 um for
+       the lane rows.
+     - No run. The derivation and its roundings are in the specification
+       (section Release 2.1, Outline). Closed.
+
 Return path
 -----------
 
