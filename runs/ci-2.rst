@@ -65,6 +65,9 @@ was held to three cores and three threads a tool. It took 2,302 s, with
 5,831 s of processor time (2.5 cores on average). Other builds ran on the
 machine at the same time (load up to 11), and some of their processes
 were scheduled on the same three cores, so these times are upper bounds.
+The same run on commit 9558a42, after main's 2.1 top flow was merged,
+passed 13 of 13 in 2,217 s (function-lane-2.0 1,819 s, function-top-2.0
+2,215 s).
 
 For the order before the change we timed every step in turn on a fresh
 clone of f2c5cab, with the same cores and thread counts (``make STEP``,
