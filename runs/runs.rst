@@ -136,6 +136,32 @@ checks-2-0-2       flat       checks    0.0     0       +11.1   \-        \-    
 release-8          both       sign-off  +1.4    0       +5.8    0         0     2,552   release 2.0, commit 55955ff,
                                                                                         --release: SIGNOFF PASS at
                                                                                         both levels, 39 steps passed
+top-2-1-trial-1    panaca_dfe 4_groute  +27.9   0       +35.2   0         \-    \-      2.1 outline, four files
+                                                                                        at the east end; spine
+                                                                                        gcell 122%
+top-2-1-trial-2    panaca_dfe 4_groute  +27.1   0       +33.1   0         \-    \-      placement density 0.45;
+                                                                                        123%
+top-2-1-trial-3    panaca_dfe 4_groute  +28.8   0       +22.4   0         \-    \-      files mirrored, pins
+                                                                                        east; 119%
+top-2-1-trial-4    panaca_dfe 4_groute  +26.3   0       +32.0   0         \-    \-      two files at each end;
+                                                                                        115%
+top-2-1-trial-5    panaca_dfe 4_groute  +23.5   0       +32.8   0         \-    \-      spine 54.54 um; 119%
+top-2-1-trial-6    panaca_dfe 4_groute  +21.6   0       +34.7   0         \-    \-      lane rows on the M6
+                                                                                        grid, 65,216 um2; 116%;
+                                                                                        the 2.1 outline
+top-2-1-trial-7    panaca_dfe 4_groute  +24.1   0       +36.1   0         \-    \-      soft blockages along the
+                                                                                        files; 119%
+top-2-1-close-1    panaca_dfe sign-off  0.0     0       +37.1   0         0     2,753   final 2.1 top, FF hold
+                                                                                        +12.4; SIGNOFF PASS with
+                                                                                        --record
+checks-2-1-1       flat       checks    \-      \-      \-      \-        \-    \-      2.1 check set on the 2.0
+                                                                                        top and a 2.1 top in work
+checks-2-1-2       flat       checks    0.0     0       +11.1   \-        \-    \-      every 2.1 check on the
+                                                                                        final 2.1 top: 34 of 34
+nb-arrival-2       flat       5_final   \-      \-      \-      \-        \-    \-      2.0 layouts: the top's nb
+                                                                                        report 9.3 ps under flat
+                                                                                        at FF, lane reference
+                                                                                        from the view
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
@@ -161,5 +187,7 @@ Other records
 - bench-2-0: the 1.2 bench at other clk_smp periods and the release 2.0
   bench patch.
 - ci-1: CI of the 2.0 check set.
+- ci-2: CI with the function sign-offs beside the other steps, 13 of 13
+  in 2,302 s on three cores (3,783 s in the old order).
 - release-7: ``make signoff`` of release 1.2 with the frozen releases'
   checks, all 72 steps passed.
