@@ -121,6 +121,7 @@ include eco/r2_0/checks/checks.mk
 
 # RELEASE 2.1
 include flow/top_2_1/top.mk
+include eco/r2_1/hold/hold.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
