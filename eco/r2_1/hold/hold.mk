@@ -168,3 +168,38 @@ hold-gap-2.1: $(foreach case,$(H21_GAP_FF),$(H21_GAP_DIR)/$(case)_FF.tsv) $(H21_
 	python3 eco/r2_1/hold/hold_gap.py $(H21_GAP_RUN) SS ss_spef=$(H21_GAP_DIR)/ss_spef_SS.tsv \
 	  ssff_spef=$(H21_GAP_DIR)/ssff_spef_SS.tsv > $(H21_GAP_DIR)/gap_ss.rpt
 	@cat $(H21_GAP_DIR)/gap_ff.rpt $(H21_GAP_DIR)/gap_ss.rpt
+
+# OWN-CELL POWER BY CLASS
+# From the power instance reports of the trial's sign-off run and of the
+# release layout's
+H21_POWER_RUN ?= build/signoff/top-2-1-hold-$(H21_TRIAL)
+H21_POWER_BASE ?= build/signoff/top-2-1-close-1
+
+.PHONY: hold-trial-power-2.1
+hold-trial-power-2.1:
+	@mkdir -p $(H21_REPORTS)
+	python3 $(T21_FLOW)/power_classes.py close-1=$(H21_POWER_BASE)/power/instances.tsv \
+	  hold-$(H21_TRIAL)=$(H21_POWER_RUN)/power/instances.tsv > $(H21_REPORTS)/power_classes.rpt
+	@cat $(H21_REPORTS)/power_classes.rpt
+
+# HOLD CELLS AFTER EACH STAGE
+# Counts by class, without timing, on the databases after the clock tree,
+# global routes and routing, of the release layout (in the gap folder) and
+# of the trial
+H21_COUNT_STAGES := 3_cts 4_groute 4_route
+
+define h21_count_rule
+$(eval $(call stamp_rule,$(3)/hold_count_$(1).sum,$(2)/$(1).odb \
+  $(addprefix $(T21_FLOW)/,libraries.tcl hold_classes.tcl),$(T21_PNR)))
+$(3)/hold_count_$(1).rpt: $(3)/hold_count_$(1).sum
+	HOLD_DB=$(2)/$(1).odb HOLD_REPORT=$$@ $(T21_PNR) $(T21_FLOW)/hold_classes.tcl > $(3)/hold_count_$(1).log 2>&1 \
+	  || { tail -20 $(3)/hold_count_$(1).log; exit 1; }
+endef
+$(foreach stage,$(H21_COUNT_STAGES),$(eval $(call h21_count_rule,$(stage),$(T21_PNR_DIR),$(H21_GAP_DIR))))
+$(foreach stage,$(H21_COUNT_STAGES),$(eval $(call h21_count_rule,$(stage),$(H21_PNR_DIR),$(H21_REPORTS))))
+
+.PHONY: hold-stage-counts-2.1
+hold-stage-counts-2.1: $(foreach stage,$(H21_COUNT_STAGES),$(H21_GAP_DIR)/hold_count_$(stage).rpt \
+  $(H21_REPORTS)/hold_count_$(stage).rpt)
+	@for stage in $(H21_COUNT_STAGES); do echo "close-1 after $$stage"; cat $(H21_GAP_DIR)/hold_count_$$stage.rpt; \
+	  echo "hold trial $(H21_TRIAL) after $$stage"; cat $(H21_REPORTS)/hold_count_$$stage.rpt; done
