@@ -210,7 +210,11 @@ stage and 70 from the route stage.
   Its cells for the snapshot are 2 at each of 151 endpoints, put in against
   misses at SS that global-route wires read. On the routed layout the
   worst snapshot endpoint at SS, u_corr_engine.s_i[58], meets hold by
-  +15.2 ps at sign-off with no cell on its path.
+  +15.2 ps at sign-off with no cell on its path. A scratch run that
+  repaired the misses ahead of that repair, on the trial's tree database,
+  ended global routing with 1,949 cells against the trial's 1,439 (603
+  endpoints missed before the long nets were buffered), so the trial keeps
+  the order of close-1.
 - ADC capture keeps 347 cells against a need of 59. At FF in shift its
   slack at sign-off is +18.7 ps at least and +33.4 ps in the median, so
   most endpoints hold one to three cells more than they need. They went in
@@ -234,5 +238,6 @@ stage and 70 from the route stage.
   stage scripts in build/r2_1/hold_exp, with the slack of every endpoint
   written out around each repair, which are not committed. The figures
   from them are those on the scan stitching paths, the 84 endpoints and
-  the ADC capture endpoint in "Where the cells came from", and the 960
-  cells of the design-rule repair.
+  the ADC capture endpoint in "Where the cells came from", the 960 cells
+  of the design-rule repair and the scratch run with the misses repaired
+  ahead of it.
