@@ -1413,7 +1413,20 @@ at FF, with no repair margin.
 - Register files: the 50 ps hold time on every data pin is the floor
   itself.
 
-No hold-cell recovery was run on the final top, so the counts above stand.
+No hold-cell recovery was run on the released top, so the counts above
+stand. A hold-cell trial (run top-2-1-hold-1) ran the flow again from the
+clock tree on. It repaired no hold on placement wires, only misses on
+global routes, and to a 6 ps margin on extracted wires, the largest gap
+measured near the limit between the routed stage and sign-off (4.7 ps),
+rounded up. Every stage repaired only endpoints under its margin. The
+trial kept 1,509 hold cells against 4,316, and the ADC capture's setup at
+SS rose from +12.7 to +75.8 ps, while sign-off's FF hold fell from +12.4
+to +5.4 ps. Its sign-off passed every check but record, since the
+released layout's figures are the recorded ones, and the flat checks were
+not run on it. Most of the remaining excess comes from the design-rule
+repair on global routes, which also mends the hold misses it finds. The
+cfg_bridge need stays, because moving the clk_cfg tree in shift would move
+that need onto the cfg_* inputs and the reg_hub registers.
 
 Results
 ~~~~~~~

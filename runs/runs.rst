@@ -154,6 +154,10 @@ top-2-1-trial-7    panaca_dfe 4_groute  +24.1   0       +36.1   0         \-    
 top-2-1-close-1    panaca_dfe sign-off  0.0     0       +37.1   0         0     2,753   final 2.1 top, FF hold
                                                                                         +12.4; SIGNOFF PASS with
                                                                                         --record
+top-2-1-hold-1     panaca_dfe sign-off  0.0     0       +15.2   0         0     2,519   hold-cell trial: 1,509
+                                                                                        hold cells (4,316), ADC
+                                                                                        SS +75.8; 30 passed,
+                                                                                        record fails
 checks-2-1-1       flat       checks    \-      \-      \-      \-        \-    \-      2.1 check set on the 2.0
                                                                                         top and a 2.1 top in work
 checks-2-1-2       flat       checks    0.0     0       +11.1   \-        \-    \-      every 2.1 check on the
