@@ -519,3 +519,57 @@ The macro draws 104.55 mW at TT on the workload, with each lane at
 is 0.75% at the top and 0.387% in a lane, with the supplies ideal at the
 top's M6 pins, and the SoC's own grid comes on top. Power and IR rest on
 the SRAMs' typical-only views and are estimates, as in 1.2.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 macro in a smaller outline, for SoCs that carry two
+copies. Function, register map, clocks, port budgets and the lane are those
+of 2.0, so the firmware and the timing budgets outside the macro take it
+unchanged. Only the top's layout is new. The hand-off views come from
+``make handoff-2.1`` in ``build/handoff/r2_1/`` (GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF and the constraints of both modes, for the top;
+the lane's are those of 2.0).
+
+========================= ==================== ====================
+item                      release 2.0          release 2.1
+========================= ==================== ====================
+die                       259.2 x 287.28 um    243.0 x 268.38 um
+area                      74,463 um2           65,216 um2
+column pitch              62.208 um            62.208 um
+first column from the     10.368 um            2.304 um
+west edge
+adc_data[0]               x 10.896 um          x 2.832 um
+clk_smp, adc_valid        x 129.104, 130.128   x 121.040, 122.064
+out_data[0], out_valid    x 10.832, 129.616    x 2.768, 121.552
+north edge                y 287.28 um          y 268.38 um
+west pins, scan_in[0] to  y 114.640 to         y 107.088 to
+scan_out[15]              172.624 um           161.872 um
+========================= ==================== ====================
+
+The south and north pins keep their spacing and their offsets in every
+column. Against the macro's origin the whole pattern lies 8.064 um further
+west, so an SoC that abutted the ADC PHY to the 2.0 south edge places the
+2.1 macro 8.064 um further east, or moves the PHY by as much, and needs no
+re-pitch. The channelizer's inputs move the same way along the north edge,
+which lies 18.9 um lower. The west pins keep their order, spread over the
+shorter spine, so their places change, and each is given in the top's LEF.
+The edge strips are 2.2 to 2.7 um, so the macro has rows of its own for
+port buffers only just inside its edge, and the SoC keeps its own cells
+clear of the die edge as before.
+
+Flat timing of the 2.1 layout at SS in func (run checks-2-1-2) gives an
+ADC capture slack of +15.4 ps inside the macro (2.0: +102.2 ps), on
+adc_valid from its pin at the die center to lane 7's valid register in
+column 0, and an output slack of +52.1 ps (2.0: +67.6 ps). The ADC input
+budget of 450 ps therefore has little to spare inside the macro, and the
+PHY must deliver adc_valid within it. Insertion at the lane flops is
+494.4, 496.4 and 500.5 ps for clk_smp, clk_h and clk_q at SS, and the
+worst skew 64.5 ps (clk_h).
+
+The macro draws 104.52 mW at TT on the workload, with each lane at
+10.31 mW (own cells of the top 10.41 mW, against 10.45 mW in 2.0). The top
+holds 0.9% SLVT cells in place of 18.0%, so its leakage is lower. The
+static IR drop is 0.65% at the top and 0.387% in a lane, on the supply
+model of 2.0, and the SoC's own grid comes on top. Power
+and IR rest on the SRAMs' typical-only views and are estimates, as in 2.0.

@@ -5,6 +5,143 @@ Releases are named by commit. A release is rebuilt by checking out its
 commit (``git checkout COMMIT``) in a fresh clone, linking ``build/`` to an
 empty folder and running ``make signoff SIGNOFF_FLAGS=--release``.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 top laid out again in a smaller outline, 243.0 x
+268.38 um (65,216 um2, 12.4% under 2.0), for SoCs that carry two
+instances (specification, Release 2.1). Function, clocks, RTL, constraints,
+bench, ports and register map are those of 2.0, and every lane instance is
+the signed-off 2.0 lane. Only the top is laid out again, in ``build/r2_1``,
+by a copy of the 2.0 top flow (``flow/top_2_1``, whose changes against 2.0
+are listed in ``flow/top_2_1/changes.diff``) with its own sign-off
+configuration (``panaca_dfe_2_1``). Release 2.0 stays as it is and is
+rebuilt byte for byte by the 2.1 release run. Its own sign-off stays
+available as ``make signoff-2.0``. Release 2.1 is commit e8a71a9 (``git
+checkout e8a71a9``), judged by run release-9.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, constraints, bench and lane: nothing.
+- Outline: edge strips of 2.16 to 2.70 um in place of about 10 um, and a
+  57.24 um spine in place of 60.48 um, each derived in the specification.
+  The column pitch (62.208 um) and the ADC and output pin offsets in every
+  column are those of 2.0, and the west pins keep their order. Each lane
+  row sits on the top's M6 grid, so that a third of the M6 tracks over
+  every lane stays free for the top.
+- Register files: two at each end of the spine, pins toward the center,
+  in place of four at its center.
+- Clocks: the clk_smp trunk buffer is sized again for the shorter trunks
+  (a BUFx6f in place of a BUFx8), and the correlation engine's gated clk_q
+  tree is built to the latency of the stage_data registers that its
+  snapshot reads, which takes the nominal lag out of that crossing.
+- Threshold voltage: SLVT only where a path still fails after setup repair
+  at LVT. The named swap of the exchange chains and the divider fanout is
+  gone, and the top holds 0.9% SLVT in place of 18.0%.
+- Project checks: the 2.1 set of ``eco/r2_1/checks`` (34 steps), the 2.0
+  checks on the 2.1 top with a new floorplan and pin check against the 2.0
+  top, every lane's u_lms.cap_* endpoints named in flat timing, and the
+  clock report in shift.
+- The release record gains the 2.0 lane and top DEF checksums
+  (``eco/release_2_0.sha256``).
+
+Verdicts
+~~~~~~~~
+
+================ =======================================================
+item             result
+================ =======================================================
+dfe_lane_2_0     SIGNOFF PASS with --release, 29 checks (release-9)
+panaca_dfe_2_1   SIGNOFF PASS with --release, 30 checks (release-9)
+project checks   every check and failing case on the 2.1 layout passes,
+                 34 steps, with the top's diff, Vt, lag, nb and
+                 hold-class reports and the Vt failing case
+1.0 to 2.0       the 1.0 DEFs, the 1.1 lane DEF and LEF, and the 1.2 and
+layouts          2.0 DEFs rebuilt byte for byte (release-9)
+lock             ``signoff lock`` passes in the project's folder for every
+                 configuration
+pending list     one row: the spine's tightest global-route window
+================ =======================================================
+
+Figures
+~~~~~~~
+
+=================================== ================ ================
+figure                              release 2.0      release 2.1
+=================================== ================ ================
+die area, top                       74,463 um2       65,216 um2
+top setup at flops and SRAMs, SS    +102.7 ps        +12.7 ps
+top hold, FF                        +12.2 ps         +12.4 ps
+flat hold, FF and SS                +11.1, +34.0 ps  +11.1, +34.0 ps
+ADC capture, output (flat, SS)      +102.2, +67.6 ps +15.4, +52.1 ps
+skew clk_smp, clk_h, clk_q, SS      22.9, 54.8,      13.8, 64.5,
+                                    \- ps            33.6 ps
+crossing difference, SS             51.6 ps          57.5 ps (func),
+                                                     66.3 ps (shift)
+insertion clk_smp, clk_h, clk_q, SS 502.6, 504.9,    494.4, 496.4,
+                                    512.2 ps         500.5 ps
+least lag margin                    4.8 ps           10.6 ps
+least nb_data arrival, FF (flat)    41.4 ps          41.1 ps
+SLVT share, top                     18.0%            0.9%
+hold cells, top                     4,368            4,316
+own cells, top                      23,013           24,546
+own-cell power, top                 10.45 mW         10.41 mW
+top power, lanes included           104.55 mW        104.52 mW
+static IR drop, top                 0.75%            0.65%
+throughput                          8.811 GS/s       8.811 GS/s
+=================================== ================ ================
+
+The 2.1 figures are those of runs top-2-1-close-1 and checks-2-1-2, on
+the layout that run release-9 rebuilt byte for byte. The lane's figures
+are those of 2.0, and its drop of 0.387% with the top's 0.65% gives 1.04%.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 2.0 stand, but for the lag margin (now 10.6 ps). Added in
+2.1:
+
+- The tightest spine window at global route is 116%, against the plan's
+  100% (pending row spine_groute). The bus of the outer register file at
+  each end crosses the inner file on M6 and comes down at its edge. Six
+  arrangements gave 115% to 123% (runs top-2-1-trial-2 to 7), and turning
+  the files was not tried. Detailed routing is clean.
+- The ADC capture keeps +12.7 ps of setup at sign-off (2.0: +102.7 ps),
+  on adc_valid from the pin at the die center to lane 7's valid register
+  in column 0, now at LVT.
+- The top holds 4,316 hold cells where its final paths need 677 and the
+  derived floors come to 392. Each stage repairs hold to its own margin,
+  the router's hold repair also pads endpoints that already meet it, and
+  no stage takes cells out. A trial that repairs only misses, and only
+  from global routes on (run top-2-1-hold-1), kept 1,509 cells and gave
+  the ADC capture +75.8 ps, with sign-off's FF hold at +5.4 ps. It is not
+  in this release, since it would need its own record and flat checks. The
+  cfg_bridge class has a named cause (the clk_cfg tree's padding to
+  clk_smp in shift) that was not changed.
+- The hold floors are estimates at FF only, at 10 ps a cell.
+- The top's own nb report reads low (31.8 ps at FF against 41.1 flat),
+  because it counts from the midpoint of the lane view's early and late
+  clock tree, where the lane's constraints count from the early mean (run
+  nb-arrival-2). The flat check, which counts as the lane does, judges.
+- The flat nb check reads a lane pin at the top driver's output where that
+  net has no other load, which misses the wire to the lane's edge (up to
+  8.5 ps low in lane 0, on the safe side; lane 4, the least, is not
+  affected).
+- The routed ECO stage of the 2.1 top found nothing to repair, so its
+  repair path has still never run.
+- Against its origin the die has its south and north pins 8.064 um
+  further west than 2.0, so an SoC that abutted the 2.0 top moves its PHY
+  and channelizer by that offset (integration notes, Release 2.1).
+- In shift, scan_clk reaches the lane flops 611.8 ps after its pin at SS.
+  The insertion limits name the functional clocks, so the clock report
+  prints this without judging it. Read as a limit in shift, 600 ps would be
+  missed.
+- The failing cases of the lag, nb, port, clock, ratio and LMS loop checks
+  are results files of the 2.0 copy and read no layout, as in 2.0. The
+  lane's own pin and register-bus checks stay in the 2.0 set, since the
+  lane did not change.
+
 Release 2.0
 -----------
 

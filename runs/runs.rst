@@ -166,6 +166,10 @@ nb-arrival-2       flat       5_final   \-      \-      \-      \-        \-    
                                                                                         report 9.3 ps under flat
                                                                                         at FF, lane reference
                                                                                         from the view
+release-9          both       sign-off  +1.4    0       +5.8    0         0     2,753   release 2.1, commit e8a71a9,
+                                                                                        --release: SIGNOFF PASS for
+                                                                                        the 2.0 lane and 2.1 top,
+                                                                                        46 steps passed
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
