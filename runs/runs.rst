@@ -197,5 +197,6 @@ Other records
 - ci-1: CI of the 2.0 check set.
 - ci-2: CI with the function sign-offs beside the other steps, 13 of 13
   in 2,302 s on three cores (3,783 s in the old order).
+- ci-3: CI of the 2.1 set on the whole machine, 15 of 15 in 665 s.
 - release-7: ``make signoff`` of release 1.2 with the frozen releases'
   checks, all 72 steps passed.
