@@ -1,0 +1,428 @@
+diff -ruN a/tb/dfe_scoreboard.sv b/tb/dfe_scoreboard.sv
+--- a/tb/dfe_scoreboard.sv
++++ b/tb/dfe_scoreboard.sv
+@@ -75,10 +75,11 @@
+       return period / 2.0 + period * t;
+     endfunction
+ 
+-    function void fail(string text);
++    // A test's own verdict is printed even after ten mismatches.
++    function void fail(string text, bit verdict = 0);
+       failed = 1;
+       fail_count++;
+-      if (fail_count <= 10) $display("MISMATCH t=%0t edge %0d: %s", $realtime, t_now, text);
++      if (fail_count <= 10 || verdict) $display("MISMATCH t=%0t edge %0d: %s", $realtime, t_now, text);
+     endfunction
+ 
+     // ONE CLK_SMP EDGE
+diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
+--- a/tb/panaca_dfe_tb.sv
++++ b/tb/panaca_dfe_tb.sv
+@@ -71,6 +71,28 @@
+   shortint      mon_q [LANES];
+   real          phase_sin [2][LANES];
+   real          phase_cos [2][LANES];
++  real          scene_freq;            // cycles per full-rate sample
++  real          scene_phase;
++  real          scene_amp;
++  real          iq_gain_error;
++  real          iq_phase_error;        // radians
++  real          adc_offset_i [LANES];
++  real          adc_offset_q [LANES];
++  real          adc_gain_i [LANES];
++  real          adc_gain_q [LANES];
++  bit           fit_on;
++  real          fit_re;                // sum of z times the conjugate of the ideal sample
++  real          fit_im;
++  real          fit_power;             // sum of |z|^2
++  longint       fit_count;
++  bit           rst_low_seen;
++  longint       rst_low_edge;          // first edge that sampled rst_n low
++  longint       rst_high_edge;         // first edge that sampled it high again
++  longint       pulse_edge = -1;       // edge that samples a one-edge rst_n pulse
++  bit           watch_rows;
++  longint       first_row_edge;        // edge after which out_valid first rose
++  longint       rows_lost;
++  longint       first_lost_edge;
+ 
+   // REGISTER PORT STATE
+   int           accesses;
+@@ -188,6 +210,7 @@
+   localparam int GEN_TONE = 1;
+   localparam int GEN_BLOCKS = 2;
+   localparam int GEN_FIXED = 3;
++  localparam int GEN_SCENE = 4;
+ 
+ 
+   // The design's assertions hold only once reset has acted, and a netlist
+@@ -210,6 +233,11 @@
+     block_sign = 1;
+     burst = 0;
+     valid_every = 0;
++    rst_low_seen = 1;
++    rst_low_edge = 0;
++    rst_high_edge = 0;
++    watch_rows = 0;
++    fit_on = 0;
+     rst_n = 0;
+     adc_valid = 1;
+     adc_data = '0;
+@@ -233,6 +261,10 @@
+           row[24*l +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_i[l]);
+           row[24*l+12 +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_q[l] * block_sign);
+         end
++        GEN_SCENE: begin
++          row[24*l +: 12] = scene_sample(l, 0);
++          row[24*l+12 +: 12] = scene_sample(l, 1);
++        end
+         GEN_FIXED: begin
+           row[24*l +: 12] = 12'(mon_i[l]);
+           row[24*l+12 +: 12] = 12'(mon_q[l]);
+@@ -247,6 +279,17 @@
+   endfunction
+ 
+ 
++  // One complex tone through sub-ADCs with their own offset, gain and sampling time, and the
++  // I/Q imbalance of the converter pair.
++  function automatic logic [11:0] scene_sample(int l, bit q);
++    real angle;
++    real value;
++    angle = 2.0 * 3.14159265358979 * scene_freq * (8.0 * row_count + l + (q ? skew_q[l] : skew_i[l])) + scene_phase;
++    if (q) value = adc_gain_q[l] * iq_gain_error * scene_amp * $sin(angle + iq_phase_error) + adc_offset_q[l];
++    else value = adc_gain_i[l] * scene_amp * $cos(angle) + adc_offset_i[l];
++    return 12'($rtoi($floor(value + 0.5)));
++  endfunction
++
+   always @(posedge clk_smp) begin
+     smp_started = 1;
+     s_rst_low = !rst_n;
+@@ -277,6 +320,38 @@
+     end
+   endfunction
+ 
++  // OUTPUT AGAINST THE IDEAL TONE
++  // The best complex gain g over all lanes is the mean of z times the conjugate of the ideal
++  // unit tone, and the error power left is sum |z|^2 - N |g|^2.
++  task automatic fit_clear();
++    fit_re = 0.0;
++    fit_im = 0.0;
++    fit_power = 0.0;
++    fit_count = 0;
++  endtask
++
++  function automatic void fit_add(longint row);
++    real angle;
++    real zi;
++    real zq;
++    for (int l = 0; l < LANES; l++) begin
++      angle = 2.0 * 3.14159265358979 * scene_freq * (8.0 * row + l) + scene_phase;
++      zi = $itor($signed(out_data[28*l +: 14]));
++      zq = $itor($signed(out_data[28*l+14 +: 14]));
++      fit_re += zi * $cos(angle) + zq * $sin(angle);
++      fit_im += zq * $cos(angle) - zi * $sin(angle);
++      fit_power += zi * zi + zq * zq;
++      fit_count++;
++    end
++  endfunction
++
++  // signal to error ratio of the fit in dB
++  function automatic real fit_ratio();
++    real signal;
++    signal = (fit_re * fit_re + fit_im * fit_im) / fit_count;
++    return 10.0 * $log10(signal / (fit_power - signal));
++  endfunction
++
+   // sampling time of lane l of converter c against lane 0, in sample periods
+   function automatic real phase_offset(int c, int l);
+     real own;
+@@ -298,6 +373,19 @@
+     sb.clock_edge(edge_count, s_rst_low, s_valid, s_data, out_valid, out_data, judge);
+     if (judge && out_valid === 1'b1) valid_rows++;
+     if (phase_on && out_valid === 1'b1) phase_add(row_of_edge[(edge_count - 17) % 64]);
++    if (fit_on && out_valid === 1'b1) fit_add(row_of_edge[(edge_count - 17) % 64]);
++    if (s_rst_low && !rst_low_seen) rst_low_edge = edge_count;
++    if (!s_rst_low && rst_low_seen) rst_high_edge = edge_count;
++    rst_low_seen = s_rst_low;
++    if (edge_count == pulse_edge - 1) rst_n <= 1'b0;
++    if (edge_count == pulse_edge) rst_n <= 1'b1;
++    if (watch_rows) begin
++      if (first_row_edge < 0 && out_valid === 1'b1) first_row_edge = edge_count;
++      if (first_row_edge >= 0 && out_valid !== 1'b1) begin
++        if (rows_lost == 0) first_lost_edge = edge_count;
++        rows_lost++;
++      end
++    end
+     edge_count++;
+     row_count++;
+     if (gen_mode == GEN_BLOCKS && row_count % block_rows == 0) block_sign = -block_sign;
+@@ -344,7 +432,7 @@
+     s_rst_cfg_low = !rst_cfg_n;
+   end
+   always @(negedge clk_cfg) begin
+-    cfg_edges++;
++    if (cfg_edges > 0 || s_rst_cfg_low) cfg_edges++;
+     if (cfg_edges > 3) begin
+       if ($isunknown(cfg_ack)) fail_now("cfg_ack unknown after reset");
+       if (s_rst_cfg_low && cfg_ack === 1'b1) fail_now("cfg_ack high while rst_cfg_n is low");
+@@ -450,6 +538,10 @@
+     sb.fail(text);
+   endtask
+ 
++  task automatic fail_test(string text);
++    sb.fail(text, 1);
++  endtask
++
+   // Each access is held to its class's time, from the edge that samples its request or, where it
+   // met a reset, from the latest edge on which the bridge takes it after that reset.
+   task automatic check_response(bit wr, bit [15:0] addr, real from, real ack_time);
+@@ -800,6 +892,9 @@
+       "skew": test_skew();
+       "mixed": test_mixed();
+       "monitor": test_monitor();
++      "power_order": test_power_order();
++      "release_pulse": test_release_pulse();
++      "tone": test_tone();
+       default: sb.fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
+@@ -1451,6 +1546,7 @@
+     adapt_all(8'h00);
+     wait_smp(200);
+     for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
++    release_pulses();
+   endtask
+ 
+   bit [3:0] cut_mask [LANES] = '{4'h0, 4'h1, 4'h2, 4'h9, 4'h4, 4'h8, 4'h6, 4'hc};   // lane 3 counts offset clips
+@@ -1484,8 +1580,7 @@
+     bit [31:0] value;
+     logic [31:0] rdata;
+     bit known;
+-    power_up(72, 4);
+-    wait_released();
++    power_up_cfg_late();
+     adapt_all(8'h03);
+     cfg_write(16'h0004, 32'h5a5a_5a5a);
+ 
+@@ -1680,6 +1775,11 @@
+       fail_now($sformatf("skew estimators moved the sampling times only to %0.4f from %0.4f", worst, uncorrected));
+     if (skew_cycles >= 50000 && worst > skew_tolerance)
+       fail_now($sformatf("skew estimators leave %0.4f sample periods, limit %0.4f", worst, skew_tolerance));
++
++    // every estimator from its reset value on the tone at 5/32
++    pulse_rst_n(72);
++    wait_released();
++    tone_scene();
+   endtask
+ 
+   // RANDOM MIX
+@@ -2510,4 +2610,210 @@
+     $display("%0d of %0d mask reads were acknowledged before the drain ended", early, monitor_sweep / 2);
+   endtask
+ 
++  // CW TONE AT AN ODD MULTIPLE OF 1/32
++  // One complex tone at 5/32 of the full rate through impaired sub-ADCs. The estimators adapt
++  // from their reset values, and the output, fitted to the ideal tone with one complex gain
++  // for all lanes, must be no worse after adapting than before, with no coefficient at a rail.
++  // By default each MU_j is one below MU_A 0x04040C0C and MU_B 0x04040404, which doubles every
++  // step, and estimators that take one error set per update leave the rails within 5,000
++  // cycles. +tone_cycles, +tone_mu_a and +tone_mu_b give the slower scene.
++  task automatic test_tone();
++    power_up(72, 4);
++    wait_released();
++    tone_scene();
++  endtask
++
++  task automatic tone_scene();
++    real offsets [LANES] = '{120.0, -80.0, 150.0, -40.0, 60.0, -150.0, 90.0, -20.0};
++    real gains [LANES] = '{1.00, 0.95, 1.08, 0.92, 1.03, 0.97, 1.06, 0.94};
++    real times [LANES] = '{0.0, 0.020, -0.015, 0.025, -0.025, 0.010, -0.005, 0.018};
++    int cycles;
++    int window;
++    bit [31:0] mu_a;
++    bit [31:0] mu_b;
++    real unadapted;
++    real adapted;
++    logic [31:0] value;
++    bit known;
++    int rails;
++
++    cycles = 8000;
++    window = 1024;
++    mu_a = 32'h0303_0b0b;
++    mu_b = 32'h0303_0303;
++    void'($value$plusargs("tone_cycles=%d", cycles));
++    void'($value$plusargs("tone_mu_a=%h", mu_a));
++    void'($value$plusargs("tone_mu_b=%h", mu_b));
++    if (!$value$plusargs("tone_freq=%f", scene_freq)) scene_freq = 5.0 / 32.0;
++    scene_amp = 700.0;
++    scene_phase = 0.3;
++    iq_gain_error = 1.06;
++    iq_phase_error = 4.0 * 3.14159265358979 / 180.0;
++    for (int l = 0; l < LANES; l++) begin
++      adc_offset_i[l] = offsets[l];
++      adc_offset_q[l] = -offsets[(l + 3) % LANES];
++      adc_gain_i[l] = gains[l];
++      adc_gain_q[l] = gains[(l + 5) % LANES];
++      skew_i[l] = times[l];
++      skew_q[l] = -times[(l * 3) % LANES];
++    end
++    gen_mode = GEN_SCENE;
++    wait_smp(40);
++
++    fit_clear();
++    fit_on = 1;
++    wait_smp(window);
++    fit_on = 0;
++    unadapted = fit_ratio();
++
++    quiet_on();
++    for (int l = 0; l < LANES; l++) begin
++      cfg_write(lane_reg(l, 4), 32'(int'(16.0 * scene_amp * scene_amp / 2.0)));
++      program_lane(l, mu_a, mu_b, 8'h00);
++    end
++    quiet_off();
++    wait_smp(cycles);
++
++    fit_clear();
++    fit_on = 1;
++    wait_smp(window);
++    fit_on = 0;
++    adapted = fit_ratio();
++    $display("tone at %0.5f of the full rate, MU_A 0x%08h MU_B 0x%08h: %0.1f dB against the ideal tone before adapting, %0.1f dB after %0d clk_smp cycles",
++             scene_freq, mu_a, mu_b, unadapted, adapted, cycles);
++    $display("FIGURE tone_before_db %0.1f", unadapted);
++    $display("FIGURE tone_after_db %0.1f", adapted);
++
++    rails = 0;
++    for (int l = 0; l < LANES; l++) begin
++      for (int j = 0; j < COEFS; j++) begin
++        cfg_read(lane_reg(l, 16 + j), value, known);
++        if (verbose) $display("lane %0d coefficient %0d %0d", l, j, $signed(value[15:0]));
++        if (value[15:0] == 16'h7fff || value[15:0] == 16'h8000) rails++;
++      end
++    end
++    if (adapted < unadapted)
++      fail_test($sformatf("adapting on the tone at %0.5f of the full rate leaves %0.1f dB against the ideal tone, %0.1f dB before",
++                          scene_freq, adapted, unadapted));
++    if (rails > 0)
++      fail_test($sformatf("%0d coefficients at a rail after adapting on the tone at %0.5f of the full rate", rails, scene_freq));
++  endtask
++
++  // POWER-UP WITH RST_CFG_N AFTER RST_N
++  // The register port holds a write to SCRATCH with cfg_req low from time 0, rst_cfg_n stays
++  // high through rst_n and is pulsed only after reset_done has risen. Every state of the
++  // bridge that power-up can leave must then give the reset values. The run starts from the
++  // simulator's random register state where its command asks for one.
++  task automatic power_up_cfg_late();
++    bit [31:0] held;
++    int start;
++    logic [31:0] rdata;
++    bit known;
++    held = $urandom() | 32'h8000_0001;
++    rst_cfg_n = 1'b1;
++    cfg_req = 1'b0;
++    cfg_wr = 1'b1;
++    cfg_addr = 16'h0004;
++    cfg_wdata = held;
++    wait_smp(72);
++    rst_n <= 1'b1;
++    fork
++      begin
++        wait_smp(200);
++        $asserton;
++      end
++    join_none
++
++    start = 140 + int'($urandom_range(60));
++    while (edge_count < start) @(negedge clk_smp);
++    pulse_rst_cfg_n(4);
++    $display("SCRATCH write of 0x%08h held on the bus, rst_cfg_n low %0d clk_smp edges after rst_n fell", held, start);
++    wait_released();
++
++    cfg_read(16'h0004, rdata, known);
++    if (rdata !== 32'h0)
++      fail_test($sformatf("SCRATCH reads 0x%08h after power-up with rst_cfg_n after rst_n, a write that cfg_req never asked for",
++                          rdata));
++    cfg_read(16'h0002, rdata, known);
++    if (rdata !== 32'h0)
++      fail_test($sformatf("CORR_CTRL reads 0x%08h after power-up with rst_cfg_n after rst_n, reset value 0", rdata));
++  endtask
++
++  task automatic test_power_order();
++    power_up_cfg_late();
++    adapt_all(8'h00);
++    wait_smp(200);
++    for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + C_GAIN_I));
++  endtask
++
++  // ONE-EDGE RST_N PULSE AT THE END OF THE RELEASE
++  // After a complete reset, rst_n is sampled low on one edge only, a given number of edges
++  // before the edge on which reset_done would rise. A pulse eight edges ahead gives the delay
++  // from the pulse to reset_done of a restarted release. Pulses one and two edges ahead must
++  // restart the release in the same way, and every row captured after reset_done rises must
++  // leave with out_valid high. The adapting estimators and the register reads after each
++  // release hold clk_h and clk_q to the edge of the model's release.
++  longint restart_delay;
++
++  task automatic test_release_pulse();
++    power_up(80, 6);
++    wait_released();
++    adapt_all(8'h00);
++    wait_smp(300);
++    release_pulses();
++  endtask
++
++  task automatic release_pulses();
++    int ahead [3] = '{8, 1, 2};
++    foreach (ahead[k]) begin
++      release_pulse(ahead[k], k == 0);
++      adapt_all(8'h00);
++      wait_smp(400);
++      for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + k));
++    end
++  endtask
++
++  task automatic release_pulse(int ahead, bit reference);
++    longint low_edge;
++    longint high_edge;
++    longint due;
++    longint seen;
++    pulse_rst_n(80);
++    wait_smp(2);
++    low_edge = rst_low_edge;
++    high_edge = rst_high_edge;
++    due = low_edge + 102;
++    if (high_edge + 31 > due) due = high_edge + 31;
++    pulse_edge = due - ahead;
++    first_row_edge = -1;
++    rows_lost = 0;
++    watch_rows = 1;
++    while (edge_count < pulse_edge + 1) @(negedge clk_smp);
++    rst_fall_time = $realtime;
++    while (edge_count < pulse_edge + 500) @(negedge clk_smp);
++    watch_rows = 0;
++
++    // The first valid row is captured on the edge after reset_done rises, and out_valid also
++    // needs the row before it, so it leaves after edge 19 from the rise.
++    seen = first_row_edge - 19;
++    $display("rst_n low on edges %0d to %0d, reset_done due on %0d, one-edge pulse on %0d, reset_done on %0d",
++             low_edge, high_edge - 1, due, pulse_edge, seen);
++    if (first_row_edge < 0) begin
++      fail_test($sformatf("no valid row within 500 edges of a one-edge rst_n pulse %0d edges before the release end",
++                         ahead));
++    end else if (reference) begin
++      restart_delay = seen - pulse_edge;
++      if (seen < pulse_edge + 1 + 31)
++        fail_test($sformatf("reset_done rose %0d edges after a one-edge rst_n pulse, before edge 28 of a release that follows it",
++                           restart_delay));
++    end else if (seen - pulse_edge != restart_delay) begin
++      fail_test($sformatf("reset_done rose %0d edges after a one-edge rst_n pulse %0d edges before the release end, %0d after one 8 edges before it",
++                         seen - pulse_edge, ahead, restart_delay));
++    end
++    if (rows_lost > 0)
++      fail_test($sformatf("%0d rows captured valid after reset_done rose left with out_valid low, the first after edge %0d",
++                         rows_lost, first_lost_edge));
++    pulse_edge = -1;
++  endtask
++
+ endmodule
