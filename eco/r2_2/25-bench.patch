@@ -408,7 +408,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +    $display("rst_n low on edges %0d to %0d, reset_done due on %0d, one-edge pulse on %0d, reset_done on %0d",
 +             low_edge, high_edge - 1, due, pulse_edge, seen);
 +    if (first_row_edge < 0) begin
-+      fail_test($sformatf("no valid row within 500 edges of a one-edge rst_n pulse %0d edges before the release end",
++      fail_test($sformatf("no valid row within 500 edges of a one-edge rst_n pulse at the release end minus %0d",
 +                         ahead));
 +    end else if (reference) begin
 +      restart_delay = seen - pulse_edge;
@@ -416,7 +416,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +        fail_test($sformatf("reset_done rose %0d edges after a one-edge rst_n pulse, before edge 28 of a release that follows it",
 +                           restart_delay));
 +    end else if (seen - pulse_edge != restart_delay) begin
-+      fail_test($sformatf("reset_done rose %0d edges after a one-edge rst_n pulse %0d edges before the release end, %0d after one 8 edges before it",
++      fail_test($sformatf("reset_done rose %0d edges after a one-edge rst_n pulse at the release end minus %0d, %0d after one at the release end minus 8",
 +                         seen - pulse_edge, ahead, restart_delay));
 +    end
 +    if (rows_lost > 0)
