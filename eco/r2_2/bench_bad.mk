@@ -4,8 +4,8 @@
 # its own verdict. The list runs skew, reset_cfg and reset_smp hold the same
 # checks, and these targets run them alone. power_order acts only from a
 # random power-up state, so it runs from one start state for each seed below.
-# About one 2.0 start state in five shows the unrequested write, and thirty
-# states leave a chance near 0.1% that none of them shows it.
+# Five of these thirty start states show the unrequested write on the 2.0
+# RTL, and at that rate thirty draws miss it with a chance under 1%.
 R22_FAULTS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 R22_FAULTS_DESIGN = $(R22_SRC)/designs/panaca_dfe.json
 R22_FAULTS := $(R22_DIR)/bench_faults
