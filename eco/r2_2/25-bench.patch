@@ -18,13 +18,14 @@ diff -ruN a/tb/dfe_scoreboard.sv b/tb/dfe_scoreboard.sv
 diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 --- a/tb/panaca_dfe_tb.sv
 +++ b/tb/panaca_dfe_tb.sv
-@@ -71,6 +71,28 @@
+@@ -71,6 +71,35 @@
    shortint      mon_q [LANES];
    real          phase_sin [2][LANES];
    real          phase_cos [2][LANES];
-+  real          scene_freq;            // cycles per full-rate sample
-+  real          scene_phase;
-+  real          scene_amp;
++  int           scene_tones;
++  real          scene_freq [3];        // cycles per full-rate sample
++  real          scene_phase [3];
++  real          scene_amp [3];
 +  real          iq_gain_error;
 +  real          iq_phase_error;        // radians
 +  real          adc_offset_i [LANES];
@@ -35,6 +36,12 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +  real          fit_re;                // sum of z times the conjugate of the ideal sample
 +  real          fit_im;
 +  real          fit_power;             // sum of |z|^2
++  real          fit_ideal;             // sum of |s|^2
++  bit           lane_fit_on;
++  real          lane_dc [2][LANES];
++  real          lane_re [2][LANES][3];  // each lane's output against each tone
++  real          lane_im [2][LANES][3];
++  longint       lane_count;
 +  longint       fit_count;
 +  bit           rst_low_seen;
 +  longint       rst_low_edge;          // first edge that sampled rst_n low
@@ -47,7 +54,15 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
  
    // REGISTER PORT STATE
    int           accesses;
-@@ -188,6 +210,7 @@
+@@ -131,6 +160,7 @@
+     case (test_name)
+       "monitor": watchdog_ns = run_limit(150000, 30000);
+       "gaps": watchdog_ns = run_limit(100000, 20000);
++      "settle": watchdog_ns = run_limit(400000, 80000);
+       default: watchdog_ns = run_limit(60000, 12000);
+     endcase
+     if ($value$plusargs("skew_cycles=%d", skew_cycles)) watchdog_ns += skew_cycles * period;
+@@ -188,6 +218,7 @@
    localparam int GEN_TONE = 1;
    localparam int GEN_BLOCKS = 2;
    localparam int GEN_FIXED = 3;
@@ -55,7 +70,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
  
  
    // The design's assertions hold only once reset has acted, and a netlist
-@@ -210,6 +233,11 @@
+@@ -210,6 +241,11 @@
      block_sign = 1;
      burst = 0;
      valid_every = 0;
@@ -67,7 +82,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      rst_n = 0;
      adc_valid = 1;
      adc_data = '0;
-@@ -233,6 +261,10 @@
+@@ -233,6 +269,10 @@
            row[24*l +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_i[l]);
            row[24*l+12 +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_q[l] * block_sign);
          end
@@ -78,7 +93,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
          GEN_FIXED: begin
            row[24*l +: 12] = 12'(mon_i[l]);
            row[24*l+12 +: 12] = 12'(mon_q[l]);
-@@ -247,6 +279,17 @@
+@@ -247,6 +287,24 @@
    endfunction
  
  
@@ -87,59 +102,166 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +  function automatic logic [11:0] scene_sample(int l, bit q);
 +    real angle;
 +    real value;
-+    angle = 2.0 * 3.14159265358979 * scene_freq * (8.0 * row_count + l + (q ? skew_q[l] : skew_i[l])) + scene_phase;
-+    if (q) value = adc_gain_q[l] * iq_gain_error * scene_amp * $sin(angle + iq_phase_error) + adc_offset_q[l];
-+    else value = adc_gain_i[l] * scene_amp * $cos(angle) + adc_offset_i[l];
++    value = q ? adc_offset_q[l] : adc_offset_i[l];
++    for (int k = 0; k < scene_tones; k++) begin
++      angle = scene_angle(k, 8.0 * row_count + l + (q ? skew_q[l] : skew_i[l]));
++      if (q) value += adc_gain_q[l] * iq_gain_error * scene_amp[k] * $sin(angle + iq_phase_error);
++      else value += adc_gain_i[l] * scene_amp[k] * $cos(angle);
++    end
 +    return 12'($rtoi($floor(value + 0.5)));
++  endfunction
++
++  function automatic real scene_angle(int k, real m);
++    return 2.0 * 3.14159265358979 * scene_freq[k] * m + scene_phase[k];
 +  endfunction
 +
    always @(posedge clk_smp) begin
      smp_started = 1;
      s_rst_low = !rst_n;
-@@ -277,6 +320,38 @@
+@@ -277,6 +335,137 @@
      end
    endfunction
  
-+  // OUTPUT AGAINST THE IDEAL TONE
-+  // The best complex gain g over all lanes is the mean of z times the conjugate of the ideal
-+  // unit tone, and the error power left is sum |z|^2 - N |g|^2.
++  // OUTPUT AGAINST THE IDEAL SIGNAL
++  // The best complex gain g over all lanes is sum(z s*) / sum |s|^2 for output z and ideal s,
++  // and the error power left is sum |z|^2 - |sum(z s*)|^2 / sum |s|^2.
 +  task automatic fit_clear();
 +    fit_re = 0.0;
 +    fit_im = 0.0;
 +    fit_power = 0.0;
-+    fit_count = 0;
++    fit_ideal = 0.0;
 +  endtask
 +
 +  function automatic void fit_add(longint row);
 +    real angle;
++    real si;
++    real sq;
 +    real zi;
 +    real zq;
 +    for (int l = 0; l < LANES; l++) begin
-+      angle = 2.0 * 3.14159265358979 * scene_freq * (8.0 * row + l) + scene_phase;
++      si = 0.0;
++      sq = 0.0;
++      for (int k = 0; k < scene_tones; k++) begin
++        angle = scene_angle(k, 8.0 * row + l);
++        si += scene_amp[k] * $cos(angle);
++        sq += scene_amp[k] * $sin(angle);
++      end
 +      zi = $itor($signed(out_data[28*l +: 14]));
 +      zq = $itor($signed(out_data[28*l+14 +: 14]));
-+      fit_re += zi * $cos(angle) + zq * $sin(angle);
-+      fit_im += zq * $cos(angle) - zi * $sin(angle);
++      fit_re += zi * si + zq * sq;
++      fit_im += zq * si - zi * sq;
 +      fit_power += zi * zi + zq * zq;
-+      fit_count++;
++      fit_ideal += si * si + sq * sq;
 +    end
 +  endfunction
 +
 +  // signal to error ratio of the fit in dB
 +  function automatic real fit_ratio();
 +    real signal;
-+    signal = (fit_re * fit_re + fit_im * fit_im) / fit_count;
++    signal = (fit_re * fit_re + fit_im * fit_im) / fit_ideal;
 +    return 10.0 * $log10(signal / (fit_power - signal));
 +  endfunction
++
++  // EACH LANE AGAINST EACH TONE
++  // Sums of each converter's output and of its product with every tone's e^-j(angle), from which
++  // the residual offset, gain, sampling time and I/Q imbalance of each lane follow.
++  task automatic lane_fit_clear();
++    for (int c = 0; c < 2; c++)
++      for (int l = 0; l < LANES; l++) begin
++        lane_dc[c][l] = 0.0;
++        for (int k = 0; k < 3; k++) begin
++          lane_re[c][l][k] = 0.0;
++          lane_im[c][l][k] = 0.0;
++        end
++      end
++    lane_count = 0;
++  endtask
++
++  function automatic void lane_fit_add(longint row);
++    real angle;
++    real y;
++    for (int l = 0; l < LANES; l++)
++      for (int c = 0; c < 2; c++) begin
++        y = $itor($signed(out_data[28*l+14*c +: 14]));
++        lane_dc[c][l] += y;
++        for (int k = 0; k < scene_tones; k++) begin
++          angle = scene_angle(k, 8.0 * row + l);
++          lane_re[c][l][k] += y * $cos(angle);
++          lane_im[c][l][k] -= y * $sin(angle);
++        end
++      end
++    lane_count++;
++  endfunction
++
++  // Residuals of one lane against the mean of all lanes and against lane 0: offset in ADC LSB,
++  // gain in percent, sampling time in sample periods, and the I/Q gain (percent) and phase
++  // (degrees) from Q against I turned by -90 degrees.
++  function automatic void lane_residuals(int l, output real offset_i, output real offset_q, output real gain_i,
++                                         output real gain_q, output real time_i, output real time_q,
++                                         output real iq_gain, output real iq_phase);
++    real mean;
++    real size;
++    real turn;
++    real ratio_re;
++    real ratio_im;
++    offset_i = lane_dc[0][l] / lane_count / 4.0;
++    offset_q = lane_dc[1][l] / lane_count / 4.0;
++    gain_i = 0.0;
++    gain_q = 0.0;
++    time_i = 0.0;
++    time_q = 0.0;
++    iq_gain = 0.0;
++    iq_phase = 0.0;
++    for (int k = 0; k < scene_tones; k++) begin
++      for (int c = 0; c < 2; c++) begin
++        mean = 0.0;
++        for (int n = 0; n < LANES; n++) mean += $sqrt(lane_re[c][n][k] ** 2 + lane_im[c][n][k] ** 2) / LANES;
++        size = $sqrt(lane_re[c][l][k] ** 2 + lane_im[c][l][k] ** 2);
++        turn = $atan2(lane_im[c][l][k] * lane_re[c][0][k] - lane_re[c][l][k] * lane_im[c][0][k],
++                      lane_re[c][l][k] * lane_re[c][0][k] + lane_im[c][l][k] * lane_im[c][0][k]);
++        if (c == 0) begin
++          gain_i += 100.0 * (size / mean - 1.0) / scene_tones;
++          time_i += turn / (2.0 * 3.14159265358979 * scene_freq[k]) / scene_tones;
++        end else begin
++          gain_q += 100.0 * (size / mean - 1.0) / scene_tones;
++          time_q += turn / (2.0 * 3.14159265358979 * scene_freq[k]) / scene_tones;
++        end
++      end
++      // Q / (-j I)
++      size = lane_re[0][l][k] ** 2 + lane_im[0][l][k] ** 2;
++      ratio_re = (-lane_im[1][l][k] * lane_re[0][l][k] + lane_re[1][l][k] * lane_im[0][l][k]) / size;
++      ratio_im = (lane_re[1][l][k] * lane_re[0][l][k] + lane_im[1][l][k] * lane_im[0][l][k]) / size;
++      iq_gain += 100.0 * ($sqrt(ratio_re ** 2 + ratio_im ** 2) - 1.0) / scene_tones;
++      iq_phase += $atan2(ratio_im, ratio_re) * 180.0 / 3.14159265358979 / scene_tones;
++    end
++  endfunction
++
++  // the largest residual of each kind over all lanes
++  task automatic lane_report(string label);
++    real value [8];
++    real worst [8];
++    string names [8] = '{"offset I (LSB)", "offset Q (LSB)", "gain I (%)", "gain Q (%)", "time I (samples)",
++                         "time Q (samples)", "I/Q gain (%)", "I/Q phase (deg)"};
++    foreach (worst[n]) worst[n] = 0.0;
++    for (int l = 0; l < LANES; l++) begin
++      lane_residuals(l, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
++      if (verbose)
++        $display("%s lane %0d: offset %0.2f %0.2f LSB, gain %0.3f %0.3f %%, time %0.5f %0.5f, I/Q %0.3f %% %0.3f deg",
++                 label, l, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
++      foreach (value[n]) if ((value[n] < 0.0 ? -value[n] : value[n]) > worst[n]) worst[n] = value[n] < 0.0 ? -value[n] : value[n];
++    end
++    foreach (worst[n]) $display("%s worst %s %0.4f", label, names[n], worst[n]);
++  endtask
 +
    // sampling time of lane l of converter c against lane 0, in sample periods
    function automatic real phase_offset(int c, int l);
      real own;
-@@ -298,6 +373,19 @@
+@@ -298,6 +487,20 @@
      sb.clock_edge(edge_count, s_rst_low, s_valid, s_data, out_valid, out_data, judge);
      if (judge && out_valid === 1'b1) valid_rows++;
      if (phase_on && out_valid === 1'b1) phase_add(row_of_edge[(edge_count - 17) % 64]);
 +    if (fit_on && out_valid === 1'b1) fit_add(row_of_edge[(edge_count - 17) % 64]);
++    if (lane_fit_on && out_valid === 1'b1) lane_fit_add(row_of_edge[(edge_count - 17) % 64]);
 +    if (s_rst_low && !rst_low_seen) rst_low_edge = edge_count;
 +    if (!s_rst_low && rst_low_seen) rst_high_edge = edge_count;
 +    rst_low_seen = s_rst_low;
@@ -155,7 +277,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      edge_count++;
      row_count++;
      if (gen_mode == GEN_BLOCKS && row_count % block_rows == 0) block_sign = -block_sign;
-@@ -344,7 +432,7 @@
+@@ -344,7 +547,7 @@
      s_rst_cfg_low = !rst_cfg_n;
    end
    always @(negedge clk_cfg) begin
@@ -164,7 +286,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      if (cfg_edges > 3) begin
        if ($isunknown(cfg_ack)) fail_now("cfg_ack unknown after reset");
        if (s_rst_cfg_low && cfg_ack === 1'b1) fail_now("cfg_ack high while rst_cfg_n is low");
-@@ -450,6 +538,10 @@
+@@ -450,6 +653,10 @@
      sb.fail(text);
    endtask
  
@@ -175,17 +297,18 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    // Each access is held to its class's time, from the edge that samples its request or, where it
    // met a reset, from the latest edge on which the bridge takes it after that reset.
    task automatic check_response(bit wr, bit [15:0] addr, real from, real ack_time);
-@@ -800,6 +892,9 @@
+@@ -800,6 +1007,10 @@
        "skew": test_skew();
        "mixed": test_mixed();
        "monitor": test_monitor();
 +      "power_order": test_power_order();
 +      "release_pulse": test_release_pulse();
 +      "tone": test_tone();
++      "settle": test_settle();
        default: sb.fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -1451,6 +1546,7 @@
+@@ -1451,6 +1662,7 @@
      adapt_all(8'h00);
      wait_smp(200);
      for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
@@ -193,7 +316,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    bit [3:0] cut_mask [LANES] = '{4'h0, 4'h1, 4'h2, 4'h9, 4'h4, 4'h8, 4'h6, 4'hc};   // lane 3 counts offset clips
-@@ -1484,8 +1580,7 @@
+@@ -1484,8 +1696,7 @@
      bit [31:0] value;
      logic [31:0] rdata;
      bit known;
@@ -203,7 +326,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      adapt_all(8'h03);
      cfg_write(16'h0004, 32'h5a5a_5a5a);
  
-@@ -1680,6 +1775,11 @@
+@@ -1680,6 +1891,11 @@
        fail_now($sformatf("skew estimators moved the sampling times only to %0.4f from %0.4f", worst, uncorrected));
      if (skew_cycles >= 50000 && worst > skew_tolerance)
        fail_now($sformatf("skew estimators leave %0.4f sample periods, limit %0.4f", worst, skew_tolerance));
@@ -215,7 +338,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // RANDOM MIX
-@@ -2510,4 +2610,210 @@
+@@ -2510,4 +2726,282 @@
      $display("%0d of %0d mask reads were acknowledged before the drain ended", early, monitor_sweep / 2);
    endtask
  
@@ -232,10 +355,25 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +    tone_scene();
 +  endtask
 +
-+  task automatic tone_scene();
++  // Sub-ADC offsets up to 150 LSB, gains 0.92 to 1.08, sampling times up to 0.025 sample
++  // periods with none in lane 0, and an I/Q imbalance of 1.06 in gain and 4 degrees in phase
++  task automatic impair_adcs();
 +    real offsets [LANES] = '{120.0, -80.0, 150.0, -40.0, 60.0, -150.0, 90.0, -20.0};
 +    real gains [LANES] = '{1.00, 0.95, 1.08, 0.92, 1.03, 0.97, 1.06, 0.94};
 +    real times [LANES] = '{0.0, 0.020, -0.015, 0.025, -0.025, 0.010, -0.005, 0.018};
++    iq_gain_error = 1.06;
++    iq_phase_error = 4.0 * 3.14159265358979 / 180.0;
++    for (int l = 0; l < LANES; l++) begin
++      adc_offset_i[l] = offsets[l];
++      adc_offset_q[l] = -offsets[(l + 3) % LANES];
++      adc_gain_i[l] = gains[l];
++      adc_gain_q[l] = gains[(l + 5) % LANES];
++      skew_i[l] = times[l];
++      skew_q[l] = -times[(l * 3) % LANES];
++    end
++  endtask
++
++  task automatic tone_scene();
 +    int cycles;
 +    int window;
 +    bit [31:0] mu_a;
@@ -253,19 +391,11 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +    void'($value$plusargs("tone_cycles=%d", cycles));
 +    void'($value$plusargs("tone_mu_a=%h", mu_a));
 +    void'($value$plusargs("tone_mu_b=%h", mu_b));
-+    if (!$value$plusargs("tone_freq=%f", scene_freq)) scene_freq = 5.0 / 32.0;
-+    scene_amp = 700.0;
-+    scene_phase = 0.3;
-+    iq_gain_error = 1.06;
-+    iq_phase_error = 4.0 * 3.14159265358979 / 180.0;
-+    for (int l = 0; l < LANES; l++) begin
-+      adc_offset_i[l] = offsets[l];
-+      adc_offset_q[l] = -offsets[(l + 3) % LANES];
-+      adc_gain_i[l] = gains[l];
-+      adc_gain_q[l] = gains[(l + 5) % LANES];
-+      skew_i[l] = times[l];
-+      skew_q[l] = -times[(l * 3) % LANES];
-+    end
++    scene_tones = 1;
++    if (!$value$plusargs("tone_freq=%f", scene_freq[0])) scene_freq[0] = 5.0 / 32.0;
++    scene_amp[0] = 700.0;
++    scene_phase[0] = 0.3;
++    impair_adcs();
 +    gen_mode = GEN_SCENE;
 +    wait_smp(40);
 +
@@ -277,7 +407,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +
 +    quiet_on();
 +    for (int l = 0; l < LANES; l++) begin
-+      cfg_write(lane_reg(l, 4), 32'(int'(16.0 * scene_amp * scene_amp / 2.0)));
++      cfg_write(lane_reg(l, 4), 32'(int'(16.0 * scene_amp[0] * scene_amp[0] / 2.0)));
 +      program_lane(l, mu_a, mu_b, 8'h00);
 +    end
 +    quiet_off();
@@ -289,7 +419,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +    fit_on = 0;
 +    adapted = fit_ratio();
 +    $display("tone at %0.5f of the full rate, MU_A 0x%08h MU_B 0x%08h: %0.1f dB against the ideal tone before adapting, %0.1f dB after %0d clk_smp cycles",
-+             scene_freq, mu_a, mu_b, unadapted, adapted, cycles);
++             scene_freq[0], mu_a, mu_b, unadapted, adapted, cycles);
 +    $display("FIGURE tone_before_db %0.1f", unadapted);
 +    $display("FIGURE tone_after_db %0.1f", adapted);
 +
@@ -303,9 +433,74 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +    end
 +    if (adapted < unadapted)
 +      fail_test($sformatf("adapting on the tone at %0.5f of the full rate leaves %0.1f dB against the ideal tone, %0.1f dB before",
-+                          scene_freq, adapted, unadapted));
++                          scene_freq[0], adapted, unadapted));
 +    if (rails > 0)
-+      fail_test($sformatf("%0d coefficients at a rail after adapting on the tone at %0.5f of the full rate", rails, scene_freq));
++      fail_test($sformatf("%0d coefficients at a rail after adapting on the tone at %0.5f of the full rate", rails,
++                          scene_freq[0]));
++  endtask
++
++  // SETTLING OF THE ESTIMATORS
++  // Three complex tones, none of them on a frequency that a blind calibration cannot see
++  // through, on the impaired sub-ADCs. The estimators adapt from their reset values with MU_A
++  // 0x03030A0A and MU_B 0x03030303 unless +settle_mu_a and +settle_mu_b give others. The fit to
++  // the ideal signal is printed for each window of 1,024 cycles, and the residuals of each lane
++  // before adapting and over the last 8,192 cycles. A measurement, not a check.
++  task automatic test_settle();
++    int cycles;
++    int window;
++    bit [31:0] mu_a;
++    bit [31:0] mu_b;
++    real power;
++    real ratio;
++    cycles = 163840;
++    window = 1024;
++    mu_a = 32'h0303_0a0a;
++    mu_b = 32'h0303_0303;
++    void'($value$plusargs("settle_cycles=%d", cycles));
++    void'($value$plusargs("settle_mu_a=%h", mu_a));
++    void'($value$plusargs("settle_mu_b=%h", mu_b));
++    scene_tones = 3;
++    scene_freq = '{0.0721, -0.1883, 0.2313};
++    scene_amp = '{400.0, 300.0, 250.0};
++    scene_phase = '{0.3, 1.1, -2.0};
++    impair_adcs();
++    gen_mode = GEN_SCENE;
++    power_up(72, 4);
++    wait_released();
++    wait_smp(40);
++
++    lane_fit_clear();
++    lane_fit_on = 1;
++    fit_clear();
++    fit_on = 1;
++    wait_smp(8192);
++    fit_on = 0;
++    lane_fit_on = 0;
++    $display("settle cycles 0 fit %0.2f dB", fit_ratio());
++    lane_report("before adapting");
++
++    power = 0.0;
++    for (int k = 0; k < scene_tones; k++) power += scene_amp[k] * scene_amp[k] / 2.0;
++    quiet_on();
++    for (int l = 0; l < LANES; l++) begin
++      cfg_write(lane_reg(l, 4), 32'(int'(16.0 * power)));
++      program_lane(l, mu_a, mu_b, 8'h00);
++    end
++    quiet_off();
++    $display("settle MU_A 0x%08h MU_B 0x%08h PREF %0d", mu_a, mu_b, int'(16.0 * power));
++
++    for (int n = 1; n * window <= cycles; n++) begin
++      fit_clear();
++      fit_on = 1;
++      if (n * window > cycles - 8192) lane_fit_on = 1;
++      if (n * window == cycles - 8192 + window) lane_fit_clear();
++      wait_smp(window);
++      fit_on = 0;
++      ratio = fit_ratio();
++      $display("settle cycles %0d fit %0.2f dB", n * window, ratio);
++    end
++    lane_fit_on = 0;
++    lane_report("after adapting");
 +  endtask
 +
 +  // POWER-UP WITH RST_CFG_N AFTER RST_N

@@ -90,3 +90,19 @@ bench-release-pulse-bad-2.0: $(R22_SRC)/applied $(R20_SRC)/applied
 	done
 	@grep -q '^BENCH FAIL$$' $(R22_BAD)/release_pulse/run.log
 	@echo "bench-release-pulse-bad-2.0: one-edge rst_n pulses 1 and 2 edges before reset_done did not restart the 2.0 release, as required"
+
+# SETTLING OF THE ESTIMATORS
+# The settle run on the 2.2 RTL at its own steps and with every MU_j one
+# lower, 163,840 clk_smp cycles each. The fit of each 1,024-cycle window and
+# the worst residuals of the lanes stand in the logs under build/sim.
+R22_SETTLE := $(R22_DIR)/bench_settle
+
+.PHONY: bench-settle-2.2
+bench-settle-2.2: $(R22_SRC)/applied
+	@mkdir -p $(R22_SETTLE)/build/sim
+	$(call r11_bench_files,$(R22_FAULTS_DESIGN),$(R22_SETTLE)/files.f)
+	{ echo "+test=settle"; echo "+test=settle +settle_mu_a=02020909 +settle_mu_b=02020202"; } \
+	  | sed "s/$$/ +period_ns=$(r22_faults_period)/" > $(R22_SETTLE)/plusargs.txt
+	$(MAKE) --no-print-directory -C $(R22_SETTLE) -f $(CURDIR)/tools/tools.mk -f $(R22_FAULTS_MK) r22-fault-runs \
+	  R22_FAULTS_TOP=$(call r11_bench_top,$(R22_FAULTS_DESIGN)) R22_FAULTS_ARGS=plusargs.txt
+	@grep -H 'worst\|^settle MU' $(R22_SETTLE)/build/sim/*.log
