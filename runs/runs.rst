@@ -194,6 +194,10 @@ Other records
 - handoff-1: the hand-off views of both levels and their checks.
 - bench-2-0: the 1.2 bench at other clk_smp periods and the release 2.0
   bench patch.
+- bench-2-2: the 2.2 model and the bench's tests of the three 2.2
+  repairs, each failing on the 2.0 RTL and passing on the 2.2 RTL.
+- lms-settle-1: settling time and residual errors of the 2.2 estimators
+  on three tones through impaired sub-ADCs.
 - ci-1: CI of the 2.0 check set.
 - ci-2: CI with the function sign-offs beside the other steps, 13 of 13
   in 2,302 s on three cores (3,783 s in the old order).

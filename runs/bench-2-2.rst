@@ -1,0 +1,134 @@
+Bench of release 2.2
+====================
+
+Release 2.2 repairs three faults of the 2.0 RTL: estimators that diverge
+on a CW tone at an odd multiple of 1/32 of the full rate, a register write
+that nobody requested after power-up with rst_cfg_n after rst_n, and a
+one-edge rst_n pulse on the last two edges before reset_done that the
+release sequencer loses. We changed the reference model to the 2.2 LMS
+update (eco/r2_2/20-model.patch) and added a test of each fault to the
+top's bench (eco/r2_2/25-bench.patch). Each test fails on the 2.0 RTL with
+its own verdict and passes on the 2.2 RTL (eco/r2_2/10-rtl.patch).
+
+Model
+-----
+
+Each clk_h update now takes two error sets. Set A is the one of the
+specification's table, set B takes every term one row older, and the
+gradient is the sum of both. The accumulator steps by that sum shifted by
+MU_j + 1, and only when every row of both sets was valid. The model keeps
+a third out-stage row for the terms of lanes 0 and 7 that are two rows
+old, and its LMS loop count now reaches 24, the bound, for set B of those
+lanes::
+
+   LMS loop 24 clk_smp cycles from lane input to coefficient register, bound 24
+
+With the 2.0 model the 2.2 RTL fails every run that adapts, and with the
+2.2 model so does the 2.0 RTL, for example::
+
+   MISMATCH t=2554204 edge 2812: lane 2 out I 1192 Q 792, model I 1188 Q 788 (row captured at edge 2795)
+
+Tests
+-----
+
+The list already has the twelve runs that sign-off allows, so each test is
+a run of its own for the make targets and also part of a list run: the
+tone scene ends the skew run, the power-up order starts the reset_cfg
+run and the release pulses end the reset_smp run. A test's verdict is
+printed even after the scoreboard's first ten mismatches, because on the
+2.0 RTL the 2.2 model gives those first.
+
+- tone. One complex tone of amplitude 700 at 5/32 of the full rate, with
+  sub-ADC offsets up to 150 LSB, gains 0.92 to 1.08, sampling times up to
+  0.025 sample periods (none in lane 0) and an I/Q imbalance of 1.06 and
+  4 degrees. The output of all lanes is fitted to the ideal tone with one
+  complex gain over 1,024 cycles before and after adapting, with PREF 16 x
+  700^2 / 2 and EST_FREEZE 0. It fails when the fit after adapting is
+  worse and when any coefficient sits at a rail.
+- power_order. From time 0 the bus holds cfg_wr 1, cfg_addr SCRATCH and a
+  value V with cfg_req low, rst_cfg_n is high, rst_n is low for 72 clk_smp
+  cycles, and rst_cfg_n is low for 4 clk_cfg cycles from a random edge 140
+  to 200 clk_smp edges after rst_n fell. SCRATCH and CORR_CTRL must then
+  read 0. The fault needs a power-up state with a request level, so the
+  test acts only from the simulator's random start state.
+- release_pulse. After a complete reset (rst_n low for 80 edges), rst_n is
+  sampled low on one edge only, 8, then 1, then 2 edges before the edge R
+  on which reset_done would rise. The first valid row gives the edge of
+  reset_done. The pulses 1 and 2 edges ahead must give the same delay from
+  the pulse to reset_done as the pulse 8 edges ahead, and no row captured
+  after reset_done may leave with out_valid low. The estimators adapt and
+  every lane's coefficients are read after each release, which holds
+  clk_h and clk_q to the model's release edge.
+
+The release test does not use the specification's L + 102, which holds
+for a pulse that meets running logic. A scratch run measured that case at
+102 edges from a one-edge pulse, as specified. A pulse inside the release,
+while reset_done is still low, restarts only the release, and both RTLs
+give reset_done 37 edges after it. On the 2.2 RTL every one-edge pulse 1
+to 20 edges ahead gave 37. On the 2.0 RTL pulses 3 to 20 edges ahead gave
+37 and pulses 1 and 2 ahead gave 7. The specification does not state the
+case of a pulse inside the release.
+
+Results
+-------
+
+Commits 71b09bf (model), 18ede12 to 00355d4 (bench and targets). The 2.2
+copy came from eco/r2_2/r2_2.mk and the list targets from
+eco/r2_2/bench.mk, both read with an extra ``-f`` because the Makefile did
+not include them yet. Times are wall seconds of single runs in the
+project's simulator.
+
+The short tone scene adapts for 8,000 cycles with MU_A 0x03030B0B and MU_B
+0x03030303, the long one for 40,000 cycles with MU_A 0x04040C0C and MU_B
+0x04040404.
+
+================= ============================================ =============================== ======
+test              2.0 RTL, 2.2 model and bench                 2.2 RTL                         time
+================= ============================================ =============================== ======
+tone, short       13.6 dB before, 1.0 dB after, 9 at a rail    13.6 dB before, 18.9 dB after   1.1 s
+tone, long        13.6 dB before, 0.0 dB after, 17 at a rail   13.6 dB before, 24.9 dB after   1.3 s
+power_order       5 of 30 start states read SCRATCH = V        30 of 30 pass                   0.5 s
+release_pulse     7 edges from pulses 1 and 2 ahead, 37 from   37 edges from every pulse       0.9 s
+                  the pulse 8 ahead
+================= ============================================ =============================== ======
+
+The tone scene diverges on the 2.0 RTL within 5,000 cycles at either
+setting (2.7 dB with 2 coefficients at a rail at the slower one, 1.7 dB
+with 8 at the faster one), so the list uses the faster setting for 8,000
+cycles. On the 2.2 RTL the faster setting gives 17.3, 20.0 and 25.1 dB
+after 5,000, 10,000 and 20,000 cycles. The design's own assertion at the
+release also fails on the 2.0 RTL in the release test (two assertion
+failures in clk_rst).
+
+The verdicts on the 2.0 RTL:
+
+.. code-block:: text
+
+   MISMATCH t=15455800 edge 17020: adapting on the tone at 0.15625 of the full rate leaves 1.0 dB against the ideal tone, 13.6 dB before
+   MISMATCH t=15455800 edge 17020: 9 coefficients at a rail after adapting on the tone at 0.15625 of the full rate
+   MISMATCH t=290800 edge 319: SCRATCH reads 0xbd167df7 after power-up with rst_cfg_n after rst_n, a write that cfg_req never asked for
+   MISMATCH t=5506112 edge 6062: reset_done rose 7 edges after a one-edge rst_n pulse at the release end minus 1, 37 after one at the release end minus 8
+   MISMATCH t=8495248 edge 9354: reset_done rose 7 edges after a one-edge rst_n pulse at the release end minus 2, 37 after one at the release end minus 8
+
+Without a random start state the power_order test passes on both RTLs in
+the project's simulator, which treats an unknown request level as low.
+
+============================================ ========================================
+target                                       result
+============================================ ========================================
+``make bench-2.2``                           12 of 12
+``make bench-random-2.2``                    36 of 36
+``make bench-faults-2.2``                    33 of 33 (both tone scenes,
+                                             release_pulse, 30 power_order states)
+``make bench-tone-bad-2.0``                  passed, tone verdicts above
+``make bench-power-order-bad-2.0``           passed, 5 of 30 states
+``make bench-release-pulse-bad-2.0``         passed, both release verdicts
+signoff bench, panaca_dfe_2_2                17 of 17, rtl_simulation_s 24.5 s
+============================================ ========================================
+
+The sign-off bench ran as ``signoff run CONFIG --only design,bench`` with
+a copy of the 2.2 top configuration under build/, since that
+configuration had not joined the tree. The twelve runs took 24.5 s in the
+signoff simulator, against 22.6 s for the 2.0 bench, within the 40 s
+budget. The skew run now takes 1.3 s in the project's simulator, from 0.8
+s.
