@@ -70,7 +70,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
  
  
    // The design's assertions hold only once reset has acted, and a netlist
-@@ -210,6 +241,11 @@
+@@ -210,6 +241,13 @@
      block_sign = 1;
      burst = 0;
      valid_every = 0;
@@ -79,10 +79,12 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +    rst_high_edge = 0;
 +    watch_rows = 0;
 +    fit_on = 0;
++    lane_fit_on = 0;
++    scene_tones = 0;
      rst_n = 0;
      adc_valid = 1;
      adc_data = '0;
-@@ -233,6 +269,10 @@
+@@ -233,6 +271,10 @@
            row[24*l +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_i[l]);
            row[24*l+12 +: 12] = burst ? 12'(int'($urandom_range(2000)) - 1000) : 12'(block_q[l] * block_sign);
          end
@@ -93,7 +95,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
          GEN_FIXED: begin
            row[24*l +: 12] = 12'(mon_i[l]);
            row[24*l+12 +: 12] = 12'(mon_q[l]);
-@@ -247,6 +287,24 @@
+@@ -247,6 +289,24 @@
    endfunction
  
  
@@ -118,7 +120,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    always @(posedge clk_smp) begin
      smp_started = 1;
      s_rst_low = !rst_n;
-@@ -277,6 +335,137 @@
+@@ -277,6 +337,137 @@
      end
    endfunction
  
@@ -256,7 +258,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    // sampling time of lane l of converter c against lane 0, in sample periods
    function automatic real phase_offset(int c, int l);
      real own;
-@@ -298,6 +487,20 @@
+@@ -298,6 +489,20 @@
      sb.clock_edge(edge_count, s_rst_low, s_valid, s_data, out_valid, out_data, judge);
      if (judge && out_valid === 1'b1) valid_rows++;
      if (phase_on && out_valid === 1'b1) phase_add(row_of_edge[(edge_count - 17) % 64]);
@@ -277,16 +279,19 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      edge_count++;
      row_count++;
      if (gen_mode == GEN_BLOCKS && row_count % block_rows == 0) block_sign = -block_sign;
-@@ -344,7 +547,7 @@
+@@ -343,8 +548,10 @@
+     s_req = cfg_req;
      s_rst_cfg_low = !rst_cfg_n;
    end
++  // The checks start three edges after the first rising edge that samples rst_cfg_n low, since
++  // the clk_cfg half holds its power-up state until then.
    always @(negedge clk_cfg) begin
 -    cfg_edges++;
-+    if (cfg_edges > 0 || s_rst_cfg_low) cfg_edges++;
++    if (cfg_edges > 0 || (cfg_rises > 0 && s_rst_cfg_low)) cfg_edges++;
      if (cfg_edges > 3) begin
        if ($isunknown(cfg_ack)) fail_now("cfg_ack unknown after reset");
        if (s_rst_cfg_low && cfg_ack === 1'b1) fail_now("cfg_ack high while rst_cfg_n is low");
-@@ -450,6 +653,10 @@
+@@ -450,6 +657,10 @@
      sb.fail(text);
    endtask
  
@@ -297,7 +302,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    // Each access is held to its class's time, from the edge that samples its request or, where it
    // met a reset, from the latest edge on which the bridge takes it after that reset.
    task automatic check_response(bit wr, bit [15:0] addr, real from, real ack_time);
-@@ -800,6 +1007,10 @@
+@@ -800,6 +1011,10 @@
        "skew": test_skew();
        "mixed": test_mixed();
        "monitor": test_monitor();
@@ -308,7 +313,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        default: sb.fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -1451,6 +1662,7 @@
+@@ -1451,6 +1666,7 @@
      adapt_all(8'h00);
      wait_smp(200);
      for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
@@ -316,7 +321,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    bit [3:0] cut_mask [LANES] = '{4'h0, 4'h1, 4'h2, 4'h9, 4'h4, 4'h8, 4'h6, 4'hc};   // lane 3 counts offset clips
-@@ -1484,8 +1696,7 @@
+@@ -1484,8 +1700,7 @@
      bit [31:0] value;
      logic [31:0] rdata;
      bit known;
@@ -326,7 +331,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      adapt_all(8'h03);
      cfg_write(16'h0004, 32'h5a5a_5a5a);
  
-@@ -1680,6 +1891,11 @@
+@@ -1680,6 +1895,11 @@
        fail_now($sformatf("skew estimators moved the sampling times only to %0.4f from %0.4f", worst, uncorrected));
      if (skew_cycles >= 50000 && worst > skew_tolerance)
        fail_now($sformatf("skew estimators leave %0.4f sample periods, limit %0.4f", worst, skew_tolerance));
@@ -338,7 +343,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // RANDOM MIX
-@@ -2510,4 +2726,282 @@
+@@ -2510,4 +2730,282 @@
      $display("%0d of %0d mask reads were acknowledged before the drain ended", early, monitor_sweep / 2);
    endtask
  
