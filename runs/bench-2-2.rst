@@ -132,3 +132,35 @@ configuration had not joined the tree. The twelve runs took 24.5 s in the
 signoff simulator, against 22.6 s for the 2.0 bench, within the 40 s
 budget. The skew run now takes 1.3 s in the project's simulator, from 0.8
 s.
+
+Function sign-off
+-----------------
+
+``signoff run CONFIG -j 4 --only design,bench,coverage,mutants`` on
+commit 9e8571f, with copies under build/ of the 2.2 configurations, which
+had not joined the tree. Lock was not run, because the copies do not
+stand where the locked limits expect them.
+
+========================== =====================
+check                      panaca_dfe_2_2
+========================== =====================
+verdict                    SIGNOFF PARTIAL
+design                     pass
+bench                      17 of 17, 33.2 s
+coverage, lines            100% (592 of 592)
+coverage, branches         99.6% (264 of 265)
+mutants, all (bar 26)      28 of 30
+mutants, control (bar 14)  20 of 20, 2 proved
+========================== =====================
+
+The bench time is rtl_simulation_s on a machine shared with other runs.
+The branch not reached is the scan_mode arm of clk_rst, as in 2.0. The two
+survivors are top 4 and 27, which drop the reset of lane 7's read_ready
+and read_pending in coef_log. They are the survivors of the 2.0 and 1.2
+top sign-offs under other numbers, and the record mutants-2 argues why no
+port shows them. Mutants drawn in the repaired lines were caught (mutants.csv, paths
+shortened)::
+
+   105,control,caught,test=workload,"rtl/top/clk_rst.sv:166: u_clk_rst.releasing inverted in '!releasing', in the logic of u_clk_rst.stop_req"
+   111,control,caught,test=workload,"rtl/top/clk_rst.sv:198: 'releasing && rel_count == REL_END' stuck at 1, in the logic of u_clk_rst.reset_done"
+
