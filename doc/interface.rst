@@ -251,21 +251,23 @@ The bridge takes a request on the first edge of clk_cfg that samples cfg_req
 high while it is idle. Outside the resets that is simply the first edge that
 samples cfg_req high. A response time is the number of clk_cfg periods from
 the edge that takes the request to the edge that raises cfg_ack, so an
-acknowledge on the very next edge would count 1. The figures hold for every
-phase of clk_q against clk_cfg and for a clk_cfg period within 1% of 5 ns.
+acknowledge on the very next edge would count 1. The bridge is rated for a
+clk_cfg period within 1% of 5 ns, and the general bound below serves other
+clk_q periods. The figures hold for every phase of clk_q against clk_cfg.
 The late column allows each synchronizer of the bridge one more cycle to
 resolve.
 
 =================================================== ======================== ======
 access                                              edges                    late
 =================================================== ======================== ======
-top register, unmapped top address, accumulator     6                        8
-high half, any write to the ACC window
+top register, unmapped top address, address from    6                        8
+0xA000 up, accumulator high half, any write to the
+ACC window
 accumulator low half                                7, or 8 when the engine  9, 10
                                                     writes that address in
                                                     the read cycle
 lane register, unmapped lane offset, log-window     7                        9
-high half
+high half, any write to the LOG window
 log-window low half of a frozen log                 9                        11
 log-window low half while the lane logs             10                       12
 =================================================== ======================== ======
@@ -278,10 +280,10 @@ level, which gives at most ceil(4k / 5) + 2 edges. No access takes fewer
 than 5.
 
 In general the bound is ceil(k x T_q / T_cfg) + 2 edges for a clk_q period
-T_q and a clk_cfg period T_cfg. Release 2.0 (clk_q at 3.632 ns) gives 5
-edges for a top access, 7 or 8 for an accumulator low half, 7 for a lane
-register and 8 or 9 for a log-window low half (frozen or logging), with the
-same late allowance. A top access is then bounded by the shortest possible
+T_q and a clk_cfg period T_cfg in the rated range. Release 2.0 (clk_q at
+3.632 ns) gives 5 edges for a top access, 7 or 8 for an accumulator low
+half, 7 for a lane register and 8 or 9 for a log-window low half (frozen or
+logging), with the same late allowance. A top access is then bounded by the shortest possible
 access of 5 edges. The request present when rst_cfg_n rises is taken at the
 latest on edge floor(10 x T_q / T_cfg) + 6, which is 13 at 2.0, and the
 other handshake and reset figures are unchanged.
@@ -338,7 +340,8 @@ Registers
 Addresses are word addresses on cfg_addr. Bit 15 selects the top (0) or the
 lanes (1). Lane k (0 to 7) answers at 0x8000 + 0x400 k, so cfg_addr[12:10]
 is the lane number and cfg_addr[9:0] the lane register, and the lane space
-ends at 0x9FFF.
+ends at 0x9FFF. Addresses from 0xA000 up are answered as unmapped top
+addresses.
 
 Rules for every register:
 
@@ -347,8 +350,8 @@ Rules for every register:
 - Bits outside the listed fields read 0 and ignore writes.
 
 Unmapped addresses are 0x0005 to 0x3FFF, 0x4400 to 0x7FFF and 0xA000 and
-above, and in each lane the offsets 0x009 to 0x00F and 0x018 to 0x1FF
-(release 1.0 also leaves 0x007 and 0x008 unmapped).
+above, and in each lane the offsets 0x00A to 0x00F and 0x018 to 0x1FF
+(release 1.1 also leaves 0x009 unmapped, and release 1.0 0x007 to 0x009).
 
 Top registers
 ~~~~~~~~~~~~~
@@ -372,8 +375,9 @@ numbers (the specification, section Correlation engine).
 
 A write to CORR_CTRL always sets enable from bit 0. Writing 1 to clear
 starts a clear, and clear then reads 1 from the write until the clear ends.
-A clear written while one runs is ignored, and writing 0 to clear has no
-effect.
+A clear written while one runs is ignored, and one written as the running
+clear ends is either ignored or starts a new clear. Writing 0 to clear has
+no effect.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -639,7 +643,8 @@ lane whose reg_sel stays low keeps reg_ack low.
 =================================================== ========================
 access                                              reg_ack in cycle
 =================================================== ========================
-any register, unmapped offset, log-window high half 1
+any register, unmapped offset, log-window high      1
+half, any write to the LOG window
 log-window low half                                 3, or 4 when it waited
                                                     once for the SRAM port
 =================================================== ========================
@@ -747,10 +752,10 @@ clk_smp edge. The registers are reset only after the drain.
 - out_valid stays low until valid rows arrive after reset_done rises again.
 - The contents of the log SRAM and the accumulator SRAMs are kept, because
   they have no reset. Software clears the accumulators after power-up.
-- A clear under way when rst_n falls goes on through the drain and stops
-  with the clocks. Addresses that it has not reached by then keep their
-  values, CORR_CTRL reads 0 after the reset, and software writes the clear
-  again.
+- A clear under way when rst_n falls goes on through the drain, stops with
+  the clocks and zeroes at most one more address when they restart.
+  Addresses that it has not reached keep their values, CORR_CTRL reads 0
+  after the reset, and software writes the clear again.
 
 A register request can meet rst_n in any phase. Its outcome:
 
