@@ -313,10 +313,12 @@ for one cycle. A read of the address that the engine writes in that cycle
 waits one cycle. The low half is returned directly, and bits [63:32] go to a
 holding register, from which the high-half read is answered.
 
-Clear. A clear waits for the updates under way. At its start it resets
-CORR_SWEEPS and the sweep address, and it then zeroes one address of all
-four SRAMs per clk_q cycle, 128 cycles in all. The SRAMs have no reset, so
-software clears them after power-up.
+Clear. A clear acts one clk_q cycle after its write, so the engine can
+still issue one address, whose update the clear waits for like every other
+update under way. At its start it resets CORR_SWEEPS and the sweep address,
+and it then zeroes one address of all four SRAMs per clk_q cycle, 128
+cycles in all. The SRAMs have no reset, so software clears them after
+power-up.
 
 Registers
 ---------
@@ -408,9 +410,10 @@ samples rst_n low and P the first that samples it high again.
    fell reaches cfg_ack, or the clk_cfg half sees reset_done low first,
    before any register is reset.
 #. Hold. The reset sources of rst_smp, rst_h and rst_q are asserted at
-   L+67, and the divider stops with both clocks low (entered only where
-   both are low already, so neither clock gets a short cycle). The clk_h
-   and clk_q logic is frozen. Hold lasts while rst_n is low.
+   L+67. The divider stops at its next count of 3, so both clocks can
+   still rise on L+67, and clk_h once more before L+70. Count 3 holds both
+   clocks low, so neither gets a short cycle. The clk_h and clk_q logic
+   then stops with its clocks. Hold lasts while rst_n is low.
 #. Release. The divider restarts. Edge 0 of the release, the first edge on
    which clk_h and clk_q rise, is P+3 when rst_n was low for at least 71
    edges. After a shorter pulse it is L+74, because the sequencer
@@ -431,12 +434,16 @@ reset_done therefore rises at P+31 after a pulse of 71 edges or more, and
 at L+102 after a shorter one. Each reset tree has one register per lane and
 domain at the top and RST_DEPTH_LANE = 2 registers in the lane. The lane's
 rst_q leaves see exactly 4 clk_q edges of reset, and its rst_h leaves at
-least 8 clk_h edges.
+least 8 clk_h edges. The clk_h and clk_q logic runs on from its state
+before the hold until its reset leaves assert in the release, so a running
+log can write one more snapshot.
 
 The minimum length of rst_n is 72 clk_smp cycles: the sequencer's drain
 timer, its divider stop and its input register must all see the reset to
 leave an unknown power-up state. Once the logic has been reset, a shorter
-pulse still starts a complete sequence.
+pulse still starts a complete sequence. rst_n low again before reset_done
+rises is allowed, and reset_done then rises no later than after that last
+pulse alone.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
