@@ -119,6 +119,7 @@ scan_clk         10.00 ns   300 ps, 10 ps         SoC test logic, shift mode onl
 - The only crossings of clk_cfg lie in the register bridge, with a 2 ns
   max-delay and no hold check. The SoC needs no relation between clk_cfg
   and clk_smp, and none between the copies.
+- clk_cfg may stop while cfg_req and cfg_ack are both low.
 
 Arrivals inside the macro, in ps from the clock pin, with the 5% derate:
 
