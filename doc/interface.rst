@@ -195,9 +195,9 @@ every row before r0, the first valid row        every row up to r0
 =============================================== ================================
 
 A gap therefore lets no stale or unknown data into a row that leaves
-valid. The estimators skip every error set that uses an invalid row, and the
-correlation engine holds its sweep while either of its snapshots is invalid,
-so neither adapts on or adds the zeroed data.
+valid. The estimators make no update whose error sets use an invalid row,
+and the correlation engine holds its sweep while either of its snapshots is
+invalid, so neither adapts on or adds the zeroed data.
 
 Register port
 -------------
@@ -783,6 +783,10 @@ reset, so a write then reads back as its reset value. An access acknowledged
 later took place after the reset, once as far as the registers show.
 Repeating an access is harmless, because a repeated write stores the same
 value and a repeated low-half read only reloads the holding register.
+
+While the bridge sees reset_done low in clk_cfg, it drops its request in
+every state. A request left by power-up or scan shift in a bridge that
+rst_cfg_n has not yet reset therefore never reaches the registers.
 
 rst_cfg_n
 ~~~~~~~~~

@@ -147,36 +147,45 @@ loads ``ACC_j[31:16]`` on every clk_smp edge, and the datapath reads only
 that register.
 
 Error terms. In each lane, a C16 register holds the lane's own row
-(dout_i, dout_q, s_q and the row's validity) aligned with nb_data. A
-second register holds the previous row of the own terms and of the lower
-neighbor. The set that the estimators use at row r, where r is the row in
-the C16 registers:
+(dout_i, dout_q, s_q and the row's validity) aligned with nb_data. Let r be
+the row in the C16 registers. From release 2.2 each clk_h edge takes the
+two error sets A and B of the table below. Set B has every term of set A
+one row older, so the two sets together use every row. Registers behind the
+C16 registers hold rows r-1 and r-2 of the own terms and of the lower
+neighbor and row r-1 of the upper neighbor.
 
-=========== ======================== ============================ =========================
-lane        own terms                lower neighbor y(k-1)        upper neighbor y(k+1)
-=========== ======================== ============================ =========================
-1 to 6      row r                    row r                        row r
-0           row r                    lane 7, row r-1              row r
-7           row r-1                  lane 6, row r-1              lane 0, row r
-=========== ======================== ============================ =========================
+====== ===== ================ ====================== ======================
+lane   set   own terms        lower neighbor y(k-1)  upper neighbor y(k+1)
+====== ===== ================ ====================== ======================
+1 to 6 A     row r            row r                  row r
+1 to 6 B     row r-1          row r-1                row r-1
+0      A     row r            lane 7, row r-1        row r
+0      B     row r-1          lane 7, row r-2        row r-1
+7      A     row r-1          lane 6, row r-1        lane 0, row r
+7      B     row r-2          lane 6, row r-2        lane 0, row r-1
+====== ===== ================ ====================== ======================
 
-The set is valid when every row that it uses is valid.
+An update is made only when every row of both sets was valid. Releases 1.0
+to 2.1 take set A alone and shift its term by MU_j.
 
 Update. Edges are counted in clk_smp cycles from a clk_h edge T.
 
-#. Stage 1 loads the capture registers at T from the C16 registers, which
-   took their row from out_stage at T-1. The neighbor terms are captured
-   as they arrive, and their difference is formed in stage 2.
+#. Stage 1 loads the capture registers of both sets at T from the C16
+   registers, which took their row from out_stage at T-1, and from the
+   registers behind them. The neighbor terms are captured as they arrive,
+   and their difference is formed in stage 2.
 #. Stage 2 registers the gradients G_j at T+2, with PREF as held then.
-#. Stage 3 at T+4 updates ``ACC_j <= sat_32(ACC_j + (G_j >>> MU_j))`` if the
-   captured set was valid and coefficient j is not frozen, with EST_FREEZE
-   and MU_j as held then.
+#. Stage 3 at T+4 updates ``ACC_j <= sat_32(ACC_j + (G_j >>> (MU_j + 1)))``
+   if every row of both sets was valid and coefficient j is not frozen,
+   with EST_FREEZE and MU_j as held then.
 
-clk_h captures on every other clk_smp edge, so the estimators see every
-other row. With y_i = dout_i, y_q = dout_q and q_s = s_q of the own terms:
+G_j is the sum of the two sets' terms, sign-extended to 33 bits, one bit
+wider than the term of one set. The extra bit of shift averages the two
+terms, so a given MU_j gives the same mean step as one set would. With
+y_i = dout_i, y_q = dout_q and q_s = s_q of the set's own terms:
 
 ===== =========== ================================================
-j     coefficient G_j (sign-extended to 32 bits)
+j     coefficient term of one set
 ===== =========== ================================================
 0     OFF_I       ``y_i * 2^16``
 1     OFF_Q       ``q_s * 2^16``
@@ -188,6 +197,12 @@ j     coefficient G_j (sign-extended to 32 bits)
 7     IQ_PHASE    ``-(y_i * y_q)``
 ===== =========== ================================================
 
+No blind calibration of an 8-way interleave can separate a tone at a
+multiple of 1/16 of the full rate, or two tones whose sum or difference is
+a multiple of 1/8 of the full rate, from lane errors, because the images
+that lane errors make of such inputs fall on the input tones. These inputs
+are outside the estimators' range.
+
 The skew estimators of lane 0 never adapt: lane 0 is the timing reference
 of both converters, so the eight lanes settle on one common sampling time.
 Lane 0's SKEW_I and SKEW_Q can still be written.
@@ -196,10 +211,12 @@ LMS loop. We count from the edge that loads the sample into the lane
 input register to the edge that loads the new coefficient into the clk_smp
 coefficient register. The own row r is in the C16 register after C16, the
 capture edge is C17, the gradient C19, the accumulator C21 and the
-coefficient register C22: 22 cycles. Lanes 0 and 7 use a row one cycle
-older for some terms, which gives 23. The bound is 24. This definition is
-binding for the bound, in the RTL assertion and in the model. The stages
-cannot be deepened.
+coefficient register C22: 22 cycles for set A of lanes 1 to 6. A term one
+row older adds a cycle, which gives 23 for set B of lanes 1 to 6 and for
+the older terms of set A in lanes 0 and 7, and 24 for set B of lanes 0 and
+7.
+The bound is 24. This definition is binding for the bound, in the RTL
+assertion and in the model. The stages cannot be deepened.
 
 Register writes. A write to COEF_j loads ``ACC_j <= {wdata[15:0], 16'h0000}``
 on both clk_h edges of the lane's acknowledge cycle, the one in its middle
@@ -389,6 +406,9 @@ rst_cfg_n is used directly as the synchronous reset of the clk_cfg half.
 - If it sees reset_done low on the edge on which it also sees the
   acknowledge, reset_done wins. The request is withdrawn and issued again
   once reset_done is seen high.
+- It drops its request in every state while it sees reset_done low, so a
+  request left by power-up or scan shift in a half that rst_cfg_n has not
+  yet reset never reaches the registers.
 
 Resets
 ------
@@ -442,8 +462,8 @@ The minimum length of rst_n is 72 clk_smp cycles: the sequencer's drain
 timer, its divider stop and its input register must all see the reset to
 leave an unknown power-up state. Once the logic has been reset, a shorter
 pulse still starts a complete sequence. rst_n low again before reset_done
-rises is allowed, and reset_done then rises no later than after that last
-pulse alone.
+rises, on the last edges of the release too, is allowed, and reset_done
+then rises no later than after that last pulse alone.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
