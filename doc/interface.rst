@@ -283,10 +283,10 @@ In general the bound is ceil(k x T_q / T_cfg) + 2 edges for a clk_q period
 T_q and a clk_cfg period T_cfg in the rated range. Release 2.0 (clk_q at
 3.632 ns) gives 5 edges for a top access, 7 or 8 for an accumulator low
 half, 7 for a lane register and 8 or 9 for a log-window low half (frozen or
-logging), with the same late allowance. A top access is then bounded by the shortest possible
-access of 5 edges. The request present when rst_cfg_n rises is taken at the
-latest on edge floor(10 x T_q / T_cfg) + 6, which is 13 at 2.0, and the
-other handshake and reset figures are unchanged.
+logging), with the same late allowance. A top access is then bounded by
+the shortest possible access of 5 edges. The request present when rst_cfg_n
+rises is taken at the latest on edge floor(10 x T_q / T_cfg) + 6, which is
+13 at 2.0, and the other handshake and reset figures are unchanged.
 
 A log is frozen here when LOG_CTRL.freeze was set by a reset or by a write
 acknowledged before the request. Such a read finds the SRAM port free. The

@@ -214,8 +214,7 @@ capture edge is C17, the gradient C19, the accumulator C21 and the
 coefficient register C22: 22 cycles for set A of lanes 1 to 6. A term one
 row older adds a cycle, which gives 23 for set B of lanes 1 to 6 and for
 the older terms of set A in lanes 0 and 7, and 24 for set B of lanes 0 and
-7.
-The bound is 24. This definition is binding for the bound, in the RTL
+7. The bound is 24. This definition is binding for the bound, in the RTL
 assertion and in the model. The stages cannot be deepened.
 
 Register writes. A write to COEF_j loads ``ACC_j <= {wdata[15:0], 16'h0000}``
