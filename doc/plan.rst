@@ -197,6 +197,28 @@ j     coefficient term of one set
 7     IQ_PHASE    ``-(y_i * y_q)``
 ===== =========== ================================================
 
+Settling. No settling time or residual error is specified. The figures
+below were measured in run lms-settle-1 on the 2.2 RTL and are not limits.
+The scene is three complex tones at 0.0721, -0.1883 and 0.2313 cycles per
+full-rate sample (400, 300 and 250 LSB) with no noise but the 12-bit
+rounding, sub-ADC offsets up to 150 LSB, gains of 0.92 to 1.08, sampling
+time errors up to 0.025 sample periods outside lane 0, and an I/Q
+imbalance of 1.06 in gain and 4 degrees in phase. From the reset
+coefficients, with PREF 2,500,000, MU_A 0x03030A0A and MU_B 0x03030303,
+the output came within 1 dB of its final fit to the ideal signal (56.6 dB)
+after 65,536 clk_smp cycles, 59.5 us at 0.908 ns. The worst lane's
+residuals were:
+
+=============================== =================================
+error                           residual
+=============================== =================================
+offset, I and Q                 0.10 and 0.11 ADC LSB
+gain against the lanes' mean    0.073% and 0.076%
+sampling time against lane 0    0.0010 and 0.0014 sample periods
+I/Q gain                        0.118%
+I/Q phase                       0.092 degrees
+=============================== =================================
+
 No blind calibration of an 8-way interleave can separate a tone at a
 multiple of 1/16 of the full rate, or two tones whose sum or difference is
 a multiple of 1/8 of the full rate, from lane errors, because the images
