@@ -248,7 +248,11 @@ rst_cfg_n   clk_cfg   low     4 clk_cfg cycles      the clk_cfg half of the regi
   netlist failed at 70 cycles and passed from 71 in run checks-2). Later, a
   shorter pulse still starts a complete sequence.
 - The two resets are independent and may be applied in any order, together
-  or overlapping. The two copies need no order either.
+  or overlapping. The two copies need no order either. At power-up,
+  clk_cfg must run for at least 3 cycles while rst_n holds reset_done low,
+  because the clk_cfg half drops a request left by power-up only when it
+  sees reset_done low. Where clk_cfg starts later, rst_cfg_n must be
+  applied before the first request.
 - The macro signals the end of reset itself. After a pulse of the minimum
   length or longer, internal reset_done rises 31 clk_smp edges after the
   first edge that samples rst_n high. Until then adc_valid is ignored and
