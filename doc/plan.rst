@@ -147,36 +147,45 @@ loads ``ACC_j[31:16]`` on every clk_smp edge, and the datapath reads only
 that register.
 
 Error terms. In each lane, a C16 register holds the lane's own row
-(dout_i, dout_q, s_q and the row's validity) aligned with nb_data. A
-second register holds the previous row of the own terms and of the lower
-neighbor. The set that the estimators use at row r, where r is the row in
-the C16 registers:
+(dout_i, dout_q, s_q and the row's validity) aligned with nb_data. Let r be
+the row in the C16 registers. From release 2.2 each clk_h edge takes the
+two error sets A and B of the table below. Set B has every term of set A
+one row older, so the two sets together use every row. Registers behind the
+C16 registers hold rows r-1 and r-2 of the own terms and of the lower
+neighbor and row r-1 of the upper neighbor.
 
-=========== ======================== ============================ =========================
-lane        own terms                lower neighbor y(k-1)        upper neighbor y(k+1)
-=========== ======================== ============================ =========================
-1 to 6      row r                    row r                        row r
-0           row r                    lane 7, row r-1              row r
-7           row r-1                  lane 6, row r-1              lane 0, row r
-=========== ======================== ============================ =========================
+====== ===== ================ ====================== ======================
+lane   set   own terms        lower neighbor y(k-1)  upper neighbor y(k+1)
+====== ===== ================ ====================== ======================
+1 to 6 A     row r            row r                  row r
+1 to 6 B     row r-1          row r-1                row r-1
+0      A     row r            lane 7, row r-1        row r
+0      B     row r-1          lane 7, row r-2        row r-1
+7      A     row r-1          lane 6, row r-1        lane 0, row r
+7      B     row r-2          lane 6, row r-2        lane 0, row r-1
+====== ===== ================ ====================== ======================
 
-The set is valid when every row that it uses is valid.
+An update is made only when every row of both sets was valid. Releases 1.0
+to 2.1 take set A alone and shift its term by MU_j.
 
 Update. Edges are counted in clk_smp cycles from a clk_h edge T.
 
-#. Stage 1 loads the capture registers at T from the C16 registers, which
-   took their row from out_stage at T-1. The neighbor terms are captured
-   as they arrive, and their difference is formed in stage 2.
+#. Stage 1 loads the capture registers of both sets at T from the C16
+   registers, which took their row from out_stage at T-1, and from the
+   registers behind them. The neighbor terms are captured as they arrive,
+   and their difference is formed in stage 2.
 #. Stage 2 registers the gradients G_j at T+2, with PREF as held then.
-#. Stage 3 at T+4 updates ``ACC_j <= sat_32(ACC_j + (G_j >>> MU_j))`` if the
-   captured set was valid and coefficient j is not frozen, with EST_FREEZE
-   and MU_j as held then.
+#. Stage 3 at T+4 updates ``ACC_j <= sat_32(ACC_j + (G_j >>> (MU_j + 1)))``
+   if every row of both sets was valid and coefficient j is not frozen,
+   with EST_FREEZE and MU_j as held then.
 
-clk_h captures on every other clk_smp edge, so the estimators see every
-other row. With y_i = dout_i, y_q = dout_q and q_s = s_q of the own terms:
+G_j is the sum of the two sets' terms, sign-extended to 33 bits, one bit
+wider than the term of one set. The extra bit of shift averages the two
+terms, so a given MU_j gives the same mean step as one set would. With
+y_i = dout_i, y_q = dout_q and q_s = s_q of the set's own terms:
 
 ===== =========== ================================================
-j     coefficient G_j (sign-extended to 32 bits)
+j     coefficient term of one set
 ===== =========== ================================================
 0     OFF_I       ``y_i * 2^16``
 1     OFF_Q       ``q_s * 2^16``
@@ -188,6 +197,34 @@ j     coefficient G_j (sign-extended to 32 bits)
 7     IQ_PHASE    ``-(y_i * y_q)``
 ===== =========== ================================================
 
+Settling. No settling time or residual error is specified. The figures
+below were measured in run lms-settle-1 on the 2.2 RTL and are not limits.
+The scene is three complex tones at 0.0721, -0.1883 and 0.2313 cycles per
+full-rate sample (400, 300 and 250 LSB) with no noise but the 12-bit
+rounding, sub-ADC offsets up to 150 LSB, gains of 0.92 to 1.08, sampling
+time errors up to 0.025 sample periods outside lane 0, and an I/Q
+imbalance of 1.06 in gain and 4 degrees in phase. From the reset
+coefficients, with PREF 2,500,000, MU_A 0x03030A0A and MU_B 0x03030303,
+the output came within 1 dB of its final fit to the ideal signal (56.6 dB)
+after 65,536 clk_smp cycles, 59.5 us at 0.908 ns. The worst lane's
+residuals were:
+
+=============================== =================================
+error                           residual
+=============================== =================================
+offset, I and Q                 0.10 and 0.11 ADC LSB
+gain against the lanes' mean    0.073% and 0.076%
+sampling time against lane 0    0.0010 and 0.0014 sample periods
+I/Q gain                        0.118%
+I/Q phase                       0.092 degrees
+=============================== =================================
+
+No blind calibration of an 8-way interleave can separate a tone at a
+multiple of 1/16 of the full rate, or two tones whose sum or difference is
+a multiple of 1/8 of the full rate, from lane errors, because the images
+that lane errors make of such inputs fall on the input tones. These inputs
+are outside the estimators' range.
+
 The skew estimators of lane 0 never adapt: lane 0 is the timing reference
 of both converters, so the eight lanes settle on one common sampling time.
 Lane 0's SKEW_I and SKEW_Q can still be written.
@@ -196,10 +233,11 @@ LMS loop. We count from the edge that loads the sample into the lane
 input register to the edge that loads the new coefficient into the clk_smp
 coefficient register. The own row r is in the C16 register after C16, the
 capture edge is C17, the gradient C19, the accumulator C21 and the
-coefficient register C22: 22 cycles. Lanes 0 and 7 use a row one cycle
-older for some terms, which gives 23. The bound is 24. This definition is
-binding for the bound, in the RTL assertion and in the model. The stages
-cannot be deepened.
+coefficient register C22: 22 cycles for set A of lanes 1 to 6. A term one
+row older adds a cycle, which gives 23 for set B of lanes 1 to 6 and for
+the older terms of set A in lanes 0 and 7, and 24 for set B of lanes 0 and
+7. The bound is 24. This definition is binding for the bound, in the RTL
+assertion and in the model. The stages cannot be deepened.
 
 Register writes. A write to COEF_j loads ``ACC_j <= {wdata[15:0], 16'h0000}``
 on both clk_h edges of the lane's acknowledge cycle, the one in its middle
@@ -313,10 +351,12 @@ for one cycle. A read of the address that the engine writes in that cycle
 waits one cycle. The low half is returned directly, and bits [63:32] go to a
 holding register, from which the high-half read is answered.
 
-Clear. A clear waits for the updates under way. At its start it resets
-CORR_SWEEPS and the sweep address, and it then zeroes one address of all
-four SRAMs per clk_q cycle, 128 cycles in all. The SRAMs have no reset, so
-software clears them after power-up.
+Clear. A clear acts one clk_q cycle after its write, so the engine can
+still issue one address, whose update the clear waits for like every other
+update under way. At its start it resets CORR_SWEEPS and the sweep address,
+and it then zeroes one address of all four SRAMs per clk_q cycle, 128
+cycles in all. The SRAMs have no reset, so software clears them after
+power-up.
 
 Registers
 ---------
@@ -387,6 +427,9 @@ rst_cfg_n is used directly as the synchronous reset of the clk_cfg half.
 - If it sees reset_done low on the edge on which it also sees the
   acknowledge, reset_done wins. The request is withdrawn and issued again
   once reset_done is seen high.
+- It drops its request in every state while it sees reset_done low, so a
+  request left by power-up or scan shift in a half that rst_cfg_n has not
+  yet reset never reaches the registers.
 
 Resets
 ------
@@ -408,9 +451,10 @@ samples rst_n low and P the first that samples it high again.
    fell reaches cfg_ack, or the clk_cfg half sees reset_done low first,
    before any register is reset.
 #. Hold. The reset sources of rst_smp, rst_h and rst_q are asserted at
-   L+67, and the divider stops with both clocks low (entered only where
-   both are low already, so neither clock gets a short cycle). The clk_h
-   and clk_q logic is frozen. Hold lasts while rst_n is low.
+   L+67. The divider stops at its next count of 3, so both clocks can
+   still rise on L+67, and clk_h once more before L+70. Count 3 holds both
+   clocks low, so neither gets a short cycle. The clk_h and clk_q logic
+   then stops with its clocks. Hold lasts while rst_n is low.
 #. Release. The divider restarts. Edge 0 of the release, the first edge on
    which clk_h and clk_q rise, is P+3 when rst_n was low for at least 71
    edges. After a shorter pulse it is L+74, because the sequencer
@@ -431,12 +475,16 @@ reset_done therefore rises at P+31 after a pulse of 71 edges or more, and
 at L+102 after a shorter one. Each reset tree has one register per lane and
 domain at the top and RST_DEPTH_LANE = 2 registers in the lane. The lane's
 rst_q leaves see exactly 4 clk_q edges of reset, and its rst_h leaves at
-least 8 clk_h edges.
+least 8 clk_h edges. The clk_h and clk_q logic runs on from its state
+before the hold until its reset leaves assert in the release, so a running
+log can write one more snapshot.
 
 The minimum length of rst_n is 72 clk_smp cycles: the sequencer's drain
 timer, its divider stop and its input register must all see the reset to
 leave an unknown power-up state. Once the logic has been reset, a shorter
-pulse still starts a complete sequence.
+pulse still starts a complete sequence. rst_n low again before reset_done
+rises, on the last edges of the release too, is allowed, and reset_done
+then rises no later than after that last pulse alone.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
