@@ -60,14 +60,15 @@ printed even after the scoreboard's first ten mismatches, because on the
   every lane's coefficients are read after each release, which holds
   clk_h and clk_q to the model's release edge.
 
-The release test does not use the specification's L + 102, which holds
-for a pulse that meets running logic. A scratch run measured that case at
-102 edges from a one-edge pulse, as specified. A pulse inside the release,
-while reset_done is still low, restarts only the release, and both RTLs
-give reset_done 37 edges after it. On the 2.2 RTL every one-edge pulse 1
-to 20 edges ahead gave 37. On the 2.0 RTL pulses 3 to 20 edges ahead gave
-37 and pulses 1 and 2 ahead gave 7. The specification does not state the
-case of a pulse inside the release.
+The specification's L + 102 holds for a pulse that meets running logic,
+and a scratch run measured 102 edges from such a one-edge pulse. For a
+pulse inside the release the specification only bounds reset_done by the
+102 edges of that pulse alone, which the test also checks. Both RTLs
+restart only the release then, and give reset_done 37 edges after the
+pulse. On the 2.2 RTL every one-edge pulse 1 to 20 edges ahead gave 37. On
+the 2.0 RTL pulses 3 to 20 edges ahead gave 37 and pulses 1 and 2 ahead
+gave 7. The bound of 102 was seen to fail once, in a scratch copy of the
+bench with the bound set to 30.
 
 Results
 -------

@@ -343,7 +343,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // RANDOM MIX
-@@ -2510,4 +2730,282 @@
+@@ -2510,4 +2730,285 @@
      $display("%0d of %0d mask reads were acknowledged before the drain ended", early, monitor_sweep / 2);
    endtask
  
@@ -557,10 +557,10 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +
 +  // ONE-EDGE RST_N PULSE AT THE END OF THE RELEASE
 +  // After a complete reset, rst_n is sampled low on one edge only, a given number of edges
-+  // before the edge on which reset_done would rise. A pulse eight edges ahead gives the delay
-+  // from the pulse to reset_done of a restarted release. Pulses one and two edges ahead must
-+  // restart the release in the same way, and every row captured after reset_done rises must
-+  // leave with out_valid high. The adapting estimators and the register reads after each
++  // before the edge on which reset_done would rise. reset_done must then rise no later than
++  // 102 edges after the pulse, as after that pulse alone. A pulse eight edges ahead gives the
++  // delay of a restarted release, and pulses one and two edges ahead must restart it in the
++  // same way. Every row captured after reset_done rises must leave with out_valid high. The adapting estimators and the register reads after each
 +  // release hold clk_h and clk_q to the edge of the model's release.
 +  longint restart_delay;
 +
@@ -610,6 +610,9 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +    if (first_row_edge < 0) begin
 +      fail_test($sformatf("no valid row within 500 edges of a one-edge rst_n pulse at the release end minus %0d",
 +                         ahead));
++    end else if (seen > pulse_edge + 102) begin
++      fail_test($sformatf("reset_done rose %0d edges after a one-edge rst_n pulse at the release end minus %0d, later than the 102 of that pulse alone",
++                          seen - pulse_edge, ahead));
 +    end else if (reference) begin
 +      restart_delay = seen - pulse_edge;
 +      if (seen < pulse_edge + 1 + 31)
