@@ -142,24 +142,35 @@ commit 9e8571f, with copies under build/ of the 2.2 configurations, which
 had not joined the tree. Lock was not run, because the copies do not
 stand where the locked limits expect them.
 
-========================== =====================
-check                      panaca_dfe_2_2
-========================== =====================
-verdict                    SIGNOFF PARTIAL
-design                     pass
-bench                      17 of 17, 33.2 s
-coverage, lines            100% (592 of 592)
-coverage, branches         99.6% (264 of 265)
-mutants, all (bar 26)      28 of 30
-mutants, control (bar 14)  20 of 20, 2 proved
-========================== =====================
+========================== ===================== =====================
+check                      dfe_lane_2_2          panaca_dfe_2_2
+========================== ===================== =====================
+verdict                    SIGNOFF PARTIAL       SIGNOFF PARTIAL
+design                     pass                  pass
+bench                      17 of 17, 26.0 s      17 of 17, 33.2 s
+coverage, lines            100% (318 of 318)     100% (592 of 592)
+coverage, branches         100% (123 of 123)     99.6% (264 of 265)
+mutants, all (bar 26)      29 of 30              28 of 30
+mutants, control (bar 14)  18 of 20              20 of 20, 2 proved
+survivors                  21, 92, 104           4, 27
+========================== ===================== =====================
 
-The bench time is rtl_simulation_s on a machine shared with other runs.
-The branch not reached is the scan_mode arm of clk_rst, as in 2.0. The two
-survivors are top 4 and 27, which drop the reset of lane 7's read_ready
-and read_pending in coef_log. They are the survivors of the 2.0 and 1.2
-top sign-offs under other numbers, and the record mutants-2 argues why no
-port shows them. Mutants drawn in the repaired lines were caught (mutants.csv, paths
+The bench times are rtl_simulation_s on a machine shared with other runs.
+The branch not reached is the scan_mode arm of clk_rst, as in 2.0.
+
+- Top 4 and 27 drop the reset of lane 7's read_ready and read_pending in
+  coef_log, and lane 21 and 92 hold row_valid (as it loads prior_valid)
+  and term_valid at 1 in lms_est. These are the survivors of the 2.0 and
+  1.2 sign-offs under other numbers, and the record mutants-2 argues why no
+  port shows them.
+- Lane 104 holds read_waited of coef_log at 0, so a log read waits for
+  every pending snapshot word instead of at most one. The log run caught
+  the same change at 1.0 ns in the record mutants-2 (lane 98) through the
+  response bound of a logging read. At 0.908 ns that bound, ceil(9 x
+  3.632 / 4.95) + 2 = 9 clk_cfg edges, covers the extra clk_q cycle in
+  the phases that the log run reaches. It needs a better test, one that
+  sweeps the phase of logging reads against the snapshot writes, and stays
+  listed until then. Mutants drawn in the repaired lines were caught (mutants.csv, paths
 shortened)::
 
    105,control,caught,test=workload,"rtl/top/clk_rst.sv:166: u_clk_rst.releasing inverted in '!releasing', in the logic of u_clk_rst.stop_req"
