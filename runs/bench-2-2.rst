@@ -166,11 +166,14 @@ The branch not reached is the scan_mode arm of clk_rst, as in 2.0.
 - Lane 104 holds read_waited of coef_log at 0, so a log read waits for
   every pending snapshot word instead of at most one. The log run caught
   the same change at 1.0 ns in the record mutants-2 (lane 98) through the
-  response bound of a logging read. At 0.908 ns that bound, ceil(9 x
-  3.632 / 4.95) + 2 = 9 clk_cfg edges, covers the extra clk_q cycle in
-  the phases that the log run reaches. It needs a better test, one that
+  response bound of a logging read. Why it escapes at 0.908 ns was not
+  analysed. A likely reason is that the extra clk_q cycle only crosses the
+  bound of ceil(9 x 3.632 / 4.95) + 2 = 9 clk_cfg edges in phases that the
+  log run does not reach. It needs a better test, for example one that
   sweeps the phase of logging reads against the snapshot writes, and stays
-  listed until then. Mutants drawn in the repaired lines were caught (mutants.csv, paths
+  listed until then.
+
+Mutants drawn in the repaired lines were caught (mutants.csv, paths
 shortened)::
 
    105,control,caught,test=workload,"rtl/top/clk_rst.sv:166: u_clk_rst.releasing inverted in '!releasing', in the logic of u_clk_rst.stop_req"
