@@ -165,13 +165,18 @@ The branch not reached is the scan_mode arm of clk_rst, as in 2.0.
   port shows them.
 - Lane 104 holds read_waited of coef_log at 0, so a log read waits for
   every pending snapshot word instead of at most one. The log run caught
-  the same change at 1.0 ns in the record mutants-2 (lane 98) through the
-  response bound of a logging read. Why it escapes at 0.908 ns was not
-  analysed. A likely reason is that the extra clk_q cycle only crosses the
-  bound of ceil(9 x 3.632 / 4.95) + 2 = 9 clk_cfg edges in phases that the
-  log run does not reach. It needs a better test, for example one that
-  sweeps the phase of logging reads against the snapshot writes, and stays
-  listed until then.
+  the same change at 1.0 ns in the record mutants-2 (lane 98), and a copy
+  of coef_log with read_waited tied to 0 passed the log run at 0.908 ns,
+  its longest logging read at the bound of 9 clk_cfg edges. The log run
+  now adds 24 logging reads of lane 3, each after 0 to 11 more clk_smp
+  cycles, so that reads meet the snapshot writes at every phase. With the
+  tied copy 6 of them fail, for example::
+
+     MISMATCH t=32126300 edge 35380: cfg_ack of a log low-half access to 0x8e04 after 10 clk_cfg edges, bound 9
+
+  and the 2.2 RTL passes (log run end 45.8 us, watchdog 59.4 us). The lane
+  function sign-off has not been run again with this run, so 104 stays
+  listed until it has.
 
 Mutants drawn in the repaired lines were caught (mutants.csv, paths
 shortened)::

@@ -313,7 +313,20 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
        default: sb.fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -1451,6 +1666,7 @@
+@@ -1075,6 +1290,12 @@
+     for (int w = 0; w < 24; w++) log_word(5, (7 * w + 3) % 256, 0);
+     for (int w = 0; w < 32; w++) log_word(0, (5 * w + 11) % 256, 0);
+ 
++    // logging reads at every clk_smp phase against the snapshot writes
++    for (int w = 0; w < 24; w++) begin
++      wait_smp(w % 12);
++      log_word(3, (5 * w + 2) % 256, 0);
++    end
++
+     // coefficient writes that meet snapshots, each logged with the old or the new set
+     for (int j = 0; j < COEFS; j++) begin
+       cfg_write(lane_reg(0, 16 + j), 32'h0000_2c00 + 32'(j * 3));
+@@ -1451,6 +1672,7 @@
      adapt_all(8'h00);
      wait_smp(200);
      for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
@@ -321,7 +334,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    bit [3:0] cut_mask [LANES] = '{4'h0, 4'h1, 4'h2, 4'h9, 4'h4, 4'h8, 4'h6, 4'hc};   // lane 3 counts offset clips
-@@ -1484,8 +1700,7 @@
+@@ -1484,8 +1706,7 @@
      bit [31:0] value;
      logic [31:0] rdata;
      bit known;
@@ -331,7 +344,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      adapt_all(8'h03);
      cfg_write(16'h0004, 32'h5a5a_5a5a);
  
-@@ -1680,6 +1895,11 @@
+@@ -1680,6 +1901,11 @@
        fail_now($sformatf("skew estimators moved the sampling times only to %0.4f from %0.4f", worst, uncorrected));
      if (skew_cycles >= 50000 && worst > skew_tolerance)
        fail_now($sformatf("skew estimators leave %0.4f sample periods, limit %0.4f", worst, skew_tolerance));
@@ -343,7 +356,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // RANDOM MIX
-@@ -2510,4 +2730,285 @@
+@@ -2510,4 +2736,285 @@
      $display("%0d of %0d mask reads were acknowledged before the drain ended", early, monitor_sweep / 2);
    endtask
  
