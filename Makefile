@@ -162,6 +162,11 @@ include eco/r2_1/checks/checks.mk
 include eco/r2_1/nb/nb.mk
 include eco/r2_1/hold/hold.mk
 
+# RELEASE 2.2
+include eco/r2_2/r2_2.mk
+include flow/lane_2_2/lane.mk
+include eco/r2_2/bench.mk
+
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
 # top, which CI does not place, on its synthesized netlist.
@@ -309,6 +314,12 @@ signoff-top-2.1: top-gds-2.1 lane-views-2.0
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
 
+# RELEASE 2.2 SIGN-OFF
+# The 2.2 lane, laid out anew from the 2.2 sources, with its views for the top.
+.PHONY: signoff-lane-2.2
+signoff-lane-2.2: lane-views-2.2
+	$(SIGNOFF) run signoff/dfe_lane_2_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 # CI SET
 # The grade in work, releases 2.0 and 2.1, which share their RTL, bench and
 # lane: function sign-off of both levels, the bench at 1.0 ns as well and its
@@ -324,6 +335,15 @@ CHECKS := function-lane-2.0 function-top-2.0 bench-random-2.0 bench-2.0-at-1.0 b
 .PHONY: bench-2.0-at-1.0
 bench-2.0-at-1.0:
 	$(MAKE) --no-print-directory bench-2.0-at PERIOD=1.0
+
+# The same set for release 2.2, whose lane and top are laid out anew.
+CHECKS_2_2 := function-lane-2.2 function-top-2.2 bench-random-2.2 bench-2.2-at-1.0 bench-edge-bad-2.2 \
+  bench-bound-bad-2.2 lane-place-2.2 lane-check-floorplan-2.2 lane-check-floorplan-bad-2.2 equiv-lane-2.2 \
+  equiv-lane-bad-2.2 early-lane-2.2 early-top-2.2
+
+.PHONY: bench-2.2-at-1.0
+bench-2.2-at-1.0:
+	$(MAKE) --no-print-directory bench-2.2-at PERIOD=1.0
 
 # The two function sign-offs take nearly all of CI's time, most of it in
 # compiling the bench, which keeps one core busy for each of their three
