@@ -56,6 +56,17 @@ dfe_lane_2_0,setup_slack_ns,0.001365
 dfe_lane_2_0,synth_cells,14349
 dfe_lane_2_0,timed_endpoints,11058
 dfe_lane_2_0,wire_length_um,86196.4
+dfe_lane_2_2,cell_area_um2,2930.14
+dfe_lane_2_2,core_area_um2,5341.21
+dfe_lane_2_2,die_area_um2,5341.21
+dfe_lane_2_2,excepted_endpoints,0
+dfe_lane_2_2,exceptions,2
+dfe_lane_2_2,hold_slack_ns,0.004109
+dfe_lane_2_2,period_ns,0.908
+dfe_lane_2_2,setup_slack_ns,0.001002
+dfe_lane_2_2,synth_cells,16792
+dfe_lane_2_2,timed_endpoints,11858
+dfe_lane_2_2,wire_length_um,98563.6
 panaca_dfe,bench_cycles,4386
 panaca_dfe,bench_throughput_gsps,8
 panaca_dfe,cell_area_um2,2750.58
