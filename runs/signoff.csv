@@ -56,6 +56,10 @@ dfe_lane_2_0,setup_slack_ns,0.001365
 dfe_lane_2_0,synth_cells,14349
 dfe_lane_2_0,timed_endpoints,11058
 dfe_lane_2_0,wire_length_um,86196.4
+dfe_lane_2_2,bench_cycles,4811
+dfe_lane_2_2,bench_throughput_gsps,8.811
+dfe_lane_2_2,bench_tone_after_db,18.9
+dfe_lane_2_2,bench_tone_before_db,13.6
 dfe_lane_2_2,cell_area_um2,2930.14
 dfe_lane_2_2,core_area_um2,5341.21
 dfe_lane_2_2,die_area_um2,5341.21
@@ -63,6 +67,7 @@ dfe_lane_2_2,excepted_endpoints,0
 dfe_lane_2_2,exceptions,2
 dfe_lane_2_2,hold_slack_ns,0.004109
 dfe_lane_2_2,period_ns,0.908
+dfe_lane_2_2,power_mw,11.1824
 dfe_lane_2_2,setup_slack_ns,0.001002
 dfe_lane_2_2,synth_cells,16792
 dfe_lane_2_2,timed_endpoints,11858
