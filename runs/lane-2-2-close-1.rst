@@ -4,17 +4,22 @@ Lane 2.2 closure, run 1
 The 2.2 lane laid out anew from the 2.2 sources (the 2.0 stack with the
 RTL patch of eco/r2_2, whose estimators now take two error sets per clk_h
 update) at the 2.0 clocks, with the 2.0 lane scripts, outline, pin places
-and settings unchanged, then a full sign-off run with --record:
+and settings unchanged, then two full sign-off runs with --record, the
+first before the 2.2 model and bench patches were in the tree and the
+second after (commit 2072daa):
 
 .. code-block:: text
 
    make lane-views-2.2 lane-picture-final-2.2
    signoff run signoff/dfe_lane_2_2.toml -j 6 --record --out build/signoff/dfe_lane_2_2.record1
+   signoff run signoff/dfe_lane_2_2.toml -j 6 --record --out build/signoff/dfe_lane_2_2.record2
 
 The same make on the 2.0 sources first rebuilt the 2.0 lane DEF byte for
 byte (the sum in the 2.0 release record), so the 2.2 targets add nothing
 of their own to the flow. The whole flow took 2 minutes 57 seconds at 4
-threads, and the sign-off run 40 minutes at -j 6.
+threads, and each sign-off run 40 and 50 minutes at -j 6 on a shared machine.
+The model and bench patches change neither the lane RTL nor its
+synthesis, so both runs judged the same layout.
 
 .. image:: lane-2-2-close-1.png
    :width: 300
@@ -65,26 +70,37 @@ flow has 133.4 ps.
 Sign-off
 --------
 
+The first run failed only where the bench runs. The tree then held the
+2.0 reference model and bench, which predict the single-set estimator,
+so the lane outputs differed from the model by a few LSB once the
+coefficients had moved, and power and IR drop, which take their activity
+from the workload run, could not run:
+
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 60 s
-   PASS  clocks       22 of 22 items passed, 1692 s
-   PASS  drc          3 of 3 items passed, 2335 s
    ERROR power        0 of 1 items passed, 1828 s
            error run: the workload test=workload fails on the final netlist: BENCH FAIL, after:
            MISMATCH t=2554204 edge 2812: lane 1 out I 2132 Q 2008, model I 2136 Q 2008
    FAIL  bench        6 of 17 items passed, 2244 s
    SIGNOFF FAIL dfe_lane_2_2 (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, power, ir
 
-Every layout check passed: placement, grid, routing, drc, lvs, equiv,
-crossings, electrical, sdc, constrained, exceptions, clocks and slack, and
-the die-area goal of 5,341.2 um2. The failures all come from the bench
-runs. The tree holds the 2.0 reference model and bench, which predict the
-old single-set estimator, so the lane outputs differ from the model by a
-few LSB once the coefficients have moved. Power and IR drop take their
-activity from the workload run and could not run. The run wrote the 11
-figures that it had to runs/signoff.csv. The bench cycles, throughput and
-power rows need a run whose bench passes.
+With the 2.2 model and bench the second run passed every check and wrote
+the 16 figures of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1337 s
+   PASS  ir           2 of 2 items passed, 2793 s
+   PASS  drc          3 of 3 items passed, 2816 s
+   PASS  gatesim      24 of 24 items passed, 2871 s
+   PASS  mutants      2 of 2 items passed, 2960 s
+   figures: bench_throughput_gsps=8.811 bench_cycles=4811 synth_cells=16792 cell_area_um2=2930.1
+   wire_length_um=98564 power_mw=11.182 period_ns=0.908 setup_slack_ns=0.001002 hold_slack_ns=0.004109
+   SIGNOFF PASS dfe_lane_2_2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static IR drop is 0.43% on VDD and 0.47% on VSS against the lane's share
+of 0.8%. Power and IR drop rest on the SRAM's typical-only model and are
+estimates.
 
 ================= ========= ========= ========= ========= =========
 mode, corner      setup SS  hold SS   setup FF  hold FF   hold TT
@@ -114,17 +130,16 @@ wire length (um)            86,196             98,564
 setup, sign-off SS          +1.4 ps            +1.0 ps
 hold, sign-off FF           +5.8 ps            +4.1 ps
 DRC, router violations      0, 0               0, 0
-power (TT, workload)        10.31 mW           not run
-IR drop                     0.387%             not run
+power (TT, workload)        10.31 mW           11.18 mW
+IR drop                     0.387%             0.47%
 =========================== ================== ==================
 
 What this does not show
 -----------------------
 
-- Power and IR drop, and the gate-level runs, wait for the 2.2 model and
-  bench. The layout is final for them, since neither touches the lane RTL
-  or its synthesis.
 - The hold margin on the estimator capture is 1.7 ps less than in 2.0.
   Hold inside a block read 4 to 6 ps worse in flat timing than alone in
   1.x, so only the flat check of the 2.2 layouts shows whether the lane
   keeps it at the top.
+- The project's own 2.2 lane checks (floorplan and scan check, proof of
+  the placed netlist, early sign-off) were not run in this record.

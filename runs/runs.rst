@@ -170,9 +170,9 @@ release-9          both       sign-off  +1.4    0       +5.8    0         0     
                                                                                         --release: SIGNOFF PASS for
                                                                                         the 2.0 lane and 2.1 top,
                                                                                         46 steps passed
-lane-2-2-close-1   dfe_lane   sign-off  +1.0    0       +4.1    0         0     2,930   2.2 RTL, 20,555 cells, 69%;
-                                                                                        bench, power, ir wait for
-                                                                                        the 2.2 model and bench
+lane-2-2-close-1   dfe_lane   sign-off  +1.0    0       +4.1    0         0     2,930   2.2 lane, 20,555 cells,
+                                                                                        69%; SIGNOFF PASS with
+                                                                                        --record, 11.18 mW
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
