@@ -141,5 +141,8 @@ What this does not show
   Hold inside a block read 4 to 6 ps worse in flat timing than alone in
   1.x, so only the flat check of the 2.2 layouts shows whether the lane
   keeps it at the top.
-- The project's own 2.2 lane checks (floorplan and scan check, proof of
-  the placed netlist, early sign-off) were not run in this record.
+- Of the 2.2 check set, lane-check-floorplan-2.2 (0 of 18 items fail),
+  its failing case, equiv-lane-2.2 (equivalent), equiv-lane-bad-2.2 (not
+  equivalent, as it must be) and early-lane-2.2 (5 passed) were run on
+  this layout. The function sign-offs and bench targets of 2.2 were not
+  run here.
