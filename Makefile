@@ -162,6 +162,9 @@ include eco/r2_1/checks/checks.mk
 include eco/r2_1/nb/nb.mk
 include eco/r2_1/hold/hold.mk
 
+# RELEASE 2.2
+include flow/top_2_2/top.mk
+
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
 # top, which CI does not place, on its synthesized netlist.
