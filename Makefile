@@ -301,16 +301,27 @@ release-2.0-rebuilt: lane-views-2.0 top-gds-2.0
 # out in its own outline on the 2.0 lane's views and signed off beside it.
 # Then come the top's own reports and every project check on the 2.1
 # layout, each with its failing case.
-SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt release-2.0-rebuilt \
+SIGNOFF_STEPS_2_1 := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt release-2.0-rebuilt \
   signoff-lane-2.0 signoff-top-2.1 top-diff-check-2.1 top-vt-check-2.1 top-vt-check-bad-2.1 top-lane-lag-2.1 \
   top-nb-arrival-2.1 top-hold-classes-2.1 $(R21_CHECK_STEPS)
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_2_1)
 
-.PHONY: signoff-top-2.1 signoff
+.PHONY: signoff-top-2.1 signoff-2.1 signoff
 signoff-top-2.1: top-gds-2.1 lane-views-2.0
 	$(SIGNOFF) run signoff/panaca_dfe_2_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+signoff-2.1:
+	@$(call count_steps,$(SIGNOFF_STEPS_2_1))
+
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
+
+# RELEASE 2.2 SIGN-OFF
+# The 2.2 top on the 2.2 lane's views. Its frozen pin order is that of the
+# final 2.0 top.
+.PHONY: signoff-top-2.2
+signoff-top-2.2: top-gds-2.2 $(T22_LANE_TARGET) $(T20_PNR_DIR)/5_final.def
+	$(SIGNOFF) run signoff/panaca_dfe_2_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # CI SET
 # The grade in work, releases 2.0 and 2.1, which share their RTL, bench and
