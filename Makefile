@@ -164,6 +164,7 @@ include eco/r2_1/hold/hold.mk
 
 # RELEASE 2.2
 include flow/top_2_2/top.mk
+include eco/r2_2/checks/checks.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
@@ -317,11 +318,20 @@ signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
 
 # RELEASE 2.2 SIGN-OFF
-# The 2.2 top on the 2.2 lane's views. Its frozen pin order is that of the
-# final 2.0 top.
-.PHONY: signoff-top-2.2
+# The 2.2 lane is signed off, then the 2.2 top laid out on its views and
+# signed off beside it. The top's own reports and every project check on
+# the 2.2 layouts follow, each with its failing case. The top's frozen pin
+# order and the floorplan check read the final 2.0 top, and the hold-class
+# report the final 2.1 top.
+SIGNOFF_STEPS_2_2 := signoff-lane-2.2 signoff-top-2.2 top-vt-check-2.2 top-vt-check-bad-2.2 top-lane-lag-2.2 \
+  top-nb-arrival-2.2 top-hold-classes-2.2 $(R22_CHECK_STEPS)
+
+.PHONY: signoff-top-2.2 signoff-2.2
 signoff-top-2.2: top-gds-2.2 $(T22_LANE_TARGET) $(T20_PNR_DIR)/5_final.def
 	$(SIGNOFF) run signoff/panaca_dfe_2_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-2.2:
+	@$(call count_steps,$(SIGNOFF_STEPS_2_2))
 
 # CI SET
 # The grade in work, releases 2.0 and 2.1, which share their RTL, bench and
