@@ -131,3 +131,20 @@ panaca_dfe_2_1,setup_slack_ns,0
 panaca_dfe_2_1,synth_cells,7591
 panaca_dfe_2_1,timed_endpoints,14482
 panaca_dfe_2_1,wire_length_um,348631
+panaca_dfe_2_2,bench_cycles,4811
+panaca_dfe_2_2,bench_throughput_gsps,8.811
+panaca_dfe_2_2,bench_tone_after_db,18.9
+panaca_dfe_2_2,bench_tone_before_db,13.6
+panaca_dfe_2_2,cell_area_um2,2710.44
+panaca_dfe_2_2,core_area_um2,64665.2
+panaca_dfe_2_2,die_area_um2,65216.3
+panaca_dfe_2_2,excepted_endpoints,350
+panaca_dfe_2_2,exceptions,10
+panaca_dfe_2_2,hold_slack_ns,0.012391
+panaca_dfe_2_2,max_delays_ns,2
+panaca_dfe_2_2,period_ns,0.908
+panaca_dfe_2_2,power_mw,111.31
+panaca_dfe_2_2,setup_slack_ns,0
+panaca_dfe_2_2,synth_cells,7598
+panaca_dfe_2_2,timed_endpoints,14484
+panaca_dfe_2_2,wire_length_um,345932

@@ -35,9 +35,9 @@ gds = "$lane/5_final.gds"
 lib = { slow = "$lane/dfe_lane_2_2.ss.lib", typical = "$lane/dfe_lane_2_2.tt.lib", fast = "$lane/dfe_lane_2_2.ff.lib" }
 
 # Each lane counts in the top's power and IR at its own sign-off figure,
-# 10.31 mW from the sign-off of the closed 2.0 lane (run lane-2-0-close-1).
+# 11.18 mW from the sign-off of the 2.2 lane (run lane-2-2-close-1).
 [power]
-macro_mw.dfe_lane = 10.31
+macro_mw.dfe_lane = 11.18
 
 [[inserted]]
 hold = { scan_en = 0 }
