@@ -170,6 +170,16 @@ release-9          both       sign-off  +1.4    0       +5.8    0         0     
                                                                                         --release: SIGNOFF PASS for
                                                                                         the 2.0 lane and 2.1 top,
                                                                                         46 steps passed
+top-2-2-close-1    panaca_dfe sign-off  0.0     0       +37.3   0         0     2,710   2.2 top on the 2.2 lane,
+                                                                                        2.1 outline and scripts,
+                                                                                        FF hold +12.4; 29 passed
+                                                                                        with --record, levels in
+                                                                                        a run of its own
+checks-2-2-1       flat       checks    0.0     0       +11.1   \-        \-    \-      every 2.2 check on the
+                                                                                        final 2.2 top: 31 of 32,
+                                                                                        phase once its bench
+                                                                                        named the 2.2 flop, loop
+                                                                                        check by hand
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
