@@ -166,6 +166,10 @@ include eco/r2_1/hold/hold.mk
 include eco/r2_2/r2_2.mk
 include flow/lane_2_2/lane.mk
 include eco/r2_2/bench.mk
+include eco/r2_2/bench_bad.mk
+include flow/top_2_2/top.mk
+include eco/r2_2/checks/checks.mk
+include eco/r2_2/lane_checks.mk
 
 # SIGN-OFF
 # Early sign-off judges constraints and taps: the lane on its placed DEF, the
@@ -303,58 +307,79 @@ release-2.0-rebuilt: lane-views-2.0 top-gds-2.0
 # out in its own outline on the 2.0 lane's views and signed off beside it.
 # Then come the top's own reports and every project check on the 2.1
 # layout, each with its failing case.
-SIGNOFF_STEPS := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt release-2.0-rebuilt \
+SIGNOFF_STEPS_2_1 := release-1.0-rebuilt release-1.1-rebuilt release-1.2-rebuilt release-2.0-rebuilt \
   signoff-lane-2.0 signoff-top-2.1 top-diff-check-2.1 top-vt-check-2.1 top-vt-check-bad-2.1 top-lane-lag-2.1 \
   top-nb-arrival-2.1 top-hold-classes-2.1 $(R21_CHECK_STEPS)
 
-.PHONY: signoff-top-2.1 signoff
+.PHONY: signoff-top-2.1 signoff-2.1 signoff
 signoff-top-2.1: top-gds-2.1 lane-views-2.0
 	$(SIGNOFF) run signoff/panaca_dfe_2_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-2.1:
+	@$(call count_steps,$(SIGNOFF_STEPS_2_1))
 
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))
 
 # RELEASE 2.2 SIGN-OFF
-# The 2.2 lane, laid out anew from the 2.2 sources, with its views for the top.
+# The 2.2 lane is laid out anew from the 2.2 sources and signed off, then
+# the 2.2 top is laid out on its views and signed off beside it. The top's
+# own reports, the lane's pin and register-bus checks against the 2.0 lane,
+# the tests of the three repaired faults on the 2.2 RTL and on the 2.0 RTL
+# (where each must fail on its own verdict) and every project check on the
+# 2.2 layouts follow, each with its failing case. The top's frozen pin
+# order and the floorplan check read the final 2.0 top, and the hold-class
+# report the final 2.1 top, which these steps build from synthesis. Make
+# signoff is release 2.2, and the earlier releases' steps run at their own
+# commits.
+SIGNOFF_STEPS_2_2 := signoff-lane-2.2 signoff-top-2.2 top-vt-check-2.2 top-vt-check-bad-2.2 top-lane-lag-2.2 \
+  top-nb-arrival-2.2 top-hold-classes-2.2 $(R22_LANE_CHECK_STEPS) bench-faults-2.2 bench-faults-bad-2.0 \
+  $(R22_CHECK_STEPS)
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_2_2)
+
 .PHONY: signoff-lane-2.2
 signoff-lane-2.2: lane-views-2.2
 	$(SIGNOFF) run signoff/dfe_lane_2_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+.PHONY: signoff-top-2.2 signoff-2.2
+signoff-top-2.2: top-gds-2.2 $(T22_LANE_TARGET) $(T20_PNR_DIR)/5_final.def
+	$(SIGNOFF) run signoff/panaca_dfe_2_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-2.2:
+	@$(call count_steps,$(SIGNOFF_STEPS_2_2))
+
 # CI SET
-# The grade in work, releases 2.0 and 2.1, which share their RTL, bench and
-# lane: function sign-off of both levels, the bench at 1.0 ns as well and its
-# failing cases, lane synthesis and placement with the floorplan and scan
-# check, the proof of the placed lane, the early sign-off of the lane and of
-# both tops, and the check that the 2.1 top flow's diff against 2.0 is
-# current. Each step is a make of its own, so one failure does not hide the
-# others. The closing line counts them.
-CHECKS := function-lane-2.0 function-top-2.0 bench-random-2.0 bench-2.0-at-1.0 bench-edge-bad-2.0 \
+# Release 2.2: function sign-off of both levels, the bench at 1.0 ns as well
+# and its failing cases, the tests of the three repaired faults with their
+# failing cases on the 2.0 RTL, lane synthesis and placement with the
+# floorplan and scan check, the proof of the placed lane, and the early
+# sign-off of the lane and the top. Each step is a make of its own, so one
+# failure does not hide the others. The closing line counts them.
+CHECKS := function-lane-2.2 function-top-2.2 bench-random-2.2 bench-2.2-at-1.0 bench-edge-bad-2.2 \
+  bench-bound-bad-2.2 bench-faults-2.2 bench-faults-bad-2.0 lane-place-2.2 lane-check-floorplan-2.2 \
+  lane-check-floorplan-bad-2.2 equiv-lane-2.2 equiv-lane-bad-2.2 early-lane-2.2 early-top-2.2
+
+# The 2.0 and 2.1 set, as CI ran it up to release 2.1.
+CHECKS_2_1 := function-lane-2.0 function-top-2.0 bench-random-2.0 bench-2.0-at-1.0 bench-edge-bad-2.0 \
   bench-bound-bad-2.0 lane-place-2.0 lane-check-floorplan-2.0 lane-check-floorplan-bad-2.0 equiv-lane-2.0 \
   equiv-lane-bad-2.0 early-lane-2.0 early-top-2.0 early-top-2.1 top-diff-check-2.1
 
-.PHONY: bench-2.0-at-1.0
+.PHONY: bench-2.0-at-1.0 bench-2.2-at-1.0
 bench-2.0-at-1.0:
 	$(MAKE) --no-print-directory bench-2.0-at PERIOD=1.0
-
-# The same set for release 2.2, whose lane and top are laid out anew.
-CHECKS_2_2 := function-lane-2.2 function-top-2.2 bench-random-2.2 bench-2.2-at-1.0 bench-edge-bad-2.2 \
-  bench-bound-bad-2.2 lane-place-2.2 lane-check-floorplan-2.2 lane-check-floorplan-bad-2.2 equiv-lane-2.2 \
-  equiv-lane-bad-2.2 early-lane-2.2 early-top-2.2
-
-.PHONY: bench-2.2-at-1.0
 bench-2.2-at-1.0:
 	$(MAKE) --no-print-directory bench-2.2-at PERIOD=1.0
 
 # The two function sign-offs take nearly all of CI's time, most of it in
 # compiling the bench, which keeps one core busy for each of their three
-# builds. They read only the 2.0 source copy, so once the copy is made they
+# builds. They read only the 2.2 source copy, so once the copy is made they
 # run beside the other steps, which keep their order. The copy's stamp is
 # held in their makes, because two makes that compare and rewrite one stamp
 # at the same moment can remake the copy while a sign-off reads it. If the
 # copy cannot be made, every step runs in turn and fails on its own.
-CHECKS_BESIDE := function-lane-2.0 function-top-2.0
-CHECKS_SOURCE := src-2.0
-CHECKS_SOURCE_STAMP := $(R20_DIR)/src.sum
+CHECKS_BESIDE := function-lane-2.2 function-top-2.2
+CHECKS_SOURCE := src-2.2
+CHECKS_SOURCE_STAMP := $(R22_DIR)/src.sum
 CHECKS_BESIDE_RUN := $(filter $(CHECKS_BESIDE),$(CHECKS))
 CHECKS_IN_TURN := $(filter-out $(CHECKS_BESIDE),$(CHECKS))
 
