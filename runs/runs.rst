@@ -211,6 +211,8 @@ Other records
   repairs, each failing on the 2.0 RTL and passing on the 2.2 RTL.
 - lms-settle-1: settling time and residual errors of the 2.2 estimators
   on three tones through impaired sub-ADCs.
+- tone-long-1: the 2.2 estimators on one tone at 3/32, 5/32 and 7/32 of
+  the full rate for 160,000 cycles, 53.7 to 64.2 dB after adapting.
 - ci-1: CI of the 2.0 check set.
 - ci-2: CI with the function sign-offs beside the other steps, 13 of 13
   in 2,302 s on three cores (3,783 s in the old order).

@@ -106,3 +106,26 @@ bench-settle-2.2: $(R22_SRC)/applied
 	$(MAKE) --no-print-directory -C $(R22_SETTLE) -f $(CURDIR)/tools/tools.mk -f $(R22_FAULTS_MK) r22-fault-runs \
 	  R22_FAULTS_TOP=$(call r11_bench_top,$(R22_FAULTS_DESIGN)) R22_FAULTS_ARGS=plusargs.txt
 	@grep -H 'worst\|^settle MU' $(R22_SETTLE)/build/sim/*.log
+
+# LONG TONE RUNS
+# The tone test on the 2.2 RTL for 160,000 clk_smp cycles: the tone at 5/32
+# of the full rate at the list's steps and at the slower steps of the scene
+# that showed the fault, and tones at 3/32 and 7/32 at the list's steps.
+# The bench sets the tone run's watchdog for the list's 8,000 cycles and
+# lengthens every watchdog by +skew_cycles, which only the skew run reads
+# otherwise, so these runs pass it to cover their length.
+R22_TONE_LONG := $(R22_DIR)/bench_tone_long
+
+.PHONY: bench-tone-long-2.2
+bench-tone-long-2.2: $(R22_SRC)/applied
+	@mkdir -p $(R22_TONE_LONG)/build/sim
+	$(call r11_bench_files,$(R22_FAULTS_DESIGN),$(R22_TONE_LONG)/files.f)
+	{ echo "+tone_mu_a=03030b0b +tone_mu_b=03030303"; \
+	  echo "+tone_mu_a=04040c0c +tone_mu_b=04040404"; \
+	  echo "+tone_mu_a=03030b0b +tone_mu_b=03030303 +tone_freq=0.09375"; \
+	  echo "+tone_mu_a=03030b0b +tone_mu_b=03030303 +tone_freq=0.21875"; } \
+	  | sed "s/^/+test=tone +tone_cycles=160000 /; s/$$/ +skew_cycles=200000 +period_ns=$(r22_faults_period)/" \
+	  > $(R22_TONE_LONG)/plusargs.txt
+	$(MAKE) --no-print-directory -C $(R22_TONE_LONG) -f $(CURDIR)/tools/tools.mk -f $(R22_FAULTS_MK) r22-fault-runs \
+	  R22_FAULTS_TOP=$(call r11_bench_top,$(R22_FAULTS_DESIGN)) R22_FAULTS_ARGS=plusargs.txt
+	@grep -h 'dB after' $(R22_TONE_LONG)/build/sim/*.log
