@@ -332,7 +332,7 @@ signoff:
 # report the final 2.1 top, which these steps build from synthesis. Make
 # signoff is release 2.2, and the earlier releases' steps run at their own
 # commits.
-SIGNOFF_STEPS_2_2 := signoff-lane-2.2 signoff-top-2.2 top-vt-check-2.2 top-vt-check-bad-2.2 top-lane-lag-2.2 \
+SIGNOFF_STEPS_2_2 := signoff-lane-2.2 references-2.2 signoff-top-2.2 top-vt-check-2.2 top-vt-check-bad-2.2 top-lane-lag-2.2 \
   top-nb-arrival-2.2 top-hold-classes-2.2 $(R22_LANE_CHECK_STEPS) bench-faults-2.2 bench-faults-bad-2.0 \
   $(R22_CHECK_STEPS)
 SIGNOFF_STEPS := $(SIGNOFF_STEPS_2_2)
@@ -341,8 +341,16 @@ SIGNOFF_STEPS := $(SIGNOFF_STEPS_2_2)
 signoff-lane-2.2: lane-views-2.2
 	$(SIGNOFF) run signoff/dfe_lane_2_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The 2.0 lane and top and the 2.1 top, from synthesis, which the 2.2 top's
+# frozen pin table, the floorplan, lane-pin and register-bus checks and the
+# hold-class report compare with. The 2.0 top needs the 2.0 lane's views
+# first.
+.PHONY: references-2.2
+references-2.2: lane-views-2.0
+	$(MAKE) --no-print-directory top-gds-2.0 top-gds-2.1
+
 .PHONY: signoff-top-2.2 signoff-2.2
-signoff-top-2.2: top-gds-2.2 $(T22_LANE_TARGET) $(T20_PNR_DIR)/5_final.def
+signoff-top-2.2: top-gds-2.2 $(T22_LANE_TARGET) references-2.2
 	$(SIGNOFF) run signoff/panaca_dfe_2_2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-2.2:
