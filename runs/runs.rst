@@ -217,5 +217,7 @@ Other records
 - ci-2: CI with the function sign-offs beside the other steps, 13 of 13
   in 2,302 s on three cores (3,783 s in the old order).
 - ci-3: CI of the 2.1 set on the whole machine, 15 of 15 in 665 s.
+- ci-4: CI of the 2.2 set on a shared machine at reduced threads, 15 of
+  15 in 2,996 s.
 - release-7: ``make signoff`` of release 1.2 with the frozen releases'
   checks, all 72 steps passed.
