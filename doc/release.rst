@@ -5,6 +5,144 @@ Releases are named by commit. A release is rebuilt by checking out its
 commit (``git checkout COMMIT``) in a fresh clone, linking ``build/`` to an
 empty folder and running ``make signoff SIGNOFF_FLAGS=--release``.
 
+Release 2.2
+-----------
+
+Release 2.2 repairs three design faults of release 2.1 and lays both
+levels out anew, the lane in the 2.0 outline and pin places and the top in
+the 2.1 outline, pins and floorplan. The RTL, model and bench changes are
+the patches of ``eco/r2_2`` on the 2.0 tree, built in ``build/r2_2``. The
+lane runs the 2.0 lane scripts and the top the 2.1 top scripts, unchanged,
+through ``flow/lane_2_2/lane.mk`` and ``flow/top_2_2/top.mk``, with their
+own sign-off configurations (``dfe_lane_2_2``, ``panaca_dfe_2_2``) on the
+locked 2.2 limits, which are those of the 2.0 lane and the 2.1 top.
+Release 2.1 is not rebuilt by the 2.2 run. It stays commit e8a71a9, and
+the scripts of the earlier releases' ECOs and trials run there.
+
+What changed
+~~~~~~~~~~~~
+
+- Estimators: each clk_h update takes two error sets, the row in the C16
+  registers and the one before it, and steps by half their summed
+  gradient (specification, LMS estimators). A lane therefore sees every
+  row, and a tone at an odd multiple of 1/32 of the full rate, or two
+  tones whose sum or difference is an odd multiple of 1/16, no longer
+  stands still in what it sees. One such tone now ends at 53.7 to 64.2 dB
+  after 160,000 cycles (run tone-long-1). The mean step for a given MU_j is
+  that of 2.1. The LMS loop counts 24 cycles for the older set of lanes 0 and 7,
+  exactly the bound.
+- Register bridge: the clk_cfg half drops its request level in every
+  state while it sees reset_done low, so a level left by power-up or scan
+  never starts an access when rst_cfg_n comes after rst_n.
+- Reset sequencer: reset_done and the reset sources take releasing as well
+  as the release count, so a one-edge rst_n pulse on the last two edges of
+  a release restarts it, and reset_done rises on a common edge of clk_h
+  and clk_q once every reset leaf is free.
+- Model and bench (patches): the model follows the two-set update. Three
+  tests join the bench, each of which fails on the 2.1 RTL with its own
+  verdict (run bench-2-2): a tone at 5/32 of the full rate, a power-up
+  from 30 random start states with rst_cfg_n after rst_n and a write held
+  on the bus, and one-edge rst_n pulses 1 and 2 edges before reset_done.
+  The log run gained reads at every clk_smp phase, for a new lane mutant.
+- Lane layout: 16,792 cells from synthesis against 14,349, 69% utilization
+  against 62% in the same outline, with the 2.0 scripts and settings.
+- Top layout: the 2.1 scripts, outline and floorplan on the 2.2 netlist
+  and lane views.
+- Project checks: the 2.1 set on the 2.2 layouts (``eco/r2_2/checks``),
+  the lane's pin and register-bus checks against the 2.0 lane, and the
+  three fault tests with their failing cases.
+- Documents: the specification's LMS section with both sets, the loop
+  count, the measured settling of run lms-settle-1 and the input
+  condition that remains, and the interface and integration notes on the
+  bridge and the rst_n sequence.
+
+Verdicts
+~~~~~~~~
+
+================ =======================================================
+item             result
+================ =======================================================
+dfe_lane_2_2     SIGNOFF PASS with --record, 27 checks (signoff-2-2-1)
+panaca_dfe_2_2   SIGNOFF PASS with --record, 29 checks (signoff-2-2-1)
+project checks   every check and failing case on the 2.2 layouts passes,
+                 45 steps with the lane, fault and top report steps
+                 (signoff-2-2-1)
+fault tests      each fails on the 2.1 RTL and passes on 2.2 (bench-2-2)
+lock             ``signoff lock`` passes in the project's folder
+pending list     the spine window of 2.1 and of 2.2 (project rows)
+================ =======================================================
+
+Figures
+~~~~~~~
+
+=================================== ================ ================
+figure                              release 2.1      release 2.2
+=================================== ================ ================
+lane cells, synthesis and placed    14,349, 17,628   16,792, 20,555
+lane utilization                    62%              69%
+lane setup SS, hold FF              +1.4, +5.8 ps    +1.0, +4.1 ps
+top setup at flops and SRAMs, SS    +12.7 ps         +31.6 ps
+top hold, FF                        +12.4 ps         +12.4 ps
+flat hold, FF and SS                +11.1, +34.0 ps  +11.1, +33.8 ps
+ADC capture, output (flat, SS)      +15.4, +52.1 ps  +35.7, +39.1 ps
+skew clk_smp, clk_h, clk_q, SS      13.8, 64.5,      10.2, 65.5,
+                                    33.6 ps          45.1 ps
+crossing difference, SS             57.5 ps (func),  64.0 ps (func),
+                                    66.3 ps (shift)  71.5 ps (shift)
+least lag margin                    10.6 ps          8.9 ps
+least nb_data arrival, FF (flat)    41.1 ps          42.3 ps
+SLVT share, lane and top            13.7%, 0.9%      14.1%, 3.0%
+hold cells, top                     4,316            4,400
+lane power                          10.31 mW         11.18 mW
+top power, lanes included           104.52 mW        111.31 mW
+static IR drop, lane and top        0.387%, 0.65%    0.47%, 0.65%
+LMS loop, worst lane                23 cycles        24 cycles
+tone at 5/32, fit before and after  13.6, 1.0 dB     13.6, 18.9 dB
+=================================== ================ ================
+
+The 2.2 figures are those of runs lane-2-2-close-1, top-2-2-close-1,
+checks-2-2-1 and bench-2-2, on the layouts that run signoff-2-2-1 rebuilt
+byte for byte. The tone row is the bench's short scene (8,000 cycles) on
+the 2.1 and 2.2 RTL. Power and IR drop rest on the SRAMs' typical-only
+views and are estimates.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 2.1 stand, but for the ADC capture, which now keeps
++31.6 ps. Added in 2.2:
+
+- The LMS loop now counts exactly the bound, 24 cycles, for the older set
+  of lanes 0 and 7, so no stage is left in it. Counted to the first
+  product that uses the coefficient, as review R9 once counted, it would
+  be 26.
+- The lane's placement density is at its limit: the placer's least
+  feasible density is 0.617 against the target of 0.62, so further logic
+  does not fit the frozen lane outline.
+- The lane keeps +1.0 ps of setup and +4.1 ps of FF hold at sign-off, both
+  on nb_valid and nb_data into the estimator capture. The layout flow reads
+  that hold about 7 ps worse than sign-off and leaves 73 endpoints under its
+  own margin, because it refers the nb_data input delay to an earlier
+  clock arrival (run lane-2-2-close-1).
+- The output paths inside the top lost 13 ps (flat +39.1 ps), and setup
+  repair put 652 of their 1,149 cells on SLVT (run checks-2-2-1).
+- The spine's tightest window at global route is 117% (pending row
+  spine_groute_2_2), with the cause of the 2.1 row and no new attempt.
+- The bridge repair works only while clk_cfg runs: at power-up clk_cfg
+  must run for 3 cycles while reset_done is low, or rst_cfg_n must come
+  before the first request (integration notes, Resets).
+- The power-up test shows the bridge fault only from a random start state
+  (5 of 30 states on the 2.1 RTL), since the simulator takes an unknown
+  request level as low.
+- A tone or a pair of tones that no blind calibration of an 8-way
+  interleave can see through stays outside the estimators' range
+  (specification, LMS estimators). The settling figures are measured for
+  one scene and are not limits.
+- Mutant survivors: lane 21 and 92 and top 4 and 27, those argued in run
+  mutants-2. A new lane survivor, 104 (coef_log's read_waited held at 0),
+  gained reads at every clk_smp phase in the log run and was caught in
+  run ci-4.
+
 Release 2.1
 -----------
 

@@ -183,6 +183,11 @@ checks-2-2-1       flat       checks    0.0     0       +11.1   \-        \-    
                                                                                         phase once its bench
                                                                                         named the 2.2 flop, loop
                                                                                         check by hand
+signoff-2-2-1      both       sign-off  +1.0    0       +4.1    0         0     2,710   release 2.2 from a fresh
+                                                                                        clone, --record: SIGNOFF
+                                                                                        PASS for the 2.2 lane and
+                                                                                        top, 45 steps passed,
+                                                                                        resumed after one fix
 ================== ========== ========= ======= ======= ======= ========= ===== ======= ========================
 
 Runs without a record of their own are described in the record of the flat
