@@ -119,7 +119,8 @@ scan_clk         10.00 ns   300 ps, 10 ps         SoC test logic, shift mode onl
 - The only crossings of clk_cfg lie in the register bridge, with a 2 ns
   max-delay and no hold check. The SoC needs no relation between clk_cfg
   and clk_smp, and none between the copies.
-- clk_cfg may stop while cfg_req and cfg_ack are both low.
+- clk_cfg may stop while cfg_req and cfg_ack are both low, except for the
+  cycles that Resets asks for after power-up or scan shift.
 
 Arrivals inside the macro, in ps from the clock pin, with the 5% derate:
 
@@ -248,11 +249,22 @@ rst_cfg_n   clk_cfg   low     4 clk_cfg cycles      the clk_cfg half of the regi
   netlist failed at 70 cycles and passed from 71 in run checks-2). Later, a
   shorter pulse still starts a complete sequence.
 - The two resets are independent and may be applied in any order, together
-  or overlapping. The two copies need no order either. At power-up,
-  clk_cfg must run for at least 3 cycles while rst_n holds reset_done low,
-  because the clk_cfg half drops a request left by power-up only when it
-  sees reset_done low. Where clk_cfg starts later, rst_cfg_n must be
-  applied before the first request.
+  or overlapping. The two copies need no order either. After power-up or
+  scan shift, clk_cfg must run for at least 4 cycles while rst_n holds
+  reset_done low, or rst_cfg_n must end before reset_done rises. rst_n
+  holds reset_done low from the clk_smp edge after the first that samples
+  rst_n low until the pulse ends. The clk_cfg half drops a request level
+  left by power-up or scan shift only on its own edges: on the third edge
+  after reset_done falls, or on the fourth when the synchronizer of
+  reset_done takes the one more cycle that the late column of the response
+  tables allows (interface notes, Register port). An rst_cfg_n pulse that
+  ends before reset_done rises has dropped the level on its first edge, at
+  least 3 clk_cfg cycles earlier, in time for the clk_q half's synchronizer
+  to clear before that half can start an access. A level that is not
+  dropped reaches the clk_q half, which starts an access with whatever the
+  payload registers hold as soon as it sees reset_done high, without a
+  request and whatever clk_cfg does from then on, so that an rst_cfg_n
+  applied after reset_done rises cannot prevent it.
 - The macro signals the end of reset itself. After a pulse of the minimum
   length or longer, internal reset_done rises 31 clk_smp edges after the
   first edge that samples rst_n high. Until then adc_valid is ignored and
@@ -296,8 +308,9 @@ each lane (inside the macro)   4      642 or 643     2,570 scan flops, 4 lockup 
   analysis in both modes, so a change of scan_mode is not timed. It should
   change only while the clocks on both arms are low or stopped, to avoid a
   short pulse. After shift the registers hold shifted data, so rst_n and
-  rst_cfg_n must be applied, at least at their minimum lengths, before
-  functional use.
+  rst_cfg_n must be applied, at least at their minimum lengths and within
+  the limit on clk_cfg and rst_cfg_n that Resets gives for scan shift,
+  before functional use.
 
 Power and IR drop
 -----------------

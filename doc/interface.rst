@@ -736,9 +736,10 @@ Coefficient writes and adaptation
 Resets
 ------
 
-The two resets are independent. The reset sequence, the registers that each
-reset clears and the minimum length of each reset are in the specification,
-section Resets.
+The two resets are independent, within one limit after power-up or scan
+shift (integration notes, Resets). The reset sequence, the registers that
+each reset clears and the minimum length of each reset are in the
+specification, section Resets.
 
 rst_n
 ~~~~~
@@ -785,8 +786,13 @@ Repeating an access is harmless, because a repeated write stores the same
 value and a repeated low-half read only reloads the holding register.
 
 While the bridge sees reset_done low in clk_cfg, it drops its request in
-every state. A request left by power-up or scan shift in a bridge that
-rst_cfg_n has not yet reset therefore never reaches the registers.
+every state, on a clk_cfg edge. A request left by power-up or scan shift in
+a bridge that rst_cfg_n has not yet reset therefore never reaches the
+registers, provided that clk_cfg runs for at least 4 cycles while rst_n
+holds reset_done low, or that rst_cfg_n ends before reset_done rises
+(integration notes, Resets). Otherwise the request can stay up, and the
+clk_q half performs it with the payload registers' contents once it sees
+reset_done high.
 
 rst_cfg_n
 ~~~~~~~~~

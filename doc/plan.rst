@@ -427,9 +427,13 @@ rst_cfg_n is used directly as the synchronous reset of the clk_cfg half.
 - If it sees reset_done low on the edge on which it also sees the
   acknowledge, reset_done wins. The request is withdrawn and issued again
   once reset_done is seen high.
-- It drops its request in every state while it sees reset_done low, so a
-  request left by power-up or scan shift in a half that rst_cfg_n has not
-  yet reset never reaches the registers.
+- It drops its request in every state on a clk_cfg edge on which it sees
+  reset_done low. A request left by power-up or scan shift in a half that
+  rst_cfg_n has not yet reset therefore never reaches the registers,
+  provided that clk_cfg runs for at least 4 cycles while rst_n holds
+  reset_done low, or that rst_cfg_n ends before reset_done rises
+  (integration notes, Resets). Otherwise the request can stay up, and the
+  clk_q half performs it once it sees reset_done high.
 
 Resets
 ------

@@ -32,8 +32,10 @@ What changed
   that of 2.1. The LMS loop counts 24 cycles for the older set of lanes 0 and 7,
   exactly the bound.
 - Register bridge: the clk_cfg half drops its request level in every
-  state while it sees reset_done low, so a level left by power-up or scan
-  never starts an access when rst_cfg_n comes after rst_n.
+  state on a clk_cfg edge on which it sees reset_done low. A level left by
+  power-up or scan shift therefore never starts an access, provided that
+  clk_cfg runs for at least 4 cycles while rst_n holds reset_done low, or
+  that rst_cfg_n ends before reset_done rises (integration notes, Resets).
 - Reset sequencer: reset_done and the reset sources take releasing as well
   as the release count, so a one-edge rst_n pulse on the last two edges of
   a release restarts it, and reset_done rises on a common edge of clk_h
@@ -128,9 +130,10 @@ Those of release 2.1 stand, but for the ADC capture, which now keeps
   repair put 652 of their 1,149 cells on SLVT (run checks-2-2-1).
 - The spine's tightest window at global route is 117% (pending row
   spine_groute_2_2), with the cause of the 2.1 row and no new attempt.
-- The bridge repair works only while clk_cfg runs: at power-up clk_cfg
-  must run for 3 cycles while reset_done is low, or rst_cfg_n must come
-  before the first request (integration notes, Resets).
+- The bridge repair works only on clk_cfg edges: after power-up or scan
+  shift, clk_cfg must run for at least 4 cycles while rst_n holds
+  reset_done low, or rst_cfg_n must end before reset_done rises
+  (integration notes, Resets).
 - The power-up test shows the bridge fault only from a random start state
   (5 of 30 states on the 2.1 RTL), since the simulator takes an unknown
   request level as low.

@@ -254,19 +254,23 @@
      a_loop_bound: assert property (
 --- a/rtl/top/cfg_bridge.sv
 +++ b/rtl/top/cfg_bridge.sv
-@@ -66,7 +66,10 @@
+@@ -66,7 +66,14 @@
    // After rst_cfg_n the half waits until the clk_q half has looked idle for
    // IDLE_WAIT cycles, which outlasts any access that the clk_q half had
    // already started. A request not yet acknowledged when reset_done is seen
 -  // low is withdrawn and issued again once reset_done is back.
 +  // low is withdrawn and issued again once reset_done is back. The request
-+  // level also drops in every other state while reset_done is seen low, so a
-+  // level left by power-up or scan in a half that rst_cfg_n has not yet reset
-+  // never starts an access.
++  // level also drops in every other state while reset_done is seen low, on a
++  // clk_cfg edge. A level left by power-up or scan shift in a half that
++  // rst_cfg_n has not yet reset therefore never starts an access, provided
++  // that clk_cfg runs for at least 4 cycles while rst_n holds reset_done low,
++  // or that rst_cfg_n ends before reset_done rises (integration notes,
++  // Resets). Otherwise the level can stay up, and the clk_q half starts the
++  // access once it sees reset_done high.
    always_ff @(posedge clk_cfg) begin
      if (!rst_cfg_n) begin
        state <= WAIT;
-@@ -112,6 +115,10 @@
+@@ -112,6 +119,10 @@
            end
          end
        endcase

@@ -356,7 +356,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // RANDOM MIX
-@@ -2510,4 +2736,285 @@
+@@ -2510,4 +2736,286 @@
      $display("%0d of %0d mask reads were acknowledged before the drain ended", early, monitor_sweep / 2);
    endtask
  
@@ -523,9 +523,10 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 +
 +  // POWER-UP WITH RST_CFG_N AFTER RST_N
 +  // The register port holds a write to SCRATCH with cfg_req low from time 0, rst_cfg_n stays
-+  // high through rst_n and is pulsed only after reset_done has risen. Every state of the
-+  // bridge that power-up can leave must then give the reset values. The run starts from the
-+  // simulator's random register state where its command asks for one.
++  // high through rst_n and is pulsed only after reset_done has risen, and clk_cfg runs
++  // throughout, as the integration notes (Resets) ask when rst_cfg_n ends that late. Every
++  // state of the bridge that power-up can leave must then give the reset values. The run
++  // starts from the simulator's random register state where its command asks for one.
 +  task automatic power_up_cfg_late();
 +    bit [31:0] held;
 +    int start;
