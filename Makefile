@@ -326,15 +326,16 @@ signoff:
 # the 2.2 top is laid out on its views and signed off beside it. The top's
 # own reports, the lane's pin and register-bus checks against the 2.0 lane,
 # the tests of the three repaired faults on the 2.2 RTL and on the 2.0 RTL
-# (where each must fail on its own verdict) and every project check on the
-# 2.2 layouts follow, each with its failing case. The top's frozen pin
+# (where each must fail on its own verdict), the failing case of the top
+# read edge and every project check on the 2.2 layouts follow, each with its
+# failing case. The top's frozen pin
 # order and the floorplan check read the final 2.0 top, and the hold-class
 # report the final 2.1 top, which these steps build from synthesis. Make
 # signoff is release 2.2, and the earlier releases' steps run at their own
 # commits.
 SIGNOFF_STEPS_2_2 := signoff-lane-2.2 references-2.2 signoff-top-2.2 top-vt-check-2.2 top-vt-check-bad-2.2 top-lane-lag-2.2 \
   top-nb-arrival-2.2 top-hold-classes-2.2 $(R22_LANE_CHECK_STEPS) bench-faults-2.2 bench-faults-bad-2.0 \
-  $(R22_CHECK_STEPS)
+  bench-read-edge-bad-2.2 $(R22_CHECK_STEPS)
 SIGNOFF_STEPS := $(SIGNOFF_STEPS_2_2)
 
 .PHONY: signoff-lane-2.2
@@ -358,14 +359,15 @@ signoff-2.2:
 
 # CI SET
 # Release 2.2: function sign-off of both levels, the bench at 1.0 ns as well
-# and its failing cases, the tests of the three repaired faults with their
-# failing cases on the 2.0 RTL, lane synthesis and placement with the
-# floorplan and scan check, the proof of the placed lane, and the early
-# sign-off of the lane and the top. Each step is a make of its own, so one
+# and its failing cases (edge check, response bounds, top read edge), the
+# tests of the three repaired faults with their failing cases on the 2.0
+# RTL, lane synthesis and placement with the floorplan and scan check, the
+# proof of the placed lane, and the early sign-off of the lane and the top. Each step is a make of its own, so one
 # failure does not hide the others. The closing line counts them.
 CHECKS := function-lane-2.2 function-top-2.2 bench-random-2.2 bench-2.2-at-1.0 bench-edge-bad-2.2 \
-  bench-bound-bad-2.2 bench-faults-2.2 bench-faults-bad-2.0 lane-place-2.2 lane-check-floorplan-2.2 \
-  lane-check-floorplan-bad-2.2 equiv-lane-2.2 equiv-lane-bad-2.2 early-lane-2.2 early-top-2.2
+  bench-bound-bad-2.2 bench-read-edge-bad-2.2 bench-faults-2.2 bench-faults-bad-2.0 lane-place-2.2 \
+  lane-check-floorplan-2.2 lane-check-floorplan-bad-2.2 equiv-lane-2.2 equiv-lane-bad-2.2 early-lane-2.2 \
+  early-top-2.2
 
 # The 2.0 and 2.1 set, as CI ran it up to release 2.1.
 CHECKS_2_1 := function-lane-2.0 function-top-2.0 bench-random-2.0 bench-2.0-at-1.0 bench-edge-bad-2.0 \

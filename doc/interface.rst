@@ -851,6 +851,19 @@ fails on the expected read:
   set to 0xF,
 - ``make bench-mask-write-bad-1.2``, mixed run, a mask that no write loads.
 
+In release 2.2 the bench holds top reads to their edge. A register of the
+top is read on the clk_q edge that starts the access (Accumulator reads),
+which the ports do not show. The 2.2 bench accepts the value held before
+any clk_q edge from two clk_q periods after the edge that takes the request
+to two clk_cfg periods before cfg_ack, the latter excluded: a top access
+starts no later than the clk_q edge on which the acknowledge level rises,
+and cfg_ack rises on the third clk_cfg edge after that level (Response
+times). The corr run reads CORR_SWEEPS 32 times, with a sweep end about
+32 - k ns after the edge that takes read k, and ``make
+bench-read-edge-bad-2.2`` passes only when that run fails on a register hub
+that goes on loading its read data after the access has started
+(eco/r2_2/cases).
+
 The runs at 5 ns see clk_cfg in four fixed phases against clk_q. The log run
 uses a clk_cfg period of 4.95 ns, within 1% of the specified one, so that
 the phase slides through every value. There a log read that waits twice for
@@ -885,8 +898,10 @@ clear written while one runs                    corr: second clear, CORR_CTRL po
 clear against rst_n                             corr: rst_n 160 cycles into a clear,
                                                 accumulators on both sides of its stop
 enable cleared and set mid-sweep                corr
-CORR_CTRL and CORR_SWEEPS reads against the     corr, registers
-engine
+CORR_CTRL and CORR_SWEEPS reads against the     corr: CORR_SWEEPS read 32 times with a
+engine                                          sweep end before, during or after the
+                                                access; CORR_CTRL polled through clears;
+                                                registers
 COEF_j write against an update of the same      overwrite: every coefficient of lanes 1
 coefficient                                     and 6 written while they adapt on valid
                                                 rows, then read back

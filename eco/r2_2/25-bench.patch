@@ -15,6 +15,59 @@ diff -ruN a/tb/dfe_scoreboard.sv b/tb/dfe_scoreboard.sv
      endfunction
  
      // ONE CLK_SMP EDGE
+@@ -231,16 +232,30 @@
+       foreach (added[h]) hyp.push_back(added[h]);
+     endfunction
+ 
++    // A top register, an unmapped top address, or the ACC window but for a low-half read
++    function bit top_access();
++      return !acc_addr[15] && !(acc_addr[15:10] == 6'b010000 && !acc_wr && !acc_addr[0]);
++    endfunction
++
+     // Returns 1 when the model knows the read value; unknown reads are left to the test.
++    // Every access takes effect at least one clk_cfg period before cfg_ack. A top access starts
++    // on a clk_q edge no later than the one on which the acknowledge level rises, and cfg_ack
++    // rises on the third clk_cfg edge after that level (interface notes, Response times), so
++    // the access starts more than two clk_cfg periods before cfg_ack. A hypothesis applies an
++    // access after the model's step of an edge, so that it reads the values held before the
++    // next clk_q edge, the one that starts the access. For a top access the hypothesis's edge
++    // therefore lies more than one clk_q and two clk_cfg periods before cfg_ack.
+     function bit access_ack(real ack_time, logic [31:0] rdata);
+       dfe_model keep [$];
+       bit known;
+       bit found;
++      real latest;
+       known = 1;
+       found = 0;
++      latest = top_access() ? ack_time - 2.0 * cfg_period - 4.0 * period : ack_time - cfg_period;
+       foreach (hyp[h]) begin
+         if (hyp[h].access != ACCESS_DONE) continue;
+-        if (edge_time(hyp[h].cfg_edge) > ack_time - cfg_period) continue;
++        if (edge_time(hyp[h].cfg_edge) > latest + 0.001) continue;
+         found = 1;
+         if (!acc_wr && hyp[h].cfg_rknown && rdata !== hyp[h].cfg_rdata) continue;
+         if (!hyp[h].cfg_rknown) known = 0;
+@@ -383,6 +398,20 @@
+       return hyp[0].pos;
+     endfunction
+ 
++    // clk_smp edge on which the sweep under way ends, while the engine issues an address on each
++    // clk_q edge
++    function longint sweep_end_edge();
++      longint e;
++      e = t_now + 1;
++      while (!hyp[0].q_edge(e)) e++;
++      return e + 4 * (127 - hyp[0].pos);
++    endfunction
++
++    // CORR_SWEEPS as the engine holds it now
++    function bit [31:0] sweeps_now();
++      return hyp[0].sweeps;
++    endfunction
++
+     function bit settled();
+       return hyp.size() == 1;
+     endfunction
 diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
 --- a/tb/panaca_dfe_tb.sv
 +++ b/tb/panaca_dfe_tb.sv
@@ -326,7 +379,68 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      // coefficient writes that meet snapshots, each logged with the old or the new set
      for (int j = 0; j < COEFS; j++) begin
        cfg_write(lane_reg(0, 16 + j), 32'h0000_2c00 + 32'(j * 3));
-@@ -1451,6 +1672,7 @@
+@@ -1322,6 +1543,7 @@
+     quiet_write(16'h0002, 32'h2);
+     poll_clear();
+     wait_released();
++    sweep_reads();
+ 
+     // one estimator, so that the loop bound is checked in this run too
+     quiet_write(16'h0002, 32'h0);
+@@ -1330,6 +1552,52 @@
+     cfg_check(lane_reg(4, 16));
+   endtask
+ 
++  // CORR_SWEEPS AGAINST SWEEP ENDS
++  // CORR_SWEEPS is read on the clk_q edge that starts the access, with the value held before
++  // that edge. With the sweep started on a known cycle and no accumulator read to delay it,
++  // the scoreboard knows the edge on which each sweep ends. The request of read k is timed so
++  // that a sweep ends 32 - k ns after the edge that takes it, give or take half a clk_cfg
++  // period, which moves the end from beyond cfg_ack to before the access starts. A gap of 1 to
++  // 9 rows before each read holds the sweep for a few clk_q cycles, so that the ends meet
++  // clk_cfg in changing phases. The scoreboard holds a top access to an edge more than one
++  // clk_q and two clk_cfg periods before cfg_ack, so a count taken on a later edge is a
++  // mismatch once a sweep ends between the two.
++  localparam int SWEEP_READS = 32;
++
++  task automatic sweep_reads();
++    logic [31:0] value;
++    bit known;
++    int overtaken;
++    longint end_edge;
++    real target;
++    real sample;
++    quiet_on();
++    cfg_write(16'h0002, 32'h3);
++    poll_clear();
++    quiet_off();
++    wait_smp(100);
++    overtaken = 0;
++    for (int k = 0; k < SWEEP_READS; k++) begin
++      gap(1 + (k * 7) % 9);
++      target = 32.0 - k;
++      end_edge = sb.sweep_end_edge();
++      sample = next_cfg_edge(sb.edge_time(end_edge) - target - cfg_period / 2.0);
++      while (sample - cfg_period < $realtime + 2.0 * period) begin
++        end_edge += 512;
++        sample = next_cfg_edge(sb.edge_time(end_edge) - target - cfg_period / 2.0);
++      end
++      while ($realtime < sample - cfg_period) @(negedge clk_smp);
++      cfg_read(16'h0003, value, known);
++      if (!known) fail_now("read of 0x0003 not predicted");
++      if (value !== sb.sweeps_now()) overtaken++;
++      if (verbose)
++        $display("sweep end %0.2f ns after the edge that took the read, which gave %0d against %0d now",
++                 sb.edge_time(end_edge) - sample, value, sb.sweeps_now());
++    end
++    $display("%0d CORR_SWEEPS reads against sweep ends, %0d of them overtaken by the end", SWEEP_READS, overtaken);
++    if (overtaken == 0) fail_now("no CORR_SWEEPS read was overtaken by a sweep end");
++  endtask
++
+   // GAPS IN ADC_VALID
+   task automatic gap(int rows);
+     @(negedge clk_smp);
+@@ -1451,6 +1719,7 @@
      adapt_all(8'h00);
      wait_smp(200);
      for (int l = 0; l < LANES; l++) cfg_check(lane_reg(l, 16 + l));
@@ -334,7 +448,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    bit [3:0] cut_mask [LANES] = '{4'h0, 4'h1, 4'h2, 4'h9, 4'h4, 4'h8, 4'h6, 4'hc};   // lane 3 counts offset clips
-@@ -1484,8 +1706,7 @@
+@@ -1484,8 +1753,7 @@
      bit [31:0] value;
      logic [31:0] rdata;
      bit known;
@@ -344,7 +458,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
      adapt_all(8'h03);
      cfg_write(16'h0004, 32'h5a5a_5a5a);
  
-@@ -1680,6 +1901,11 @@
+@@ -1680,6 +1948,11 @@
        fail_now($sformatf("skew estimators moved the sampling times only to %0.4f from %0.4f", worst, uncorrected));
      if (skew_cycles >= 50000 && worst > skew_tolerance)
        fail_now($sformatf("skew estimators leave %0.4f sample periods, limit %0.4f", worst, skew_tolerance));
@@ -356,7 +470,7 @@ diff -ruN a/tb/panaca_dfe_tb.sv b/tb/panaca_dfe_tb.sv
    endtask
  
    // RANDOM MIX
-@@ -2510,4 +2736,286 @@
+@@ -2510,4 +2783,286 @@
      $display("%0d of %0d mask reads were acknowledged before the drain ended", early, monitor_sweep / 2);
    endtask
  

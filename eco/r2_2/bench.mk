@@ -83,3 +83,29 @@ bench-bound-bad-2.2: $(R22_SRC)/applied
 	@grep -m1 'cfg_ack of a log low-half access .* after 9 clk_cfg edges, bound 8$$' $(R22_BOUND_BAD)/run.log
 	@grep -q '^BENCH FAIL$$' $(R22_BOUND_BAD)/run.log
 	@echo "bench-bound-bad-2.2: the response-time check failed on the slow log read at the 2.2 period, as required"
+
+# FAILING CASE OF THE TOP READ EDGE
+# A register hub whose read data register takes the top read value on every
+# clk_q edge on which the address is neither a lane nor an accumulator low
+# half, and not only on the edge that starts a read, so that CORR_CTRL and
+# CORR_SWEEPS reach cfg_rdata as they stood shortly before cfg_ack. The corr
+# run reads CORR_SWEEPS against sweep ends, and the target passes only when
+# such a read fails against the model.
+R22_READ_EDGE_BAD := $(R22_DIR)/bench_read_edge_bad
+
+.PHONY: bench-read-edge-bad-2.2
+bench-read-edge-bad-2.2: $(R22_SRC)/applied
+	@mkdir -p $(R22_READ_EDGE_BAD)
+	cp $(R22_SRC)/rtl/top/reg_hub.sv $(R22_READ_EDGE_BAD)/reg_hub.sv
+	patch -s $(R22_READ_EDGE_BAD)/reg_hub.sv eco/r2_2/cases/hub_read_late.patch
+	$(call r11_bench_files,$(R22_DESIGN),$(R22_READ_EDGE_BAD)/files.f.all)
+	sed "s|.*/rtl/top/reg_hub.sv$$|$(abspath $(R22_READ_EDGE_BAD))/reg_hub.sv|" $(R22_READ_EDGE_BAD)/files.f.all \
+	  > $(R22_READ_EDGE_BAD)/files.f
+	@grep -q '^$(abspath $(R22_READ_EDGE_BAD))/reg_hub.sv$$' $(R22_READ_EDGE_BAD)/files.f
+	$(call bench_sim,$(call r11_bench_top,$(R22_DESIGN)),$(R22_READ_EDGE_BAD)/files.f,1) +test=corr \
+	  +period_ns=$(call r20_design_period,$(R22_DESIGN)) > $(R22_READ_EDGE_BAD)/run.log 2>&1 || true
+	@grep -m1 'read 0x0003 gave 0x[0-9a-f]*, model 0x[0-9a-f]*$$' $(R22_READ_EDGE_BAD)/run.log
+	@grep -m1 '[0-9]* CORR_SWEEPS reads against sweep ends, [0-9]* of them overtaken by the end$$' $(R22_READ_EDGE_BAD)/run.log
+	@grep -m1 ': [0-9]* mismatches$$' $(R22_READ_EDGE_BAD)/run.log
+	@grep -q '^BENCH FAIL$$' $(R22_READ_EDGE_BAD)/run.log
+	@echo "bench-read-edge-bad-2.2: the corr run failed on a CORR_SWEEPS read of a hub that takes top reads late, as required"
