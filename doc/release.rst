@@ -46,6 +46,10 @@ What changed
   from 30 random start states with rst_cfg_n after rst_n and a write held
   on the bus, and one-edge rst_n pulses 1 and 2 edges before reset_done.
   The log run gained reads at every clk_smp phase, for a new lane mutant.
+  After run signoff-2-2-1 the scoreboard came to hold a top access to a
+  start more than two clk_cfg periods before cfg_ack, and the corr run
+  gained 32 reads of CORR_SWEEPS against sweep ends, which fail on a
+  register hub that takes top reads late (run read-edge-1).
 - Lane layout: 16,792 cells from synthesis against 14,349, 69% utilization
   against 62% in the same outline, with the 2.0 scripts and settings.
 - Top layout: the 2.1 scripts, outline and floorplan on the 2.2 netlist
@@ -70,6 +74,8 @@ project checks   every check and failing case on the 2.2 layouts passes,
                  45 steps with the lane, fault and top report steps
                  (signoff-2-2-1)
 fault tests      each fails on the 2.1 RTL and passes on 2.2 (bench-2-2)
+top read edge    the corr run fails on a hub that takes top reads late
+                 and passes on 2.2 (read-edge-1)
 lock             ``signoff lock`` passes in the project's folder
 pending list     the spine window of 2.1 and of 2.2 (project rows)
 ================ =======================================================
@@ -141,6 +147,10 @@ Those of release 2.1 stand, but for the ADC capture, which now keeps
   interleave can see through stays outside the estimators' range
   (specification, LMS estimators). The settling figures are measured for
   one scene and are not limits.
+- Run signoff-2-2-1 signed off 2.2 with the bench before run
+  read-edge-1. The top's function sign-off passed again with the new
+  bench (run read-edge-1), but sign-off's gate-level runs of it were not
+  made.
 - Mutant survivors: lane 21 and 92 and top 4 and 27, those argued in run
   mutants-2. A new lane survivor, 104 (coef_log's read_waited held at 0),
   gained reads at every clk_smp phase in the log run and was caught in
